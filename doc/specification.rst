@@ -4,14 +4,17 @@ Bideford-FME specification
 Bideford-FME refines integer motion vectors to quarter-sample precision for HEVC luma.
 It takes one CTU reference at a time: a 64x64 source CTU, an 80x80 window of reference samples around it, and one to four integer vectors with their predictors.
 For each prediction unit (PU) it returns the quarter-pel vector with the lowest cost and that cost.
-The engine runs on ``core_clk`` at 943 ps (1.06 GHz) in the ASAP7 kit, with the reference stream on ``fabric_clk`` at 1,250 ps.
+The engine runs on ``core_clk`` at 943 ps (1.06 GHz) in the ASAP7 PDK, with the reference stream on ``fabric_clk`` at 1,250 ps.
 
 We build it at two levels.
-``fme_lane`` refines one 32x32 quadrant and is hardened once and placed four times (``u_lane0`` to ``u_lane3``, quadrant NW, NE, SW, SE).
-``fme_top`` holds the command decoder, the reference FIFO, the window store, the crossbar, the cost merge and the result formatter.
+``fme_lane`` refines one 32x32 quadrant. It is hardened once and placed four times (``u_lane0`` to ``u_lane3`` for the NW, NE, SW and SE quadrants).
+``fme_top`` holds the command decoder, the reference FIFO, the window store, the crossbar, the dispatcher, the cost merge and the result formatter.
+The port-level behaviour of both levels is given in the Bideford-FME interface specification, and the review of the plan in the Bideford-FME design review.
 
 Algorithm
 ---------
+
+The reference model in ``model/`` implements this section bit for bit and writes the test cases in ``tests/cases/``.
 
 Samples and vectors
 ~~~~~~~~~~~~~~~~~~~
@@ -38,30 +41,49 @@ phase taps k = 0 to 7
 3     0, 1, -5, 17, 58, -10, 4, -1
 ===== ======================================
 
-A candidate at offset ``(ox, oy)`` from the integer position (quarter units, each -3 to 3) splits each component into an integer part and a phase: ``ix = floor(ox / 4)`` and ``px = ox - 4 * ix``, likewise ``iy`` and ``py``.
-Its prediction at block sample ``(x, y)`` is computed in two stages:
+A candidate at offset ``(ox, oy)`` from the integer position (quarter units, each -3 to 3) splits each component into an integer part and a phase, ``ix = floor(ox / 4)`` and ``px = ox - 4 * ix``, and likewise ``iy`` and ``py``.
+Its prediction at block sample ``(x, y)`` is computed in two stages and a rounding step:
 
-* horizontal: ``T[r][x] = sum_k c[px][k] * F[r][x + ix - 3 + k]`` for every footprint row ``r`` that the vertical stage needs;
-* vertical: ``L[y][x] = (sum_k c[py][k] * T[y + iy - 3 + k][x]) >> 6``, an arithmetic shift;
-* sample: ``P[y][x] = clip((L[y][x] + 32) >> 6, 0, 255)``.
+* horizontal: ``T[r][x] = sum_k c[px][k] * F[r][x + ix - 3 + k]`` for every footprint row ``r`` that the vertical stage needs
+* vertical: ``L[y][x] = (sum_k c[py][k] * T[y + iy - 3 + k][x]) >> 6``, an arithmetic shift
+* sample: ``P[y][x] = clip((L[y][x] + 32) >> 6, 0, 255)``
 
-This equals the HEVC uni-prediction sample at 8-bit depth for every phase pair.
+This equals the HEVC uni-prediction sample at 8-bit depth for all phase pairs.
 Phase 0 scales by 64, so a phase-0 stage followed by the shift of 6 passes the other stage's value through exactly.
-``T`` fits in 16 bits (from -6,120 to 22,440), the vertical sum in 22 bits, and ``L`` in 16 bits.
 
-The h plane holds ``T`` at phase 2 (``ox = 2``, ``ix = 0`` and ``ox = -2``, ``ix = -1``), the v plane holds the vertical-only value ``L`` at ``(0, 2)``.
+The datapath widths follow from the tap sums (88 and -24 for phase 2, 80 and -16 for phases 1 and 3):
+
+============================ ========================== ===========
+value                        range                      signed bits
+============================ ========================== ===========
+``T``                        -6,120 to 22,440           16
+vertical sum before shift    -1,077,120 to 2,121,600    23
+``L``, both phases nonzero   -16,830 to 33,150          17
+``L``, one phase zero        -6,120 to 22,440           16
+============================ ========================== ===========
+
+The extremes are reached by a footprint of 0 and 255 in the sign pattern of the separable taps, so the clip must see the full 17-bit ``L``.
+
+The h plane holds ``T`` at phase 2 with ``ix = 0``, so the value stored for column ``x`` is the sample at ``x + 1/2``.
+The candidate at ``ox = -2`` (``ix = -1``) reads it at column ``x - 1``.
+The v plane holds the vertical-only ``L`` at ``(0, 2)`` for block columns 0 to 31, and the v value stored for row ``j`` is the sample at ``j - 1/2``.
 
 Cost
 ~~~~
 
 The difference ``D = S - P`` against the source block ``S`` is cut into 4x4 blocks on the 4x4 grid of the block.
 For each 4x4 block, ``H = M * D * M^T`` with the 4x4 Hadamard matrix ``M`` (rows ``1 1 1 1``, ``1 1 -1 -1``, ``1 -1 -1 1``, ``1 -1 1 -1``), and its SATD is ``(sum |H| + 1) >> 1``.
-A lane's SATD is the sum over its 64 blocks (at most 2,088,960, 21 bits).
+A lane's SATD is the sum over its 64 blocks.
+A 4x4 SATD is at most 8,160 (full-scale differences in a bent sign pattern), so a lane's SATD is at most 522,240 and fits the 21-bit ``cand_satd`` with room.
 
-The rate of a candidate vector ``v`` with predictor ``m`` is ``R = e(v.x - m.x) + e(v.y - m.y)``, where ``e(d)`` is the length of the signed Exp-Golomb code of ``d``: with ``k = 2d - 1`` for ``d > 0`` and ``k = -2d`` otherwise, ``e(d) = 2 * floor(log2(k + 1)) + 1``.
+The rate of a candidate vector ``v`` with predictor ``m`` is ``R = e(v.x - m.x) + e(v.y - m.y)``, where ``e(d)`` is the length of the signed Exp-Golomb code of ``d``.
+With ``k = 2d - 1`` for ``d > 0`` and ``k = -2d`` otherwise, ``e(d) = 2 * floor(log2(k + 1)) + 1``.
+Over the legal MVD range ``e`` is at most 33, so ``R`` is at most 66.
+
 The cost is ``SATD + ((lambda * R) >> 4)``, with ``lambda`` a 12-bit unsigned value in units of 1/16.
 For a PU that spans several lanes, SATD is the sum of the lanes' SATDs and the rate is counted once.
-Costs are 24-bit; the largest possible (a 64x64 PU) is 8,372,731.
+The rate cost is at most (4,095 x 66) >> 4 = 16,891.
+Costs are carried in 24 bits. The largest possible cost is that of a 64x64 PU, 2,088,960 + 16,891 = 2,105,851.
 
 Candidates and decision
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,8 +111,9 @@ The half-pel winner is the best after index 8, and the result is the best after 
 A still block whose integer vector is exact therefore returns that vector.
 
 A candidate is legal when both components of its vector lie in -32,768 to 32,767 and both components of its MVD (vector minus predictor) lie in the same range.
-The lanes compute the SATD of every candidate, and an illegal one never takes part in the compare.
-The decoder rejects a job whose integer vector has an illegal MVD, so index 0 is always legal.
+The MVD needs 17 bits.
+The lanes compute the SATD of every candidate, and an illegal one is left out of the compare.
+The decoder rejects a job whose integer vector has an illegal MVD, so index 0 is always legal and the result is always a legal vector.
 
 Shape modes
 ~~~~~~~~~~~
@@ -98,35 +121,53 @@ Shape modes
 ======== ==== ============================== ======================
 mode     code PUs                            lanes per PU
 ======== ==== ============================== ======================
-quad     0    four 32x32 (PU q = quadrant q)  one, decides alone
-halves   1    two 64x32 (top, bottom)         lanes 0+1 and 2+3
-whole    2    one 64x64                       all four
+quad     0    four 32x32 (PU q = quadrant q) one, decides alone
+halves   1    two 64x32 (top, bottom)        lanes 0+1 and 2+3
+whole    2    one 64x64                      all four
 reserved 3    none                           rejected
 ======== ==== ============================== ======================
 
 In ``halves`` and ``whole`` the lanes of a PU start their half-pel phase in the same cycle and emit each candidate's SATD on ``cand_*`` in the same cycle.
 The cost merge adds them with the rate, keeps the running best and returns the half-pel winner on ``pick_*``.
+The lanes then score the quarter-pel candidates around that winner, and the merge makes the final decision.
 
 Window and range rules
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The window holds 80x80 reference samples.
-Its sample (8, 8) lies at the CTU's own position displaced by the window vector ``(wx, wy)``, in whole samples.
+Its sample (8, 8) lies at the CTU's position displaced by the window vector ``(wx, wy)``, in whole samples.
 A PU with integer vector ``mv`` has the displacement ``d = mv / 4 - (wx, wy)`` in samples.
 A lane at quadrant offset ``(qx, qy)`` (0 or 32) then has its footprint origin at window column ``c0 = 4 + qx + d.x`` and row ``r0 = 4 + qy + d.y``.
 
-The decoder checks each PU against its own offset ``(px, py)`` and size ``(w, h)``: ``4 + px + d.x >= 0`` and ``4 + px + d.x + w + 8 <= 80``, likewise in y.
-For the NW PU of a ``quad`` job this allows ``d`` from -4 to +36 in each direction; for ``whole``, from -4 to +4.
+The decoder checks each PU against its own offset ``(px, py)`` and size ``(w, h)``.
+The footprint lies inside the window when ``4 + px + d.x >= 0`` and ``4 + px + d.x + w + 8 <= 80``, and likewise in y.
+This gives the following displacement ranges, in samples:
 
-A job is rejected, and every result word of it carries the error flag, when:
+======== ============== ================ ================
+mode     PU             d.x              d.y
+======== ============== ================ ================
+quad     0 (NW)         -4 to +36        -4 to +36
+quad     1 (NE)         -36 to +4        -4 to +36
+quad     2 (SW)         -4 to +36        -36 to +4
+quad     3 (SE)         -36 to +4        -36 to +4
+halves   0 (top)        -4 to +4         -4 to +36
+halves   1 (bottom)     -4 to +4         -36 to +4
+whole    0              -4 to +4         -4 to +4
+======== ============== ================ ================
 
-* its mode is reserved;
-* a PU's integer vector has a low bit set;
-* a PU's footprint leaves the window;
-* a PU's integer vector has an MVD outside -32,768 to 32,767;
-* its window is not exactly 400 beats ending in ``ref_tlast``, or was lost to a fabric reset.
+Every legal footprint has ``c0`` and ``r0`` from 0 to 40.
+The displacement is computed with at least 17 bits, because a vector and a window vector near opposite ends of their ranges differ by more than 16 bits can hold.
+
+A job is rejected, and all its result words carry the error flag, when:
+
+* its mode is reserved
+* a PU's integer vector has a component with bit 0 or bit 1 set
+* a PU's footprint leaves the window
+* a PU's integer vector has an MVD outside -32,768 to 32,767
+* its window is not exactly 400 beats ending in ``ref_tlast``, or was lost to a fabric reset
 
 A rejected job still consumes its window (when one arrives for it) and its 256 source beats, and its error results leave in job order.
+A reserved-mode job returns one error word, with PU index 0.
 
 Packets and results
 -------------------
@@ -144,7 +185,7 @@ header      31:16   ``wy``
 header      43:32   ``lambda``
 header      47:44   reference tag, returned in the results
 header      49:48   mode
-header      63:50   zero
+header      63:50   zero (ignored by the decoder)
 PU          15:0    integer vector x, quarter samples
 PU          31:16   integer vector y
 PU          47:32   predictor x, quarter samples
@@ -171,11 +212,27 @@ bits    field
 Streams
 ~~~~~~~
 
-The reference stream carries one 80x80 window per job, in job order: 400 beats, row by row, five beats a row, sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k``, with ``ref_tlast`` on beat 400 only.
+The reference stream carries one 80x80 window per job, in job order.
+A window is 400 beats, row by row, five beats a row, with sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k`` and ``ref_tlast`` on beat 400 only.
 After every reset, power-up included, the host first sends one beat with ``ref_tlast`` set, which the window writer discards with all beats before it.
 
-The source stream carries the 64x64 CTU of each job in raster order: 256 beats, four a row, sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k``.
+The source stream carries the 64x64 CTU of each job in raster order, 256 beats, four a row, with sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k``.
 Source and window of a job may arrive in any order relative to each other and to the command.
+
+Engine
+------
+
+A job passes through the engine in five steps.
+
+#. The decoder parses the command into a job and checks it. It holds up to two decoded jobs.
+#. The window writer stores the job's window in window A or B, in turn, as it arrives through the reference FIFO. The next job's window is written while the current job runs.
+#. The dispatcher starts a job when all four lanes are idle and the job's window is complete. It sends each lane its two block job words, streams each lane's footprint through the crossbar and routes the source beats to the lanes.
+#. Each lane loads its footprint and source block, builds its half-pel planes, and raises ``blk_loaded``. The dispatcher then pulses ``blk_start`` to the lanes of each PU together, and the lanes score the seventeen candidates.
+#. In ``quad`` mode each lane decides alone and returns a lane result. In merged modes the cost merge decides. The result formatter writes one word per PU in job order.
+
+Each lane refines its block in at most 1,600 cycles with all streams at full rate, so the engine covers one CTU reference every 1,600 cycles.
+
+A rejected job skips steps 3 to 5. Its window is released as soon as it is complete, its source beats are taken and dropped, and its error words take its place in the result order.
 
 Lane
 ----
@@ -218,10 +275,11 @@ Word 1 holds the footprint skip ``c0 mod 8`` in bits 2:0, the mode in 4:3 and ``
 The lane result holds the vector in bits 31:0 and the cost in bits 55:32, with zeros above.
 
 A lane takes the two block job words only while idle, then receives its footprint as 40 rows of three beats.
-Beat ``k`` of footprint row ``j`` holds window row ``r0 + j``, columns ``8 * floor(c0 / 8) + 16k`` to ``+15``; the lane keeps columns ``c0`` to ``c0 + 39``.
+Beat ``k`` of footprint row ``j`` holds window row ``r0 + j``, columns ``8 * floor(c0 / 8) + 16k`` to ``+15``, and the lane keeps columns ``c0`` to ``c0 + 39``.
+For ``c0 = 40`` the last beat of a row reaches past column 79, and those eight samples are don't-care.
 Its source block arrives as 64 beats, row by row, two beats a row.
 When both are stored the lane raises ``blk_loaded`` and waits for ``blk_start``.
-In ``quad`` mode the top answers at once; in merged modes it starts all the lanes of a PU together.
+In ``quad`` mode the top answers at once. In merged modes it starts all the lanes of a PU together.
 
 Plane store
 ~~~~~~~~~~~
@@ -229,11 +287,11 @@ Plane store
 Four 256x64 macros (``m0`` to ``m3``) hold three planes of the footprint.
 Words hold four 16-bit values (value ``i`` in bits ``16i + 15:16i``) or eight samples (sample ``i`` in bits ``8i + 7:8i``).
 
-* h plane: 40 rows (one per footprint row), nine words ``h0`` to ``h8`` a row, word ``hk`` holding ``T`` at phase 2 for columns ``4k - 1`` to ``4k + 2`` (positions ``x + 1/2`` for ``x = 4k - 1 ...``), 33 values used.
-* v plane: 33 rows (vertical positions ``-1/2`` to ``31 + 1/2``), eight words ``v0`` to ``v7`` a row, word ``vk`` holding block columns ``4k`` to ``4k + 3``.
-* footprint: 40 rows, five words a row: ``W0`` to ``W3`` hold block columns ``8k`` to ``8k + 7``, and ``E`` holds footprint columns -4 to -1 (samples 0 to 3) and 32 to 35 (samples 4 to 7).
+* h plane: 40 rows (one per footprint row) of nine words ``h0`` to ``h8``. Word ``hk`` holds ``T`` at phase 2 for columns ``4k - 1`` to ``4k + 2``, of which columns -1 to 31 (33 values) are used.
+* v plane: 33 rows (vertical positions ``-1/2`` to ``31 + 1/2``) of eight words ``v0`` to ``v7``. Word ``vk`` holds block columns ``4k`` to ``4k + 3``.
+* footprint: 40 rows of five words. ``W0`` to ``W3`` hold block columns ``8k`` to ``8k + 7``, and ``E`` holds footprint columns -4 to -1 (samples 0 to 3) and 32 to 35 (samples 4 to 7).
 
-Word placement and addresses (``r`` footprint row 0 to 39, ``j`` v row 0 to 32):
+Word placement and addresses, with ``r`` the footprint row (0 to 39), ``j`` the v row (0 to 32) and ``n`` the word's position in its list:
 
 ===== ============================ ================================ ===========================
 macro footprint-row words          address of footprint-row word n  v-row words, address
@@ -244,32 +302,67 @@ m2    h2, h7, W2                   ``3r + n``                       v1, v3, v6 a
 m3    h1, h4, h8, E                ``4r + n``                       v7 at ``160 + j``
 ===== ============================ ================================ ===========================
 
-This placement lets every read of a pass find its words in different macros: three h words and one footprint word for the h triple, two v words for the v pair, three h words for the hv pairs and three footprint words for the quarter-pel pairs.
-During load each footprint row brings 22 writes (5 footprint, 9 h, 8 v for the row seven above), at most six a macro, so one row's writes fit in the six cycles of the next row's arrival.
+This placement puts the words of each row read of a pass in different macros.
+For strip ``s`` (block columns ``8s`` to ``8s + 7``) the passes read these words a row:
+
+=============== ================================================ ================================================
+group           words                                            macros for strips 0, 1, 2 and 3
+=============== ================================================ ================================================
+h triple        ``h(2s)``, ``h(2s+1)``, ``h(2s+2)``, ``Ws``      m1 m3 m2 m0, m2 m0 m3 m1, m3 m0 m1 m2, m1 m2 m3 m0
+v pair          ``v(2s)``, ``v(2s+1)``                           m1 m2, m1 m2, m0 m1, m2 m3
+hv pairs        ``h(2s)``, ``h(2s+1)``, ``h(2s+2)``              as the h triple without ``Ws``
+quarter pairs   ``W(s-1)`` or ``E``, ``Ws``, ``W(s+1)`` or ``E`` m3 m0 m1, m0 m1 m2, m1 m2 m0, m2 m0 m3
+=============== ================================================ ================================================
+
 A plane read registers its data two cycles after its address register.
+
+Plane store load writes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have no write mask, so each write is a whole word.
+When footprint row ``r`` has arrived the lane writes its five footprint words and its nine h words.
+From row 7 on it also writes v row ``j = r - 7``, whose vertical filter spans footprint rows ``j`` to ``j + 7``, from the vertical stage's history registers, which hold the last seven rows of block columns (7 x 32 samples).
+
+============ =========================== ============= =========================
+macro        writes for row r            with v row j  addresses written
+============ =========================== ============= =========================
+m0           h3, h5, W0, W3              + v4          ``4r`` to ``4r + 3``, ``160 + j``
+m1           h0, h6, W1                  + v0, v2, v5  ``3r`` to ``3r + 2``, ``120 + 3j`` to ``+2``
+m2           h2, h7, W2                  + v1, v3, v6  ``3r`` to ``3r + 2``, ``120 + 3j`` to ``+2``
+m3           h1, h4, h8, E               + v7          ``4r`` to ``4r + 3``, ``160 + j``
+============ =========================== ============= =========================
+
+A row brings 22 writes in all, at most six to one macro, and the next row takes six cycles to arrive.
+The writes of row ``r`` are made while row ``r + 1`` arrives, so ``m1`` and ``m2`` are written in each cycle of rows 7 to 39.
+The lane's schedule gives the cycle of each write.
 
 Source store
 ~~~~~~~~~~~~
 
 One 128x64 macro holds the 32x32 source block, row ``y`` columns ``8k`` to ``8k + 7`` at address ``4y + k``.
 A source beat is two words, written in two cycles.
+The lane writes the source store only during load and reads it only after ``blk_start``, so writes and reads do not meet.
 
 Passes
 ~~~~~~
 
-After ``blk_start`` the lane runs its passes back to back, sweeping each candidate group over four 8-column strips of 32 rows and sharing one source read between the group's candidates.
+After ``blk_start`` the lane runs its passes back to back, sweeping each candidate group over four 8-column strips and sharing one source read between the group's candidates.
 
-====== ============================= ============================== =========
-phase  group (indices)               plane reads a row              rows a strip
-====== ============================= ============================== =========
-half   h triple (0, 1, 2)            3 h words, 1 footprint word    32, at two thirds of the rate
-half   v pair (3, 4)                 2 v words                      33
-half   hv top (5, 6)                 3 h words, vertical stage      39
-half   hv bottom (7, 8)              3 h words, vertical stage      39
-quarter pairs (9, 10), (11, 12), (13, 14), (15, 16)  3 footprint words, both stages  39 or 40
-====== ============================= ============================== =========
+=============================================== ================================ ============== ===========
+group (indices)                                 plane reads a row                rows a strip   cycles
+=============================================== ================================ ============== ===========
+h triple (0, 1, 2)                              3 h words, 1 footprint word      32             4 x 48
+v pair (3, 4)                                   2 v words                        33             4 x 33
+hv top (5, 6)                                   3 h words, vertical stage        39             4 x 39
+hv bottom (7, 8)                                3 h words, vertical stage        39             4 x 39
+quarter (9, 10), (11, 12), (13, 14), (15, 16)   3 footprint words, both stages   39 or 40       16 x 39 or 40
+=============================================== ================================ ============== ===========
 
-The lane's cycle-exact schedule is given in the lane schedule section.
+The h triple is set by the SATD unit, which takes one 4x4 block a cycle, six blocks per four rows.
+The other groups are set by their plane reads, one row a cycle.
+A quarter pair reads 40 rows when its two candidates have different integer parts ``iy``.
+
+.. include:: lane_schedule.rst
 
 Decision
 ~~~~~~~~
@@ -278,12 +371,13 @@ With T the cycle in which the last half-pel SATD term enters its accumulator:
 
 * T+1: the accumulator holds the final SATD and drives ``cand_satd``.
 * T+2: the hub's sum register captures the lanes' SATDs plus the candidate's rate.
-* T+3: compare and update; the running best drives ``pick_*``.
+* T+3: compare and update. The running best drives ``pick_*``.
 * T+4: the lane's pick register. T+5: first quarter-pel address register.
 * T+6: macro access. T+7: read data registered.
 
 In ``quad`` mode the lane's own cost unit decides, and the first quarter-pel read data is registered at T+6.
-The bound is 9 cycles, and an RTL assertion in the lane checks it on every run.
+The bound is 9 cycles, and an RTL assertion in the lane checks it in all runs.
+The sum at T+2 and the path from the running best to the lane's pick register are the only lane port paths with logic between the wire and the capturing register.
 
 Top
 ---
@@ -312,26 +406,81 @@ port              dir   bits  edge    use
 ``res_ready``     in    1     east    result taken
 ``res_data``      out   64    east    result word
 ``scan_en``       in    1     south   scan shift enable
-``scan_in``       in    40    south   scan chains; 8q to 8q+7 for lane q, 32 to 37 top core, 38 and 39 top fabric
+``scan_in``       in    40    south   scan chains (below)
 ``scan_out``      out   40    south
 ================= ===== ===== ======= ============================================
+
+Scan chains ``8q`` to ``8q + 7`` belong to lane ``q``, chains 32 to 37 to the top's ``core_clk`` registers and chains 38 and 39 to its ``fabric_clk`` registers.
+
+Command decoder
+~~~~~~~~~~~~~~~
+
+The decoder takes the header and the PU words of a job, applies the reject rules and places the decoded job in a queue of two.
+``cmd_ready`` is low while the queue is full.
+For each PU of a good job it computes ``c0``, ``r0`` and the footprint skip of each of the PU's lanes.
 
 Window store
 ~~~~~~~~~~~~
 
 Eight 256x64 macros form two windows, A and B, of two pairs each, used in turn by consecutive jobs.
 Within a window, row ``r`` lies in pair ``r mod 2``, and its 8-sample group ``g`` (0 to 9) in the pair's macro ``g mod 2`` at address ``5 * floor(r / 2) + floor(g / 2)``.
-A reference beat is written to both macros of one pair at one address.
-A footprint beat reads both macros of one pair at their own addresses, so it can start on any 8-sample group.
-Each pair serves one lane's beat a cycle, so the crossbar feeds two lanes a cycle.
+Reference beat ``k`` of row ``r`` holds groups ``2k`` and ``2k + 1``, so it is written to both macros of one pair at the one address ``5 * floor(r / 2) + k``.
+
+A footprint beat covers groups ``g0 + 2k`` and ``g0 + 2k + 1`` with ``g0 = floor(c0 / 8)``.
+It reads both macros of one pair, each at its own address, so it can start on any group.
+For ``g0 = 5`` the last beat of a row reads group 10, which lies outside the window. That read stays within the macro (address at most 200) and returns don't-care data that the lane discards.
+
+Window writer and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window writer pops the reference FIFO and writes the next window's macros, one beat a cycle at most.
+It stalls while that window is still being read for an earlier job, and the FIFO then fills and drops ``ref_tready``.
+A window ends at ``ref_tlast``. A ``ref_tlast`` before beat 400 ends a bad window. A window with no ``ref_tlast`` on beat 400 is bad, and the writer discards beats up to and including the next ``ref_tlast``.
+Each complete or bad window goes to the next job in order.
+After any reset the writer discards beats up to and including the next ``ref_tlast`` before it writes a window.
+
+The crossbar streams each lane's 120 footprint beats from the current window, rows in order.
+Each pair gives one beat a cycle, so the two pairs serve two lanes a cycle and each lane gets one beat in two cycles.
+A lane's rows alternate between the pairs every three beats.
+Two lanes served in the same cycles whose ``r0`` have the same parity are offset by three beats, so they do not want the same pair.
+The window is released when the last footprint beat of the job has been read.
+
+Dispatcher and source routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatcher takes the next decoded job when all four lanes are idle (``blk_ready``) and its window is complete.
+It sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
+Source beat ``b`` holds CTU row ``floor(b / 4)`` and 16-sample column group ``b mod 4``, and goes to lane ``2 * floor(row / 32) + floor((b mod 4) / 2)``.
+So lanes 0 and 1 take beats 0 to 127 and lanes 2 and 3 take beats 128 to 255, two beats at a time.
+``src_ready`` is high only while the lane that the next beat goes to can take it.
+
+``blk_start`` goes to each lane in ``quad`` mode as soon as it is loaded, and to the lanes of each PU together in merged modes, once all of them have raised ``blk_loaded``.
+
+Cost merge
+~~~~~~~~~~
+
+In merged modes the cost merge takes the lanes' ``cand_satd`` straight from the lane ports.
+For each candidate it adds the SATDs of the PU's lanes and the candidate's rate cost, which it has computed from the PU's vector, predictor and ``lambda`` before the candidate arrives.
+It keeps the running best with the legality and tie rules above, drives ``pick_*`` to the PU's lanes after index 8, and passes the PU's result to the formatter after index 16.
+
+Result formatter
+~~~~~~~~~~~~~~~~
+
+The formatter writes one word per PU in PU order, jobs in command order.
+Quad results come from the lanes' ``res_*`` ports, merged results from the cost merge and error words from the decoder or the window writer.
+While ``res_ready`` is low the formatter holds its word and stops taking lane and merge results, which holds the lanes after their last candidate.
 
 Reference FIFO
 ~~~~~~~~~~~~~~
 
 An asynchronous FIFO of eight 129-bit entries (data and ``tlast``) with Gray-coded pointers carries the reference stream into ``core_clk``.
+Its storage is flip-flops. Its write side and the AXI4-Stream port are the only logic on ``fabric_clk``, with the fabric reset synchronizer.
 
 Clocks, resets and modes
 ------------------------
+
+Clocks
+~~~~~~
 
 ==================== ============ ========= ==========================
 clock                ``func``     ``shift`` uncertainty setup / hold
@@ -340,20 +489,194 @@ clock                ``func``     ``shift`` uncertainty setup / hold
 ``fabric_clk``       1,250 ps     10 ns     38 / 8 ps
 ==================== ============ ========= ==========================
 
-Both resets are asserted asynchronously and released through two flops (``fme_reset_sync``) in their own domain; every other register has a synchronous reset.
-Each reset is also synchronized into the other domain, so either one clears the whole reference FIFO.
-Reset forces every clock gate's enable on.
+The two clocks are asynchronous. Only the FIFO's pointers and the resets cross between them, through ``fme_sync`` and ``fme_reset_sync``.
+Full scan runs in ``shift`` mode with ``scan_en`` on every clock gate's test enable. There is no capture mode apart from ``func``.
+Every clock gate is an ``fme_clock_gate``.
+
+Resets
+~~~~~~
+
+Both resets are asserted asynchronously and released through two flops (``fme_reset_sync``) in their own domain. Every other register has a synchronous reset.
+Each synchronized reset is also carried into the other domain through a two-flop synchronizer, so either one clears the whole reference FIFO.
+Reset forces every clock gate's enable on, so gated registers see the edges that reset them.
 Every ready output is low while the logic behind it is in reset.
 
-After either reset the window writer discards beats up to and including the next ``ref_tlast``.
-A core reset alone abandons every job in flight, with no results.
-A fabric reset alone ends, with error results in job order, every accepted job whose window transfer to the lanes has not started; windows already being read are not affected.
-After any reset the host waits for the results of every job it still expects, sends the single ``ref_tlast`` beat, and restarts commands, source and windows at a job boundary.
+=================== ==================================================================== =====================================================================
+reset               effect on the core side                                              effect on the reference stream
+=================== ==================================================================== =====================================================================
+``core_rst_n``      every job in flight is abandoned with no results, the lanes and      the FIFO is cleared, and the writer discards beats up to and
+                    the command queue are cleared, and a result not yet taken is lost    including the next ``ref_tlast``
+``fabric_rst_n``    every accepted job whose window transfer to the lanes has not        the FIFO is cleared, and the writer discards beats up to and
+                    started ends with error words in job order, and jobs already         including the next ``ref_tlast``
+                    reading their window finish normally
+both                as ``core_rst_n``                                                    as either
+=================== ==================================================================== =====================================================================
 
-Each reset must be held low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk``.
+A job ended by a fabric reset consumes no window, and its source beats are still taken and dropped.
 
-Throughput
-----------
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
 
-Each lane refines its block in at most 1,600 cycles with every stream at full rate, so the engine covers one CTU reference every 1,600 cycles.
-The source sender must keep up during load: one beat a cycle on ``src_*``.
+A reset must be held long enough to reach all registers of both domains.
+We count edges of each clock, taking at most three register stages in the core reset's distribution (top, lane port and lane) and one in the fabric domain:
+
+=========================================================== ============================ ============================
+step                                                        ``core_rst_n`` low           ``fabric_rst_n`` low
+=========================================================== ============================ ============================
+own synchronizer output asserts                             at once                      at once
+distribution in own domain                                  3 core edges                 1 fabric edge
+clearing edge in own domain                                 1 core edge                  1 fabric edge
+two-flop crossing, with one edge of sampling uncertainty    3 fabric edges               3 core edges
+distribution in the other domain                            1 fabric edge                3 core edges
+clearing edge in the other domain                           1 fabric edge                1 core edge
+total                                                       4 core, 5 fabric (6.3 ns)    2 fabric, 7 core (6.6 ns)
+=========================================================== ============================ ============================
+
+A clock gate adds no edge. Its latch is transparent in the low phase, so the forced enable passes before the rising edge at which the reset is first seen low, and the gated register clears on that edge with the ungated ones.
+
+Each reset must therefore stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk`` (20 ns).
+This is three times the derived 6.6 ns, so the RTL can add a reset stage without a change of rule.
+After release, each domain leaves reset two edges after its synchronizer sees the pin high, and the other domain's copy follows up to three edges of its own clock later.
+``ref_tready`` rises only when both copies have released.
+
+Host restart rule
+~~~~~~~~~~~~~~~~~
+
+The host treats all transfers from the assertion of a reset onward as lost, including one in the cycle of assertion.
+
+* After a core reset, alone or with a fabric reset, no result of an earlier job will arrive. The host sends the single ``ref_tlast`` beat and restarts commands, source and windows with a whole job.
+* After a fabric reset alone, the host stops sending windows and new commands, completes the source beats of all commands already sent, and waits for the results of all of them. Those whose window was lost come back with the error flag. It then sends the single ``ref_tlast`` beat and restarts the failed jobs and the rest, with windows from a whole job.
+
+The host does not continue a window that a reset interrupted.
+
+Sizes and margins
+-----------------
+
+Memory occupancy
+~~~~~~~~~~~~~~~~
+
+============== ====== ================================================ ============ =========
+store          macro  contents                                         words used   occupancy
+============== ====== ================================================ ============ =========
+plane          m0     h3, h5, W0, W3 (160), v4 (33)                    193 of 256   75%
+plane          m1     h0, h6, W1 (120), v0, v2, v5 (99)                219 of 256   86%
+plane          m2     h2, h7, W2 (120), v1, v3, v6 (99)                219 of 256   86%
+plane          m3     h1, h4, h8, E (160), v7 (33)                     193 of 256   75%
+source         s0     32 rows x 4 words                                128 of 128   100%
+window         x8     40 row pairs x 5 words per macro                 200 of 256   78%
+============== ====== ================================================ ============ =========
+
+The plane store uses 824 of its 1,024 words (80%).
+Storing the hv plane as well (33 rows of nine words, 297 words more) would need 1,121 words, more than four macros hold, so hv is formed from h by the vertical stage while the diagonal candidates are scored.
+
+Write rates
+~~~~~~~~~~~
+
+* Plane store during load: six writes in six cycles to ``m1`` and ``m2`` (100%) and five to ``m0`` and ``m3`` (83%) for footprint rows 7 to 39, fewer before.
+* Source store during load: a lane takes two beats in every four source cycles while its half of the CTU streams (128 cycles), so its macro is written in each cycle of that half.
+* Window store: at most one reference beat a core cycle, each beat one pair at one address. The stream delivers at most 0.75 beats a core cycle (943 / 1,250), so a window takes at least 400 fabric cycles, 500 ns or 531 core cycles.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Per lane and block at ``FILTER_WIDTH`` = 16, with all streams at full rate:
+
+============== ============================================================================== ==========
+phase          work                                                                           cycles
+============== ============================================================================== ==========
+load           256 source beats at one a cycle, lanes 2 and 3 last, against 120 footprint     about 262
+               beats at one per two cycles (240), plus the last writes
+half           h triple 192, v pair 132, hv pairs 2 x 156, pipeline fill about 10              about 646
+decision       last half-pel SATD term to first quarter-pel read data registered              6 or 7
+quarter        four pairs of 156 or 160, pipeline fill about 10                               634 to 650
+result         last compare and result word                                                   about 20
+total                                                                                         1,568 to 1,585
+============== ============================================================================== ==========
+
+The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, so the margin is 15 to 32 cycles (1 to 2%).
+The lane may take the next job's block words once its last quarter-pel reads are issued, which hides the result phase and part of the pipeline drain.
+The lane schedule gives the cycle-exact figures, and the lane workload measures the largest interval between block starts.
+The plane store reads 256 bits a cycle (16 values of 16 bits), so ``FILTER_WIDTH`` above 16 gains nothing. Its usable range is 8 to 16.
+
+Source rate during load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The source store is read through the half and quarter phases, so a job's 256 source beats can only arrive during its load.
+The bound holds only when the host sends one source beat in each cycle that ``src_ready`` is high during load.
+Every cycle in which the sender falls behind lengthens the load of lanes 2 and 3, and so the block, by one cycle. A sender at half rate stretches the block by about 256 cycles.
+The reference stream must deliver each window before the previous job's lanes finish, which takes about a third of a job at full fabric rate.
+
+Logic budget
+~~~~~~~~~~~~
+
+A register-to-register path at SS has 943 ps less 28 ps of setup uncertainty and about 110 ps of clock-to-Q and setup, so 805 ps.
+The 5% derate takes about 36 ps on a 720 ps data path and about 48 ps on the unshared clock branches of launch and capture (5% of about 480 ps of insertion on each side).
+Logic depth is therefore budgeted against 720 ps.
+No arithmetic follows an SRAM read in the same cycle. The read is 218 ps at the typical view, 240 ps with a 10% derate for the missing slow view, plus the wire and the pair join into a register.
+
+Lane port budget
+~~~~~~~~~~~~~~~~
+
+The lane's constraints give 60% of the period (566 ps) to the outside of the lane for each port, in both directions, leaving 377 ps inside.
+A registered port needs only clock-to-Q and the wire to the pin inside the lane.
+The two paths with logic on the top side, ``cand_satd`` into the hub's sum register and the running best into the lane's pick register, must fit their 566 ps outside the lane with the wire across the spine, a five-operand carry-save add and a 24-bit add. The flat timing run across both levels checks their sums.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+=================================================== ============ ==========
+path                                                target       limit
+=================================================== ============ ==========
+top ``core_clk`` pin to a lane's clock pin          200 ps
+lane clock pin to any lane flop or macro            280 ps       350 ps
+top ``core_clk`` pin to any flop or macro           480 ps       590 ps
+=================================================== ============ ==========
+
+The top's tree balances the window macros and top flops to the lanes' flops at about 480 ps.
+A lane at its 350 ps limit still reaches 550 ps, inside the top limit.
+
+Area
+~~~~
+
+The estimate takes 0.36 um2 for a scan flop, 0.10 um2 for any other cell and 15% more for tree, repair and hold buffers.
+A 256x64 macro is 16.72 x 42.00 um (702 um2) and a 128x64 macro 16.72 x 21.60 um (361 um2).
+
+======= ============================================================ ================= ========================================
+level   cells                                                        macros            outline
+======= ============================================================ ================= ========================================
+lane    28,000, of them 7,000 flops with the line buffer, 5,300 um2   4 x 702 + 361     16,000 um2 at 53%, about 148 x 108 um
+top     17,000 with 3,500 flops, plus 3,000 SRAM hold buffers,        8 x 702           spine about 70 x 236 um
+        3,300 um2
+======= ============================================================ ================= ========================================
+
+The lane holds 8,470 um2 of cells and macros, which gives the 53% utilization in 16,000 um2.
+The spine holds 8,920 um2 in 16,520 um2 (54%).
+
+Floorplan
+---------
+
+The top outline is about 376 x 236 um (1.59:1).
+The four lanes sit in a 2x2 array with a plain horizontal channel of 10 um between the rows.
+A vertical spine of about 70 um between the columns holds the window store and the shared logic.
+
+* The spine holds, north to south, the reference pins and ``fme_ref_fifo``, window A (2 x 2 macros), the hub at the channel's height (decoder, dispatcher, crossbar registers, cost merge and result formatter) and window B (2 x 2 macros).
+* In each window the left column of macros is mirrored (MY) and the right is R0, so both face a pin channel of about 24 um where each pair's word joins.
+* ``cmd_*``, ``src_*`` and ``core_rst_n`` are spread along the west edge and reach the hub over the western lanes on M6 and M7 and along the channel. ``res_*`` leave the same way to the east edge. The clocks, ``fabric_rst_n`` and ``ref_*`` enter the north edge at the spine. The scan ports are on the south edge.
+* The lane is laid out once with its ports on its west edge and its clock pin at the south end of that edge. ``u_lane1`` is placed R0, ``u_lane0`` MY, ``u_lane3`` MX and ``u_lane2`` R180, so each lane faces the spine with its clock pin next to the hub.
+* Inside the lane the four plane macros form an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, and the group's data leaves through the gap between its rows. The filter array sits beside the plane group, then the SATD tree, then the sequencer, cost unit and port registers at the west edge.
+* No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
+* The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power. The lane's grid has M1 and M2 rails and M5 straps over the macros, and the top's M8 and M9 mesh drops onto the lane's M5 pins.
+* Static IR drop is shared out as 1.8% for the top and 0.7% for the lane, with 2.6 mW for each 256x64 and 1.4 mW for each 128x64 at full access.
+* Clock nets route on M4 and M5 in the lane and on M6 and M7 at the top, at double width and spacing.
+
+Verification
+------------
+
+The reference model and its case generator are in ``model/``.
+Its self-test (``make -f model.mk model-test``) checks the filters against a direct HEVC formulation, the Exp-Golomb lengths against written codes, a still block in each mode, and each lane's words against a decision rebuilt from them alone.
+``make -f model.mk cases`` regenerates the cases in ``tests/cases/``, where their format and list are described.
+
+* The lane bench drives the block, footprint, source and pick ports as the top would and checks every candidate and result word. Its workload run prints ``FIGURE block_cycles``, the longest interval between consecutive block starts at full rate, and ``FIGURE filter_width``.
+* The top bench runs the whole engine as the host. Its workload run covers all three shape modes at full rate, prints ``FIGURE ctu_cycles``, the longest interval between the last result words of consecutive jobs after the first, and ``FIGURE filter_width``, and gives the activity for power.
+* The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a FIFO transfer, and with an access in the first cycle after release.
+* RTL assertions in the lane check the plane read latency (at most 3 cycles) and the decision latency (at most 9). A measurement testbench also observes both and prints the largest of each.

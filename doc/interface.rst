@@ -1,0 +1,206 @@
+Bideford-FME interface specification
+====================================
+
+The engine has three input streams and one output stream at the top, and the lane has the ports that the top drives into each of its four copies.
+This note gives what is seen at the ports of both levels and what happens wherever two requests can meet on one address or resource.
+The algorithm, the packet formats and the memory layouts are in the Bideford-FME specification.
+
+Handshakes
+----------
+
+The ``valid``/``ready`` ports follow one rule.
+A word moves on a rising edge of the port's clock at which both ``valid`` and ``ready`` are high.
+An output ``valid`` of the engine does not wait for ``ready``, and once high it stays high with its data unchanged until the word moves.
+The engine takes an input word only on the edge of a transfer, so it puts no condition on the input between transfers.
+No port takes a transfer while the logic behind it is in reset.
+
+Top ports
+---------
+
+All ports are on ``core_clk`` apart from the reference stream.
+The reset value is the value held while the port's domain is in reset.
+
+================= ===== ===== ============== ======= ===============================================================
+port              dir   bits  clock          reset   meaning
+================= ===== ===== ============== ======= ===============================================================
+``core_clk``      in    1                            core clock, 943 ps
+``fabric_clk``    in    1                            reference clock, 1,250 ps, asynchronous to ``core_clk``
+``core_rst_n``    in    1     async                  core reset, active low
+``fabric_rst_n``  in    1     async                  fabric reset, active low
+``cmd_valid``     in    1     ``core_clk``           command word valid
+``cmd_ready``     out   1     ``core_clk``   0       decoder takes the word
+``cmd_data``      in    64    ``core_clk``           header or PU word
+``src_valid``     in    1     ``core_clk``           source beat valid
+``src_ready``     out   1     ``core_clk``   0       dispatcher takes the beat
+``src_data``      in    128   ``core_clk``           16 source samples
+``ref_tvalid``    in    1     ``fabric_clk``         window beat valid
+``ref_tready``    out   1     ``fabric_clk`` 0       FIFO takes the beat
+``ref_tdata``     in    128   ``fabric_clk``         16 window samples
+``ref_tlast``     in    1     ``fabric_clk``         last beat of a window
+``res_valid``     out   1     ``core_clk``   0       result word valid
+``res_ready``     in    1     ``core_clk``           host takes the word
+``res_data``      out   64    ``core_clk``   0       result word
+``scan_en``       in    1     both                   shift enable, low in ``func``
+``scan_in``       in    40    both                   chain inputs
+``scan_out``      out   40    both                   chain outputs
+================= ===== ===== ============== ======= ===============================================================
+
+Command
+~~~~~~~
+
+A job is a header word and one PU word for each PU of its mode.
+The words of a job may come with gaps, and ``cmd_ready`` may fall between any two words.
+``cmd_ready`` is high while the decoder has room. The decoder holds up to two decoded jobs besides the job the lanes are running, and takes no header of a third.
+A job with a reject reason is taken like any other and answered with error words in its place.
+
+Source
+~~~~~~
+
+Each job, rejected or not, takes exactly 256 source beats, in CTU raster order.
+``src_ready`` is high only while the lane that the next beat goes to can take it, during the load of the job at the head of the dispatcher.
+The source of a rejected job is taken and dropped once the source of the job before it has been taken.
+To hold the cycle bound the host must send one beat in each cycle in which ``src_ready`` is high.
+
+Reference stream
+~~~~~~~~~~~~~~~~
+
+The port is an AXI4-Stream receiver on ``fabric_clk`` with ``tvalid``, ``tready``, ``tdata`` and ``tlast`` only. Every byte of a beat is valid.
+A good window is 400 beats with ``ref_tlast`` on beat 400 and nowhere else.
+``ref_tready`` is low while the FIFO is full and while either domain is in reset, and rises only after both have released.
+The first beat after each reset must be a single beat with ``ref_tlast`` set, which is discarded.
+
+Results
+~~~~~~~
+
+The engine returns one word per PU, PUs in index order and jobs in command order.
+``res_valid`` stays high with ``res_data`` unchanged until ``res_ready`` takes the word.
+``res_ready`` may stay low for any time. The engine then stops, and no word is lost or reordered.
+
+Scan
+~~~~
+
+In ``shift`` mode ``scan_en`` is high and each chain shifts one bit a cycle of its clock, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 37 are clocked by ``core_clk`` and chains 38 and 39 by ``fabric_clk``.
+``scan_en`` is low in ``func``.
+
+Lane ports
+----------
+
+All lane ports are on ``core_clk``.
+``rst_n`` is synchronous, and the outputs take their reset values on the first edge at which it is low.
+
+================== ===== ===== ======= =====================================================================
+port               dir   bits  reset   meaning
+================== ===== ===== ======= =====================================================================
+``core_clk``       in    1             clock
+``rst_n``          in    1             synchronous reset, active low
+``blk_valid``      in    1             block job word valid
+``blk_ready``      out   1     0       lane takes a block job word
+``blk_data``       in    64            word 0, then word 1
+``blk_loaded``     out   1     0       footprint and source stored, waiting for ``blk_start``
+``blk_start``      in    1             one-cycle pulse that starts the half-pel phase
+``win_valid``      in    1             footprint beat valid
+``win_data``       in    128           footprint beat
+``src_valid``      in    1             source beat valid
+``src_ready``      out   1     0       lane takes the beat
+``src_data``       in    128           16 samples of one block row
+``cand_valid``     out   1     0       one cycle for each candidate
+``cand_index``     out   5     0       candidate index, 0 to 16
+``cand_satd``      out   21    0       the candidate's SATD over the quadrant
+``pick_valid``     in    1             half-pel winner valid (merged modes)
+``pick_index``     in    4             half-pel winner, 0 to 8
+``res_valid``      out   1     0       lane result valid (quad mode)
+``res_ready``      in    1             result taken
+``res_data``       out   64    0       vector in bits 31:0, cost in bits 55:32
+``scan_en``        in    1             shift enable
+``scan_in``        in    8             chain inputs
+``scan_out``       out   8             chain outputs
+================== ===== ===== ======= =====================================================================
+
+Block job
+~~~~~~~~~
+
+A job starts with two block job words, word 0 first.
+``blk_ready`` is high while the lane is idle and falls after the second word.
+The lane may raise it again for the next job once its last quarter-pel reads are issued. It takes no third word while a job is loading or running its passes.
+
+Footprint
+~~~~~~~~~
+
+The footprint is 120 beats, footprint row 0 to 39, three beats a row.
+``win_valid`` has no ready, so the lane must take each beat.
+Beats come only after the second block job word, at most one every two cycles, and the first can come in the cycle after that word moves.
+
+Source
+~~~~~~
+
+The source block is 64 beats, block row 0 to 31, two beats a row.
+``src_ready`` is high only during load, from the cycle after the second block job word, and only while the lane has room for the beat.
+Footprint and source beats may interleave in any way.
+
+Start
+~~~~~
+
+``blk_loaded`` rises when all footprint, plane and source words of the job are written, and falls in the cycle after ``blk_start``.
+The lane starts its half-pel phase on the ``blk_start`` pulse and ignores a pulse while ``blk_loaded`` is low.
+Lanes started in the same cycle with the same job emit their candidates in the same cycles.
+
+Candidates
+~~~~~~~~~~
+
+Each job gives exactly 17 cycles with ``cand_valid`` high, with ``cand_index`` 0 to 16 in order, whatever the mode.
+``cand_satd`` is the quadrant's SATD of that candidate, legal or not.
+The port has no ready, and the gaps between candidates are set by the lane schedule.
+
+Pick
+~~~~
+
+In merged modes the cost merge drives ``pick_valid`` high for one cycle with ``pick_index`` the PU's half-pel winner.
+It does so two cycles after the cycle in which ``cand_valid`` carries index 8 (T+3 in the specification's Decision section).
+The lane takes it in that cycle or any later one and starts its quarter-pel phase from it. A later pick delays the quarter-pel phase by the same number of cycles.
+In ``quad`` mode the lane ignores ``pick_*``.
+
+Lane result
+~~~~~~~~~~~
+
+In ``quad`` mode the lane raises ``res_valid`` once, after index 16, and holds it with ``res_data`` until ``res_ready``.
+In merged modes it gives no result.
+
+Where requests meet
+-------------------
+
+================================================= =====================================================================================
+meeting                                           outcome
+================================================= =====================================================================================
+window read against the next window's write       Consecutive jobs use windows A and B in turn. The writer does not write the window that a job is reading. It stalls until the job's last footprint beat has been read, the FIFO fills and ``ref_tready`` falls. No beat is lost.
+two lanes on one window pair                      Each pair gives one beat a cycle. The crossbar serves two lanes a cycle, one on each pair, and offsets two lanes of the same ``r0`` parity by three beats, so two requests do not meet on a pair.
+reference FIFO full                               ``ref_tready`` is low and the sender holds its beat.
+reference FIFO empty                              The writer waits. A push and a pop in one cycle are both taken when the FIFO is neither full nor empty before them.
+source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low outside load.
+plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r are made while row r + 1 arrives, in the order of the lane schedule.
+plane store reads in the passes                   Every row read of a pass finds its words in different macros (the specification's table of reads by strip), so no two reads meet on a macro.
+results back-pressure                             With ``res_ready`` low the formatter holds its word. Lane results and merge results wait behind it, the lanes hold after their last candidate, the dispatcher starts no job, and then the decoder queue fills and ``cmd_ready`` and ``src_ready`` fall. The cycle at which each stalls is free. No word is lost or reordered.
+command while busy                                The decoder takes commands while its two-job queue has room. With the queue full ``cmd_ready`` is low until the dispatcher takes the next job.
+command, source and window of one job             Their order is free. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must not make one stream wait for another.
+block job words while the lane is busy            ``blk_ready`` is low, and the dispatcher holds the words.
+pick in the cycle of a later candidate            The pick comes after index 8 and before the quarter-pel phase, so it meets no other candidate of its job.
+rejected job between good jobs                    Its window and 256 source beats are consumed in their places, and its error words leave between the results of its neighbours.
+reset during a transfer                           The transfer is void, in the cycle of assertion too. Every ready output is low from the first edge at which its domain sees the reset, the engine takes nothing until the reset is released, and the host follows the restart rule of the specification's Resets section.
+transfer in the first cycle after reset           Taken in the first cycle in which the ready output is high again. ``cmd_ready``, ``src_ready`` and ``blk_ready`` rise when the core domain leaves reset, and ``ref_tready`` when both domains have.
+================================================= =====================================================================================
+
+Timing at the ports
+-------------------
+
+================= =================== ======================================================================
+interface         edge                budget in ``func``, from the mean clock arrival at the registers
+================= =================== ======================================================================
+command           west                400 ps, inputs and outputs
+source            west                430 ps
+reference stream  north               560 ps of 1,250
+results           east                450 ps
+scan              south               shift only, 10 ns
+lane ports        lane's west edge    60% of 943 ps outside the lane, both directions
+================= =================== ======================================================================
+
+All top ports are registered in the top, and all lane ports inside the lane apart from ``cand_satd`` (driven by the accumulator) and ``pick_*`` (captured by the lane's pick register).
