@@ -2,9 +2,10 @@ Bideford-FME design review
 ==========================
 
 The implementation plan was reviewed before any design work, by working concrete cases through it and recomputing its budgets.
-Each finding below comes with the case that fails, and the plan was fixed before the RTL was started.
-The last five rows are further cases that the specification and the reference model settle.
-No requirement was eased.
+Each finding below comes with the case that fails.
+Rows 1 to 16 were fixed in the plan before the RTL was started, and rows 17 to 21 are further cases that the specification and the reference model settle.
+Rows 22 to 33 come from a second review, of the specification, done the same way, and each is settled in the specification and, where it changes the expected results, in the model and the cases.
+No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
 
@@ -122,3 +123,63 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - lesser
      - The decoder rejects such a job.
      - ``top test=reject``, ``top test=mv_limits``
+   * - 22
+     - For the hv candidates 5 to 8 (phases (2, 2)) a footprint of 0 and 255 in the sign pattern of the taps gives a vertical sum of 2,121,600 and ``L`` = 33,150, which a 22-bit sum and a 16-bit ``L`` wrap, so the sample comes out 0 instead of 255.
+     - serious
+     - The vertical sum is 23 bits and ``L`` 17 bits, signed. Only (2, 2) needs them, and the h and v planes stay 16-bit. The model stops on any value beyond these widths.
+     - ``lane test=winners`` (four lanes on the extreme pattern, whose cand words change with a 16-bit ``L``), model self-test
+   * - 23
+     - A fabric reset alone left open which windows survive, what becomes of windows still owed (those of rejected jobs already answered included) and when a job counts as accepted, so after the restart a window could bind to the wrong job, and a host waiting for results could wait forever.
+     - serious
+     - A job is accepted when its last command word is taken. The core side carries on, discards every window not being read, cancels every window owed and ends with error words every job begun before it saw the reset whose window transfer has not started. Those jobs take their source and no window. The host finishes packets and source in progress, waits for every result, sends the ``ref_tlast`` beat and re-sends the failed jobs in order.
+     - ``top test=fabric_reset``, ``top test=both_resets``
+   * - 24
+     - The specification did not derive the clock, power and port figures that the layout and the constraints must meet, and did not mark the figures that rest on the typical-only SRAM views.
+     - serious
+     - Clock tree, power grid and port budget sections: 240 ps from the top pin to a lane clock pin (target 200), 15.75 mV per rail shared as 11.34 mV for the top and 4.41 mV for the lane, inside budgets of 515, 485, 652 and 465 ps with every ready output at its interface's budget, 566 ps outside each lane port. SRAM-based figures are estimates, and the flow derates the macros by 10%.
+     - lane placement, top placement, first full sign-off
+   * - 25
+     - The 1,600-cycle bound did not say what is measured. A single job's latency from command to results includes the window transfer (about 530 core cycles) and cannot be held to it.
+     - lesser
+     - The bound is the interval between consecutive result groups in steady state with every stream at full rate. A single job's latency is not bounded.
+     - ``top test=workload`` (``ctu_cycles``), ``lane test=workload`` (``block_cycles``)
+   * - 26
+     - In ``whole`` mode with ``d`` = (0, 0), ``r0`` is 4, 4, 36 and 36, so four lanes started together all need window pair 0 in the same cycles.
+     - lesser
+     - The crossbar serves at most one lane on each pair in a cycle, lanes 0 and 1 in even cycles and lanes 2 and 3 in odd ones, and starts lane 1 or 3 one footprint row (six cycles) late when its first row has its partner's parity.
+     - ``top test=workload``, ``top test=range``
+   * - 27
+     - With ``c0`` = 40 the last beat of each footprint row reads group 10, which does not exist. For rows 78 and 79 that is address 200 of macro 0, which is never written.
+     - lesser
+     - That macro is not enabled on that beat, and the lane ignores the eight samples.
+     - ``top test=range`` (quad PUs at ``c0`` and ``r0`` = 40), ``lane test=align``
+   * - 28
+     - A window transfer to the lanes that starts before the window's last beat is checked can feed the lanes a window that then turns out bad.
+     - lesser
+     - A transfer starts only after the whole window has been written and checked (400 beats ending in ``ref_tlast``).
+     - ``top test=window_errors``
+   * - 29
+     - The claim that a still block returns its exact integer vector fails when the predictor differs. On a flat block with ``mv`` = (4, 0), ``mvp`` = (2, 0) and ``lambda`` = 16, index 1 costs 2 against 6 for index 0.
+     - lesser
+     - The specification states that it holds only when the predictor equals the vector or ``lambda`` is 0, and gives the counter-example.
+     - model self-test, ``lane test=winners`` (still block with the predictor at the vector)
+   * - 30
+     - A reserved-mode job has no PUs, and the number of error words it returns was not given.
+     - lesser
+     - Exactly one error word, with PU index 0.
+     - ``top test=reject``
+   * - 31
+     - In ``halves`` mode the two PUs are decided in the same cycles, which one merge unit with one sum register cannot do.
+     - lesser
+     - Two merge units, one for each PU, each with its own sum register, running best and pick outputs. In ``whole`` mode one decision serves all four lanes.
+     - ``top test=workload``, ``lane test=merged``
+   * - 32
+     - The source of a job is held off (``src_ready`` low) until its command has been accepted and the job dispatched, so a host that waits for the source to move before it sends the command deadlocks.
+     - lesser
+     - The specification and the interface specification state that the host sends commands independently of the source stream.
+     - ``top test=backpressure``, ``top test=bursty_source``
+   * - 33
+     - The requirements list an hv plane among the plane store's contents, but storing it needs 1,121 of the 1,024 words, and ``L`` at (2, 2) does not fit a 16-bit value.
+     - lesser
+     - Recorded as a departure from the requirements. The vertical stage forms hv from the h plane while candidates 5 to 8 are scored.
+     - ``lane test=winners`` (winners 5 to 8)

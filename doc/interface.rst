@@ -51,14 +51,16 @@ Command
 A job is a header word and one PU word for each PU of its mode.
 The words of a job may come with gaps, and ``cmd_ready`` may fall between any two words.
 ``cmd_ready`` is high while the decoder has room. The decoder holds up to two decoded jobs besides the job the lanes are running, and takes no header of a third.
-A job with a reject reason is taken like any other and answered with error words in its place.
+A job is accepted when its last command word is taken.
+A job with a reject reason is taken like any other and answered with error words in its place, one for each PU of its mode and exactly one, with PU index 0, for the reserved mode.
 
 Source
 ~~~~~~
 
 Each job, rejected or not, takes exactly 256 source beats, in CTU raster order.
 ``src_ready`` is high only while the lane that the next beat goes to can take it, during the load of the job at the head of the dispatcher.
-The source of a rejected job is taken and dropped once the source of the job before it has been taken.
+So the source of a job is held off until its command has been accepted and the job dispatched, and the host must send commands without waiting for the source stream, or the two deadlock.
+The source of a rejected job, or of a job ended by a fabric reset, is taken and dropped once the source of the job before it has been taken.
 To hold the cycle bound the host must send one beat in each cycle in which ``src_ready`` is high.
 
 Reference stream
@@ -68,6 +70,7 @@ The port is an AXI4-Stream receiver on ``fabric_clk`` with ``tvalid``, ``tready`
 A good window is 400 beats with ``ref_tlast`` on beat 400 and nowhere else.
 ``ref_tready`` is low while the FIFO is full and while either domain is in reset, and rises only after both have released.
 The first beat after each reset must be a single beat with ``ref_tlast`` set, which is discarded.
+After a fabric reset alone the host sends that beat only when the results of every accepted job have returned, as the specification's Host restart rule section requires.
 
 Results
 ~~~~~~~
@@ -130,6 +133,8 @@ Footprint
 The footprint is 120 beats, footprint row 0 to 39, three beats a row.
 ``win_valid`` has no ready, so the lane must take each beat.
 Beats come only after the second block job word, at most one every two cycles, and the first can come in the cycle after that word moves.
+The top may hold a lane's first beat back by one footprint row (six cycles) to keep two lanes off one window pair.
+For ``c0`` = 40 the last beat of each row carries window columns 72 to 87. Columns 80 to 87 are undefined (X in simulation), and the lane must not let them reach any result.
 
 Source
 ~~~~~~
@@ -173,34 +178,42 @@ Where requests meet
 meeting                                           outcome
 ================================================= =====================================================================================
 window read against the next window's write       Consecutive jobs use windows A and B in turn. The writer does not write the window that a job is reading. It stalls until the job's last footprint beat has been read, the FIFO fills and ``ref_tready`` falls. No beat is lost.
-two lanes on one window pair                      Each pair gives one beat a cycle. The crossbar serves two lanes a cycle, one on each pair, and offsets two lanes of the same ``r0`` parity by three beats, so two requests do not meet on a pair.
+window transfer against a window still arriving   A window is transferred to the lanes only after its last beat has been written and the window checked (400 beats ending in ``ref_tlast``). The dispatcher waits for that, so a transfer never reads a partly written window.
+two lanes on one window pair                      Each pair gives one beat a cycle, and the crossbar serves at most one lane on each pair in a cycle. Lanes 0 and 1 share the even cycles and lanes 2 and 3 the odd ones. When the two lanes of a cycle have first rows of the same parity, lane 1 (or 3) starts one footprint row, six cycles, late, so the two always need opposite pairs. In merged modes the two lanes of a cycle share ``r0``, so lanes 1 and 3 always start late.
+footprint beat past the window edge               For ``c0`` = 40 the last beat of a row would read group 10, which does not exist. Its macro is not enabled, so nothing reads the unwritten address 200, and those eight samples are undefined for the lane.
 reference FIFO full                               ``ref_tready`` is low and the sender holds its beat.
 reference FIFO empty                              The writer waits. A push and a pop in one cycle are both taken when the FIFO is neither full nor empty before them.
 source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low outside load.
 plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r are made while row r + 1 arrives, in the order of the lane schedule.
 plane store reads in the passes                   Every row read of a pass finds its words in different macros (the specification's table of reads by strip), so no two reads meet on a macro.
+two merged PUs deciding at once                   In ``halves`` both PUs are decided in the same cycles by two merge units, each with its own sum register, running best and pick outputs. In ``whole`` both units add the same four SATDs and reach the same pick, and only the top unit passes a result.
 results back-pressure                             With ``res_ready`` low the formatter holds its word. Lane results and merge results wait behind it, the lanes hold after their last candidate, the dispatcher starts no job, and then the decoder queue fills and ``cmd_ready`` and ``src_ready`` fall. The cycle at which each stalls is free. No word is lost or reordered.
 command while busy                                The decoder takes commands while its two-job queue has room. With the queue full ``cmd_ready`` is low until the dispatcher takes the next job.
-command, source and window of one job             Their order is free. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must not make one stream wait for another.
+command, source and window of one job             Their order is free, but the source of a job is taken only after its command has been accepted and the job dispatched. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must send each stream without waiting for another, or they deadlock.
 block job words while the lane is busy            ``blk_ready`` is low, and the dispatcher holds the words.
 pick in the cycle of a later candidate            The pick comes after index 8 and before the quarter-pel phase, so it meets no other candidate of its job.
 rejected job between good jobs                    Its window and 256 source beats are consumed in their places, and its error words leave between the results of its neighbours.
-reset during a transfer                           The transfer is void, in the cycle of assertion too. Every ready output is low from the first edge at which its domain sees the reset, the engine takes nothing until the reset is released, and the host follows the restart rule of the specification's Resets section.
+core reset during a transfer                      Every transfer on every port is void from the cycle of assertion. Every ready output is low from the first edge at which its domain sees the reset, the engine takes nothing until the reset is released, and the host follows the specification's Host restart rule section.
+fabric reset alone during traffic                 Reference beats from the cycle of assertion are void and ``ref_tready`` is low until both domains have released. The command, source and result ports carry on. Windows not being read are discarded, windows still owed are cancelled, and every job whose first command word was taken before the core side saw the reset and whose window transfer has not started ends with error words, taking its source beats and no window (the specification's Resets section).
 transfer in the first cycle after reset           Taken in the first cycle in which the ready output is high again. ``cmd_ready``, ``src_ready`` and ``blk_ready`` rise when the core domain leaves reset, and ``ref_tready`` when both domains have.
 ================================================= =====================================================================================
 
 Timing at the ports
 -------------------
 
-================= =================== ======================================================================
-interface         edge                budget in ``func``, from the mean clock arrival at the registers
-================= =================== ======================================================================
-command           west                400 ps, inputs and outputs
-source            west                430 ps
-reference stream  north               560 ps of 1,250
-results           east                450 ps
-scan              south               shift only, 10 ns
-lane ports        lane's west edge    60% of 943 ps outside the lane, both directions
-================= =================== ======================================================================
+In ``func`` each interface has the budgets below, counted from the mean clock arrival at the port registers.
+The outside share is the delay the surrounding logic may use, and the inside share is what the engine may use after the setup uncertainty.
+Every port of an interface carries its budget in its own direction, so ``cmd_ready``, ``src_ready`` and ``ref_tready`` have the budgets of the valid and data inputs beside them, and ``res_ready`` those of ``res_valid`` and ``res_data``.
+
+================= ================== ====================== ==========
+interface         edge               outside                inside
+================= ================== ====================== ==========
+command           west               400 ps                 515 ps
+source            west               430 ps                 485 ps
+reference stream  north              560 ps of 1,250 ps     652 ps
+results           east               450 ps                 465 ps
+lane ports        lane's west edge   566 ps (60% of 943)    349 ps
+scan              south              shift only, 10 ns
+================= ================== ====================== ==========
 
 All top ports are registered in the top, and all lane ports inside the lane apart from ``cand_satd`` (driven by the accumulator) and ``pick_*`` (captured by the lane's pick register).

@@ -53,16 +53,25 @@ Phase 0 scales by 64, so a phase-0 stage followed by the shift of 6 passes the o
 
 The datapath widths follow from the tap sums (88 and -24 for phase 2, 80 and -16 for phases 1 and 3):
 
-============================ ========================== ===========
-value                        range                      signed bits
-============================ ========================== ===========
-``T``                        -6,120 to 22,440           16
-vertical sum before shift    -1,077,120 to 2,121,600    23
-``L``, both phases nonzero   -16,830 to 33,150          17
-``L``, one phase zero        -6,120 to 22,440           16
-============================ ========================== ===========
+================================== ========================== ===========
+value                              range                      signed bits
+================================== ========================== ===========
+``T``, phase 2                     -6,120 to 22,440           16
+``T``, phase 1 or 3                -4,080 to 20,400           16
+vertical sum before the shift      -1,077,120 to 2,121,600    23
+``L``, phases (2, 2)               -16,830 to 33,150          17
+``L``, other pairs                 -13,260 to 29,580          16
+================================== ========================== ===========
 
-The extremes are reached by a footprint of 0 and 255 in the sign pattern of the separable taps, so the clip must see the full 17-bit ``L``.
+The vertical sum is therefore carried in 23 bits and ``L`` in 17 bits, and the clip sees the full 17-bit ``L``.
+Only the pair (2, 2) needs the 17th bit. It is used by the hv candidates 5 to 8 alone, because a quarter-pel candidate never has both offsets at plus or minus 2.
+The h and v planes hold pairs with one phase zero, whose values fit 16 bits.
+
+The extremes are reached by a footprint of 0 and 255 in the sign pattern of the separable taps.
+For block sample (0, 0) of candidate 5 the taps of both stages fall on footprint rows and columns -4 to 3, tap ``k`` on row or column ``k - 4``.
+The rows of taps ``k`` = 1, 3, 4 and 6 hold 0, 255, 0, 255, 255, 0, 255, 0 in the eight tap columns, which gives ``T`` = 22,440.
+The rows of taps 0, 2, 5 and 7 hold the inverse, which gives ``T`` = -6,120.
+Then ``L`` = 33,150 and ``P`` = 255, where a 16-bit ``L`` would wrap to -32,386 and give ``P`` = 0.
 
 The h plane holds ``T`` at phase 2 with ``ix = 0``, so the value stored for column ``x`` is the sample at ``x + 1/2``.
 The candidate at ``ox = -2`` (``ix = -1``) reads it at column ``x - 1``.
@@ -108,7 +117,9 @@ index offset       index offset from (hx, hy)
 The integer position (index 0) is the initial best.
 A candidate replaces the best only if its cost is strictly lower, so ties keep the lower index.
 The half-pel winner is the best after index 8, and the result is the best after index 16.
-A still block whose integer vector is exact therefore returns that vector.
+A still block whose integer vector is exact (SATD 0) returns that vector when the predictor equals the vector or ``lambda`` is 0, because no other candidate then has a lower cost.
+Otherwise the rate can move it.
+On a flat block with ``mv`` = (4, 0), ``mvp`` = (2, 0) and ``lambda`` = 16, every SATD is 0, index 0 costs 6 and index 1 at (2, 0) costs 2, so index 1 wins.
 
 A candidate is legal when both components of its vector lie in -32,768 to 32,767 and both components of its MVD (vector minus predictor) lie in the same range.
 The MVD needs 17 bits.
@@ -130,6 +141,7 @@ reserved 3    none                           rejected
 In ``halves`` and ``whole`` the lanes of a PU start their half-pel phase in the same cycle and emit each candidate's SATD on ``cand_*`` in the same cycle.
 The cost merge adds them with the rate, keeps the running best and returns the half-pel winner on ``pick_*``.
 The lanes then score the quarter-pel candidates around that winner, and the merge makes the final decision.
+The two PUs of ``halves`` are decided at the same time by two merge units, one for each PU.
 
 Window and range rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -158,16 +170,19 @@ whole    0              -4 to +4         -4 to +4
 Every legal footprint has ``c0`` and ``r0`` from 0 to 40.
 The displacement is computed with at least 17 bits, because a vector and a window vector near opposite ends of their ranges differ by more than 16 bits can hold.
 
-A job is rejected, and all its result words carry the error flag, when:
+A job ends with error words, the error flag set in each of its result words, when:
 
 * its mode is reserved
 * a PU's integer vector has a component with bit 0 or bit 1 set
 * a PU's footprint leaves the window
 * a PU's integer vector has an MVD outside -32,768 to 32,767
-* its window is not exactly 400 beats ending in ``ref_tlast``, or was lost to a fabric reset
+* its window is not exactly 400 beats ending in ``ref_tlast``
+* a fabric reset alone reaches the core side after the job's first command word was taken and before its window transfer to the lanes started (see Resets)
 
-A rejected job still consumes its window (when one arrives for it) and its 256 source beats, and its error results leave in job order.
-A reserved-mode job returns one error word, with PU index 0.
+The decoder rejects a job for the first four reasons.
+A rejected job still consumes its window and its 256 source beats, and its error words leave in job order.
+A job ended by a fabric reset consumes its 256 source beats and no window.
+A reserved-mode job returns exactly one error word, with PU index 0.
 
 Packets and results
 -------------------
@@ -217,20 +232,24 @@ A window is 400 beats, row by row, five beats a row, with sample ``16k + i`` of 
 After every reset, power-up included, the host first sends one beat with ``ref_tlast`` set, which the window writer discards with all beats before it.
 
 The source stream carries the 64x64 CTU of each job in raster order, 256 beats, four a row, with sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k``.
-Source and window of a job may arrive in any order relative to each other and to the command.
+The three streams of a job are not tied to each other in time, but the source of a job is taken only after its command has been accepted and the job dispatched (``src_ready`` stays low until then).
+The host must therefore send commands without waiting for the source stream to move, or the two streams deadlock.
+Windows may run ahead of their commands by up to the two window buffers and the FIFO.
 
 Engine
 ------
 
 A job passes through the engine in five steps.
 
-#. The decoder parses the command into a job and checks it. It holds up to two decoded jobs.
+#. The decoder parses the command into a job and checks it. A job is accepted when its last command word is taken on the port. The decoder holds up to two decoded jobs.
 #. The window writer stores the job's window in window A or B, in turn, as it arrives through the reference FIFO. The next job's window is written while the current job runs.
-#. The dispatcher starts a job when all four lanes are idle and the job's window is complete. It sends each lane its two block job words, streams each lane's footprint through the crossbar and routes the source beats to the lanes.
+#. The dispatcher starts a job when all four lanes are idle and the job's window has been written and checked (400 beats ending in ``ref_tlast``). It sends each lane its two block job words, streams each lane's footprint through the crossbar and routes the source beats to the lanes. The window transfer to the lanes never starts on a partly written window.
 #. Each lane loads its footprint and source block, builds its half-pel planes, and raises ``blk_loaded``. The dispatcher then pulses ``blk_start`` to the lanes of each PU together, and the lanes score the seventeen candidates.
 #. In ``quad`` mode each lane decides alone and returns a lane result. In merged modes the cost merge decides. The result formatter writes one word per PU in job order.
 
 Each lane refines its block in at most 1,600 cycles with all streams at full rate, so the engine covers one CTU reference every 1,600 cycles.
+The bound applies to the interval between consecutive result groups (the last result words of consecutive jobs) in steady state, with the command, source, reference and result streams at full rate.
+The latency of a single job from its command to its results is not bounded, because it includes the window transfer (at least 400 fabric cycles, about 530 core cycles) and any wait on the host's streams.
 
 A rejected job skips steps 3 to 5. Its window is released as soon as it is complete, its source beats are taken and dropped, and its error words take its place in the result order.
 
@@ -276,7 +295,7 @@ The lane result holds the vector in bits 31:0 and the cost in bits 55:32, with z
 
 A lane takes the two block job words only while idle, then receives its footprint as 40 rows of three beats.
 Beat ``k`` of footprint row ``j`` holds window row ``r0 + j``, columns ``8 * floor(c0 / 8) + 16k`` to ``+15``, and the lane keeps columns ``c0`` to ``c0 + 39``.
-For ``c0 = 40`` the last beat of a row reaches past column 79, and those eight samples are don't-care.
+For ``c0 = 40`` the last beat of a row reaches past column 79. Those eight samples are undefined (the top does not read them), and the lane must ignore them.
 Its source block arrives as 64 beats, row by row, two beats a row.
 When both are stored the lane raises ``blk_loaded`` and waits for ``blk_start``.
 In ``quad`` mode the top answers at once. In merged modes it starts all the lanes of a PU together.
@@ -428,7 +447,9 @@ Reference beat ``k`` of row ``r`` holds groups ``2k`` and ``2k + 1``, so it is w
 
 A footprint beat covers groups ``g0 + 2k`` and ``g0 + 2k + 1`` with ``g0 = floor(c0 / 8)``.
 It reads both macros of one pair, each at its own address, so it can start on any group.
-For ``g0 = 5`` the last beat of a row reads group 10, which lies outside the window. That read stays within the macro (address at most 200) and returns don't-care data that the lane discards.
+For ``g0 = 5`` (``c0`` = 40) the last beat of a row would read group 10, which does not exist.
+Its macro (macro 0 of the pair, at address ``5 * floor(r / 2) + 5``) is not enabled on that beat, because for rows 78 and 79 that is address 200, which is never written.
+The eight samples of that half of the beat are undefined, and the lane ignores them.
 
 Window writer and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -437,18 +458,24 @@ The window writer pops the reference FIFO and writes the next window's macros, o
 It stalls while that window is still being read for an earlier job, and the FIFO then fills and drops ``ref_tready``.
 A window ends at ``ref_tlast``. A ``ref_tlast`` before beat 400 ends a bad window. A window with no ``ref_tlast`` on beat 400 is bad, and the writer discards beats up to and including the next ``ref_tlast``.
 Each complete or bad window goes to the next job in order.
+A window is checked when its last beat is written, and only a checked good window can be transferred to the lanes.
 After any reset the writer discards beats up to and including the next ``ref_tlast`` before it writes a window.
 
 The crossbar streams each lane's 120 footprint beats from the current window, rows in order.
 Each pair gives one beat a cycle, so the two pairs serve two lanes a cycle and each lane gets one beat in two cycles.
 A lane's rows alternate between the pairs every three beats.
-Two lanes served in the same cycles whose ``r0`` have the same parity are offset by three beats, so they do not want the same pair.
+In each cycle the crossbar serves at most one lane on each pair.
+Lanes 0 and 1 are served in even cycles and lanes 2 and 3 in odd cycles.
+When lane 1 has a first row ``r0`` of the same parity as lane 0, it starts one footprint row (three beats, six cycles) late, so the two need opposite row parities in every cycle, and likewise lane 3 against lane 2.
+In merged modes the two lanes of a cycle always share ``r0``, so lanes 1 and 3 always start late.
+For example, in ``whole`` mode with ``d`` = (0, 0) ``r0`` is 4, 4, 36 and 36, and without the delay all four lanes would start on pair 0.
+A late lane receives its last footprint beat at about cycle 246 of the load, before the source port finishes (256 cycles), so the delay does not lengthen the load.
 The window is released when the last footprint beat of the job has been read.
 
 Dispatcher and source routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes the next decoded job when all four lanes are idle (``blk_ready``) and its window is complete.
+The dispatcher takes the next decoded job when all four lanes are idle (``blk_ready``) and its window has been written and checked.
 It sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
 Source beat ``b`` holds CTU row ``floor(b / 4)`` and 16-sample column group ``b mod 4``, and goes to lane ``2 * floor(row / 32) + floor((b mod 4) / 2)``.
 So lanes 0 and 1 take beats 0 to 127 and lanes 2 and 3 take beats 128 to 255, two beats at a time.
@@ -460,8 +487,13 @@ Cost merge
 ~~~~~~~~~~
 
 In merged modes the cost merge takes the lanes' ``cand_satd`` straight from the lane ports.
-For each candidate it adds the SATDs of the PU's lanes and the candidate's rate cost, which it has computed from the PU's vector, predictor and ``lambda`` before the candidate arrives.
-It keeps the running best with the legality and tie rules above, drives ``pick_*`` to the PU's lanes after index 8, and passes the PU's result to the formatter after index 16.
+It holds two merge units, because the two PUs of ``halves`` are decided at the same time.
+Each unit has its own sum register, running best and pick outputs. The top unit drives the pick of lanes 0 and 1 and the bottom unit that of lanes 2 and 3.
+For each candidate a unit adds the SATDs of its PU's lanes and the candidate's rate cost, which it has computed from the PU's vector, predictor and ``lambda`` before the candidate arrives.
+It keeps the running best with the legality and tie rules above, drives ``pick_*`` after index 8, and passes the PU's result to the formatter after index 16.
+
+In ``whole`` mode one decision serves all four lanes.
+Both units add the same four SATDs, so they reach the same pick in the same cycle, and each pair of lanes takes its pick from a register of its own unit. Only the top unit passes a result.
 
 Result formatter
 ~~~~~~~~~~~~~~~~
@@ -501,18 +533,27 @@ Each synchronized reset is also carried into the other domain through a two-flop
 Reset forces every clock gate's enable on, so gated registers see the edges that reset them.
 Every ready output is low while the logic behind it is in reset.
 
-=================== ==================================================================== =====================================================================
-reset               effect on the core side                                              effect on the reference stream
-=================== ==================================================================== =====================================================================
-``core_rst_n``      every job in flight is abandoned with no results, the lanes and      the FIFO is cleared, and the writer discards beats up to and
-                    the command queue are cleared, and a result not yet taken is lost    including the next ``ref_tlast``
-``fabric_rst_n``    every accepted job whose window transfer to the lanes has not        the FIFO is cleared, and the writer discards beats up to and
-                    started ends with error words in job order, and jobs already         including the next ``ref_tlast``
-                    reading their window finish normally
-both                as ``core_rst_n``                                                    as either
-=================== ==================================================================== =====================================================================
+=================== ================================================================ ==========================================================
+reset               effect on the core side                                          effect on the reference stream
+=================== ================================================================ ==========================================================
+``core_rst_n``      every job in flight is abandoned with no results, the lanes,     the FIFO is cleared, and the writer discards beats up to
+                    the command queue and both windows are cleared, and a result     and including the next ``ref_tlast``
+                    not yet taken is lost
+``fabric_rst_n``    the core side carries on, and the jobs that depend on a lost     the FIFO is cleared, and the writer discards beats up to
+                    window end with error words (below)                              and including the next ``ref_tlast``
+both                as ``core_rst_n``                                                as either
+=================== ================================================================ ==========================================================
 
-A job ended by a fabric reset consumes no window, and its source beats are still taken and dropped.
+When the core side sees a fabric reset alone:
+
+* it discards every window that is not being read by a job, complete or partly written, whether or not a job has claimed it
+* it cancels every window still owed, including the window of a rejected job whose error words have already left
+* every job whose first command word was taken before that point, and whose window transfer to the lanes has not started, ends with error words in job order
+* those jobs still take their 256 source beats, and take no window
+* jobs whose window transfer has started finish normally
+
+A job whose packet was in progress is accepted, as always, when its last command word is taken, and it ends with error words like the others.
+Jobs whose first command word is taken later are bound to the windows that follow the next ``ref_tlast``.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -542,12 +583,22 @@ After release, each domain leaves reset two edges after its synchronizer sees th
 Host restart rule
 ~~~~~~~~~~~~~~~~~
 
-The host treats all transfers from the assertion of a reset onward as lost, including one in the cycle of assertion.
-
-* After a core reset, alone or with a fabric reset, no result of an earlier job will arrive. The host sends the single ``ref_tlast`` beat and restarts commands, source and windows with a whole job.
-* After a fabric reset alone, the host stops sending windows and new commands, completes the source beats of all commands already sent, and waits for the results of all of them. Those whose window was lost come back with the error flag. It then sends the single ``ref_tlast`` beat and restarts the failed jobs and the rest, with windows from a whole job.
-
+A core reset voids every transfer on every port from the cycle of assertion on, and a fabric reset every reference beat from the cycle of assertion on.
 The host does not continue a window that a reset interrupted.
+
+After a core reset, alone or with a fabric reset, the host waits for nothing, since no result of an abandoned job will arrive.
+It sends the single ``ref_tlast`` beat and restarts commands, source and windows at a job boundary.
+
+After a fabric reset alone the host must, in this order:
+
+#. stop sending commands and windows, and begin no command packet from the assertion on (a packet whose first word was taken in or before the cycle of assertion counts as in progress)
+#. finish any command packet and source transfer in progress
+#. send the source of every accepted job, including those that will end with error words
+#. wait for the results of every accepted job
+#. send the single ``ref_tlast`` beat
+#. re-send, in job order, every job that ended with error words (command, source and window), and then continue with new jobs and their windows
+
+A job that the decoder rejected is rejected again when it is re-sent, and it consumes the window sent with it.
 
 Sizes and margins
 -----------------
@@ -567,7 +618,10 @@ window         x8     40 row pairs x 5 words per macro                 200 of 25
 ============== ====== ================================================ ============ =========
 
 The plane store uses 824 of its 1,024 words (80%).
-Storing the hv plane as well (33 rows of nine words, 297 words more) would need 1,121 words, more than four macros hold, so hv is formed from h by the vertical stage while the diagonal candidates are scored.
+
+This departs from the Bideford-FME requirements, whose Function section lists an hv plane among the plane store's contents.
+We form hv from the h plane on the fly, in the vertical stage, while the diagonal candidates are scored.
+Storing it as well (33 rows of nine words, 297 words more) would need 1,121 of the 1,024 words (4,484 of 4,096 16-bit values), and ``L`` at phases (2, 2) needs 17 bits, which a 16-bit value cannot hold.
 
 Write rates
 ~~~~~~~~~~~
@@ -612,28 +666,32 @@ Logic budget
 A register-to-register path at SS has 943 ps less 28 ps of setup uncertainty and about 110 ps of clock-to-Q and setup, so 805 ps.
 The 5% derate takes about 36 ps on a 720 ps data path and about 48 ps on the unshared clock branches of launch and capture (5% of about 480 ps of insertion on each side).
 Logic depth is therefore budgeted against 720 ps.
-No arithmetic follows an SRAM read in the same cycle. The read is 218 ps at the typical view, 240 ps with a 10% derate for the missing slow view, plus the wire and the pair join into a register.
 
-Lane port budget
-~~~~~~~~~~~~~~~~
+No arithmetic follows an SRAM read in the same cycle. The read is 218 ps at the typical view, 240 ps with a 10% derate, plus the wire and the pair join into a register.
+The installed timing views of both SRAM macros (256x64 and 128x64) are typical only (TT), so every figure that rests on them is an estimate, and the flow derates the macros by 10% to stand in for the slow corner.
 
-The lane's constraints give 60% of the period (566 ps) to the outside of the lane for each port, in both directions, leaving 377 ps inside.
-A registered port needs only clock-to-Q and the wire to the pin inside the lane.
+Port budgets
+~~~~~~~~~~~~
+
+The budgets apply in ``func`` and count from the mean clock arrival at the port registers.
+The outside share is the requirements' input or output delay, and the inside share is what remains after it and the setup uncertainty.
+
+================ ================================================ ============== ======== ===========================
+interface        ports                                            outside        inside   derivation
+================ ================================================ ============== ======== ===========================
+command          ``cmd_valid``, ``cmd_data``, ``cmd_ready``       400 ps         515 ps   943 - 400 - 28
+source           ``src_valid``, ``src_data``, ``src_ready``       430 ps         485 ps   943 - 430 - 28
+reference        ``ref_tvalid``, ``ref_tdata``, ``ref_tlast``,    560 ps         652 ps   1,250 - 560 - 38
+                 ``ref_tready``
+results          ``res_valid``, ``res_data``, ``res_ready``       450 ps         465 ps   943 - 450 - 28
+lane ports       every lane port, both directions                 566 ps (60%)   349 ps   943 - 566 - 28
+================ ================================================ ============== ======== ===========================
+
+Every port of an interface carries its interface's budget in its own direction, so the ready outputs ``cmd_ready``, ``src_ready`` and ``ref_tready`` have the same budgets as the valid and data inputs beside them, and ``res_ready`` the same as ``res_valid`` and ``res_data``.
+Every top port is registered in the top, so the inside share holds one clock-to-Q or setup and the buffered wire between the pin and the hub, about 150 um from the west and east edges.
+
+A registered lane port needs only clock-to-Q and the wire to the pin inside the lane.
 The two paths with logic on the top side, ``cand_satd`` into the hub's sum register and the running best into the lane's pick register, must fit their 566 ps outside the lane with the wire across the spine, a five-operand carry-save add and a 24-bit add. The flat timing run across both levels checks their sums.
-
-Insertion delay
-~~~~~~~~~~~~~~~
-
-=================================================== ============ ==========
-path                                                target       limit
-=================================================== ============ ==========
-top ``core_clk`` pin to a lane's clock pin          200 ps
-lane clock pin to any lane flop or macro            280 ps       350 ps
-top ``core_clk`` pin to any flop or macro           480 ps       590 ps
-=================================================== ============ ==========
-
-The top's tree balances the window macros and top flops to the lanes' flops at about 480 ps.
-A lane at its 350 ps limit still reaches 550 ps, inside the top limit.
 
 Area
 ~~~~
@@ -665,18 +723,60 @@ A vertical spine of about 70 um between the columns holds the window store and t
 * The lane is laid out once with its ports on its west edge and its clock pin at the south end of that edge. ``u_lane1`` is placed R0, ``u_lane0`` MY, ``u_lane3`` MX and ``u_lane2`` R180, so each lane faces the spine with its clock pin next to the hub.
 * Inside the lane the four plane macros form an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, and the group's data leaves through the gap between its rows. The filter array sits beside the plane group, then the SATD tree, then the sequencer, cost unit and port registers at the west edge.
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
-* The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power. The lane's grid has M1 and M2 rails and M5 straps over the macros, and the top's M8 and M9 mesh drops onto the lane's M5 pins.
-* Static IR drop is shared out as 1.8% for the top and 0.7% for the lane, with 2.6 mW for each 256x64 and 1.4 mW for each 128x64 at full access.
-* Clock nets route on M4 and M5 in the lane and on M6 and M7 at the top, at double width and spacing.
+* The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
+
+Clock tree
+----------
+
+The requirements cap the insertion delay of ``core_clk`` at 590 ps from the top clock pin to any flop or macro and at 350 ps inside a partition.
+A lane may use its whole 350 ps, so the top's tree must reach each lane's clock pin within 590 - 350 = 240 ps.
+
+=================================================== ============ ==========
+path                                                target       limit
+=================================================== ============ ==========
+top ``core_clk`` pin to a lane's clock pin          200 ps       240 ps
+lane clock pin to any lane flop or macro            280 ps       350 ps
+top ``core_clk`` pin to any flop or macro           480 ps       590 ps
+=================================================== ============ ==========
+
+The targets put the lanes' flops at about 480 ps, and the top's tree balances the window macros and the top's own flops to them.
+The four lane clock pins face the hub, so the top's tree reaches them over short branches from the spine.
+Macro clock pins hang on the register tree.
+``fabric_clk`` drives only the FIFO's write side and its port, about 1,200 flops, and has no insertion limit beyond its timing.
+Clock nets route on M4 and M5 in the lane and on M6 and M7 at the top, at double width and spacing.
+
+Power grid and IR drop
+----------------------
+
+The lane's grid has M1 and M2 rails and M5 straps that cross the plane and source macros, whose supply pins are M4 bars, and the lane's supply pins are on M5.
+The top's M8 and M9 mesh drops through M7 and M6 onto the lanes' M5 pins and onto the top's own straps over the window macros.
+The top's feed points are its M9 straps.
+
+Static IR drop is limited to 2.5% of 0.63 V, 15.75 mV, on each rail.
+The drops of the two levels add along the path from the M9 straps to a lane cell, so the limit is shared out as 1.8% (11.34 mV) for the top and 0.7% (4.41 mV) for the lane.
+
+The IR analysis takes every macro at full access, 2.6 mW for each 256x64 and 1.4 mW for each 128x64:
+
+=============== =================== ========= ===============
+level           macros              power     current at 0.63 V
+=============== =================== ========= ===============
+lane            4 x 256x64, 128x64  11.8 mW   18.7 mA
+top             8 x 256x64          20.8 mW   33.0 mA
+engine          28 macros           68.0 mW   107.9 mA
+=============== =================== ========= ===============
+
+The cells' power comes from the activity of the top bench's workload run.
 
 Verification
 ------------
 
 The reference model and its case generator are in ``model/``.
-Its self-test (``make -f model.mk model-test``) checks the filters against a direct HEVC formulation, the Exp-Golomb lengths against written codes, a still block in each mode, and each lane's words against a decision rebuilt from them alone.
+Its self-test (``make -f model.mk model-test``) checks the filters against a direct HEVC formulation, the widths of ``L`` and the directed (2, 2) sample above, the Exp-Golomb lengths against written codes, a still block in each mode and the flat block that moves on rate, and each lane's words against a decision rebuilt from them alone.
+The model also stops on any ``T``, vertical sum or ``L`` beyond its width in the table above, so every generated case checks those widths.
 ``make -f model.mk cases`` regenerates the cases in ``tests/cases/``, where their format and list are described.
 
 * The lane bench drives the block, footprint, source and pick ports as the top would and checks every candidate and result word. Its workload run prints ``FIGURE block_cycles``, the longest interval between consecutive block starts at full rate, and ``FIGURE filter_width``.
+* The lane's ``winners`` case ends with the four lanes of a job whose window is tiled with the (2, 2) extreme pattern, lane 0 placed so that its candidate 5 meets the directed sample. Each lane's source is its hv candidate 5 to 8 exactly. With a 16-bit ``L`` the cand words of candidates 5 to 8 and the result of every one of these lanes change.
 * The top bench runs the whole engine as the host. Its workload run covers all three shape modes at full rate, prints ``FIGURE ctu_cycles``, the longest interval between the last result words of consecutive jobs after the first, and ``FIGURE filter_width``, and gives the activity for power.
 * The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a FIFO transfer, and with an access in the first cycle after release.
 * RTL assertions in the lane check the plane read latency (at most 3 cycles) and the decision latency (at most 9). A measurement testbench also observes both and prints the largest of each.

@@ -40,6 +40,11 @@ LANE_SOURCE_BEATS = BLOCK * BLOCK // 16
 VECTOR_MIN = -(1 << 15)
 VECTOR_MAX = (1 << 15) - 1
 
+# Datapath widths, signed
+HORIZONTAL_BITS = 16
+VERTICAL_SUM_BITS = 23
+VERTICAL_BITS = 17
+
 # MODES
 
 QUAD = 0
@@ -97,6 +102,10 @@ def horizontal_stage(footprint, ox):
     return result
 
 
+def fits(values, bits):
+    return int(values.min()) >= -(1 << (bits - 1)) and int(values.max()) < 1 << (bits - 1)
+
+
 def vertical_stage(horizontal, oy):
     iy = oy // 4
     py = oy - 4 * iy
@@ -104,13 +113,24 @@ def vertical_stage(horizontal, oy):
     for k, tap in enumerate(TAPS[py]):
         start = MARGIN + iy - 3 + k
         total += tap * horizontal[start:start + BLOCK, :]
+    if not fits(total, VERTICAL_SUM_BITS):
+        raise ArithmeticError("vertical sum beyond its width")
     return total >> 6
 
 
-def predict(footprint, ox, oy):
+def predict(footprint, ox, oy, vertical_bits=VERTICAL_BITS):
+    # A vertical_bits below 17 wraps L as a narrower datapath would, to show what the width buys.
     if not (-3 <= ox <= 3 and -3 <= oy <= 3):
         raise ValueError("offset out of the candidate range")
-    vertical = vertical_stage(horizontal_stage(footprint, ox), oy)
+    horizontal = horizontal_stage(footprint, ox)
+    if not fits(horizontal, HORIZONTAL_BITS):
+        raise ArithmeticError("horizontal value beyond its width")
+    vertical = vertical_stage(horizontal, oy)
+    if vertical_bits < VERTICAL_BITS:
+        span = 1 << vertical_bits
+        vertical = (vertical + span // 2) % span - span // 2
+    elif not fits(vertical, VERTICAL_BITS):
+        raise ArithmeticError("L beyond its width")
     return np.clip((vertical + 32) >> 6, 0, 255)
 
 
@@ -181,7 +201,7 @@ class PuSearch:
     legal: list = field(default_factory=list)
 
 
-def search_pu(footprints, sources, vector, predictor, lam):
+def search_pu(footprints, sources, vector, predictor, lam, vertical_bits=VERTICAL_BITS):
     result = PuSearch(vector=tuple(vector), predictor=tuple(predictor), lam=lam)
     lanes = len(footprints)
     result.lane_satds = [[None] * CANDIDATES for _ in range(lanes)]
@@ -190,7 +210,7 @@ def search_pu(footprints, sources, vector, predictor, lam):
 
     def score(index, offset):
         for lane in range(lanes):
-            prediction = predict(footprints[lane], offset[0], offset[1])
+            prediction = predict(footprints[lane], offset[0], offset[1], vertical_bits)
             result.lane_satds[lane][index] = block_satd(sources[lane], prediction)
         satd = sum(result.lane_satds[lane][index] for lane in range(lanes))
         candidate = (vector[0] + offset[0], vector[1] + offset[1])

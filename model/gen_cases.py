@@ -111,6 +111,7 @@ class LaneCase:
         self.description = description
         self.rng = np.random.default_rng(seed)
         self.jobs = []
+        self.notes = []
 
     def add(self, view, stall=STALL_FULL_RATE):
         self.jobs.append((view, stall))
@@ -183,8 +184,47 @@ def half_winner_job(rng, target, tag, noise):
     return job, window, ctu
 
 
+def overflow_window():
+    """The window tiled with the extreme pattern of the (2, 2) filter, 255 where the row and column taps have equal signs."""
+    signs = np.array(fm.TAPS[2]) > 0
+    tile = np.where(np.equal.outer(signs, signs), 255, 0)
+    return np.tile(tile, (fm.WINDOW // 8, fm.WINDOW // 8))
+
+
+def overflow_job(rng, tag):
+    """A quad job on the extreme pattern whose lanes' sources are their hv candidates 5 to 8 exactly.
+
+    Lane 0 has its footprint origin on a tile corner, so block sample (0, 0) of its candidate 5
+    reaches the largest L, 33,150.
+    """
+    window_vector = (int(rng.integers(-3000, 3000)), int(rng.integers(-3000, 3000)))
+    displacements = [(4, 4)]
+    for lane in range(1, 4):
+        displacements.append(random_displacement(rng, fm.QUAD, lane))
+    targets = [fm.HALF_OFFSETS[index] for index in range(5, 9)]
+    predictors = [(4 * (d[0] + window_vector[0]) + t[0], 4 * (d[1] + window_vector[1]) + t[1])
+                  for d, t in zip(displacements, targets)]
+    job = make_job(fm.QUAD, window_vector, displacements, predictors, int(rng.integers(1, 32)), tag)
+    window = overflow_window()
+    ctu = build_source(rng, job, window, targets, noise=0)
+    return job, window, ctu
+
+
+def narrow_cand_words(job, window, ctu, lane, bits):
+    """The lane's cand words, pick and result as a datapath with a bits-wide L would give them."""
+    pu = job.pus[lane]
+    c0, r0 = fm.footprint_origin(job, pu, lane)
+    qx, qy = fm.LANE_OFFSETS[lane]
+    search = fm.search_pu([window[r0:r0 + fm.FOOTPRINT, c0:c0 + fm.FOOTPRINT]],
+                          [ctu[qy:qy + fm.BLOCK, qx:qx + fm.BLOCK]],
+                          pu.vector, pu.predictor, job.lam, vertical_bits=bits)
+    words = [fm.cand_word(index, satd) for index, satd in enumerate(search.lane_satds[0])]
+    return words, search.half_winner, fm.lane_result_word(search.best_vector, search.best_cost)
+
+
 def lane_winners():
-    case = LaneCase("winners", "Quad jobs whose half-pel winner is 0 to 8, then a still block that returns its integer vector.", 103)
+    case = LaneCase("winners", "Quad jobs whose half-pel winner is 0 to 8, a still block that returns its integer vector, "
+                    "and the four lanes of a job on the extreme (2, 2) pattern whose winners 5 to 8 need the 17-bit L.", 103)
     rng = case.rng
     for target in range(fm.HALF_CANDIDATES):
         while True:
@@ -199,6 +239,19 @@ def lane_winners():
     assert still.lane_satds[0][0] == 0 and still.best_index == 0 and still.best_vector == job.pus[1].vector
     picks = [view.pick for view, _ in case.jobs]
     assert picks[:9] == list(range(9)), picks
+
+    job, window, ctu = overflow_job(rng, 10)
+    outcome = case.add_job(job, window, ctu)
+    footprint = window[8:8 + fm.FOOTPRINT, 8:8 + fm.FOOTPRINT]
+    assert fm.footprint_origin(job, job.pus[0], 0) == (8, 8)
+    assert fm.predict(footprint, -2, -2)[0][0] == 255 and fm.predict(footprint, -2, -2, 16)[0][0] == 0
+    for view in outcome.lanes:
+        assert view.pick == 5 + view.lane and view.cand_words[view.pick] & 0x1FFFFF == 0
+        words, pick, result = narrow_cand_words(job, window, ctu, view.lane, 16)
+        changed = [index for index in range(fm.CANDIDATES) if words[index] != view.cand_words[index]]
+        assert view.pick in changed, (view.lane, changed)
+        case.notes.append(f"lane {view.lane} picks {view.pick}; with a 16-bit L cand words {changed} change, "
+                          f"the pick is {pick} and the result {'changes' if result != view.result_words[0] else 'holds'}")
     return case
 
 
@@ -344,13 +397,17 @@ def top_workload():
     return case
 
 
-def range_job(rng, mode, tag, corner=None, beyond=None):
+def range_job(rng, mode, tag, corners=None, beyond=None):
+    """A job with PU i at corner corners[i] of its range (0 low end, 1 high end, per axis), or centred.
+
+    With beyond = (PU, axis, end) that PU is moved one sample past that end of its range.
+    """
     window_vector = (int(rng.integers(-3000, 3000)), int(rng.integers(-3000, 3000)))
     displacements = []
     for pu_index in range(len(fm.PU_LAYOUTS[mode])):
         ranges = fm.displacement_range(mode, pu_index)
-        if corner is not None:
-            d = [ranges[axis][corner[axis]] for axis in range(2)]
+        if corners is not None:
+            d = [ranges[axis][corners[pu_index][axis]] for axis in range(2)]
         else:
             d = [(low + high) // 2 for low, high in ranges]
         if beyond is not None and beyond[0] == pu_index:
@@ -361,13 +418,20 @@ def range_job(rng, mode, tag, corner=None, beyond=None):
     return make_job(mode, window_vector, displacements, predictors, int(rng.integers(0, 4096)), tag)
 
 
+# Corners of the good range jobs, per PU, for the first job of a mode; the second takes the opposite ones.
+RANGE_CORNERS = ((0, 0), (1, 1), (0, 1), (1, 0))
+
+
 def top_range():
-    case = TopCase("range", "Every PU at both ends of its range in x and y in each mode (good), then one sample beyond each end (rejected).", 202)
+    case = TopCase("range", "Two good jobs per mode that put every PU at both ends of its range in x and y, "
+                   "then each PU one sample beyond each end (rejected, one PU at a time).", 202)
     rng = case.rng
     tag = 0
     for mode in (fm.QUAD, fm.HALVES, fm.WHOLE):
-        for corner in ((0, 0), (1, 1), (0, 1), (1, 0)):
-            job = range_job(rng, mode, tag & 15, corner=corner)
+        count = len(fm.PU_LAYOUTS[mode])
+        for flip in range(2):
+            corners = [tuple(end ^ flip for end in RANGE_CORNERS[pu_index]) for pu_index in range(count)]
+            job = range_job(rng, mode, tag & 15, corners=corners)
             window = texture(rng, fm.WINDOW, fm.WINDOW)
             ctu = build_source(rng, job, window, lane_offsets_per_pu(rng, mode), noise=3)
             case.add(job, window, ctu)
@@ -504,7 +568,7 @@ cand.hex     17 words per job, ``{cand_index[4:0], cand_satd[20:0]}`` (26-bit), 
 res.hex      res_count words (64-bit) per job, the lane's ``res_data``
 ============ ==================================================================================
 
-Window columns beyond 79 in a footprint beat are don't-care and hold random values.
+Window columns beyond 79 in a footprint beat are undefined at the top and hold random values here, which the lane must ignore.
 The stall code asks the bench for source pauses and never changes the expected words:
 0 is full rate, 1 is one idle cycle after every beat and 2 is a pause of 60 cycles before block row 16.
 
@@ -562,6 +626,8 @@ def main():
     for case in lane_cases:
         case.write(root / "lane" / case.name)
         print(f"lane/{case.name}: {len(case.jobs)} jobs")
+        for note in case.notes:
+            print(f"  {note}")
     for case in top_cases:
         outcomes = case.write(root / "top" / case.name)
         errors = sum(bool(o.reasons) for o in outcomes)

@@ -72,6 +72,39 @@ def test_filters(rng):
     check(mismatches == 0, f"filters: {mismatches} samples differ from the direct HEVC formulation")
 
 
+# DATAPATH WIDTHS
+
+def tap_sums(phase):
+    taps = fm.TAPS[phase]
+    return sum(t for t in taps if t > 0), -sum(t for t in taps if t < 0)
+
+
+def test_widths():
+    # Bounds of L for every phase pair with both phases nonzero, from the tap sums
+    for px in range(1, 4):
+        for py in range(1, 4):
+            (hp, hn), (vp, vn) = tap_sums(px), tap_sums(py)
+            high = (vp * hp * 255 + vn * hn * 255) >> 6
+            low = -(vp * hn * 255 + vn * hp * 255) >> 6
+            wide = (px, py) == (2, 2)
+            check((high > 32767) == wide, f"L at ({px}, {py}) reaches {high}, which does or does not fit 16 bits")
+            if wide:
+                check((low, high) == (-16830, 33150), f"L at (2, 2) spans {low} to {high}")
+
+    # The directed case: block sample (0, 0) of candidate 5 over the extreme pattern
+    signs = np.array(fm.TAPS[2]) > 0
+    footprint = np.zeros((fm.FOOTPRINT, fm.FOOTPRINT), dtype=np.int64)
+    footprint[:8, :8] = np.where(np.equal.outer(signs, signs), 255, 0)
+    check(list(footprint[1, :8]) == [0, 255, 0, 255, 255, 0, 255, 0], "directed pattern, positive rows")
+    check(list(footprint[0, :8]) == [255, 0, 255, 0, 0, 255, 0, 255], "directed pattern, negative rows")
+    horizontal = fm.horizontal_stage(footprint, -2)
+    check(list(horizontal[:8, 0]) == [-6120, 22440, -6120, 22440, 22440, -6120, 22440, -6120], "directed T values")
+    check(int(fm.vertical_stage(horizontal, -2)[0][0]) == 33150, "directed L is not 33,150")
+    check(fm.predict(footprint, -2, -2)[0][0] == 255, "directed sample is not 255 with a 17-bit L")
+    check(fm.predict(footprint, -2, -2, vertical_bits=16)[0][0] == 0, "directed sample is not 0 with a 16-bit L")
+    check(hevc_sample(footprint, 3, 3, 2, 2) == 255, "directed sample is not 255 in the direct formulation")
+
+
 # SATD
 
 def test_satd(rng):
@@ -119,14 +152,16 @@ def test_golomb():
 # STILL BLOCK
 
 def test_still_block(rng):
+    # The integer vector must win when the predictor equals it or lambda is 0.
     window = rng.integers(0, 256, size=(fm.WINDOW, fm.WINDOW))
-    for mode in (fm.QUAD, fm.HALVES, fm.WHOLE):
+    for mode, lam, same_predictor in ((fm.QUAD, 37, True), (fm.HALVES, 0, False), (fm.WHOLE, 4095, True)):
         pus = []
         for pu_index in range(len(fm.PU_LAYOUTS[mode])):
             (xmin, xmax), (ymin, ymax) = fm.displacement_range(mode, pu_index)
             d = (int(rng.integers(xmin, xmax + 1)), int(rng.integers(ymin, ymax + 1)))
-            pus.append(fm.PuCommand(vector=(4 * (d[0] + 100), 4 * (d[1] - 50)), predictor=(3, -5)))
-        job = fm.Job(window_vector=(100, -50), lam=37, tag=5, mode=mode, pus=pus)
+            vector = (4 * (d[0] + 100), 4 * (d[1] - 50))
+            pus.append(fm.PuCommand(vector=vector, predictor=vector if same_predictor else (3, -5)))
+        job = fm.Job(window_vector=(100, -50), lam=lam, tag=5, mode=mode, pus=pus)
         ctu = np.zeros((fm.CTU, fm.CTU), dtype=np.int64)
         for pu_index, ((px, py), (w, h), _) in enumerate(fm.PU_LAYOUTS[mode]):
             d = fm.displacement(job, pus[pu_index])
@@ -136,6 +171,14 @@ def test_still_block(rng):
             name = f"still block, {fm.MODE_NAMES[mode]} PU {pu_index}"
             check(search.best_index == 0 and search.best_vector == pus[pu_index].vector, f"{name}: vector moved")
             check(all(satds[0] == 0 for satds in search.lane_satds), f"{name}: integer SATD not 0")
+
+    # Otherwise the rate can move it: a flat block with mv (4, 0), mvp (2, 0) and lambda 16 picks index 1.
+    flat = np.full((fm.WINDOW, fm.WINDOW), 90)
+    job = fm.Job(window_vector=(0, 0), lam=16, tag=0, mode=fm.WHOLE,
+                 pus=[fm.PuCommand(vector=(4, 0), predictor=(2, 0))])
+    search = fm.run_job(job, flat, np.full((fm.CTU, fm.CTU), 90)).searches[0]
+    check(search.costs[0] == 6 and search.costs[1] == 2, f"flat block costs {search.costs[:2]}, not 6 and 2")
+    check(search.best_index == 1 and search.best_vector == (2, 0), "flat block with a distant predictor kept index 0")
 
 
 # LANE VIEW
@@ -197,6 +240,7 @@ def test_ranges():
 def main():
     rng = np.random.default_rng(20261223)
     test_filters(rng)
+    test_widths()
     test_satd(rng)
     test_golomb()
     test_still_block(rng)
