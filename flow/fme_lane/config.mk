@@ -1,0 +1,61 @@
+LANE_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR := $(abspath $(LANE_DIR)..)
+
+export DESIGN_NAME = fme_lane
+export PLATFORM = asap7
+export SDC_FILE = $(FLOW_DIR)/constraints/fme_lane_func.sdc
+
+# LIBRARIES
+# LVT for registers and most logic, SLVT where repair needs it. The RVT sequential
+# library is read for the clock gate cell of fme_clock_gate alone.
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+# The typical set serves the block's typical timing view alone.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# FLOORPLAN
+# The outline is sized from the netlist so that the finished lane, with scan flops and
+# 15% for clock tree, repair and hold buffers, fills 53% of its core.
+export PLANNED_UTILIZATION = 53
+export PLANNED_GROWTH = 1.15
+export PLANNED_ASPECT = 0.73
+export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# SCAN
+export SCAN_CHAINS = core_clk:0-7
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export FME_SCAN_EN_FREE = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# PLACEMENT AND ROUTING
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+export HOLD_SLACK_MARGIN = 10

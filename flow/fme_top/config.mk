@@ -1,0 +1,58 @@
+TOP_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR := $(abspath $(TOP_DIR)..)
+LANE_VIEWS ?= $(abspath $(FLOW_DIR)/../build/flow/lane/views)
+
+export DESIGN_NAME = fme_top
+export PLATFORM = asap7
+export SDC_FILE = $(FLOW_DIR)/constraints/fme_top_func.sdc
+
+# LIBRARIES
+# The lanes are hardened blocks, read as their placed abstract and one timing view a
+# corner.
+export ASAP7_USE_VT = LVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(LANE_VIEWS)/fme_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                        $(LANE_VIEWS)/fme_lane_fast.lib
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(LANE_VIEWS)/fme_lane_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(LANE_VIEWS)/fme_lane.lef
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/layer_rc.tcl
+
+# FLOORPLAN
+# Four lanes in a 2x2 array around a 70 um spine, with a 10 um plain channel between
+# the rows.
+export SPINE_WIDTH = 70
+export CHANNEL_HEIGHT = 10
+export FIFO_BAND = 16
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+
+# SCAN
+export SCAN_CHAINS = core_clk:32-37 fabric_clk:38-39
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export FME_SCAN_EN_FREE = 1
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+
+# PLACEMENT AND ROUTING
+export PLACE_DENSITY = 0.62
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 10

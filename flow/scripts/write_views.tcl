@@ -1,0 +1,26 @@
+# BLOCK VIEWS
+# One corner a session, because with several corners loaded every view takes the slow
+# corner's clock-to-output.
+source $::env(SCRIPTS_DIR)/util.tcl
+set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN_NAME)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $lib_file
+}
+read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+
+# The views come from the SDC without driving cells, which would be counted into every
+# arc of the view.
+set ::env(FME_NO_PORT_DRIVERS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
+puts "views: $design $corner from $::env(VIEW_STAGE)"
