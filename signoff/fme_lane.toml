@@ -1,5 +1,31 @@
 include = "signoff/fme_lane.limits.toml"
+name = "fme_lane"
 design = "designs/fme_lane.json"
+
+[files]
+synth = "build/flow/lane/synth/fme_lane.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fme_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fme_lane_shift.sdc"]
+
+# Every lane port has 60% of its clock period outside the lane, both ways.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[macro]]
 name = "fakeram_256x64"

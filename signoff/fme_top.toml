@@ -1,5 +1,69 @@
 include = "signoff/fme_top.limits.toml"
+name = "fme_top"
 design = "designs/fme_top.json"
+
+[files]
+synth = "build/flow/top/synth/fme_top.v"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fme_top_shift.sdc"]
+
+# Scan ports carry no data in the functional mode, which gives them 10% outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# Shift mode gives every port 60% of its clock period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_fifo.write_gray*", "u_ref_fifo.read_gray*"]
+reason = "Gray-coded pointers of the reference FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_fifo.g_entry*"]
+reason = "FIFO entries, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
+modes = ["func"]
+reason = "asynchronous resets, released through fme_reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset.stage2*"]
+to = ["u_fabric_state.*"]
+reason = "fabric reset level seen by the job logic"
+
+[[macro]]
+name = "fme_lane"
+lef = "build/flow/lane/views/fme_lane.lef"
+lib = { slow = "build/flow/lane/views/fme_lane_slow.lib", typical = "build/flow/lane/views/fme_lane_typical.lib", fast = "build/flow/lane/views/fme_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
