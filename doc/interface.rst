@@ -58,8 +58,10 @@ Source
 ~~~~~~
 
 Each job, rejected or not, takes exactly 256 source beats, in CTU raster order.
-``src_ready`` is high only while the lane that the next beat goes to can take it, during the load of the job at the head of the dispatcher.
-So the source of a job is held off until its command has been accepted and the job dispatched, and the host must send commands without waiting for the source stream, or the two deadlock.
+``src_ready`` is high while the engine can take the next beat of a job that has been dispatched or rejected.
+It is low in reset and before the command of that job has been accepted.
+The port is registered and holds up to three beats of a job ahead of the lanes, so ``src_ready`` does not follow the lane that the next beat goes to.
+So the source of a job is held off until its command has been accepted and the job dispatched or rejected, and the host must send commands without waiting for the source stream, or the two deadlock.
 The source of a rejected job, or of a job ended by a fabric reset, is taken and dropped once the source of the job before it has been taken.
 To hold the cycle bound the host must send one beat in each cycle in which ``src_ready`` is high.
 

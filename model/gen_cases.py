@@ -224,6 +224,7 @@ def narrow_cand_words(job, window, ctu, lane, bits):
 
 def lane_winners():
     case = LaneCase("winners", "Quad jobs whose half-pel winner is 0 to 8, a still block that returns its integer vector, "
+                    "a tie at the half-pel and at the final decision that the lower index must win, "
                     "and the four lanes of a job on the extreme (2, 2) pattern whose winners 5 to 8 need the 17-bit L.", 103)
     rng = case.rng
     for target in range(fm.HALF_CANDIDATES):
@@ -239,6 +240,11 @@ def lane_winners():
     assert still.lane_satds[0][0] == 0 and still.best_index == 0 and still.best_vector == job.pus[1].vector
     picks = [view.pick for view, _ in case.jobs]
     assert picks[:9] == list(range(9)), picks
+
+    for tag, lane, half_tie in ((11, 2, True), (12, 3, False)):
+        job, window, ctu, tied = tie_job(rng, fm.QUAD, tag, lane, half_tie)
+        case.add_job(job, window, ctu, lanes=(lane,))
+        case.notes.append(f"lane {lane} ties candidates {tied} at the {'half-pel' if half_tie else 'final'} decision")
 
     job, window, ctu = overflow_job(rng, 10)
     outcome = case.add_job(job, window, ctu)
@@ -317,11 +323,143 @@ def illegal_would_win(search):
     return any(not legal and c < search.best_cost for legal, c in zip(search.legal, search.costs))
 
 
+# DECISION EDGES
+
+def offset_satds(footprints, sources):
+    """SATD of every offset from -3 to +3 in both components, summed over the lanes of a PU."""
+    return {(ox, oy): sum(fm.block_satd(source, fm.predict(footprint, ox, oy))
+                          for footprint, source in zip(footprints, sources))
+            for oy in range(-3, 4) for ox in range(-3, 4)}
+
+
+def replay_decision(satds, vector, predictor, lam, ties_replace=False):
+    """The decision of the specification replayed from an offset table.
+
+    With ties_replace an equal cost replaces the best, as a compare with <= would, which shows
+    whether a tie in the case decides anything.
+    """
+    def scored(offset):
+        candidate = (vector[0] + offset[0], vector[1] + offset[1])
+        return candidate, fm.cost(satds[offset], lam, candidate, predictor), fm.is_legal(candidate, predictor)
+
+    best_index = 0
+    best_vector, best_cost, _ = scored(fm.HALF_OFFSETS[0])
+    half_winner = 0
+    offsets = fm.HALF_OFFSETS
+    for index in range(1, fm.CANDIDATES):
+        if index == fm.HALF_CANDIDATES:
+            half_winner = best_index
+            offsets = fm.candidate_offsets(half_winner)
+        candidate, value, legal = scored(offsets[index])
+        if legal and (value < best_cost or (ties_replace and value == best_cost)):
+            best_index, best_vector, best_cost = index, candidate, value
+    return half_winner, best_index, best_vector, best_cost
+
+
+def pu_views(job, window, ctu, pu_index):
+    footprints, sources = [], []
+    for lane in fm.PU_LAYOUTS[job.mode][pu_index][2]:
+        c0, r0 = fm.footprint_origin(job, job.pus[pu_index], lane)
+        qx, qy = fm.LANE_OFFSETS[lane]
+        footprints.append(window[r0:r0 + fm.FOOTPRINT, c0:c0 + fm.FOOTPRINT])
+        sources.append(ctu[qy:qy + fm.BLOCK, qx:qx + fm.BLOCK])
+    return footprints, sources
+
+
+def stripes(rng, axis):
+    """A window that is constant along one axis (0: every row constant, 1: every column constant)."""
+    line = texture(rng, fm.WINDOW, 1)[:, 0]
+    return np.tile(line[:, None], (1, fm.WINDOW)) if axis == 0 else np.tile(line[None, :], (fm.WINDOW, 1))
+
+
+def tie_job(rng, mode, tag, pu_index, half_tie):
+    """A job in which PU pu_index has two legal candidates of equal lowest cost.
+
+    The window is constant along one axis, so candidates that differ only along it predict
+    alike and their costs differ only by rate. The predictor is then placed so that two of
+    them have codes of equal length and the lowest cost. A half-pel tie is between two of
+    indices 0 to 8 and decides the half-pel winner, a final tie is between the best of those
+    and a quarter-pel candidate. Either way a compare that let a tie replace the best would
+    return another vector.
+    """
+    span = range(-24, 25)
+    for _ in range(100):
+        job = random_job(rng, mode, tag, lam=int(rng.integers(4, 64)))
+        pu = job.pus[pu_index]
+        window = stripes(rng, int(rng.integers(0, 2)))
+        ctu = build_source(rng, job, window, lane_offsets_per_pu(rng, mode), noise=3)
+        satds = offset_satds(*pu_views(job, window, ctu, pu_index))
+        shifts = [(px, py) for py in span for px in span]
+        rng.shuffle(shifts)
+        for px, py in shifts:
+            predictor = (pu.vector[0] + px, pu.vector[1] + py)
+            strict = replay_decision(satds, pu.vector, predictor, job.lam)
+            loose = replay_decision(satds, pu.vector, predictor, job.lam, ties_replace=True)
+            if strict[2] == loose[2] or (strict[0] != loose[0]) != half_tie:
+                continue
+            pu.predictor = predictor
+            search = fm.run_job(job, window, ctu).searches[pu_index]
+            assert (search.half_winner, search.best_index, search.best_vector, search.best_cost) == strict
+            last = fm.HALF_CANDIDATES if half_tie else fm.CANDIDATES
+            lowest = min(c for c, legal in zip(search.costs[:last], search.legal[:last]) if legal)
+            tied = [i for i in range(last) if search.legal[i] and search.costs[i] == lowest]
+            assert len(tied) >= 2 and tied[0] == (search.half_winner if half_tie else search.best_index), tied
+            return job, window, ctu, tied
+    raise RuntimeError("no predictor gave a tie that decides the result")
+
+
+# Per PU: the integer MVD, the sub-pel offset of the source, and whether the winner sits on the
+# MVD limit or an illegal candidate one step past it would win. The vector is (-16380, 16380).
+MVD_LIMIT_PUS = (
+    ((-32766, 0), (-2, 0), "on"),        # candidate 1 wins with an MVD x of -32,768
+    ((-32766, 0), (-3, 0), "beyond"),    # candidate 13 at -32,769 would win
+    ((0, 32766), (0, 1), "on"),          # candidate 16 wins with an MVD y of +32,767
+    ((0, 32766), (0, 2), "beyond"),      # candidate 4 at +32,768 would win
+)
+
+MVD_LOW = -(1 << 15)
+MVD_HIGH = (1 << 15) - 1
+
+
+def mvd_limit_job(rng, mode, specs, tag):
+    """A job whose PUs take their integer MVDs and source offsets from MVD_LIMIT_PUS."""
+    window_vector = (-4095, 4095)
+    count = len(fm.PU_LAYOUTS[mode])
+    predictors = []
+    for mvd, _, _ in specs:
+        predictors.append((4 * window_vector[0] - mvd[0], 4 * window_vector[1] - mvd[1]))
+    job = make_job(mode, window_vector, [(0, 0)] * count, predictors, int(rng.integers(0, 64)), tag)
+    window = texture(rng, fm.WINDOW, fm.WINDOW, smoothing=0)
+    offsets = [None] * 4
+    for pu_index, (_, _, lanes) in enumerate(fm.PU_LAYOUTS[mode]):
+        for lane in lanes:
+            offsets[lane] = specs[pu_index][1]
+    ctu = build_source(rng, job, window, offsets, noise=2)
+    return job, window, ctu
+
+
+def check_mvd_limits(outcome, specs):
+    for search, (_, _, kind) in zip(outcome.searches, specs):
+        def mvd(index):
+            offset = search.offsets[index]
+            return tuple(v + o - m for v, o, m in zip(search.vector, offset, search.predictor))
+
+        if kind == "on":
+            best = mvd(search.best_index)
+            assert MVD_LOW in best or MVD_HIGH in best, best
+        else:
+            winners = [i for i in range(fm.CANDIDATES) if not search.legal[i] and search.costs[i] < search.best_cost]
+            assert any(MVD_LOW - 1 in mvd(i) or MVD_HIGH + 1 in mvd(i) for i in winners), winners
+
+
 def lane_extremes():
-    case = LaneCase("extremes", "Quad jobs at integer vectors -32768 and +32764 with opposite-signed predictors; illegal candidates would win.", 105)
+    case = LaneCase("extremes", "Quad jobs at integer vectors -32768 and +32764 with opposite-signed predictors, where illegal candidates would win, "
+                    "and a quad job whose lanes win at an MVD of -32768 and +32767 or would win one step beyond.", 105)
     for tag, (window_vector, pus) in enumerate(EXTREME_JOBS):
         outcome = case.add_job(*extreme_job(case.rng, window_vector, pus, fm.QUAD, tag))
         assert sum(illegal_would_win(s) for s in outcome.searches) >= 2
+    outcome = case.add_job(*mvd_limit_job(case.rng, fm.QUAD, MVD_LIMIT_PUS, 2))
+    check_mvd_limits(outcome, MVD_LIMIT_PUS)
     return case
 
 
@@ -489,7 +627,9 @@ def top_window_errors():
 
 
 def top_mv_limits():
-    case = TopCase("mv_limits", "Integer vectors at -32768 and +32764 with opposite-signed predictors in each mode; two jobs rejected for their integer MVD.", 205)
+    case = TopCase("mv_limits", "Integer vectors at -32768 and +32764 with opposite-signed predictors in each mode, and two jobs rejected for their integer MVD. "
+                   "PUs of each mode that win at an MVD of -32768 or +32767 or would win one step beyond it, "
+                   "and a quad, a halves and a whole PU whose lowest cost is a tie that the lower index must win.", 205)
     rng = case.rng
     tag = 0
     for window_vector, pus in EXTREME_JOBS:
@@ -503,9 +643,25 @@ def top_mv_limits():
     case.add(job, None, None)
     job = make_job(fm.WHOLE, (8191, 8191), [(0, 0)], [(-4, -3)], 50, tag + 1)
     case.add(job, None, None)
+    tag += 2
+    limit_jobs = (
+        (fm.QUAD, MVD_LIMIT_PUS),
+        (fm.HALVES, (MVD_LIMIT_PUS[0], MVD_LIMIT_PUS[3])),
+        (fm.HALVES, (MVD_LIMIT_PUS[1], MVD_LIMIT_PUS[2])),
+        (fm.WHOLE, (MVD_LIMIT_PUS[2],)),
+        (fm.WHOLE, (MVD_LIMIT_PUS[1],)),
+    )
+    for mode, specs in limit_jobs:
+        case.add(*mvd_limit_job(rng, mode, specs, tag & 15))
+        tag += 1
+    for mode, pu_index, half_tie in ((fm.QUAD, 1, False), (fm.HALVES, 1, True), (fm.WHOLE, 0, False)):
+        case.add(*tie_job(rng, mode, tag & 15, pu_index, half_tie)[:3])
+        tag += 1
     outcomes = case.expected()[3]
-    assert [bool(o.reasons) for o in outcomes] == [False] * 6 + [True] * 2
-    assert sum(illegal_would_win(s) for o in outcomes for s in o.searches) >= 4
+    assert [bool(o.reasons) for o in outcomes] == [False] * 6 + [True] * 2 + [False] * 8
+    assert sum(illegal_would_win(s) for o in outcomes[:8] for s in o.searches) >= 4
+    for outcome, (_, specs) in zip(outcomes[8:13], limit_jobs):
+        check_mvd_limits(outcome, specs)
     return case
 
 

@@ -5,6 +5,8 @@ localparam int FILTER_WIDTH  = 16;    // lane default, printed as a figure
 localparam int RESET_CYCLES  = 16;    // minimum reset length
 localparam int MERGED_START_DELAY = 2;
 localparam int LOADED_FALL   = 1;     // cycles from the blk_start cycle to the first with blk_loaded low
+localparam int LOADED_RISE   = 10;    // cycles from the last footprint beat to blk_loaded, from the lane schedule
+localparam int LOAD_QUIET    = 12;    // the other load conditions must be met this long before the last beat
 localparam int MAX_REPORTS   = 20;
 
 // CLOCK AND RESET
@@ -56,6 +58,7 @@ int job_res_offset [MAX_JOBS];
 string test_name = "workload";
 int    seed = 1;
 bit    random_timing = 1'b0;
+bit    mask_unused = 1'b0;            // unknown samples outside the footprint in its first and last beats
 int    pick_extra_delay = 0;          // cycles added to the merge's pick timing
 int    backpressure_from = -1;        // positions whose result sees res_ready stretches
 int    backpressure_to = -1;
@@ -79,6 +82,10 @@ int  blk_pos;
 int  blk_word;
 int  blk_gap;
 int  start_cycle [MAX_POSITIONS];
+int  win_end_cycle [MAX_POSITIONS];
+int  src_end_cycle [MAX_POSITIONS];
+int  res_cycle [MAX_POSITIONS];
+int  loaded_checked;
 
 int  win_pos;
 int  win_beat;
@@ -239,6 +246,9 @@ task automatic plan_sequence(int positions);
   for (int p = 0; p < positions; p++) begin
     seq_job[p] = p % job_count;
     start_cycle[p] = -1;
+    win_end_cycle[p] = -1;
+    src_end_cycle[p] = -1;
+    res_cycle[p] = -1;
     segment_of[p] = 0;
   end
 endtask
@@ -248,6 +258,41 @@ endtask
 task automatic request_reset();
   reset_request = 1'b1;
   while (reset_request || reset_left > 0) @(negedge core_clk);
+endtask
+
+// FOOTPRINT BEATS
+// A row's three beats start at the word that holds the footprint's first column, so the samples
+// below the skip in the first beat and from eight plus the skip in the last are never part of the
+// footprint. For c0 = 40 the latter lie past window column 79.
+function automatic logic [127:0] footprint_beat(int job, int beat);
+  logic [127:0] data;
+  int skip;
+  data = win_mem[120 * job + beat][127:0];
+  skip = int'(blk_mem[2 * job + 1][2:0]);
+  if (mask_unused) begin
+    for (int i = 0; i < 16; i++) begin
+      if ((beat % 3 == 0 && i < skip) || (beat % 3 == 2 && i >= 8 + skip)) data[8 * i +: 8] = 'x;
+    end
+  end
+  return data;
+endfunction
+
+// LOAD END
+// With the source stored and the previous result taken well before the last footprint beat,
+// blk_loaded rises a fixed number of cycles after that beat.
+task automatic check_loaded_rise(int position);
+  bit quiet;
+  if (win_end_cycle[position] < 0 || src_end_cycle[position] < 0) return;
+  quiet = src_end_cycle[position] + LOAD_QUIET <= win_end_cycle[position];
+  if (position > 0 && segment_of[position - 1] == segment_of[position] && job_res_count[seq_job[position - 1]] != 0) begin
+    quiet &= res_cycle[position - 1] >= 0 && res_cycle[position - 1] + LOAD_QUIET <= win_end_cycle[position];
+  end
+  if (!quiet) return;
+  loaded_checked++;
+  if (cycle != win_end_cycle[position] + LOADED_RISE) begin
+    report_error($sformatf("position %0d: blk_loaded rose %0d cycles after the last footprint beat, the schedule gives %0d",
+                           position, cycle - win_end_cycle[position], LOADED_RISE));
+  end
 endtask
 
 // MAIN LOOP
@@ -273,6 +318,7 @@ initial begin
   reset_request = 1'b0;
   reset_left = 0;
   reset_count = 0;
+  loaded_checked = 0;
 end
 
 task automatic clear_stream_state(int restart);
@@ -343,6 +389,7 @@ always @(posedge core_clk) begin
       win_beat++;
       last_progress = cycle;
       if (win_beat == 120) begin
+        win_end_cycle[win_pos] = cycle;
         win_beat = 0;
         win_pos++;
       end
@@ -354,6 +401,7 @@ always @(posedge core_clk) begin
       src_beat++;
       last_progress = cycle;
       if (src_beat == 64) begin
+        src_end_cycle[src_pos] = cycle;
         src_beat = 0;
         src_pos++;
         src_paused = 1'b0;
@@ -374,6 +422,7 @@ always @(posedge core_clk) begin
       end else if (win_pos <= start_pos || src_pos <= start_pos) begin
         report_error($sformatf("blk_loaded rose before the load of position %0d was complete", start_pos));
       end
+      check_loaded_rise(start_pos);
       start_armed = 1'b1;
       if (job_merged(start_pos)) start_wait = MERGED_START_DELAY;
       else start_wait = 0;
@@ -422,6 +471,7 @@ always @(posedge core_clk) begin
         if (res_data !== expected_res) begin
           report_error($sformatf("position %0d job %0d: res %h, expected %h", res_pos, job, res_data, expected_res));
         end
+        res_cycle[res_pos] = cycle;
         res_pos++;
       end
     end else if (res_valid) begin
@@ -482,7 +532,7 @@ always @(posedge core_clk) begin
       win_valid <= 1'b0;
     end else if (win_pos < blk_pos && win_pos < seq_len) begin
       win_valid <= 1'b1;
-      win_data <= win_mem[120 * seq_job[win_pos] + win_beat][127:0];
+      win_data <= footprint_beat(seq_job[win_pos], win_beat);
     end else begin
       win_valid <= 1'b0;
     end

@@ -50,7 +50,11 @@ module fme_lane_tb;
     if (rand_state == 0) rand_state = 1;
 
     case (test_name)
-      "workload", "align", "winners", "merged", "extremes", "bursty": case_name = test_name;
+      "workload", "winners", "merged", "extremes", "bursty": case_name = test_name;
+      "align": begin
+        case_name = test_name;
+        mask_unused = 1'b1;
+      end
       "reset": case_name = "random";
       "random": begin
         case_name = "random";
@@ -92,6 +96,10 @@ module fme_lane_tb;
       report_error($sformatf("%0d resets were applied, 4 expected", reset_count), 1'b1);
     end
 
+    if (loaded_checked == 0) begin
+      report_error("no block load was quiet enough to time blk_loaded against its last footprint beat", 1'b1);
+    end
+
     block_cycles = longest_block_interval();
     if (test_name == "workload") begin
       $display("FIGURE block_cycles %0d", block_cycles);
@@ -101,6 +109,7 @@ module fme_lane_tb;
     end else begin
       $display("longest block interval %0d cycles", block_cycles);
     end
+    $display("blk_loaded timed against the last footprint beat in %0d of %0d jobs", loaded_checked, positions);
     finish_run();
   end
 

@@ -9,6 +9,7 @@ module fme_top_tb;
   localparam int MAX_POSITIONS = 128;
   localparam int FILTER_WIDTH  = 16;      // lane default, printed as a figure
   localparam int RESET_EDGES   = 16;      // minimum reset length in cycles of each clock
+  localparam int RELEASE_EDGES = 3;       // fabric edges after release with ref_tready still low
   localparam real FABRIC_PERIOD_NS = 1.25;
   localparam int MAX_REPORTS   = 20;
 
@@ -159,6 +160,8 @@ module fme_top_tb;
   int  tlast_go_count;         // lets the tlast beat out before the windows restart
   int  tlast_go_seen;
   int  fabric_reset_edges;
+  int  fabric_release_edges;
+  int  fabric_releases;
   int  fabric_resets;
   int  fabric_rand;
 
@@ -396,6 +399,14 @@ module fme_top_tb;
           report_error("a control output of the top is unknown after reset");
         end
 
+        // SOURCE HELD OFF
+        // cmd_pos counts the jobs whose last command word has been taken, so the job of the
+        // next source beat must be below it before this edge.
+        if (src_ready && src_pos >= cmd_pos) begin
+          report_error($sformatf("src_ready is high for position %0d, whose command has not been accepted (%0d of %0d words taken)",
+                                 src_pos, (src_pos == cmd_pos) ? cmd_word : 0, job_cmd_words[seq_job[src_pos]]));
+        end
+
         // COMMAND WORDS
         if (cmd_valid && !cmd_ready) busy_commands++;
         if (cmd_valid && cmd_ready) begin
@@ -525,6 +536,8 @@ module fme_top_tb;
     tlast_go_count = 0;
     tlast_go_seen = 0;
     fabric_reset_edges = 0;
+    fabric_release_edges = RELEASE_EDGES;
+    fabric_releases = 0;
     fabric_resets = 0;
     trig_armed = 1'b0;
     trig_countdown = -1;
@@ -574,8 +587,20 @@ module fme_top_tb;
       ref_need_tlast = 1'b1;
       ref_sending_tlast = 1'b0;
       ref_tvalid <= 1'b0;
+      fabric_release_edges = 0;
     end else begin
       fabric_reset_edges = 0;
+
+      // READY OUTPUT AFTER RELEASE
+      // The FIFO's write side leaves reset two edges after its synchronizer sees the pin high,
+      // and its ready register can rise only on the edge after that.
+      if (fabric_release_edges < RELEASE_EDGES) begin
+        fabric_release_edges++;
+        if (ref_tready !== 1'b0) begin
+          report_error($sformatf("ref_tready is high at fabric edge %0d after the resets were released", fabric_release_edges));
+        end
+        if (fabric_release_edges == RELEASE_EDGES) fabric_releases++;
+      end
       if (powered_up && $isunknown(ref_tready)) begin
         report_error("ref_tready is unknown after reset");
       end
@@ -837,6 +862,9 @@ module fme_top_tb;
       if (kept_after_reset == 0 || ended_after_reset == 0) begin
         report_error("the fabric resets did not show both outcomes for jobs in flight", 1'b1);
       end
+    end
+    if (fabric_releases == 0) begin
+      report_error("ref_tready was never checked after a release of the resets", 1'b1);
     end
     if (test_name == "backpressure" && busy_commands == 0) begin
       report_error("no command met a busy engine (cmd_ready was never low under cmd_valid)", 1'b1);
