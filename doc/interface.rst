@@ -142,7 +142,8 @@ Source
 ~~~~~~
 
 The source block is 64 beats, block row 0 to 31, two beats a row.
-``src_ready`` is high only during load, from the cycle after the second block job word, and only while the lane has room for the beat.
+``src_ready`` is high while the source store is free and the lane's three-beat source buffer has room, so it can rise after reset or after the previous block, before the next block job words arrive.
+The top sends a job's source beats to a lane only after that job's block job words.
 Footprint and source beats may interleave in any way.
 
 Start
@@ -185,7 +186,7 @@ two lanes on one window pair                      Each pair gives one beat a cyc
 footprint beat past the window edge               For ``c0`` = 40 the last beat of a row would read group 10, which does not exist. Its macro is not enabled, so nothing reads the unwritten address 200, and those eight samples are undefined for the lane.
 reference FIFO full                               ``ref_tready`` is low and the sender holds its beat.
 reference FIFO empty                              The writer waits. A push and a pop in one cycle are both taken when the FIFO is neither full nor empty before them.
-source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low outside load.
+source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low from ``blk_start`` until the block's last reads of the source store are issued.
 plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r are made while row r + 1 arrives, in the order of the lane schedule.
 plane store reads in the passes                   Every row read of a pass finds its words in different macros (the specification's table of reads by strip), so no two reads meet on a macro.
 two merged PUs deciding at once                   In ``halves`` both PUs are decided in the same cycles by two merge units, each with its own sum register, running best and pick outputs. In ``whole`` both units add the same four SATDs and reach the same pick, and only the top unit passes a result.
