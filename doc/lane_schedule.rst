@@ -26,8 +26,8 @@ source address register  A+1                       A+3                       A+5
 
 The difference of a row is formed in the prediction register's cycle and stored with its 4-row group.
 When the fourth row of a group is stored, the group's blocks leave at one a cycle in the order (slot 0, left), (slot 1, left), (slot 0, right), (slot 1, right), then (slot 2, left) and (slot 2, right) for the h triple.
-A block is registered, transformed and summed in three stages, so the term of a block that leaves in cycle X enters its accumulator in cycle X+3, and ``cand_valid`` follows one cycle later.
-The last term of a pair therefore enters at the group's fourth row plus 7, and at A+12 for the last read of an hv pass.
+A block is registered and then passes the row transform, the column transform, the compression of its magnitudes and their final sum, one stage each, so the term of a block that leaves in cycle X enters its accumulator in cycle X+5, and ``cand_valid`` follows one cycle later.
+The last term of a pair therefore enters at the group's fourth row plus 9, and at A+14 for the last read of an hv pass.
 
 Half-pel phase
 """"""""""""""
@@ -35,15 +35,15 @@ Half-pel phase
 ========================= ============ =========== ================= ==================
 group                     reads        cycles      last SATD terms   ``cand_valid``
 ========================= ============ =========== ================= ==================
-h triple (0, 1, 2)        2 to 191     2 to 193    200, 201, 203     201, 202, 204
-v pair (3, 4)             194 to 325   194 to 325  334, 335          335, 336
-hv top (5, 6)             326 to 481   326 to 481  492, 493          493, 494
-hv bottom (7, 8)          482 to 637   482 to 637  648, 649          649, 650
+h triple (0, 1, 2)        2 to 191     2 to 193    202, 203, 205     203, 204, 206
+v pair (3, 4)             194 to 325   194 to 325  336, 337          337, 338
+hv top (5, 6)             326 to 481   326 to 481  494, 495          495, 496
+hv bottom (7, 8)          482 to 637   482 to 637  650, 651          651, 652
 ========================= ============ =========== ================= ==================
 
 The h triple reads four rows in every six cycles, from 2 to 191, and its last group's blocks drain in the two cycles before the v pair's first read.
 The v pair and the hv pairs read one row a cycle, and their first rows of each strip only fill the line buffer or the vertical stage (one row for the v pair, seven for an hv pair).
-The last half-pel term enters its accumulator at T = 649 in every job.
+The last half-pel term enters its accumulator at T = 651 in every job.
 
 Decision
 """"""""
@@ -51,13 +51,13 @@ Decision
 ================================== ========== ============
 event                              ``quad``   merged
 ================================== ========== ============
-last half-pel SATD term (T)        649        649
-``cand_valid`` of index 8          650        650
-cost register (lane) or hub sum    651        651
-running best, or ``pick_*`` wire   652        652
-lane pick register                            653
-first quarter-pel address          653        654
-first quarter-pel data registered  655        656
+last half-pel SATD term (T)        651        651
+``cand_valid`` of index 8          652        652
+cost register (lane) or hub sum    653        653
+running best, or ``pick_*`` wire   654        654
+lane pick register                            655
+first quarter-pel address          655        656
+first quarter-pel data registered  657        658
 decision latency                   6          7
 ================================== ========== ============
 
@@ -72,14 +72,14 @@ Reads and terms in ``quad`` mode. Merged modes are one cycle later throughout.
 ================= ========================== ========================== ==================
 pair              reads, winners 0 to 2      reads, winners 3 to 8      last SATD terms
 ================= ========================== ========================== ==================
-(9, 10)           653 to 808                 653 to 808                 821, 822
-(11, 12)          809 to 964                 809 to 964                 977, 978
-(13, 14)          965 to 1120                965 to 1120                1133, 1134
-(15, 16)          1121 to 1280 (40 rows)     1121 to 1276 (39 rows)     +13, +14 after the last read
+(9, 10)           655 to 810                 655 to 810                 825, 826
+(11, 12)          811 to 966                 811 to 966                 981, 982
+(13, 14)          967 to 1122                967 to 1122                1137, 1138
+(15, 16)          1123 to 1282 (40 rows)     1123 to 1278 (39 rows)     +15, +16 after the last read
 ================= ========================== ========================== ==================
 
 Each strip's first 7 rows fill the vertical stage, and 8 for the 40-row pair, whose first candidate is held one row in the prediction stage.
-The last quarter-pel term enters 14 cycles after the last read, ``cand_valid`` of index 16 follows one cycle later, and in ``quad`` mode ``res_valid`` rises three cycles after that.
+The last quarter-pel term enters 16 cycles after the last read, ``cand_valid`` of index 16 follows one cycle later, and in ``quad`` mode ``res_valid`` rises three cycles after that.
 
 Load
 """"
@@ -124,11 +124,11 @@ Block interval, from one ``blk_start`` to the next, when ``blk_start`` answers `
 ============== ======== ========== =========
 winner         mode     L          interval
 ============== ======== ========== =========
-0, 1, 2        quad     1280       1,531
-3 to 8         quad     1276       1,527
-0, 1, 2        merged   1281       1,532
-3 to 8         merged   1277       1,528
+0, 1, 2        quad     1282       1,533
+3 to 8         quad     1278       1,529
+0, 1, 2        merged   1283       1,534
+3 to 8         merged   1279       1,530
 ============== ======== ========== =========
 
-The lane bench measured ``block_cycles`` = 1,532 over its workload.
-In the engine the load is set by the source routing instead, which gives lanes 2 and 3 their 64 beats in the second half of the CTU's 256 source cycles, so their ``blk_loaded`` rises about 262 cycles after L and the interval is about 1,545 cycles.
+The lane bench measured ``block_cycles`` = 1,534 over its workload.
+In the engine the load is set by the source routing instead, which gives lanes 2 and 3 their 64 beats in the second half of the CTU's 256 source cycles, so their ``blk_loaded`` rises about 262 cycles after L and the interval is about 1,547 cycles.

@@ -479,7 +479,7 @@ The dispatcher takes the next decoded job when all four lanes are idle (``blk_re
 It sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
 Source beat ``b`` holds CTU row ``floor(b / 4)`` and 16-sample column group ``b mod 4``, and goes to lane ``2 * floor(row / 32) + floor((b mod 4) / 2)``.
 So lanes 0 and 1 take beats 0 to 127 and lanes 2 and 3 take beats 128 to 255, two beats at a time.
-``src_ready`` is high only while the lane that the next beat goes to can take it.
+``src_ready`` is high while the engine can take the next beat of a dispatched or rejected job, and the registered port holds up to three beats ahead of the lanes.
 
 ``blk_start`` goes to each lane in ``quad`` mode as soon as it is loaded, and to the lanes of each PU together in merged modes, once all of them have raised ``blk_loaded``.
 
@@ -640,14 +640,14 @@ phase          work                                                             
 ============== ============================================================================== ==========
 load           256 source beats at one a cycle, lanes 2 and 3 last, against 120 footprint     about 262
                beats at one per two cycles (240), plus the last writes
-half           h triple 192, v pair 132, hv pairs 2 x 156, pipeline fill about 10              about 646
+half           h triple 192, v pair 132, hv pairs 2 x 156, pipeline fill about 12              about 648
 decision       last half-pel SATD term to first quarter-pel read data registered              6 or 7
-quarter        four pairs of 156 or 160, pipeline fill about 10                               634 to 650
+quarter        four pairs of 156 or 160, pipeline fill about 12                               636 to 652
 result         last compare and result word                                                   about 20
-total                                                                                         1,568 to 1,585
+total                                                                                         1,572 to 1,589
 ============== ============================================================================== ==========
 
-The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, so the margin is 15 to 32 cycles (1 to 2%).
+The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, so the margin is 11 to 28 cycles (0.7 to 1.8%).
 The lane may take the next job's block words once its last quarter-pel reads are issued, which hides the result phase and part of the pipeline drain.
 The lane schedule gives the cycle-exact figures, and the lane workload measures the largest interval between block starts.
 The plane store reads 256 bits a cycle (16 values of 16 bits), so ``FILTER_WIDTH`` above 16 gains nothing. Its usable range is 8 to 16.

@@ -39,21 +39,33 @@ module fme_interp_array #(
 
   localparam int GROUP = FILTER_WIDTH / 2;
   localparam int SPAN = GROUP + 7;
+  localparam int PADDED = 32 + GROUP + SPAN;
 
   // HORIZONTAL WINDOW REGISTER
   logic [1:0][SPAN-1:0][7:0] window;
   logic [1:0][SPAN-1:0][7:0] window_next;
   logic [1:0][1:0]           window_phase;
   logic [1:0]                window_reversed;
-  logic [55:0][7:0]          padded_row;
+  logic [PADDED-1:0][7:0]    padded_row;
+  logic [GROUP+SPAN-1:0][7:0] row_part;    // from the part's first output column on
 
-  assign padded_row = {128'b0, footprint_row};
+  assign padded_row = {{(PADDED - 40){8'b0}}, footprint_row};
+
+  // Each part is a fixed slice, so no read passes the padded row's end. Part 3
+  // never occurs and reads as part 2.
+  always_comb begin
+    case (window_part)
+      2'd0:    row_part = padded_row[GROUP+SPAN-1:0];
+      2'd1:    row_part = padded_row[16 +: GROUP+SPAN];
+      default: row_part = padded_row[32 +: GROUP+SPAN];
+    endcase
+  end
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       for (int i = 0; i < SPAN; i++) begin
         if (window_from_row) begin
-          window_next[g][i] = padded_row[16 * window_part + GROUP * g + i];
+          window_next[g][i] = row_part[GROUP * g + i];
         end else if (window_mirror[g]) begin
           window_next[g][i] = quarter_window[window_offset[g] + SPAN - 1 - i];
         end else begin

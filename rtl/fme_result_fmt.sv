@@ -29,14 +29,61 @@ module fme_result_fmt (
   localparam logic [1:0] MODE_QUAD   = 2'd0;
   localparam logic [1:0] MODE_HALVES = 2'd1;
 
+  // WORD HAND-OFF
+  // res_ready arrives late in the cycle, so every count that a leaving word
+  // changes is stepped from registered state beforehand, and the queue count
+  // and lane ready are formed both with and without the word. emit only picks
+  // between these values and sets the valid flag, and no sum or compare
+  // follows it.
+  logic word_armed;
+  logic emit;
+
+  assign emit = word_armed & (~res_valid | res_ready);
+
   // JOB QUEUE
   logic [3:0][6:0] queue;
+  logic [6:0]      queue_head;
   logic [2:0]      queue_count;
+  logic [2:0]      queue_count_up;
+  logic [2:0]      queue_count_down;
+  logic [2:0]      queue_count_held;
+  logic [2:0]      queue_count_emitted;
   logic [1:0]      queue_read;
+  logic [1:0]      queue_read_next;
   logic [1:0]      queue_write;
+  logic            queue_filled;
+  logic            pop_held;
+  logic            pop_emitted;
   logic            queue_pop;
+  logic            current_valid;
+  logic            current_final;
 
-  assign job_space = queue_count != 3'd4;
+  assign job_space  = queue_count != 3'd4;
+  assign queue_head = queue[queue_read];
+
+  assign queue_filled = queue_count != 3'd0;
+  assign pop_held     = queue_filled & ~current_valid;
+  assign pop_emitted  = queue_filled & (~current_valid | current_final);
+  assign queue_pop    = emit ? pop_emitted : pop_held;
+
+  assign queue_count_up   = queue_count + 3'd1;
+  assign queue_count_down = queue_count - 3'd1;
+  assign queue_read_next  = queue_read + 2'd1;
+
+  always_comb begin
+    queue_count_held = queue_count;
+    if (job_push & ~pop_held) begin
+      queue_count_held = queue_count_up;
+    end else if (~job_push & pop_held) begin
+      queue_count_held = queue_count_down;
+    end
+    queue_count_emitted = queue_count;
+    if (job_push & ~pop_emitted) begin
+      queue_count_emitted = queue_count_up;
+    end else if (~job_push & pop_emitted) begin
+      queue_count_emitted = queue_count_down;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,31 +92,40 @@ module fme_result_fmt (
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
     end else begin
-      queue_count <= queue_count + {2'd0, job_push} - {2'd0, queue_pop};
+      queue_count <= emit ? queue_count_emitted : queue_count_held;
       if (job_push) begin
         queue[queue_write] <= {job_error, job_mode, job_tag};
         queue_write        <= queue_write + 2'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_read <= queue_read_next;
       end
     end
   end
 
   // CURRENT JOB
-  logic       current_valid;
   logic       current_error;
   logic [1:0] current_mode;
   logic [3:0] current_tag;
   logic [1:0] current_pu;
+  logic [1:0] current_pu_next;
   logic [1:0] current_last;
   logic       current_quad;
-  logic       emit;
+  logic [1:0] head_last;
   logic       job_end;
 
-  assign current_quad = current_mode == MODE_QUAD;
-  assign job_end      = emit & (current_pu == current_last);
-  assign queue_pop    = (queue_count != 3'd0) & (~current_valid | job_end);
+  assign current_quad    = current_mode == MODE_QUAD;
+  assign current_final   = current_pu == current_last;
+  assign current_pu_next = current_pu + 2'd1;
+  assign job_end         = emit & current_final;
+
+  always_comb begin
+    case (queue_head[5:4])
+      MODE_QUAD:   head_last = 2'd3;
+      MODE_HALVES: head_last = 2'd1;
+      default:     head_last = 2'd0;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,17 +137,13 @@ module fme_result_fmt (
       current_last  <= 2'd0;
     end else if (queue_pop) begin
       current_valid <= 1'b1;
-      {current_error, current_mode, current_tag} <= queue[queue_read];
+      {current_error, current_mode, current_tag} <= queue_head;
       current_pu    <= 2'd0;
-      case (queue[queue_read][5:4])
-        MODE_QUAD:   current_last <= 2'd3;
-        MODE_HALVES: current_last <= 2'd1;
-        default:     current_last <= 2'd0;
-      endcase
+      current_last  <= head_last;
     end else if (job_end) begin
       current_valid <= 1'b0;
     end else if (emit) begin
-      current_pu <= current_pu + 2'd1;
+      current_pu <= current_pu_next;
     end
   end
 
@@ -99,12 +151,19 @@ module fme_result_fmt (
   // A job's words leave only after its 256 source beats have been taken, so
   // a host that has every result may restart the source at the next job.
   logic [2:0] source_credit;
+  logic [2:0] credit_up;
+  logic [2:0] credit_down;
+
+  assign credit_up   = source_credit + 3'd1;
+  assign credit_down = source_credit - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       source_credit <= 3'd0;
-    end else begin
-      source_credit <= source_credit + {2'd0, source_done} - {2'd0, job_end};
+    end else if (source_done & ~job_end) begin
+      source_credit <= credit_up;
+    end else if (~source_done & job_end) begin
+      source_credit <= credit_down;
     end
   end
 
@@ -112,35 +171,68 @@ module fme_result_fmt (
   // Lanes are asked in PU order, and a lane's ready is raised only while the
   // capture buffer can still take the word that a transfer would bring.
   logic             fetching;
-  logic             fetching_next;
-  logic             fetch_start;
+  logic             fetching_held;
+  logic             fetching_emitted;
   logic [1:0]       fetch_lane;
-  logic [1:0]       fetch_lane_next;
+  logic [1:0]       fetch_lane_step;
+  logic [1:0]       fetch_lane_held;
+  logic [1:0]       fetch_lane_emitted;
+  logic             head_fetch;
   logic             transfer;
   logic [1:0][55:0] capture;
   logic [1:0]       capture_count;
-  logic [1:0]       capture_count_next;
+  logic [1:0]       capture_count_up;
+  logic [1:0]       capture_count_down;
+  logic [1:0]       capture_count_held;
+  logic [1:0]       capture_count_emitted;
   logic             capture_read;
   logic             capture_write;
-  logic             capture_pop;
+  logic             capture_take;
   logic             capture_clk;
+  logic [3:0]       ready_held;
+  logic [3:0]       ready_emitted;
 
-  assign transfer    = |(lane_res_valid & lane_res_ready);
-  assign fetch_start = queue_pop & (queue[queue_read][5:4] == MODE_QUAD) & ~queue[queue_read][6];
+  assign transfer     = |(lane_res_valid & lane_res_ready);
+  assign head_fetch   = (queue_head[5:4] == MODE_QUAD) & ~queue_head[6];
+  assign capture_take = ~current_error & current_quad;
+
+  assign fetch_lane_step    = fetch_lane + 2'd1;
+  assign capture_count_up   = capture_count + 2'd1;
+  assign capture_count_down = capture_count - 2'd1;
 
   always_comb begin
-    fetching_next   = fetching;
-    fetch_lane_next = fetch_lane;
-    if (fetch_start) begin
-      fetching_next   = 1'b1;
-      fetch_lane_next = 2'd0;
-    end else if (transfer) begin
-      fetch_lane_next = fetch_lane + 2'd1;
-      fetching_next   = fetch_lane != 2'd3;
+    fetching_held      = fetching;
+    fetch_lane_held    = fetch_lane;
+    fetching_emitted   = fetching;
+    fetch_lane_emitted = fetch_lane;
+    if (transfer) begin
+      fetching_held      = fetch_lane != 2'd3;
+      fetch_lane_held    = fetch_lane_step;
+      fetching_emitted   = fetch_lane != 2'd3;
+      fetch_lane_emitted = fetch_lane_step;
+    end
+    if (pop_held & head_fetch) begin
+      fetching_held   = 1'b1;
+      fetch_lane_held = 2'd0;
+    end
+    if (pop_emitted & head_fetch) begin
+      fetching_emitted   = 1'b1;
+      fetch_lane_emitted = 2'd0;
+    end
+
+    capture_count_held = transfer ? capture_count_up : capture_count;
+    capture_count_emitted = capture_count;
+    if (transfer & ~capture_take) begin
+      capture_count_emitted = capture_count_up;
+    end else if (~transfer & capture_take) begin
+      capture_count_emitted = capture_count_down;
+    end
+
+    for (int q = 0; q < 4; q++) begin
+      ready_held[q]    = fetching_held & (fetch_lane_held == 2'(q)) & (capture_count_held != 2'd2);
+      ready_emitted[q] = fetching_emitted & (fetch_lane_emitted == 2'(q)) & (capture_count_emitted != 2'd2);
     end
   end
-
-  assign capture_count_next = capture_count + {1'b0, transfer} - {1'b0, capture_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,16 +243,14 @@ module fme_result_fmt (
       capture_read   <= 1'b0;
       capture_write  <= 1'b0;
     end else begin
-      fetching      <= fetching_next;
-      fetch_lane    <= fetch_lane_next;
-      capture_count <= capture_count_next;
-      for (int q = 0; q < 4; q++) begin
-        lane_res_ready[q] <= fetching_next & (fetch_lane_next == 2'(q)) & (capture_count_next != 2'd2);
-      end
+      fetching       <= emit ? fetching_emitted : fetching_held;
+      fetch_lane     <= emit ? fetch_lane_emitted : fetch_lane_held;
+      capture_count  <= emit ? capture_count_emitted : capture_count_held;
+      lane_res_ready <= emit ? ready_emitted : ready_held;
       if (transfer) begin
         capture_write <= ~capture_write;
       end
-      if (capture_pop) begin
+      if (emit & capture_take) begin
         capture_read <= ~capture_read;
       end
     end
@@ -202,10 +292,9 @@ module fme_result_fmt (
     end
   end
 
-  assign emit        = current_valid & word_ready & (source_credit != 3'd0) & (~res_valid | res_ready);
-  assign capture_pop = emit & ~current_error & current_quad;
-  assign merge_take  = {2{emit & ~current_error & ~current_quad}}
-                     & {current_pu[0], ~current_pu[0]};
+  assign word_armed = current_valid & word_ready & (source_credit != 3'd0);
+  assign merge_take = {2{emit & ~current_error & ~current_quad}}
+                    & {current_pu[0], ~current_pu[0]};
 
   // OUTPUT REGISTER
   // The word register sits behind a clock gate so that res_ready reaches only
