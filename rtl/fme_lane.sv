@@ -430,8 +430,10 @@ module fme_lane #(
     end
   end
 
+  // The port reset joins the guard so that nothing is judged from a random
+  // start before the registered reset has acted.
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && rst_n) begin
       assert (!read_issue_delay[1] || plane_read_data);
       assert (!plane_read_data || read_issue_delay[1]);
       assert (!decision_waiting || decision_cycles <= 4'd9);
