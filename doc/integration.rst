@@ -1,0 +1,80 @@
+Integration notes
+=================
+
+Bideford-FME is delivered as one hard macro, ``fme_top``, with the four lane partitions inside it.
+The engine sits beside integer search and mode decision in each encoder core and is clocked from the core's ``core_clk`` root.
+The reference stream comes from the fabric on ``fabric_clk``, asynchronous to the core.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view below into ``build/handoff`` from a clean checkout.
+
+=================================== ==================================================
+view                                content
+=================================== ==================================================
+``fme_top.gds``                     top-level layout, the lanes and SRAMs merged in
+``fme_top.lef``                     abstract of the top, pins and obstructions
+``fme_top_{slow,typical,fast}.lib`` timing model per corner (SS, TT, FF)
+``fme_top.v``                       final netlist of the top, lanes as instances
+``fme_top_{slow,fast}.spef``        parasitics of the top
+``fme_top_func.sdc``                functional constraints
+``fme_top_shift.sdc``               scan shift constraints
+``fme_lane.lef``, ``fme_lane.gds``  the partition abstract and its layout
+``memories.rst``                    the rebanked memory list
+=================================== ==================================================
+
+Memories
+--------
+
+The engine holds 28 single-port SRAM macros and no 256x128 macro.
+The 256x128 shape was withdrawn, and every bank that the earlier architecture had put on it now uses pairs of 256x64.
+
+============== ============ ======== ===================================================
+macro          instances    level    use
+============== ============ ======== ===================================================
+256x64         8            top      window store, two windows of two macro pairs
+256x64         16           lane     plane store, four macros in each of four lanes
+128x64         4            lane     source store, one in each lane
+============== ============ ======== ===================================================
+
+The SRAM timing views are typical-only, so the engine's timing figures through the macros are estimates.
+The constraints derate the macros by 10% to allow for it.
+
+Clocks
+------
+
+``core_clk`` (943 ps) and ``fabric_clk`` (1,250 ps) enter on the north edge at the spine.
+The insertion delay from the top's ``core_clk`` pin to any flop or macro clock pin is at most 590 ps, of which at most 350 ps lie inside a lane.
+The encoder core's tree should present ``core_clk`` at the engine's pin so that the engine's flops balance with integer search and mode decision at the core's clock root.
+No path of the engine crosses ``core_clk`` and ``fabric_clk`` other than through the reference FIFO's synchronizers.
+
+Resets and host rules
+---------------------
+
+``core_rst_n`` (west) and ``fabric_rst_n`` (north) are active low and asynchronous at the pins.
+Each must be held low for at least 16 cycles of both clocks.
+After every reset, power-up included, the host sends one reference beat with ``ref_tlast`` set before the first window.
+The restart rules after a core reset, a fabric reset and both are given in the specification, section Clocks, resets and modes.
+The host must send commands independently of the source stream, because the engine holds off a job's source until its command is taken.
+
+Ports and floorplan
+-------------------
+
+Command, source and ``core_rst_n`` pins are spread along the west edge, results along the east edge, and the clocks, ``fabric_rst_n`` and the reference stream on the north edge at the spine.
+Scan pins are on the south edge.
+The port budgets are those of the specification, section Port budgets, counted from the mean clock arrival at the engine's port registers.
+
+Power
+-----
+
+The top routes signals on M1 to M7 and carries power on M8 and M9.
+The engine is fed at its M9 straps, which the chip's bumps or upper grid must reach along their whole length.
+The static IR drop inside the engine is within 1.8% of the supply at the top and 0.7% inside a lane, so that the engine uses at most 2.5% of its rail in all.
+For the drop analysis each 256x64 macro counts 2.6 mW and each 128x64 macro 1.4 mW at full access.
+
+Scan
+----
+
+The engine has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``: chains ``8q`` to ``8q + 7`` run through lane ``q``, chains 32 to 37 through the top's ``core_clk`` flops, and chains 38 and 39 through its ``fabric_clk`` flops.
+Scan shift runs at 100 MHz with ``scan_en`` high, and every clock gate's test enable follows ``scan_en``.
