@@ -9,7 +9,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
-LANE_RTL ?= $(filter-out $(FLOW_ROOT)/rtl/fme_top%.sv,$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+# The lane's sources are those of its design file, so that a change to the top's RTL
+# leaves the lane as it is.
+LANE_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/fme_lane.json'))['files']))"))
 TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
 
 LANE_BUILD := $(FLOW_BUILD)/lane
@@ -26,7 +28,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LANE_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fme_lane/config.mk WORK_HOME=$(LANE_BUILD) \
 	SYNTH_NETLIST_FILES=$(LANE_BUILD)/synth/fme_lane.v
 TOP_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fme_top/config.mk WORK_HOME=$(TOP_BUILD) \
-	SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth/fme_top.v LANE_VIEWS=$(LANE_BUILD)/views
+	SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth/fme_top.v LANE_VIEWS=$(LANE_BUILD)/views LANE_RESULTS=$(LANE_RESULTS)
 
 # The layout flow copies the netlist afresh at every call, which would redo every stage.
 # A new netlist therefore starts the level's layout from an empty folder, and later
@@ -35,7 +37,8 @@ TOP_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fme_top/config.mk WORK_HO
 LANE_KEEP = -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
 TOP_KEEP = -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: flow-platform lane-synth lane-gp lane-place lane-views top-synth top-place
+.PHONY: flow-platform lane-synth lane-gp lane-place lane-cts lane-grt lane-route lane-final lane-views \
+	top-synth top-place top-cts top-grt top-route top-final
 
 # PLATFORM
 flow-platform: $(FLOW_PLATFORM)/config.mk
@@ -43,10 +46,23 @@ $(FLOW_PLATFORM)/config.mk: $(FLOW_ROOT)/scripts/setup_platform.tcl
 	tclsh $< $(FLOW_PLATFORM)
 	touch $@
 
+# CONTENT STAMPS
+# Synthesis is redone when the content of its inputs changes, not their dates. Each
+# stamp holds the inputs' checksums and is rewritten only when one of them differs.
+.PHONY: flow-always
+$(FLOW_BUILD)/%.inputs: flow-always
+	mkdir -p $(dir $@)
+	sha256sum $(STAMP_FILES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LANE_BUILD)/synth.inputs: STAMP_FILES = $(LANE_RTL) $(FLOW_ROOT)/flow/constraints/fme_lane_func.sdc \
+	$(FLOW_ROOT)/tools/synth.tcl
+$(TOP_BUILD)/synth.inputs: STAMP_FILES = $(TOP_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
+	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
+
 # LANE
 lane-synth: $(LANE_BUILD)/synth/fme_lane.v
-$(LANE_BUILD)/synth/fme_lane.v: $(LANE_RTL) $(FLOW_ROOT)/flow/constraints/fme_lane_func.sdc \
-		$(FLOW_ROOT)/tools/synth.tcl $(FLOW_PLATFORM)/config.mk
+$(LANE_BUILD)/synth/fme_lane.v: $(LANE_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_lane out=$(dir $@) platform=$(FLOW_PLATFORM) \
 		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_lane_func.sdc \
@@ -60,21 +76,65 @@ $(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/fme_lane.v
 lane-gp: $(LANE_RESULTS)/1_synth.odb
 	$(LANE_LAYOUT) $(LANE_KEEP) $(LANE_RESULTS)/3_3_place_gp.odb
 
-lane-place: $(LANE_RESULTS)/1_synth.odb
+LANE_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_lane/config.mk \
+	$(foreach hook,outline pins macros pdn,$(FLOW_ROOT)/flow/fme_lane/$(hook).tcl) \
+	$(foreach hook,macro_util scan_swap scan_stitch release_density dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+$(LANE_BUILD)/place.inputs: STAMP_FILES = $(LANE_PLACE_INPUTS)
+
+lane-place: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/place.inputs
+	if [ $(LANE_BUILD)/place.inputs -nt $(LANE_RESULTS)/2_1_floorplan.odb ]; then rm -f $(LANE_RESULTS)/2_1_floorplan.odb; fi
 	$(LANE_LAYOUT) $(LANE_KEEP) place place_repair_timing
 
-# One session a corner for the lane's views, from the stage in LANE_VIEW_STAGE.
-LANE_VIEW_STAGE ?= 3_6_place_repair_timing
+# The tree step reads 3_place.odb, which the flow copies from detailed placement. The
+# placement repair's result takes its place, with its own date, so that the tree is
+# rebuilt only when the repair changed. The layout flow does not follow its hooks and
+# settings, so a stage whose stamp is newer than its database is dropped and redone.
+LANE_CTS_INPUTS = $(FLOW_ROOT)/flow/fme_lane/config.mk $(FLOW_ROOT)/flow/fme_lane/layer_rc.tcl \
+	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+$(LANE_BUILD)/cts.inputs: STAMP_FILES = $(LANE_CTS_INPUTS)
+$(LANE_BUILD)/route.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_lane/config.mk
+
+lane-cts: lane-place $(LANE_BUILD)/cts.inputs
+	cp -p $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	if [ $(LANE_BUILD)/cts.inputs -nt $(LANE_RESULTS)/4_1_cts.odb ]; then rm -f $(LANE_RESULTS)/4_1_cts.odb; fi
+	$(LANE_LAYOUT) $(LANE_KEEP) cts
+
+lane-grt: lane-cts $(LANE_BUILD)/route.inputs
+	if [ $(LANE_BUILD)/route.inputs -nt $(LANE_RESULTS)/5_1_grt.odb ]; then rm -f $(LANE_RESULTS)/5_1_grt.odb; fi
+	$(LANE_LAYOUT) $(LANE_KEEP) $(LANE_RESULTS)/5_1_grt.odb
+
+lane-route: lane-grt
+	$(LANE_LAYOUT) $(LANE_KEEP) route
+
+lane-final: lane-route
+	$(LANE_LAYOUT) $(LANE_KEEP) finish
+
+# One session a corner for the lane's views, from the stage in LANE_VIEW_STAGE. The
+# routed stage, 6_final, gives them on extracted parasitics, with the netlist and SPEF.
+LANE_VIEW_STAGE ?= 6_final
 lane-views: $(foreach corner,slow typical fast,$(LANE_BUILD)/views/fme_lane_$(corner).lib)
 $(LANE_BUILD)/views/fme_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl
 	$(LANE_LAYOUT) $(LANE_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) VIEWS_DIR=$(LANE_BUILD)/views > /dev/null
 
+# PICTURES
+# The routed layout as a PNG, drawn by OpenROAD from the final DEF.
+FLOW_TECH_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: lane-image top-image
+lane-image:
+	IMAGE_LEFS="$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef" \
+	IMAGE_DEF=$(LANE_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_BUILD)/fme_lane_routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/layout_image.tcl > $(LANE_BUILD)/image.log 2>&1
+top-image:
+	IMAGE_LEFS="$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(LANE_BUILD)/views/fme_lane.lef" \
+	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_BUILD)/fme_top_routed.png \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_ROOT)/flow/scripts/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
 # TOP
 # The lane is a black box with its placed views.
 top-synth: $(TOP_BUILD)/synth/fme_top.v
-$(TOP_BUILD)/synth/fme_top.v: $(TOP_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
-		$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib
+$(TOP_BUILD)/synth/fme_top.v: $(TOP_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_top out=$(dir $@) platform=$(FLOW_PLATFORM) \
 		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_top_func.sdc "files=$(TOP_RTL)" \
@@ -86,8 +146,32 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/fme_top.v
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
 	$(TOP_LAYOUT) synth
 
-top-place: $(TOP_RESULTS)/1_synth.odb
+TOP_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_top/config.mk \
+	$(foreach hook,outline pins macros pdn layer_rc,$(FLOW_ROOT)/flow/fme_top/$(hook).tcl) \
+	$(foreach hook,macro_util scan_swap scan_stitch dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+$(TOP_BUILD)/place.inputs: STAMP_FILES = $(TOP_PLACE_INPUTS)
+$(TOP_BUILD)/cts.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk $(FLOW_ROOT)/flow/fme_top/layer_rc.tcl \
+	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+$(TOP_BUILD)/route.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk
+
+top-place: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/place.inputs
+	if [ $(TOP_BUILD)/place.inputs -nt $(TOP_RESULTS)/2_1_floorplan.odb ]; then rm -f $(TOP_RESULTS)/2_1_floorplan.odb; fi
 	$(TOP_LAYOUT) $(TOP_KEEP) place place_repair_timing
+
+top-cts: top-place $(TOP_BUILD)/cts.inputs
+	cp -p $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	if [ $(TOP_BUILD)/cts.inputs -nt $(TOP_RESULTS)/4_1_cts.odb ]; then rm -f $(TOP_RESULTS)/4_1_cts.odb; fi
+	$(TOP_LAYOUT) $(TOP_KEEP) cts
+
+top-grt: top-cts $(TOP_BUILD)/route.inputs
+	if [ $(TOP_BUILD)/route.inputs -nt $(TOP_RESULTS)/5_1_grt.odb ]; then rm -f $(TOP_RESULTS)/5_1_grt.odb; fi
+	$(TOP_LAYOUT) $(TOP_KEEP) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_LAYOUT) $(TOP_KEEP) route
+
+top-final: top-route
+	$(TOP_LAYOUT) $(TOP_KEEP) finish
 
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder, so it runs
