@@ -2,10 +2,12 @@ Runs
 ====
 
 One row per run that reached a stage. Timing is setup at SS and hold at FF with scan,
-clock gates, derates and uncertainty in, on placement parasitics. Placement rows use
-ideal clocks, and the tree trial a built tree. No run has been routed yet, so overflow
-and DRC counts do not exist. Top figures rest on the lane's placed abstract and are
-estimates.
+clock gates, derates and uncertainty in. Placement rows are on placement parasitics
+with ideal clocks, and the tree rows on placement parasitics with a built tree. Routed
+rows give the sign-off's own slack on its extraction, overflow as the global route's
+tracks over its adjusted capacity after its repairs, and DRC as the router's markers
+at sign-off. Top figures rest on the lane's views. Those before the routed top rest on
+its placed abstract, and all are estimates where they touch the SRAMs.
 
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 run                   level   stage reached      WNS (ps)   TNS (ps)   hold (ps)  overflow   DRC        area (um2)
@@ -17,6 +19,10 @@ lane, tree trial      lane    clock tree repair  +16.9      0          +10.0    
 top, 60% scan budget  top     placement repair   -79.7      -533       +5.6       not routed not routed not kept
 top, last             top     detailed placement -42.8      -265       -9.7       not routed not routed 100,243
 top, last             top     placement repair   +34.6      0          +3.9       not routed not routed 100,185
+lane, tree            lane    clock tree repair  +25.5      0          +10.2      not routed not routed 11,142
+lane, first route     lane    sign-off, FAIL     +37.1      0          +6.4       30         0          11,264
+lane, scan buffers    lane    sign-off, PASS     +50.9      0          +9.4       50         0          11,277
+top, first route      top     sign-off, PASS     +55.8      0          +4.3       1          0          101,298
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -29,3 +35,10 @@ Records
 * Lane equivalence: the placed netlist against the RTL.
 * Lane clock tree trial: port budgets after the tree, and the hold repair it needs.
 * Top first placement: cells by unit at the top, its failing paths and placed timing.
+* Lane clock tree: why the scan inputs needed hold buffers, the chains by leaf, the SLVT
+  tree, the delay cells and the SRAM clock pins.
+* Lane global route: the overflow in the plane group's channel and gap, and the half
+  density that cured it.
+* Lane first sign-off: the unbuffered scan output and the passing second and third runs.
+* Top first route: pin access to the lanes, the power straps, the window rows, the
+  window macros' clocks and the top's sign-off.

@@ -4,6 +4,8 @@ design = "designs/fme_lane.json"
 
 [files]
 synth = "build/flow/lane/synth/fme_lane.v"
+def = "build/flow/lane/results/asap7/fme_lane/base/6_final.def"
+gds = "build/flow/lane/results/asap7/fme_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,6 +4,8 @@ design = "designs/fme_top.json"
 
 [files]
 synth = "build/flow/top/synth/fme_top.v"
+def = "build/flow/top/results/asap7/fme_top/base/6_final.def"
+gds = "build/flow/top/results/asap7/fme_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -48,21 +50,23 @@ scheme = "qualified"
 from = ["u_ref_fifo.g_entry*"]
 reason = "FIFO entries, read only after the synchronized write pointer has passed them"
 
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
-modes = ["func"]
-reason = "asynchronous resets, released through fme_reset_sync in each domain"
-
+# This entry stands ahead of the reset entry, which would otherwise take its crossing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_reset.stage2*"]
 to = ["u_fabric_state.*"]
 reason = "fabric reset level seen by the job logic"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
+modes = ["func"]
+reason = "asynchronous resets, released through fme_reset_sync in each domain"
+
 [[macro]]
 name = "fme_lane"
 lef = "build/flow/lane/views/fme_lane.lef"
+gds = "build/flow/lane/results/asap7/fme_lane/base/6_final.gds"
 lib = { slow = "build/flow/lane/views/fme_lane_slow.lib", typical = "build/flow/lane/views/fme_lane_typical.lib", fast = "build/flow/lane/views/fme_lane_fast.lib" }
 
 [[macro]]

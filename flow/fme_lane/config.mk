@@ -28,6 +28,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
                          $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# The clock gates are RVT, so their layout and the RVT fillers beside them come too.
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export FILL_CELLS = $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 # FLOORPLAN
 # The outline is sized from the netlist so that the finished lane, with scan flops and
@@ -41,14 +45,24 @@ export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(LANE_DIR)/layer_rc.tcl
 
 # SCAN
 export SCAN_CHAINS = core_clk:0-7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/release_density.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FME_SCAN_EN_FREE = 1
 
 # CLOCK TREE
+# The skew bound keeps the tree from spending skew on setup, which the scan shift paths
+# would pay back in hold buffers. SLVT buffers bring the insertion delay from about 320
+# to 260 ps at the slow corner. The tree's nets get the double-width rule by hook.
+export CTS_ARGS = -max_skew 25 -apply_ndr none \
+                  -buf_list "BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_NDR_LAYERS = M4:M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

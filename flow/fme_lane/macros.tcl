@@ -49,6 +49,14 @@ lassign [size_of $source] source_width source_height
 set source_x [expr {$core_left + 0.45 * ($left_x - $core_left)}]
 place_inside $block $source $source_x [expr {$core_top - $source_height}] R0
 
+# PIN CHANNEL AND DATA GAP
+# The plane group's pin channel and the gap between its rows carry every word to and
+# from the macros. Filled with cells at the density of the rest, they overflowed global
+# routing by 1,565 tracks, so global placement holds them to half density. A soft
+# blockage emptied them and overflowed more.
+set blockage [odb::dbBlockage_create $block [expr {round(($left_x - 2) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]
+$blockage setMaxDensity 50
+
 foreach inst [concat $planes $sources] {
     set box [$inst getBBox]
     puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \

@@ -1,7 +1,9 @@
 # LANES
 # The lanes form a 2x2 array flush with the core's corners, each with its pin edge
 # facing the spine and its clock pin next to the hub: u_lane0 MY (NW), u_lane1 R0 (NE),
-# u_lane2 R180 (SW) and u_lane3 MX (SE).
+# u_lane2 R180 (SW) and u_lane3 MX (SE). Placed exactly at the corners, their M4 pins
+# missed the top's tracks and the router found no access to 1,732 of them, so each lane
+# is snapped to the tracks and kept inside the core.
 source [file join [file dirname [info script]] .. scripts macro_util.tcl]
 
 set block [ord::get_db_block]
@@ -24,7 +26,7 @@ foreach inst $lanes {x y orient} [list \
         $east_x $north_y R0 \
         $core_left $core_bottom R180 \
         $east_x $core_bottom MX] {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    place_inside $block $inst $x $y $orient
 }
 
 # PLAIN CHANNEL
@@ -64,9 +66,12 @@ lassign [size_of [lindex $windows 0]] macro_width macro_height
 set middle [expr {($spine_left + $spine_right) / 2}]
 set left_x [expr {$middle - $channel / 2 - $macro_width}]
 set right_x [expr {$middle + $channel / 2}]
+# The two rows of a window stand 2 um apart, because abutted rows break the M4 spacing
+# between the pins at their corners.
+set row_gap 2.0
 set a_top [expr {$core_top - $::env(FIFO_BAND)}]
-set row_y [list [expr {$a_top - $macro_height}] [expr {$a_top - 2 * $macro_height}] \
-               [expr {$core_bottom + $macro_height}] $core_bottom]
+set row_y [list [expr {$a_top - $macro_height}] [expr {$a_top - 2 * $macro_height - $row_gap}] \
+               [expr {$core_bottom + $macro_height + $row_gap}] $core_bottom]
 set number 0
 foreach inst $windows {
     set y [lindex $row_y [expr {2 * ($number / 4) + ($number / 2) % 2}]]

@@ -1,11 +1,15 @@
 # CHAINS BY LOCATION
 # SCAN_CHAINS lists each clock with its chain numbers, such as core_clk:0-7. The scan
 # flops of each clock are ordered along bands of two rows in alternating directions and
-# cut into chains of equal length, each from scan_in[n] to scan_out[n]. The order follows
-# location alone: grouping the flops by clock gate saved hold buffers after the tree but
-# stretched the chain wires across the lane, which loaded the flops' outputs.
+# cut into chains of equal length, each from scan_in[n] to scan_out[n]. After global
+# placement the order follows location alone. Once the tree is built the hook runs again
+# with ::scan_by_leaf set, and the chains are stitched anew leaf cluster by leaf cluster,
+# so that neighbours in a chain share their last clock buffer and the shift paths see
+# almost no skew. Grouping by clock gate alone stretched the chain wires across the lane.
 set block [ord::get_db_block]
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set cluster_band [expr {20 * [$block getDbUnitsPerMicron]}]
+set by_leaf [expr {[info exists ::scan_by_leaf] && $::scan_by_leaf}]
 
 # The clock port that reaches an instance's clock pin through clock gates and buffers.
 proc clock_port_of {iterm} {
@@ -76,11 +80,47 @@ proc serpentine {entries} {
 
 # SCAN FLOPS BY CLOCK
 set flops {}
+set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [clock_port_of [$inst findITerm CLK]]
+    set clock_pin [$inst findITerm CLK]
+    set clock [clock_port_of $clock_pin]
     lassign [$inst getLocation] x y
     dict lappend flops $clock [list $inst [expr {$y / $band}] $x]
+    dict lappend leaves [[$clock_pin getNet] getName] [list $inst $x $y]
+}
+
+# Flops of one clock in leaf cluster order. The clusters follow their centres along
+# 20 um bands, and each cluster's flops follow their own rows.
+proc leaf_order {members leaves band cluster_band} {
+    set clusters {}
+    foreach entry $members {
+        set inst [lindex $entry 0]
+        dict set clusters [[[$inst findITerm CLK] getNet] getName] 1
+    }
+    set centres {}
+    foreach leaf [dict keys $clusters] {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach flop [dict get $leaves $leaf] {
+            lassign $flop inst x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        lappend centres [list $leaf [expr {int($sum_y / $count / $cluster_band)}] [expr {$sum_x / $count}]]
+    }
+    set ordered {}
+    foreach leaf [serpentine $centres] {
+        set entries {}
+        foreach flop [dict get $leaves $leaf] {
+            lassign $flop inst x y
+            lappend entries [list $inst [expr {$y / $band}] $x]
+        }
+        lappend ordered {*}[serpentine $entries]
+    }
+    return $ordered
 }
 
 foreach spec $::env(SCAN_CHAINS) {
@@ -90,7 +130,11 @@ foreach spec $::env(SCAN_CHAINS) {
     if {![dict exists $flops $clock]} {
         error "scan_stitch.tcl: no scan flop on $clock"
     }
-    set ordered [serpentine [dict get $flops $clock]]
+    if {$by_leaf} {
+        set ordered [leaf_order [dict get $flops $clock] $leaves $band $cluster_band]
+    } else {
+        set ordered [serpentine [dict get $flops $clock]]
+    }
 
     set chain_count [expr {$last - $first + 1}]
     set total [llength $ordered]
@@ -116,30 +160,44 @@ foreach spec $::env(SCAN_CHAINS) {
             set previous [[$inst findITerm QN] getNet]
         }
 
-        # The scan output leaves its tie cell for the last flop's output.
+        # SCAN OUTPUT
+        # A port must not meet logic directly, so each scan output gets a buffer of its own on
+        # the last flop's output. The old driver and any chain of buffers, inverters or ties
+        # that fed only the port are taken out. Once the tree is built the buffer is kept
+        # from repair, which otherwise folded it into an inverter chain that also fed logic.
         set out_port [$block findBTerm "scan_out\[$number\]"]
-        set old_net [$out_port getNet]
-        if {$old_net ne "NULL"} {
+        set net [$out_port getNet]
+        if {$net ne "NULL"} {
             $out_port disconnect
-            if {![llength [$old_net getBTerms]]} {
-                set loads 0
-                set ties {}
-                foreach iterm [$old_net getITerms] {
-                    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                        lappend ties [$iterm getInst]
-                    } else {
-                        incr loads
-                    }
-                }
-                if {!$loads} {
-                    foreach tie $ties {
-                        odb::dbInst_destroy $tie
-                    }
-                    odb::dbNet_destroy $old_net
-                }
-            }
         }
-        $out_port connect $previous
+        while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] <= 1} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                odb::dbNet_destroy $net
+                break
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} break
+            set input [$inst findITerm A]
+            set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            set net $next
+        }
+        set name "scan_out_buffer_$number"
+        if {[$block findInst $name] ne "NULL"} {
+            set name "scan_out_leaf_buffer_$number"
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        set port_net [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        $out_port connect $port_net
+        $buffer setLocation {*}[[lindex $members end] getLocation]
+        $buffer setPlacementStatus PLACED
+        if {$by_leaf} {
+            $buffer setDoNotTouch 1
+        }
         puts "scan: chain $number on $clock, [llength $members] flops"
     }
 }
