@@ -8,7 +8,7 @@ The reference stream comes from the fabric on ``fabric_clk``, asynchronous to th
 Hand-off views
 --------------
 
-``make handoff`` writes every view below into ``build/handoff`` from a clean checkout.
+``make signoff`` rebuilds both levels from a clean checkout, signs them off and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
 
 =================================== ==================================================
 view                                content
@@ -17,11 +17,11 @@ view                                content
 ``fme_top.lef``                     abstract of the top, pins and obstructions
 ``fme_top_{slow,typical,fast}.lib`` timing model per corner (SS, TT, FF)
 ``fme_top.v``                       final netlist of the top, lanes as instances
-``fme_top_{slow,fast}.spef``        parasitics of the top
+``fme_top.spef``                     parasitics of the top (the kit has one set of RC rules)
 ``fme_top_func.sdc``                functional constraints
 ``fme_top_shift.sdc``               scan shift constraints
 ``fme_lane.lef``, ``fme_lane.gds``  the partition abstract and its layout
-``memories.rst``                    the rebanked memory list
+``memories.csv``                    the rebanked memory list, from the final netlists
 =================================== ==================================================
 
 Memories

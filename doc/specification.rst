@@ -780,3 +780,9 @@ The model also stops on any ``T``, vertical sum or ``L`` beyond its width in the
 * The top bench runs the whole engine as the host. Its workload run covers all three shape modes at full rate, prints ``FIGURE ctu_cycles``, the longest interval between the last result words of consecutive jobs after the first, and ``FIGURE filter_width``, and gives the activity for power.
 * The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a FIFO transfer, and with an access in the first cycle after release.
 * RTL assertions in the lane check the plane read latency (at most 3 cycles) and the decision latency (at most 9). A measurement testbench also observes both and prints the largest of each.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 6b19d82, the commit on which both levels were routed and signed off.
+A later change to the RTL or to a test is made as an ECO, with its own sign-off configuration and the frozen design left as it is.
