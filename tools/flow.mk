@@ -117,11 +117,23 @@ $(LANE_BUILD)/views/fme_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLO
 	$(LANE_LAYOUT) $(LANE_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) VIEWS_DIR=$(LANE_BUILD)/views > /dev/null
 
+# The top's views for chip integration, likewise one corner a session.
+TOP_VIEW_STAGE ?= 6_final
+TOP_TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+	OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,\
+	$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
+	$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	$(LANE_BUILD)/views/fme_lane_typical.lib
+top-views: $(foreach corner,slow typical fast,$(TOP_BUILD)/views/fme_top_$(corner).lib)
+$(TOP_BUILD)/views/fme_top_%.lib: $(TOP_RESULTS)/$(TOP_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl
+	$(TOP_LAYOUT) $(TOP_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEW_CORNER=$* VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=$(TOP_BUILD)/views "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" > /dev/null
+
 # PICTURES
 # The routed layout as a PNG, drawn by OpenROAD from the final DEF.
 FLOW_TECH_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-.PHONY: lane-image top-image
+.PHONY: top-views lane-image top-image
 lane-image:
 	IMAGE_LEFS="$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef" \
 	IMAGE_DEF=$(LANE_RESULTS)/6_final.def IMAGE_PNG=$(FLOW_BUILD)/fme_lane_routed.png \
