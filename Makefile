@@ -3,6 +3,7 @@
 include model.mk
 include tools/sim.mk
 include tools/flow.mk
+include tools/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
@@ -43,3 +44,40 @@ early-top:
 
 # CI
 ci: cases-check function-lane function-top bench-latency flow-ci early-lane early-top check-withdrawn
+
+# HAND-OFF
+# The views that chip integration takes, from the signed-off databases.
+HANDOFF ?= build/handoff
+
+.PHONY: handoff
+handoff: top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/fme_top.gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/fme_top.spef
+	cp $(TOP_BUILD)/views/fme_top.lef $(TOP_BUILD)/views/fme_top.v $(TOP_BUILD)/views/fme_top_*.lib $(HANDOFF)/
+	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
+	cp $(LANE_BUILD)/views/fme_lane.lef $(HANDOFF)/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
+	$(PYTHON) scripts/memory_list.py --top $(TOP_BUILD)/views/fme_top.v --lane $(LANE_BUILD)/views/fme_lane.v \
+		--out $(HANDOFF)/memories.csv
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off of each, the project's own
+# checks and the hand-off views.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-final lane-views
+	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane
+	$(MAKE) top-final
+	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
+	$(MAKE) checks CHECK_SOURCE=signoff
+	$(MAKE) check-withdrawn handoff
+
+# README PICTURE
+# The routed top, drawn at half a micrometre a pixel.
+.PHONY: readme-picture
+readme-picture:
+	IMAGE_LEFS="$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(LANE_BUILD)/views/fme_lane.lef" \
+	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/doc/fme_top.png IMAGE_RESOLUTION=0.5 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_image.tcl > build/readme_picture.log 2>&1

@@ -27,6 +27,23 @@ top, first route      top     sign-off, PASS     +55.8      0          +4.3     
 
 Area is the placed cells and macros, the lanes included at the top.
 
+The project's own checks ran on the sign-off outputs of "top, first route" with "lane,
+scan buffers", and on the placed databases of the same flow run.
+
+======================= ===================== ======================================== ================ ==========
+check                   target                routed, sign-off outputs                 placed           limit
+======================= ===================== ======================================== ================ ==========
+flat timing             check-flat-timing     WNS +46.0 ps, TNS 0, hold +9.5 ps, PASS  hold -6.8 ps,    0 ps
+                                                                                       FAIL
+insertion delay         check-insertion-delay top 422.7 ps, lane 289.4 ps, PASS        no tree, FAIL    590, 350 ps
+scan shift              check-scan-shift      8 and 40 chains intact, PASS             PASS             every chain
+four-state reset        check-reset-known     no X after reset, RTL and synthesized    same run         no X
+                                              netlists, PASS
+SLVT share              check-slvt            lane 4.4%, top 5.5%, engine 4.5%, PASS   4.8%, 1.6%, 4.5% 32%
+partition utilization   check-utilization     50.5%, PASS                              49.2%, FAIL      50 to 56%
+channel width           check-channel         10.20 um, PASS                           10.20 um         12 um
+======================= ===================== ======================================== ================ ==========
+
 Records
 -------
 
@@ -42,3 +59,5 @@ Records
 * Lane first sign-off: the unbuffered scan output and the passing second and third runs.
 * Top first route: pin access to the lanes, the power straps, the window rows, the
   window macros' clocks and the top's sign-off.
+* Own checks: flat timing, insertion delay, scan shift, four-state reset, SLVT share,
+  utilization and channel width, each with its figures and the bad input it failed on.

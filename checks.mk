@@ -1,0 +1,201 @@
+ifndef CHECKS_MK
+CHECKS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+CHECKS_ROOT := $(patsubst %/,%,$(dir $(CHECKS_MK)))
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECK_SCRIPTS ?= $(CHECKS_ROOT)/scripts/checks
+CHECK_THREADS ?= 4
+CHECK_PLATFORM ?= $(CHECKS_ROOT)/build/flow/platform/asap7
+CHECK_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_SDC_DIR ?= $(CHECKS_ROOT)/flow/constraints
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+CHECK_TIMER ?= sta
+
+.PHONY: checks check-flat-timing check-insertion-delay check-scan-shift check-scan-shift-lane check-scan-shift-top \
+	check-slvt check-utilization check-channel
+
+checks: check-flat-timing check-insertion-delay check-scan-shift check-slvt check-utilization check-channel
+
+# INPUTS
+# CHECK_SOURCE = flow reads the stage CHECK_STAGE of the layout flow. Its DEF is written
+# here, and so are its netlists and parasitics: the flow's extracted ones where the
+# stage has them, else estimated from placement. CHECK_SOURCE = signoff reads the final
+# netlists, DEFs and extracted parasitics that the sign-off run wrote.
+CHECK_SOURCE ?= flow
+CHECK_STAGE ?= 6_final
+CHECK_FLOW_BUILD ?= $(CHECKS_ROOT)/build/flow
+CHECK_LANE_RESULTS ?= $(CHECK_FLOW_BUILD)/lane/results/asap7/fme_lane/base
+CHECK_TOP_RESULTS ?= $(CHECK_FLOW_BUILD)/top/results/asap7/fme_top/base
+CHECK_LANE_LIB ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane_slow.lib
+CHECK_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff
+CHECK_SPEF_CORNERS ?= slow=SS fast=FF
+
+ifeq ($(CHECK_SOURCE),signoff)
+CHECK_DIR := $(CHECKS_BUILD)/signoff
+CHECK_LANE_LEF ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane.lef
+CHECK_LANE_DEF ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.def
+CHECK_TOP_DEF ?= $(CHECK_SIGNOFF_OUT)/fme_top/layout/final.def
+CHECK_LANE_NETLIST ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.v
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_OUT)/fme_top/layout/final.v
+check_spef = $(CHECK_SIGNOFF_OUT)/$(1)/parasitics/$(patsubst $(2)=%,%,$(filter $(2)=%,$(CHECK_SPEF_CORNERS))).spef
+CHECK_CLOCK_TREE ?= 1
+CHECK_ORIGIN := final netlists and extracted parasitics of the sign-off run
+CHECK_NETLIST_ORIGIN := final netlists of the sign-off run
+else ifeq ($(CHECK_SOURCE),flow)
+CHECK_DIR := $(CHECKS_BUILD)/$(CHECK_STAGE)
+CHECK_LANE_LEF ?= $(CHECK_DIR)/fme_lane_abstract.lef
+CHECK_LANE_DEF ?= $(CHECK_DIR)/fme_lane.def
+CHECK_TOP_DEF ?= $(CHECK_DIR)/fme_top.def
+CHECK_LANE_NETLIST ?= $(CHECK_DIR)/fme_lane.v
+CHECK_TOP_NETLIST ?= $(CHECK_DIR)/fme_top.v
+check_spef = $(CHECK_DIR)/$(1).spef
+CHECK_CLOCK_TREE ?= $(if $(filter 1_% 2_% 3_%,$(CHECK_STAGE)),0,1)
+CHECK_PARASITICS ?= $(if $(wildcard $(CHECK_LANE_RESULTS)/$(CHECK_STAGE).spef),extracted,estimated)
+CHECK_ORIGIN := $(CHECK_STAGE) netlists with $(CHECK_PARASITICS) parasitics
+CHECK_NETLIST_ORIGIN := $(CHECK_STAGE) netlists
+else
+$(error CHECK_SOURCE is flow or signoff, not $(CHECK_SOURCE))
+endif
+
+# The verdict of every check is the PASS or FAIL line that its script prints last. A log
+# without one, from a session that stopped, is a failure.
+check_verdict = $(PYTHON) $(CHECK_SCRIPTS)/verdict.py --figures '$(1)' $(2)
+
+# NETLISTS AND PARASITICS OF A FLOW STAGE
+# Copied where the flow extracted them, so that a later flow run cannot change them under
+# a check. Otherwise written from the stage's DEF with parasitics estimated from
+# placement.
+ifeq ($(CHECK_SOURCE)-$(CHECK_PARASITICS),flow-extracted)
+$(CHECK_DIR)/fme_lane.v $(CHECK_DIR)/fme_lane.spef &: $(CHECK_LANE_RESULTS)/$(CHECK_STAGE).v \
+		$(CHECK_LANE_RESULTS)/$(CHECK_STAGE).spef
+	@mkdir -p $(CHECK_DIR)
+	cp $(CHECK_LANE_RESULTS)/$(CHECK_STAGE).v $(CHECK_DIR)/fme_lane.v
+	cp $(CHECK_LANE_RESULTS)/$(CHECK_STAGE).spef $(CHECK_DIR)/fme_lane.spef
+
+$(CHECK_DIR)/fme_top.v $(CHECK_DIR)/fme_top.spef &: $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v \
+		$(CHECK_TOP_RESULTS)/$(CHECK_STAGE).spef
+	@mkdir -p $(CHECK_DIR)
+	cp $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).v $(CHECK_DIR)/fme_top.v
+	cp $(CHECK_TOP_RESULTS)/$(CHECK_STAGE).spef $(CHECK_DIR)/fme_top.spef
+else ifeq ($(CHECK_SOURCE)-$(CHECK_PARASITICS),flow-estimated)
+$(CHECK_DIR)/fme_lane.v $(CHECK_DIR)/fme_lane.spef &: $(CHECK_LANE_DEF) $(CHECK_SCRIPTS)/timing_inputs.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_DEF=$(CHECK_LANE_DEF) CHECK_NETLIST=$(CHECK_DIR)/fme_lane.v \
+		CHECK_SPEF=$(CHECK_DIR)/fme_lane.spef $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+		$(CHECK_SCRIPTS)/timing_inputs.tcl > $(CHECK_DIR)/fme_lane_inputs.log 2>&1; \
+		$(call check_verdict,,$(CHECK_DIR)/fme_lane_inputs.log)
+
+$(CHECK_DIR)/fme_top.v $(CHECK_DIR)/fme_top.spef &: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF) $(CHECK_SCRIPTS)/timing_inputs.tcl
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_DEF=$(CHECK_TOP_DEF) CHECK_BLOCK_LEFS=$(CHECK_LANE_LEF) \
+		CHECK_BLOCK_LIBS=$(CHECK_LANE_LIB) CHECK_NETLIST=$(CHECK_DIR)/fme_top.v \
+		CHECK_SPEF=$(CHECK_DIR)/fme_top.spef $(OPENROAD) -no_init -exit -threads $(CHECK_THREADS) \
+		$(CHECK_SCRIPTS)/timing_inputs.tcl > $(CHECK_DIR)/fme_top_inputs.log 2>&1; \
+		$(call check_verdict,,$(CHECK_DIR)/fme_top_inputs.log)
+endif
+
+CHECK_TIMING_INPUTS := $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST) $(foreach corner,slow fast, \
+	$(call check_spef,fme_lane,$(corner)) $(call check_spef,fme_top,$(corner)))
+
+# $(call timing_session,SCRIPT,LEVEL,MODE,CORNER,LOG)
+timing_session = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) \
+	CHECK_SDC=$(CHECK_SDC_DIR)/fme_$(2)_$(3).sdc CHECK_CLOCK_TREE=$(CHECK_CLOCK_TREE) \
+	CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	CHECK_TOP_SPEF=$(call check_spef,fme_top,$(4)) CHECK_LANE_SPEF=$(call check_spef,fme_lane,$(4)) \
+	CHECK_REPORTS=$(dir $(5)) $(CHECK_TIMER) -no_init -exit -threads $(CHECK_THREADS) \
+	$(CHECK_SCRIPTS)/$(1) > $(5) 2>&1
+
+# FLAT TIMING
+# The top with the four lanes linked in, in both modes at both corners.
+CHECK_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECK_DIR)/flat/$(mode)_$(corner).log))
+check-flat-timing: $(CHECK_TIMING_INPUTS)
+	@mkdir -p $(CHECK_DIR)/flat
+	@echo "flat timing on the $(CHECK_ORIGIN)"
+	-@$(foreach mode,func shift,$(foreach corner,slow fast,\
+		$(call timing_session,flat_timing.tcl,top,$(mode),$(corner),$(CHECK_DIR)/flat/$(mode)_$(corner).log);))
+	@$(call check_verdict,flat timing|crossing,$(CHECK_FLAT_LOGS))
+
+# INSERTION DELAY
+# From the top's clock pin over both levels, and inside the lane from its own pin.
+CHECK_INSERTION_LOGS := $(foreach level,top lane,$(foreach corner,slow fast,$(CHECK_DIR)/insertion/$(level)_$(corner).log))
+check-insertion-delay: $(CHECK_TIMING_INPUTS)
+	@mkdir -p $(CHECK_DIR)/insertion
+	@echo "insertion delay on the $(CHECK_ORIGIN)"
+	-@$(foreach level,top lane,$(foreach corner,slow fast,\
+		$(call timing_session,insertion_delay.tcl,$(level),func,$(corner),$(CHECK_DIR)/insertion/$(level)_$(corner).log);))
+	@$(call check_verdict,insertion delay,$(CHECK_INSERTION_LOGS))
+
+# SCAN SHIFT
+# Each level's netlist with the kit's models of the combinational cells. Their functions
+# do not depend on the threshold voltage and the kit models RVT alone, so a copy of the
+# netlist names the RVT cells. The kit's sequential models are tables that Verilator
+# updates in its own order, so behind a clock tree a flop took its neighbour's new value
+# and every chain read as broken. The scan flops and the reset flop therefore take our
+# models with non-blocking updates. The top's build takes about 5 minutes at 4 threads.
+CHECK_SCAN := $(CHECK_DIR)/scan
+CHECK_COMBINATIONAL_MODELS := $(foreach group,AO INVBUF OA SIMPLE,$(CHECK_CELL_MODELS)/asap7sc7p5t_$(group)_RVT_TT_201020.v)
+CHECK_SCAN_MODELS := $(CHECK_COMBINATIONAL_MODELS) $(CHECK_CELL_MODELS)/dff.v $(CHECK_SCRIPTS)/scan_cells.v \
+	$(addprefix $(CHECKS_ROOT)/sim/,icg_asap7.sv fakeram_256x64.sv fakeram7_128x64.sv)
+CHECK_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	--x-initial unique --x-assign unique -j $(CHECK_THREADS)
+rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# A bench is rebuilt when the content of its inputs changes, so that a netlist named on
+# make's command line is never left older than the bench built from another.
+.PHONY: check-always
+$(CHECK_SCAN)/%.inputs: check-always
+	@mkdir -p $(@D)
+	@sha256sum $(CHECK_SCAN_INPUTS) > $@.new 2>&1 || true
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECK_SCAN)/lane.inputs: CHECK_SCAN_INPUTS = $(CHECK_LANE_NETLIST)
+$(CHECK_SCAN)/top.inputs: CHECK_SCAN_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
+
+$(CHECK_SCAN)/lane/bench: $(CHECK_SCAN)/lane.inputs $(CHECK_LANE_NETLIST) $(CHECK_SCRIPTS)/scan_chains.py $(CHECK_SCRIPTS)/scan_shift_checker.sv \
+		$(CHECK_SCRIPTS)/scan_shift_lane_tb.sv $(CHECK_SCRIPTS)/scan_cells.v
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(CHECK_LANE_NETLIST) --top fme_lane --chains 8 \
+		--table $(@D)/scan_chains.svh > $(@D)/chains.log; status=$$?; grep -v '^chain ' $(@D)/chains.log; exit $$status
+	$(call rvt_copy,$(CHECK_LANE_NETLIST),$(@D)/fme_lane.v)
+	$(VERILATOR) $(CHECK_VERILATOR_FLAGS) --Mdir $(@D)/obj --top-module scan_shift_lane_tb -o ../bench -I$(@D) \
+		$(CHECK_SCRIPTS)/scan_shift_checker.sv $(CHECK_SCRIPTS)/scan_shift_lane_tb.sv $(@D)/fme_lane.v \
+		$(CHECK_SCAN_MODELS) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+$(CHECK_SCAN)/top/bench: $(CHECK_SCAN)/top.inputs $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST) $(CHECK_SCRIPTS)/scan_chains.py \
+		$(CHECK_SCRIPTS)/scan_shift_checker.sv $(CHECK_SCRIPTS)/scan_shift_top_tb.sv $(CHECK_SCRIPTS)/scan_cells.v
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_chains.py --netlist $(CHECK_TOP_NETLIST) --top fme_top --chains 40 \
+		--block $(CHECK_LANE_NETLIST) --table $(@D)/scan_chains.svh > $(@D)/chains.log; status=$$?; \
+		grep -v '^chain ' $(@D)/chains.log; exit $$status
+	$(call rvt_copy,$(CHECK_TOP_NETLIST),$(@D)/fme_top.v)
+	$(call rvt_copy,$(CHECK_LANE_NETLIST),$(@D)/fme_lane.v)
+	$(VERILATOR) $(CHECK_VERILATOR_FLAGS) --Mdir $(@D)/obj --top-module scan_shift_top_tb -o ../bench -I$(@D) \
+		$(CHECK_SCRIPTS)/scan_shift_checker.sv $(CHECK_SCRIPTS)/scan_shift_top_tb.sv \
+		$(@D)/fme_top.v $(@D)/fme_lane.v $(CHECK_SCAN_MODELS) > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; exit 1)
+
+check-scan-shift: check-scan-shift-lane check-scan-shift-top
+
+check-scan-shift-lane check-scan-shift-top: check-scan-shift-%: $(CHECK_SCAN)/%/bench
+	@echo "scan shift on the $(CHECK_NETLIST_ORIGIN)"
+	-$(CHECK_SCAN)/$*/bench +verilator+rand+reset+2 +verilator+seed+1 > $(CHECK_SCAN)/$*/shift.log 2>&1
+	@$(call check_verdict,scan shift|miss,$(CHECK_SCAN)/$*/shift.log)
+
+# FLOORPLAN FIGURES
+# SLVT share, lane utilization and the channels between the lanes, from the layouts.
+# $(call floorplan_session,SCRIPT,LOG NAME,FIGURE LINES)
+floorplan_session = mkdir -p $(CHECK_DIR)/floorplan; \
+	CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_LANE_DEF=$(CHECK_LANE_DEF) CHECK_TOP_DEF=$(CHECK_TOP_DEF) \
+	CHECK_LANE_LEF=$(CHECK_LANE_LEF) $(OPENROAD) -no_init -exit -threads 1 $(CHECK_SCRIPTS)/$(1) \
+	> $(CHECK_DIR)/floorplan/$(2).log 2>&1; $(call check_verdict,$(3),$(CHECK_DIR)/floorplan/$(2).log)
+
+check-slvt: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
+	@$(call floorplan_session,slvt_share.tcl,slvt,SLVT share)
+
+check-utilization: $(CHECK_LANE_DEF)
+	@$(call floorplan_session,partition_utilization.tcl,utilization,partition utilization)
+
+check-channel: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
+	@$(call floorplan_session,channel_width.tcl,channel,channel width)
+endif

@@ -1,0 +1,195 @@
+Own checks
+==========
+
+These are the checks that the sign-off command does not make: flat timing across both
+levels, clock insertion delay, a scan shift through every chain, a four-state reset run,
+SLVT share, partition utilization and channel width. The absence of the 256x128 macro is
+``check-withdrawn`` in the flow's make include and is not repeated here.
+
+Each check ends on one line that starts with PASS or FAIL, and make reads that line, so
+a session that stops or crashes fails. ``checks.mk`` holds the targets that use open
+tools only (OpenSTA, OpenROAD, Verilator, Python). ``tools/checks.mk`` includes it, adds
+the four-state run in the simulator and the DEF export from the layout tool's
+databases, and runs flat timing and insertion delay in the layout tool's timer, which
+reads the flat hierarchy in seconds. ``CHECK_TIMER=sta`` runs them in OpenSTA instead.
+
+======================= ========================= ===============================================
+target                  reads                     fails on
+======================= ========================= ===============================================
+check-flat-timing       both netlists, SPEF of    negative register-to-register setup or hold
+                        each level, top SDC       slack in either mode at SS or FF
+check-insertion-delay   the same, func SDC        a clock pin over 590 ps at the top (lanes'
+                                                  flops included) or 350 ps inside the lane,
+                                                  and a database without a clock tree
+check-scan-shift        both netlists             a chain that does not trace from scan_in to
+                                                  scan_out, a scan flop in no chain, a bit that
+                                                  does not arrive intact
+check-reset-known       RTL, synthesized          an X on cmd_ready, src_ready, ref_tready,
+                        netlists                  res_valid, blk_ready, blk_loaded, cand_valid
+                                                  or the lane's src_ready and res_valid in any
+                                                  cycle after the resets
+check-slvt              both DEFs                 over 32% SLVT cells in the lane, the top or
+                                                  the engine (each lane counted four times)
+check-utilization       lane DEF                  lane utilization outside 50% to 56%
+check-channel           top DEF, lane abstract    a plain channel between lanes over 12 um
+======================= ========================= ===============================================
+
+``CHECK_SOURCE=signoff`` reads the final netlists, DEFs and SS and FF parasitics that the
+sign-off runs wrote under ``build/signoff``. ``CHECK_SOURCE=flow`` with ``CHECK_STAGE``
+reads a stage of the layout flow. The stage's DEF is then exported, with the lane
+abstract stored in the top's database, and its netlists and parasitics are the flow's
+own where it extracted them, or are written from the DEF with parasitics estimated from
+placement.
+
+Figures
+-------
+
+We ran every target on the sign-off outputs of the routed pair ("top, first route" on
+"lane, scan buffers", both SIGNOFF PASS), and on the placed databases
+(``3_6_place_repair_timing``) of the same flow run. All seven checks pass on the
+sign-off outputs. The whole set took 6 minutes at 4 threads, of which the top's scan
+bench build took 4.7.
+
+Flat timing, register to register with the macros, propagated clocks:
+
+======= ======== ============ ========== ============ ===============================
+mode    corner   WNS (ps)     TNS (ps)   hold (ps)    worst setup path
+======= ======== ============ ========== ============ ===============================
+func    SS       +46.0        0          +27.1        inside ``u_lane1``, rate cost
+func    FF       +423.0       0          +9.5         inside ``u_lane3``, residual
+shift   SS       +9,103.0     0          +27.1        inside ``u_lane0``, rate cost
+shift   FF       +9,480.0     0          +9.5         inside ``u_lane0``, residual
+======= ======== ============ ========== ============ ===============================
+
+The two lane crossings with logic on the top side, in func at SS::
+
+    crossing func slow, cand_satd to the merge's sum: +69.4 ps,
+        u_lane2/u_satd.cand_satd[2]$_SDFF_PP0_/QN -> u_cost_merge.u_top.sum_cost[22]$_SDFF_PP0_/D
+    crossing func slow, best to the lane's pick: +523.6 ps,
+        u_cost_merge.u_bottom.pick_valid$_SDFF_PP0_/QN -> u_lane2/pick_valid_q$_SDFF_PP0_/D
+
+The worst hold across a lane boundary is +38.1 ps at FF, from a lane's result register
+into the result formatter.
+
+Insertion delay of ``core_clk``, late arrival with the 5% derate:
+
+======== ======== ============= ============== =========== ======== ==========
+level    corner   largest (ps)  smallest (ps)  mean (ps)   sinks    limit (ps)
+======== ======== ============= ============== =========== ======== ==========
+top      SS       422.7         343.5          359.6       39,496   590
+top      FF       270.3         224.5          235.7       39,496   590
+lane     SS       289.4         241.9          254.3       8,819    350
+lane     FF       196.8         155.8          165.7       8,819    350
+======== ======== ============= ============== =========== ======== ==========
+
+The largest sink at each level is an SRAM clock pin (``u_window_store.g_macro[2]`` at
+the top, ``u_plane_store.g_macro[1]`` in the lane). The top's tree reaches the driver of
+each lane's clock pin at 105 ps at SS, against the 240 ps that the plan leaves it. The
+lane's largest, 289.4 ps, is over the plan's 280 ps target and within its 350 ps limit.
+
+The other checks:
+
+======================= ========================================================== ============
+check                   sign-off outputs                                           placed
+======================= ========================================================== ============
+scan shift              lane: 8 chains of 1,101 to 1,102 flops, 8,814 flops.       PASS
+                        Top: 40 chains of 589 to 1,102 flops, 40,643 flops. Every
+                        chain intact over 1,358 shift cycles (257 bits or more
+                        through each)
+four-state reset        0 unknown in 400 cycles after the release, lane and top,   same run
+                        RTL and synthesized netlists
+SLVT share              lane 4.4%, top 5.5%, engine 4.5% (10,157 of 226,254)       4.8%, 1.6%,
+                                                                                   4.5%
+partition utilization   50.5% (cells and taps 8,107 um2, macros 3,170 um2, core    49.2%, FAIL
+                        22,323 um2)
+channel width           10.20 um between the lane rows, plain. The spine between   10.20 um
+                        the columns is 70.04 um and holds a window's 4 macros in
+                        each row
+======================= ========================================================== ============
+
+On the placed databases flat timing fails on hold at FF (-6.8 ps, 24 endpoints, all SRAM
+write data before hold repair, with ideal clocks), insertion delay fails because there is
+no tree, and utilization lies 0.8 points under the band before the tree and hold
+buffers. These are the expected misses of a database from before the clock tree.
+
+How each was seen to fail
+-------------------------
+
+Each bad input was a copy under ``build/checks/planted``, and every one was removed
+after the run. The clean inputs pass as above.
+
+======================= ================================================= ==================================
+check                   bad input                                         result
+======================= ================================================= ==================================
+flat timing             top func SDC with ``core_clk`` at 880 ps          WNS -17.0 ps, TNS -828.1 ps, 265
+                                                                          misses at SS, FAIL
+insertion delay         limits cut to 400 ps and 280 ps in a copy of the  top 422.7 ps and lane 289.4 ps at
+                        script                                            SS, FAIL
+insertion delay         the placed databases                              FAIL, ideal clocks
+scan shift              lane netlist with SE of                           chains trace, chain 1 has 121 of
+                        ``u_rate_cost.best_cost[0]`` tied low             257 bits wrong, FAIL
+scan shift              lane netlist with SI of ``u_satd.drain[100]``     chain 5 ends after 502 flops, 600
+                        tied low                                          flops in no chain, FAIL
+four-state reset        RTL with the reset of the sequencer's ``loaded``  lane RTL unknown in 400 of 400
+                        flag removed                                      cycles, FAIL
+four-state reset        lane netlist with that flop's D at 1'bx           lane netlist 400 of 400, FAIL
+SLVT share              lane DEF with every second LVT cell made SLVT     lane 52.2%, engine 47.6%, FAIL
+partition utilization   the placed lane                                   49.2%, FAIL
+channel width           top DEF with the upper lanes 3 um higher          13.20 um, FAIL
+======================= ================================================= ==================================
+
+With an input missing, each script stops on its own line, for example::
+
+    FAIL flat timing: missing input build/checks/6_final/missing.spef
+    FAIL scan chains: missing input build/checks/6_final/missing.v
+    FAIL channel width: missing input build/checks/6_final/missing_top.def
+
+and make stops where a stage's database or a synthesized netlist is absent.
+
+What the planting found
+-----------------------
+
+The first scan bench passed the netlist with a tied scan enable. Its comparison index
+was declared with an initial value in a static block, which Verilator evaluates once, so
+no bit was ever compared. The index is now assigned in the loop, and a chain that
+compares fewer bits than the pattern fails.
+
+With the comparison working, every chain of the routed lane read as broken (about half
+the bits wrong in each). The kit's sequential cell models are tables that Verilator
+updates in its own order, so behind the clock tree a flop took its neighbour's new
+value. The scan run now takes our models of the scan and reset flops, with non-blocking
+updates, and the kit's models for the combinational cells. The chains then pass, the
+tied enable fails, and the lane's bench builds in 50 seconds instead of 3 minutes. The
+four-state run keeps the kit's sequential models, since their X behaviour is what it
+checks.
+
+The first flat sessions in OpenSTA crashed, because the timer frees the paths of one
+search at the next. Each search is now read into plain lists at once. On the flow's
+extracted ``6_final``, func at SS, OpenSTA and the layout tool's timer agree within
+5 ps (WNS +45.6 and +41.2 ps, ``cand_satd`` +63.3 and +62.9 ps, largest insertion 419.1
+and 419.2 ps), at 4.5 minutes and 8 seconds a session.
+
+Weaknesses and what is not checked
+----------------------------------
+
+* Flat timing judges register-to-register paths only. The port paths are printed and
+  not judged, because the flat mean clock arrival includes the lanes' registers and the
+  port budgets count from the top's own. Against that mean the ``src_data`` and
+  ``cmd_data`` inputs show -10.2 ps of hold at SS and -6.3 ps at FF. The top's sign-off,
+  against its own mean, has +4.3 ps.
+* The lane's port constraints (60% of the period outside) do not apply in the flat run,
+  which checks the sum instead.
+* Insertion delay counts flop and SRAM clock pins. Clock gates are not sinks.
+* The scan run is two-state and without delays, with random initial flop contents, so it
+  proves the connections, the scan muxes and the gated clocks in shift, not shift timing.
+* The four-state run holds the inputs idle after the reset. RTL hides an X behind an
+  ``if``, so the lane's planted X did not reach the top's outputs in either the RTL or
+  the netlist run, and only the lane's own run caught it. The netlist runs use the
+  synthesized netlists, which carry no scan and no clock tree.
+* SLVT share counts cells, not area, and leaves out taps, fillers and decaps.
+* Utilization is judged for the lane. The band applies to a finished lane, so a
+  database from before the tree can lie under it.
+* Channel width measures the gaps between facing lanes. A gap that holds no macro
+  counts as a plain channel.
+* The ASAP7 kit has one set of RC rules, so the SS and FF parasitics are the same
+  extraction.
