@@ -13,7 +13,7 @@ The routed top: the four lanes in a 2x2 array around the spine that holds the wi
 
 Both levels sign off: `signoff run` gives SIGNOFF PASS for `fme_lane` and for `fme_top` on the layouts built from commit a9220a8, whose inputs are unchanged since.
 The RTL is frozen at commit 6b19d82.
-The project's own checks (flat timing, insertion delay, scan shift, four-state reset, SLVT share, utilization and channel width) are listed below with their state.
+The project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width) all pass on the sign-off outputs (`make checks CHECK_SOURCE=signoff`, recorded in `runs/own_checks.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -25,12 +25,15 @@ The project's own checks (flat timing, insertion delay, scan shift, four-state r
 | plane read data after its address | 3 cycles | 2 | latency bench, a9220a8 |
 | last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench, a9220a8 |
 | static IR drop | lane 0.7%, top 1.8% | lane 0.38%, top 1.57% | sign-off of a9220a8 |
-| lane insertion delay | 350 ps | 236 ps mean arrival at SS | lane sign-off of a9220a8 |
-| top insertion delay to any flop or macro | 590 ps | about 385 ps at SS (tree report) | top route record, a9220a8 |
-| partition utilization | 53% | 50.5% | lane sign-off of a9220a8 |
-| plain channel between partitions | 12 um | 10.26 um | top placement record |
+| lane insertion delay | 350 ps | 289.4 ps largest, 254.3 ps mean at SS | own check on the sign-off of a9220a8 |
+| top insertion delay to any flop or macro | 590 ps | 422.7 ps largest, 359.6 ps mean at SS | own check on the sign-off of a9220a8 |
+| partition utilization | 53% | 50.5% | lane sign-off and own check, a9220a8 |
+| plain channel between partitions | 12 um | 10.20 um | own check on the sign-off of a9220a8 |
 | top outline | about 1.6:1 | 426.1 x 272.2 um, 1.57:1 | top sign-off of a9220a8 |
-| SLVT share | 32% at each level | lane 4.4%, top 5.5% (flow count) | route records, a9220a8 |
+| SLVT share | 32% at each level and overall | lane 4.4%, top 5.5%, engine 4.5% | own check on the sign-off of a9220a8 |
+| flat timing across both levels, register to register | slack >= 0 | setup +46.0 ps at SS, hold +9.5 ps at FF | own check on the sign-off of a9220a8 |
+| scan shift through every chain | all 40 intact | 40 of 40, 40,643 flops | own check on the final netlists of a9220a8 |
+| no unknown control output after reset | none | none in 400 cycles, RTL and netlists | own four-state check, a9220a8 |
 | 256x128 macro in netlists, LEFs, GDS | none | none | `make check-withdrawn`, hand-off views |
 | coverage | 90% lines and branches | lane 100/100%, top 99.8/99.6% | sign-off of a9220a8 |
 | mutants caught | 85% and 70% | lane 90/85%, top 100/95% | sign-off of a9220a8 |
@@ -38,6 +41,15 @@ The project's own checks (flat timing, insertion delay, scan shift, four-state r
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 The records behind each figure are in `runs/`, with the table of all runs in `runs/README.rst`.
+
+## Open points
+
+- The engine holds 200,324 cells over both levels at synthesis (46,032 a lane, 16,802 at the top), against the plan's estimate of about 129,000. The interpolation array is 27,300 cells of each lane. `FILTER_WIDTH` is a parameter, but only 16 is built, so the narrower widths that the plan allows were not tried.
+- The lane's global route leaves 50 tracks over the adjusted capacity after its repairs, with no edge short of real tracks; detailed routing ends with no marker.
+- Flat timing prints a hold of -10.2 ps at SS and -6.3 ps at FF on the top's input port paths under its own port model. Those paths are judged by the top's sign-off, with the budgets counted from the mean clock arrival (+4.3 ps), and not by the flat check.
+- Three lane mutants and one top mutant survive. `tb/README.rst` gives the argument that each changes no output.
+- The top bench misses 4 lines and 3 branches of the top's RTL (`runs/` and the coverage report name them).
+- The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
 
 ## Use
 
