@@ -47,7 +47,7 @@ The records behind each figure are in `runs/`, with the table of all runs in `ru
 - The engine holds 200,324 cells over both levels at synthesis (46,032 a lane, 16,802 at the top), against the plan's estimate of about 129,000. The interpolation array is 27,300 cells of each lane. `FILTER_WIDTH` is a parameter, but only 16 is built, so the narrower widths that the plan allows were not tried.
 - The lane's global route leaves 50 tracks over the adjusted capacity after its repairs, with no edge short of real tracks; detailed routing ends with no marker.
 - Flat timing prints a hold of -10.2 ps at SS and -6.3 ps at FF on the top's input port paths under its own port model. Those paths are judged by the top's sign-off, with the budgets counted from the mean clock arrival (+4.3 ps), and not by the flat check.
-- Three lane mutants and one top mutant survive. `tb/README.rst` gives the argument that each changes no output.
+- Six lane mutants (three of each draw) and one top mutant survive the sign-off run. `tb/README.rst` argues for each that it changes no output; that argument is reasoning, not a proof.
 - The top bench misses 4 lines and 3 branches of the top's RTL (`runs/` and the coverage report name them).
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
 
