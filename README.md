@@ -13,7 +13,7 @@ The routed top: the four lanes in a 2x2 array around the spine that holds the wi
 
 Both levels sign off: `signoff run` gives SIGNOFF PASS for `fme_lane` and for `fme_top` on the layouts built from commit a9220a8, whose inputs are unchanged since.
 The RTL is frozen at commit 6b19d82.
-The project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width) all pass on the sign-off outputs (`make checks CHECK_SOURCE=signoff`, recorded in `runs/own_checks.rst`).
+The project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width) all pass on the sign-off outputs (`make checks CHECK_SOURCE=signoff`, recorded in the run record Own checks in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,14 +40,14 @@ The project's own checks (flat timing, insertion delay, scan shift through every
 | cells, planned size | lane 56,000, top 34,000 | lane 46,032, top 16,802 at synthesis | sign-off of a9220a8 |
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
-The records behind each figure are in `runs/`, with the table of all runs in `runs/README.rst`.
+The records behind each figure are in `runs/`, whose Runs page holds the table of all runs.
 
 ## Open points
 
 - The engine holds 200,324 cells over both levels at synthesis (46,032 a lane, 16,802 at the top), against the plan's estimate of about 129,000. The interpolation array is 27,300 cells of each lane. `FILTER_WIDTH` is a parameter, but only 16 is built, so the narrower widths that the plan allows were not tried.
 - The lane's global route leaves 50 tracks over the adjusted capacity after its repairs, with no edge short of real tracks; detailed routing ends with no marker.
 - Flat timing prints a hold of -10.2 ps at SS and -6.3 ps at FF on the top's input port paths under its own port model. Those paths are judged by the top's sign-off, with the budgets counted from the mean clock arrival (+4.3 ps), and not by the flat check.
-- Six lane mutants (three of each draw) and one top mutant survive the sign-off run. `tb/README.rst` argues for each that it changes no output; that argument is reasoning, not a proof.
+- Six lane mutants (three of each draw) and one top mutant survive the sign-off run. The bench notes (Testbenches, section Mutants that change no output) argue for each that it changes no output; that argument is reasoning, not a proof.
 - The top bench misses 4 lines and 3 branches of the top's RTL (`runs/` and the coverage report name them).
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
 
@@ -64,7 +64,7 @@ Build outputs go to `build/`, which can be a link to a cache folder.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS counts as signed off.
-The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are named in `tools/README.rst`.
+The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are named in `tools/` (its page Tools).
 The open tools (Verilator, OpenROAD for pictures, the ORFS ASAP7 platform, Python 3 with NumPy) are used where they are installed.
 
 ## Contents
