@@ -200,4 +200,7 @@ foreach spec $::env(SCAN_CHAINS) {
         }
         puts "scan: chain $number on $clock, [llength $members] flops"
     }
+
+    # The output buffers join the supply nets
+    global_connect
 }
