@@ -11,7 +11,8 @@ The routed top: the four lanes in a 2x2 array around the spine that holds the wi
 
 ## Status
 
-Both levels sign off: `signoff run` gives SIGNOFF PASS for `fme_lane` and for `fme_top` on the layouts built from commit a9220a8, whose inputs are unchanged since.
+Both levels sign off: `signoff run` gives SIGNOFF PASS for `fme_lane` and for `fme_top` on the layouts built from commit a9220a8, and every input that those runs read is unchanged since.
+The scan stitch script has since been given a supply connection at the placed stage, which CI's placed-design gate asked for; the signed-off layouts were not rebuilt with it (run record CI placed-design gate).
 The RTL is frozen at commit 6b19d82.
 The project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width) all pass on the sign-off outputs (`make checks CHECK_SOURCE=signoff`, recorded in the run record Own checks in `runs/`).
 
