@@ -61,3 +61,5 @@ Records
   window macros' clocks and the top's sign-off.
 * Own checks: flat timing, insertion delay, scan shift, four-state reset, SLVT share,
   utilization and channel width, each with its figures and the bad input it failed on.
+* CI placed-design gate: the scan output buffers' open supply pins at the placed stage,
+  and the connection that the stitch script now makes.
