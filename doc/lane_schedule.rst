@@ -1,9 +1,10 @@
 Lane schedule
 ^^^^^^^^^^^^^
 
-Every figure below is a cycle of ``core_clk`` counted from the cycle in which ``blk_start`` is high at the lane's port (cycle 0), with the streams at full rate.
+The schedule below is that of the released width, ``FILTER_WIDTH`` = 8.
+Every figure is a cycle of ``core_clk`` counted from the cycle in which ``blk_start`` is high at the lane's port (cycle 0), with the streams at full rate.
 A read is dated by its plane address register, a SATD term by the cycle in which it enters its accumulator, and a candidate by its ``cand_valid`` cycle.
-The schedule is the same in every job apart from two points, which depend on the half-pel winner and the mode: pair (15, 16) reads 40 rows a strip when the winner has ``hy`` = 0 (indices 0, 1 and 2), and a merged mode waits one cycle longer for its pick.
+The schedule is the same in every job, whatever the half-pel winner, apart from the merged modes, which wait one cycle longer for their pick.
 
 Pipeline
 """"""""
@@ -12,7 +13,7 @@ A row read flows through the lane in fixed stages, and each kind of pass leaves 
 We keep the passes in the order of their depth, so a later pass never overtakes an earlier one.
 
 ======================== ========================= ========================= =========================
-stage                    h triple and v pair       hv pairs                  quarter pairs
+stage                    h triple and v pair       hv passes                 quarter passes
 ======================== ========================= ========================= =========================
 plane address register   A                         A                         A
 read data registered     A+2                       A+2                       A+2
@@ -24,26 +25,29 @@ prediction register      A+3                       A+5                       A+7
 source address register  A+1                       A+3                       A+5
 ======================== ========================= ========================= =========================
 
-The difference of a row is formed in the prediction register's cycle and stored with its 4-row group.
-When the fourth row of a group is stored, the group's blocks leave at one a cycle in the order (slot 0, left), (slot 1, left), (slot 0, right), (slot 1, right), then (slot 2, left) and (slot 2, right) for the h triple.
-A block is registered and then passes the row transform, the column transform, the compression of its magnitudes and their final sum, one stage each, so the term of a block that leaves in cycle X enters its accumulator in cycle X+5, and ``cand_valid`` follows one cycle later.
-The last term of a pair therefore enters at the group's fourth row plus 9, and at A+14 for the last read of an hv pass.
+The difference of a row is formed in the prediction register's cycle (X for the fourth row of a 4-row group) and stored with its group.
+The group's blocks then leave at one a cycle, from X+1, in the order (slot 0, left), (slot 0, right), (slot 1, left), (slot 1, right), (slot 2, left), (slot 2, right), as far as the group has slots.
+A block is registered and then passes the row transform, the column transform, the compression of its magnitudes and their final sum, one stage each.
+The block in position ``p`` of the order therefore enters its accumulator at X+6+p, and ``cand_valid`` follows one cycle later.
+A single candidate's last term enters at X+7, which is A+12 for the last read of an hv pass and A+14 for a quarter pass.
 
 Half-pel phase
 """"""""""""""
 
 ========================= ============ =========== ================= ==================
-group                     reads        cycles      last SATD terms   ``cand_valid``
+pass                      reads        cycles      last SATD terms   ``cand_valid``
 ========================= ============ =========== ================= ==================
-h triple (0, 1, 2)        2 to 191     2 to 193    202, 203, 205     203, 204, 206
-v pair (3, 4)             194 to 325   194 to 325  336, 337          337, 338
-hv top (5, 6)             326 to 481   326 to 481  494, 495          495, 496
-hv bottom (7, 8)          482 to 637   482 to 637  650, 651          651, 652
+h triple (0, 1, 2)        2 to 191     2 to 193    201, 203, 205     202, 204, 206
+v pair (3, 4)             194 to 325   194 to 325  335, 337          336, 338
+hv 5                      326 to 481   326 to 481  493               494
+hv 6                      482 to 637   482 to 637  649               650
+hv 7                      638 to 793   638 to 793  805               806
+hv 8                      794 to 949   794 to 949  961               962
 ========================= ============ =========== ================= ==================
 
-The h triple reads four rows in every six cycles, from 2 to 191, and its last group's blocks drain in the two cycles before the v pair's first read.
-The v pair and the hv pairs read one row a cycle, and their first rows of each strip only fill the line buffer or the vertical stage (one row for the v pair, seven for an hv pair).
-The last half-pel term enters its accumulator at T = 651 in every job.
+The h triple reads four rows in every six cycles, from 2 to 191, and its last group's blocks drain in the six cycles before the v pair's first scored group.
+The v pair and the hv passes read one row a cycle. The first row of each v pair strip and the first seven rows of each hv strip only fill the line buffer or the vertical stage.
+The last half-pel term enters its accumulator at T = 961 in every job.
 
 Decision
 """"""""
@@ -51,13 +55,13 @@ Decision
 ================================== ========== ============
 event                              ``quad``   merged
 ================================== ========== ============
-last half-pel SATD term (T)        651        651
-``cand_valid`` of index 8          652        652
-cost register (lane) or hub sum    653        653
-running best, or ``pick_*`` wire   654        654
-lane pick register                            655
-first quarter-pel address          655        656
-first quarter-pel data registered  657        658
+last half-pel SATD term (T)        961        961
+``cand_valid`` of index 8          962        962
+cost register (lane) or hub sum    963        963
+running best, or ``pick_*`` wire   964        964
+lane pick register                            965
+first quarter-pel address          965        966
+first quarter-pel data registered  967        968
 decision latency                   6          7
 ================================== ========== ============
 
@@ -69,22 +73,26 @@ Quarter-pel phase
 
 Reads and terms in ``quad`` mode. Merged modes are one cycle later throughout.
 
-================= ========================== ========================== ==================
-pair              reads, winners 0 to 2      reads, winners 3 to 8      last SATD terms
-================= ========================== ========================== ==================
-(9, 10)           655 to 810                 655 to 810                 825, 826
-(11, 12)          811 to 966                 811 to 966                 981, 982
-(13, 14)          967 to 1122                967 to 1122                1137, 1138
-(15, 16)          1123 to 1282 (40 rows)     1123 to 1278 (39 rows)     +15, +16 after the last read
-================= ========================== ========================== ==================
+============= ================= ================
+candidate     reads             last SATD term
+============= ================= ================
+9             965 to 1120       1134
+10            1121 to 1276      1290
+11            1277 to 1432      1446
+12            1433 to 1588      1602
+13            1589 to 1744      1758
+14            1745 to 1900      1914
+15            1901 to 2056      2070
+16            2057 to 2212      2226
+============= ================= ================
 
-Each strip's first 7 rows fill the vertical stage, and 8 for the 40-row pair, whose first candidate is held one row in the prediction stage.
-The last quarter-pel term enters 16 cycles after the last read, ``cand_valid`` of index 16 follows one cycle later, and in ``quad`` mode ``res_valid`` rises three cycles after that.
+Each pass reads 39 rows a strip, of which the first seven fill the vertical stage.
+``cand_valid`` of index 16 follows its last term by one cycle (2227), and in ``quad`` mode ``res_valid`` rises three cycles after that (2230).
 
 Load
 """"
 
-The lane takes the next job's block words from the cycle after its last quarter-pel read (L), so the next load runs while the quarter-pel pipeline drains and the result leaves.
+The lane takes the next job's block words from the cycle after its last quarter-pel read (L = 2212 in ``quad`` mode, 2213 in merged modes), so the next load runs while the quarter-pel pipeline drains and the result leaves.
 With a sender that answers at once and sends the footprint one beat in two cycles from the cycle after the second word:
 
 ========================================== ===========
@@ -94,41 +102,52 @@ event                                      cycle
 block words at the port                    L+1, L+2
 source store free for the next block       L+4
 footprint row 0 in its row register (R0)   L+9
+last footprint beat at the port            L+241
 footprint row 39 in its row register       L+243
-last plane write in its address register   L+250
-``blk_loaded`` high                        L+251
+last plane write in its address register   L+251
+``blk_loaded`` high                        L+252
 ========================================== ===========
 
-Each footprint row in its row register at cycle R is written in the six cycles that follow, so its writes end before the next row's begin:
+``blk_loaded`` therefore rises 11 cycles after the last footprint beat at the port, when the source store was filled and the previous result taken before that beat.
+
+Each footprint row in its row register at cycle R is written in the eight cycles that follow.
+The table gives the address register cycle of each write:
 
 ====== ========== ========== ========== ==========
 cycle  m0         m1         m2         m3
 ====== ========== ========== ========== ==========
-R+2    W0         W1         W2         E
-R+3    h3         h0         h2         h1
-R+4    h5         h6         h7         h4
-R+5    W3         v0         v1         h8
-R+6               v2         v3
-R+7    v4         v5         v6         v7
+R+1    W0
+R+2    W3         W1         W2
+R+3               h0         v1         h1
+R+4    h3         v0         h2         E
+R+5    h5         v2         v3         h4
+R+6    v4         v5         h7
+R+7               h6         v6         v7
+R+8                                     h8
 ====== ========== ========== ========== ==========
 
+Rows arrive at least six cycles apart, and every macro's writes of one row fall in different cycles modulo six, so the writes of consecutive rows never meet.
 The v words of a row are written from footprint row 7 on, for v row ``r - 7``.
-The h words come from the horizontal stage, whose windows are loaded at R, R+1 and R+2, and the v words from the vertical stage, whose input rows are loaded at R+2 and R+4 from the line buffer and the row register.
-The line buffer takes the row at R+5, after its second use.
+
+The h words come from the horizontal stage, which builds eight output columns at a time.
+Its window takes the row's five parts, for output columns -1, 7, 15, 23 and 31 onwards, at R, R+1, R+2, R+3 and R+5, and the carry-save register follows one cycle after each.
+Part ``k`` gives words ``h(2k)`` and ``h(2k+1)``, and part 4 gives ``h8`` alone.
+The v words come from the vertical stage, whose input row takes block columns 0 to 7, 8 to 15, 16 to 23 and 24 to 31 of the row register at R, R+2, R+3 and R+4, each against the same columns of the line buffer, and whose carry-save register follows one cycle after each.
+Quarter ``k`` gives words ``v(2k)`` and ``v(2k+1)``.
+A result stays in its register until the next load of that register, which lets ``v0`` and ``h6`` be written one cycle after their partners.
+The line buffer takes the row at R+5, after its last use.
 
 Totals
 """"""
 
 Block interval, from one ``blk_start`` to the next, when ``blk_start`` answers ``blk_loaded`` in the same cycle. A sender that answers one cycle later adds one cycle, as in the lane workload.
 
-============== ======== ========== =========
-winner         mode     L          interval
-============== ======== ========== =========
-0, 1, 2        quad     1282       1,533
-3 to 8         quad     1278       1,529
-0, 1, 2        merged   1283       1,534
-3 to 8         merged   1279       1,530
-============== ======== ========== =========
+============== ======== ==========
+mode           L        interval
+============== ======== ==========
+quad           2212     2,464
+merged         2213     2,465
+============== ======== ==========
 
-The lane bench measured ``block_cycles`` = 1,534 over its workload.
-In the engine the load is set by the source routing instead, which gives lanes 2 and 3 their 64 beats in the second half of the CTU's 256 source cycles, so their ``blk_loaded`` rises about 262 cycles after L and the interval is about 1,547 cycles.
+The bound at width 8 is 1,600 x 16 / 8 = 3,200 cycles, so the lane's margin is 735 cycles (23%).
+In the engine the load is set by the source routing instead, which gives lanes 2 and 3 their 64 beats in the second half of the CTU's 256 source cycles, so their ``blk_loaded`` rises about 263 cycles after L and the interval is about 2,476 cycles.

@@ -247,7 +247,7 @@ A job passes through the engine in five steps.
 #. Each lane loads its footprint and source block, builds its half-pel planes, and raises ``blk_loaded``. The dispatcher then pulses ``blk_start`` to the lanes of each PU together, and the lanes score the seventeen candidates.
 #. In ``quad`` mode each lane decides alone and returns a lane result. In merged modes the cost merge decides. The result formatter writes one word per PU in job order.
 
-Each lane refines its block in at most 1,600 cycles with all streams at full rate, so the engine covers one CTU reference every 1,600 cycles.
+Each lane refines its block in at most 1,600 x 16 / ``FILTER_WIDTH`` cycles with all streams at full rate, 3,200 at the released width of 8, so the engine covers one CTU reference in that bound.
 The bound applies to the interval between consecutive result groups (the last result words of consecutive jobs) in steady state, with the command, source, reference and result streams at full rate.
 The latency of a single job from its command to its results is not bounded, because it includes the window transfer (at least 400 fabric cycles, about 530 core cycles) and any wait on the host's streams.
 
@@ -329,11 +329,12 @@ group           words                                            macros for stri
 =============== ================================================ ================================================
 h triple        ``h(2s)``, ``h(2s+1)``, ``h(2s+2)``, ``Ws``      m1 m3 m2 m0, m2 m0 m3 m1, m3 m0 m1 m2, m1 m2 m3 m0
 v pair          ``v(2s)``, ``v(2s+1)``                           m1 m2, m1 m2, m0 m1, m2 m3
-hv pairs        ``h(2s)``, ``h(2s+1)``, ``h(2s+2)``              as the h triple without ``Ws``
-quarter pairs   ``W(s-1)`` or ``E``, ``Ws``, ``W(s+1)`` or ``E`` m3 m0 m1, m0 m1 m2, m1 m2 m0, m2 m0 m3
+hv              ``h(2s)``, ``h(2s+1)``, ``h(2s+2)``              as the h triple without ``Ws``
+quarter         ``W(s-1)`` or ``E``, ``Ws``, ``W(s+1)`` or ``E`` m3 m0 m1, m0 m1 m2, m1 m2 m0, m2 m0 m3
 =============== ================================================ ================================================
 
 A plane read registers its data two cycles after its address register.
+A read of the h triple takes 256 bits, of the hv and quarter passes 192 bits and of the v pair 128 bits.
 
 Plane store load writes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,24 +363,41 @@ One 128x64 macro holds the 32x32 source block, row ``y`` columns ``8k`` to ``8k 
 A source beat is two words, written in two cycles.
 The lane writes the source store only during load and reads it only after ``blk_start``, so writes and reads do not meet.
 
+Interpolation array
+~~~~~~~~~~~~~~~~~~~
+
+The array has a horizontal and a vertical stage of ``FILTER_WIDTH`` 8-tap filters each, in groups of eight.
+A group filters eight adjacent output columns of one candidate, with its own phase, mirror and window offset, so a pass scores as many filtered candidates at a time as the array has groups.
+Phase 3 runs as phase 1 on mirrored taps.
+The vertical stage keeps the last seven input rows in its history registers, which hold 7 rows of 16 values of 16 bits at every width.
+During load they are the v plane's line buffer, with two footprint samples in each value, block column ``i`` in the low byte and ``i + 16`` in the high byte.
+
+The RTL supports ``FILTER_WIDTH`` = 8 (one group) and 16 (two groups), and stops at elaboration on any other value.
+The released design is built at 8, the width whose lane comes nearest the plan's 28,000 cells (see Area), and only that width is laid out and signed off.
+Width 16 was laid out and signed off at commit a9220a8 with two groups and an earlier SATD drain order. At the current RTL it is not built or run.
+Width 24 would need a plane store read of more than 256 bits and a third filter group, and is not supported.
+
 Passes
 ~~~~~~
 
-After ``blk_start`` the lane runs its passes back to back, sweeping each candidate group over four 8-column strips and sharing one source read between the group's candidates.
+After ``blk_start`` the lane runs its passes back to back, sweeping each pass over four 8-column strips and sharing one source read between the pass's candidates.
+At width 8 each filtered candidate has a pass of its own:
 
 =============================================== ================================ ============== ===========
-group (indices)                                 plane reads a row                rows a strip   cycles
+pass (indices)                                  plane reads a row                rows a strip   cycles
 =============================================== ================================ ============== ===========
 h triple (0, 1, 2)                              3 h words, 1 footprint word      32             4 x 48
 v pair (3, 4)                                   2 v words                        33             4 x 33
-hv top (5, 6)                                   3 h words, vertical stage        39             4 x 39
-hv bottom (7, 8)                                3 h words, vertical stage        39             4 x 39
-quarter (9, 10), (11, 12), (13, 14), (15, 16)   3 footprint words, both stages   39 or 40       16 x 39 or 40
+hv 5, 6, 7 and 8, one at a time                 3 h words, vertical stage        39             4 x 4 x 39
+quarter 9 to 16, one at a time                  3 footprint words, both stages   39             8 x 4 x 39
 =============================================== ================================ ============== ===========
 
 The h triple is set by the SATD unit, which takes one 4x4 block a cycle, six blocks per four rows.
-The other groups are set by their plane reads, one row a cycle.
-A quarter pair reads 40 rows when its two candidates have different integer parts ``iy``.
+The h triple and the v pair take their predictions from the planes without the filters, so they do not depend on the width.
+The other passes are set by their plane reads, one row a cycle.
+An hv candidate at ``ox = -2`` takes the h values from column ``8s - 1`` of the read on, and one at ``ox = +2`` from column ``8s``.
+A quarter candidate needs footprint rows ``iy + 1`` to ``iy + 39`` of the footprint, so it reads 39 rows from row 0 or row 1.
+At width 16 the hv and quarter candidates run in pairs, one a group, and a pair whose candidates have different ``iy`` reads 40 rows.
 
 .. include:: lane_schedule.rst
 
@@ -633,24 +651,24 @@ Write rates
 Cycle budget
 ~~~~~~~~~~~~
 
-Per lane and block at ``FILTER_WIDTH`` = 16, with all streams at full rate:
+Per lane and block at ``FILTER_WIDTH`` = 8, with all streams at full rate:
 
 ============== ============================================================================== ==========
 phase          work                                                                           cycles
 ============== ============================================================================== ==========
-load           256 source beats at one a cycle, lanes 2 and 3 last, against 120 footprint     about 262
+load           256 source beats at one a cycle, lanes 2 and 3 last, against 120 footprint     about 263
                beats at one per two cycles (240), plus the last writes
-half           h triple 192, v pair 132, hv pairs 2 x 156, pipeline fill about 12              about 648
+half           h triple 192, v pair 132, hv 4 x 156, pipeline fill about 12                   about 960
 decision       last half-pel SATD term to first quarter-pel read data registered              6 or 7
-quarter        four pairs of 156 or 160, pipeline fill about 12                               636 to 652
+quarter        eight passes of 156, pipeline fill about 14                                    about 1,262
 result         last compare and result word                                                   about 20
-total                                                                                         1,572 to 1,589
+total                                                                                         about 2,510
 ============== ============================================================================== ==========
 
-The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, so the margin is 11 to 28 cycles (0.7 to 1.8%).
+The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, 3,200 at width 8, so the margin is about 690 cycles (22%).
 The lane may take the next job's block words once its last quarter-pel reads are issued, which hides the result phase and part of the pipeline drain.
 The lane schedule gives the cycle-exact figures, and the lane workload measures the largest interval between block starts.
-The plane store reads 256 bits a cycle (16 values of 16 bits), so ``FILTER_WIDTH`` above 16 gains nothing. Its usable range is 8 to 16.
+The sign-off compares the measured interval scaled to width 16 (``block_cycles`` x ``FILTER_WIDTH`` / 16) with 1,600.
 
 Source rate during load
 ~~~~~~~~~~~~~~~~~~~~~~~
