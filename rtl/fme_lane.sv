@@ -1,6 +1,6 @@
 // Refinement lane that refines the vectors of one 32x32 quadrant per block job.
 module fme_lane #(
-  parameter int FILTER_WIDTH = 16
+  parameter int FILTER_WIDTH = 8
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -91,6 +91,14 @@ module fme_lane #(
 
   assign scan_out = 8'd0;
 
+  // FILTER WIDTH
+  // The schedule exists for one or two groups of eight filters.
+  if ((FILTER_WIDTH != 8) && (FILTER_WIDTH != 16)) begin : g_width_check
+    $error("FILTER_WIDTH must be 8 or 16");
+  end
+
+  localparam int GROUPS = FILTER_WIDTH / 8;
+
   // SEQUENCER
   logic                  block_begin;
   logic                  block_start;
@@ -110,23 +118,23 @@ module fme_lane #(
   logic [1:0]            route_kind;
   logic [1:0]            route_strip;
   logic                  first_quarter_data;
-  logic                  pass_window_load;
-  logic [1:0]            pass_window_offset;
-  logic [1:0]            pass_window_mirror;
-  logic [1:0][1:0]       pass_horizontal_phase;
+  logic                   pass_window_load;
+  logic [GROUPS-1:0]      pass_window_offset;
+  logic [GROUPS-1:0]      pass_window_mirror;
+  logic [GROUPS-1:0][1:0] pass_horizontal_phase;
   logic                  pass_horizontal_load;
   logic                  pass_row_load;
   logic [1:0]            pass_row_source;
   logic                  pass_vertical_load;
-  logic [1:0][1:0]       pass_vertical_phase;
-  logic [1:0]            pass_vertical_mirror;
+  logic [GROUPS-1:0][1:0] pass_vertical_phase;
+  logic [GROUPS-1:0]      pass_vertical_mirror;
   logic                  bypass_load;
   logic                  bypass_triple;
   logic                  filtered_load;
   logic                  difference_valid;
   logic                  difference_out;
   logic                  difference_delay;
-  logic                  difference_triple;
+  logic [1:0]            difference_slots;
   logic [1:0]            difference_strip;
   logic [4:0]            difference_row;
   logic [4:0]            difference_base;
@@ -134,7 +142,9 @@ module fme_lane #(
   logic [6:0]            source_address;
   logic                  source_release;
 
-  fme_sequencer u_sequencer (
+  fme_sequencer #(
+    .FILTER_WIDTH (FILTER_WIDTH)
+  ) u_sequencer (
     .clk                (core_clk),
     .rst_n              (reset_n),
     .job_valid          (blk_valid_q),
@@ -179,7 +189,7 @@ module fme_lane #(
     .difference_valid   (difference_valid),
     .difference_out     (difference_out),
     .difference_delay   (difference_delay),
-    .difference_triple  (difference_triple),
+    .difference_slots   (difference_slots),
     .difference_strip   (difference_strip),
     .difference_row     (difference_row),
     .difference_base    (difference_base),
@@ -208,10 +218,10 @@ module fme_lane #(
 
   // LOAD WRITES
   logic                          load_window_load;
-  logic [1:0]                    load_window_part;
+  logic [2:0]                    load_window_part;
   logic                          load_horizontal_load;
   logic                          load_row_load;
-  logic                          load_row_half;
+  logic [1:0]                    load_row_part;
   logic                          load_history_shift;
   logic                          load_vertical_load;
   logic [3:0]                    write_enable;
@@ -220,7 +230,9 @@ module fme_lane #(
   logic [FILTER_WIDTH-1:0][15:0] horizontal_result;
   logic [FILTER_WIDTH-1:0][22:0] vertical_result;
 
-  fme_plane_writer u_plane_writer (
+  fme_plane_writer #(
+    .FILTER_WIDTH (FILTER_WIDTH)
+  ) u_plane_writer (
     .clk               (core_clk),
     .rst_n             (reset_n),
     .row_strobe        (row_strobe),
@@ -232,7 +244,7 @@ module fme_lane #(
     .window_part       (load_window_part),
     .horizontal_load   (load_horizontal_load),
     .row_load          (load_row_load),
-    .row_half          (load_row_half),
+    .row_part          (load_row_part),
     .history_shift     (load_history_shift),
     .vertical_load     (load_vertical_load),
     .write_enable      (write_enable),
@@ -303,7 +315,7 @@ module fme_lane #(
     .row_load          (load_row_load | pass_row_load),
     .row_source        (load_row_load ? 2'd2 : pass_row_source),
     .plane_values      (plane_values),
-    .row_half          (load_row_half),
+    .row_part          (load_row_part),
     .vertical_phase    (pass_vertical_phase),
     .vertical_mirror   (pass_vertical_mirror),
     .history_shift     (load_history_shift | pass_vertical_load),
@@ -332,7 +344,9 @@ module fme_lane #(
   // PREDICTION AND DIFFERENCE
   logic [2:0][7:0][8:0] difference;
 
-  fme_residual u_residual (
+  fme_residual #(
+    .FILTER_WIDTH (FILTER_WIDTH)
+  ) u_residual (
     .clk               (core_clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
@@ -363,7 +377,7 @@ module fme_lane #(
     .row_valid      (difference_valid & difference_out),
     .row_position   (difference_row[1:0]),
     .row_difference (difference),
-    .row_triple     (difference_triple),
+    .row_slots      (difference_slots),
     .row_base       (difference_base),
     .row_first      ((difference_strip == 2'd0) & (difference_row[4:2] == 3'd0)),
     .row_last       ((difference_strip == 2'd3) & (difference_row[4:2] == 3'd7)),

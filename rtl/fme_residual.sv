@@ -1,5 +1,7 @@
 // Prediction samples of a candidate group and their differences from the source row.
-module fme_residual (
+module fme_residual #(
+  parameter int FILTER_WIDTH = 8
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -10,7 +12,7 @@ module fme_residual (
   input  logic [8:0][15:0]      plane_values,
   input  logic [7:0][7:0]       footprint_samples,
   input  logic                  filtered_load,     // vertical stage results, offset already added
-  input  logic [15:0][22:0]     vertical_result,
+  input  logic [FILTER_WIDTH-1:0][22:0] vertical_result,
 
   // DIFFERENCE STAGE
   input  logic                  difference_valid,
@@ -32,8 +34,8 @@ module fme_residual (
   // ROUNDING
   // Plane values are rounded here as (x + 32) >> 6. Vertical results
   // already carry the offset, so their prediction is the sum shifted by 12.
-  logic [8:0][7:0]  rounded;
-  logic [15:0][7:0] filtered;
+  logic [8:0][7:0]              rounded;
+  logic [FILTER_WIDTH-1:0][7:0] filtered;
 
   always_comb begin
     for (int i = 0; i < 9; i++) begin
@@ -41,7 +43,7 @@ module fme_residual (
       sum = signed'(17'(signed'(plane_values[i]))) + 17'sd32;
       rounded[i] = clip(11'(sum >>> 6));
     end
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < FILTER_WIDTH; i++) begin
       filtered[i] = clip(vertical_result[i][22:12]);
     end
   end
@@ -57,9 +59,10 @@ module fme_residual (
       prediction_next[1] = rounded[7:0];
       prediction_next[2] = rounded[8:1];
     end else begin
-      prediction_next[0] = filtered[7:0];
-      prediction_next[1] = filtered[15:8];
-      prediction_next[2] = '0;
+      prediction_next = '0;
+      for (int g = 0; g < FILTER_WIDTH / 8; g++) begin
+        prediction_next[g] = filtered[8*g +: 8];
+      end
     end
   end
 

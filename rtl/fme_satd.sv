@@ -8,7 +8,7 @@ module fme_satd (
   input  logic                 row_valid,
   input  logic [1:0]           row_position,      // block row within the 4x4 grid
   input  logic [2:0][7:0][8:0] row_difference,    // per candidate slot, 8 columns
-  input  logic                 row_triple,        // three candidates in the group, else two
+  input  logic [1:0]           row_slots,         // candidates in the group, 1 to 3
   input  logic [4:0]           row_base,          // candidate index of slot 0
   input  logic                 row_first,         // the candidates' first block row
   input  logic                 row_last,          // the candidates' last block row
@@ -57,11 +57,10 @@ module fme_satd (
   end
 
   // DRAIN BLOCKS
-  // Blocks are ordered (0,left) (1,left) (0,right) (1,right) (2,left) (2,right)
-  // by slot and half, so a pair uses the first four and every candidate's
-  // last block still leaves in index order.
-  localparam logic [5:0][1:0] BLOCK_SLOT = {2'd2, 2'd2, 2'd1, 2'd0, 2'd1, 2'd0};
-  localparam logic [5:0]      BLOCK_HALF = 6'b101100;
+  // Blocks leave slot by slot, left half first, so a group of n candidates
+  // uses the first 2n positions.
+  localparam logic [5:0][1:0] BLOCK_SLOT = {2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0};
+  localparam logic [5:0]      BLOCK_HALF = 6'b101010;
 
   logic [3:0][2:0][7:0][8:0] group_rows;
   block_t [5:0]              drain_next;
@@ -114,7 +113,7 @@ module fme_satd (
       group_last <= 1'b0;
     end else if (group_load) begin
       position <= '0;
-      remaining <= row_triple ? 3'd6 : 3'd4;
+      remaining <= {row_slots, 1'b0};
       group_base <= row_base;
       group_first <= row_first;
       group_last <= row_last;

@@ -1,5 +1,8 @@
 // Block sequencer that takes the job words, tracks the load and issues the passes' reads.
-module fme_sequencer (
+module fme_sequencer #(
+  parameter int FILTER_WIDTH = 8,
+  localparam int GROUPS = FILTER_WIDTH / 8
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -40,18 +43,18 @@ module fme_sequencer (
   output logic              first_quarter_data,
 
   // HORIZONTAL STAGE
-  output logic              window_load,
-  output logic [1:0]        window_offset,
-  output logic [1:0]        window_mirror,
-  output logic [1:0][1:0]   horizontal_phase,
-  output logic              horizontal_load,
+  output logic                    window_load,
+  output logic [GROUPS-1:0]       window_offset,
+  output logic [GROUPS-1:0]       window_mirror,
+  output logic [GROUPS-1:0][1:0]  horizontal_phase,
+  output logic                    horizontal_load,
 
   // VERTICAL STAGE
   output logic              row_load,
   output logic [1:0]        row_source,
   output logic              vertical_load,
-  output logic [1:0][1:0]   vertical_phase,
-  output logic [1:0]        vertical_mirror,
+  output logic [GROUPS-1:0][1:0]  vertical_phase,
+  output logic [GROUPS-1:0]       vertical_mirror,
 
   // PREDICTION AND DIFFERENCE
   output logic              bypass_load,
@@ -60,7 +63,7 @@ module fme_sequencer (
   output logic              difference_valid,
   output logic              difference_out,
   output logic              difference_delay,
-  output logic              difference_triple,
+  output logic [1:0]        difference_slots,
   output logic [1:0]        difference_strip,
   output logic [4:0]        difference_row,
   output logic [4:0]        difference_base,
@@ -86,17 +89,17 @@ module fme_sequencer (
   } state_t;
 
   typedef struct packed {
-    logic            valid;
-    logic [1:0]      kind;
-    logic [1:0]      strip;
-    logic            out;
-    logic [4:0]      row;
-    logic [4:0]      base;
-    logic [1:0][1:0] hphase;
-    logic [1:0]      hoffset;
-    logic [1:0]      hmirror;
-    logic [1:0][1:0] vphase;
-    logic [1:0]      vmirror;
+    logic                   valid;
+    logic [1:0]             kind;
+    logic [1:0]             strip;
+    logic                   out;
+    logic [4:0]             row;
+    logic [4:0]             base;
+    logic [GROUPS-1:0][1:0] hphase;
+    logic [GROUPS-1:0]      hoffset;
+    logic [GROUPS-1:0]      hmirror;
+    logic [GROUPS-1:0][1:0] vphase;
+    logic [GROUPS-1:0]      vmirror;
     logic            delay;
     logic            first_quarter;
     logic            final_read;
@@ -107,13 +110,13 @@ module fme_sequencer (
     logic [5:0]      first_row;
     logic [5:0]      count;
     logic [5:0]      fill;
-    logic [4:0]      base;
-    logic [1:0][1:0] hphase;
-    logic [1:0]      hoffset;
-    logic [1:0]      hmirror;
-    logic [1:0][1:0] vphase;
-    logic [1:0]      vmirror;
-    logic            delay;
+    logic [4:0]             base;
+    logic [GROUPS-1:0][1:0] hphase;
+    logic [GROUPS-1:0]      hoffset;
+    logic [GROUPS-1:0]      hmirror;
+    logic [GROUPS-1:0][1:0] vphase;
+    logic [GROUPS-1:0]      vmirror;
+    logic                   delay;
   } pass_t;
 
   state_t state;
@@ -174,61 +177,75 @@ module fme_sequencer (
   endfunction
 
   // PASS DESCRIPTIONS
-  function automatic pass_t half_pass(input logic [1:0] number);
-    pass_t pass;
+  // The half-pel phase runs the h triple, the v pair and the hv candidates 5
+  // to 8, one to each filter group, and the quarter-pel phase candidates 9 to
+  // 16 in the same way.
+  localparam int HALF_PASS_COUNT = 2 + 4 / GROUPS;
+  localparam int QUARTER_PASS_COUNT = 8 / GROUPS;
+
+  // An hv candidate at ox = -2 takes the h values from column 8s-1 of the
+  // read, and one at +2 from column 8s. Those at oy = +2 start a row later.
+  function automatic pass_t half_pass(input logic [2:0] number);
+    pass_t      pass;
+    logic [2:0] first;    // first hv candidate of the pass, counted from 5
     pass = '0;
-    pass.vphase = {2'd2, 2'd2};
+    pass.vphase = {GROUPS{2'd2}};
+    first = 3'((int'(number) - 2) * GROUPS);
     case (number)
-      2'd0: begin
+      3'd0: begin
         pass.kind = TRIPLE;
         pass.first_row = 6'd4;
         pass.count = 6'd32;
       end
-      2'd1: begin
+      3'd1: begin
         pass.kind = VPAIR;
         pass.count = 6'd33;
         pass.fill = 6'd1;
         pass.base = 5'd3;
         pass.delay = 1'b1;
       end
-      2'd2: begin
-        pass.kind = HV;
-        pass.count = 6'd39;
-        pass.fill = 6'd7;
-        pass.base = 5'd5;
-      end
       default: begin
         pass.kind = HV;
-        pass.first_row = 6'd1;
+        pass.first_row = {5'd0, first[1]};
         pass.count = 6'd39;
         pass.fill = 6'd7;
-        pass.base = 5'd7;
+        pass.base = 5'd5 + 5'(first);
+        for (int g = 0; g < GROUPS; g++) begin
+          pass.hoffset[g] = first[0] ^ 1'(g);
+        end
       end
     endcase
     return pass;
   endfunction
 
   // A quarter candidate's offset splits into an integer part (-1 or 0) and
-  // a phase. Phase 3 runs as phase 1 on mirrored taps. The group whose rows
-  // end one row earlier is delayed by a row in the prediction stage.
-  function automatic pass_t quarter_pass(input logic [1:0] number, input logic [5:0] winner);
-    pass_t           pass;
-    logic [1:0][5:0] around;     // {y, x} of each group from the winner
-    logic [2:0]      ox;
-    logic [2:0]      oy;
-    logic [1:0]      first;
-    case (number)
-      2'd0:    around = {-3'sd1, 3'sd1, -3'sd1, -3'sd1};
-      2'd1:    around = {3'sd1, 3'sd1, 3'sd1, -3'sd1};
-      2'd2:    around = {3'sd0, 3'sd1, 3'sd0, -3'sd1};
-      default: around = {3'sd1, 3'sd0, -3'sd1, 3'sd0};
-    endcase
+  // a phase. Phase 3 runs as phase 1 on mirrored taps. In a pair, the group
+  // whose rows end one row earlier is delayed by a row in the prediction
+  // stage.
+  function automatic pass_t quarter_pass(input logic [2:0] number, input logic [5:0] winner);
+    pass_t             pass;
+    logic [5:0]        around;     // {y, x} of the candidate from the winner
+    logic [2:0]        ox;
+    logic [2:0]        oy;
+    logic [2:0]        candidate;  // counted from 9
+    logic [GROUPS-1:0] first;
     pass = '0;
     pass.kind = QUARTER;
-    pass.base = 5'd9 + {2'b00, number, 1'b0};
-    for (int g = 0; g < 2; g++) begin
-      ox = winner[2:0] + around[g][2:0];
-      oy = winner[5:3] + around[g][5:3];
+    pass.base = 5'd9 + 5'(int'(number) * GROUPS);
+    for (int g = 0; g < GROUPS; g++) begin
+      candidate = 3'(int'(number) * GROUPS + g);
+      case (candidate)
+        3'd0:    around = {-3'sd1, -3'sd1};
+        3'd1:    around = {-3'sd1, 3'sd1};
+        3'd2:    around = {3'sd1, -3'sd1};
+        3'd3:    around = {3'sd1, 3'sd1};
+        3'd4:    around = {3'sd0, -3'sd1};
+        3'd5:    around = {3'sd0, 3'sd1};
+        3'd6:    around = {-3'sd1, 3'sd0};
+        default: around = {3'sd1, 3'sd0};
+      endcase
+      ox = winner[2:0] + around[2:0];
+      oy = winner[5:3] + around[5:3];
       pass.hoffset[g] = ~ox[2];
       pass.hphase[g] = (ox[1:0] == 2'd3) ? 2'd1 : ox[1:0];
       pass.hmirror[g] = ox[1:0] == 2'd3;
@@ -236,8 +253,8 @@ module fme_sequencer (
       pass.vmirror[g] = oy[1:0] == 2'd3;
       first[g] = ~oy[2];
     end
-    pass.delay = first[0] != first[1];
-    pass.first_row = {5'd0, first[0] & first[1]};
+    pass.delay = (GROUPS == 2) && (first != '0) && (first != '1);
+    pass.first_row = {5'd0, &first};
     pass.count = pass.delay ? 6'd40 : 6'd39;
     pass.fill = pass.delay ? 6'd8 : 6'd7;
     return pass;
@@ -269,7 +286,7 @@ module fme_sequencer (
   end
 
   // SCHEDULE COUNTERS
-  logic [1:0] pass_number;
+  logic [2:0] pass_number;
   logic [1:0] strip;
   logic [5:0] row;
   logic [1:0] idle;
@@ -286,7 +303,7 @@ module fme_sequencer (
     if ((state == HALF) | (state == LOADED)) begin
       pass = half_pass(pass_number);
     end else if (decision_now) begin
-      pass = quarter_pass(2'd0, winner_offset(decision_index));
+      pass = quarter_pass(3'd0, winner_offset(decision_index));
     end else begin
       pass = quarter_pass(pass_number, winner);
     end
@@ -300,7 +317,7 @@ module fme_sequencer (
 
   assign strip_end = row == pass.count - 6'd1;
   assign pass_end = strip_end & (strip == 2'd3);
-  assign phase_end = pass_end & (pass_number == 2'd3);
+  assign phase_end = pass_end & (pass_number == ((state == QUARTER_PASSES) ? 3'(QUARTER_PASS_COUNT - 1) : 3'(HALF_PASS_COUNT - 1)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,8 +370,10 @@ module fme_sequencer (
         if (strip_end) begin
           row <= '0;
           strip <= strip + 2'd1;
-          if (pass_end) begin
-            pass_number <= pass_number + 2'd1;
+          if (phase_end) begin
+            pass_number <= '0;
+          end else if (pass_end) begin
+            pass_number <= pass_number + 3'd1;
           end
         end else begin
           row <= row + 6'd1;
@@ -538,7 +557,7 @@ module fme_sequencer (
     difference_valid = 1'b0;
     difference_out = 1'b0;
     difference_delay = 1'b0;
-    difference_triple = 1'b0;
+    difference_slots = '0;
     difference_strip = '0;
     difference_row = '0;
     difference_base = '0;
@@ -550,7 +569,7 @@ module fme_sequencer (
         difference_valid = 1'b1;
         difference_out = token[k].out;
         difference_delay = token[k].delay;
-        difference_triple = token[k].kind == TRIPLE;
+        difference_slots = (token[k].kind == TRIPLE) ? 2'd3 : ((token[k].kind == VPAIR) ? 2'd2 : 2'(GROUPS));
         difference_strip = token[k].strip;
         difference_row = token[k].row;
         difference_base = token[k].base;
