@@ -1,7 +1,7 @@
 FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FLOW_ROOT := $(abspath $(dir $(FLOW_MK))..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_PLATFORM := $(FLOW_BUILD)/platform/asap7
 PYTHON_EXE ?= python3
 
