@@ -739,6 +739,28 @@ module fme_top_tb;
     position = accepted;
   endtask
 
+  // One fabric reset held across the end of a job's footprint transfer, which the host
+  // places by the job's source beats. The job in transfer must finish normally and the
+  // accepted jobs behind it, whose transfer cannot have started, must end in error.
+  task automatic fabric_event_at_release(inout int position, inout int first_job, input int beat);
+    start_segment(position, 2, first_job);
+    while (!(src_pos == position && src_beat >= beat) && src_pos <= position) @(negedge core_clk);
+    if (src_pos != position) report_error($sformatf("position %0d passed source beat %0d before the reset", position, beat));
+    fabric_rst_n = 1'b0;
+    fabric_resets++;
+    limit = accepted;
+    mark_fabric_outcomes();
+    outcome[position] = CORRECT;
+    for (int p = position + 1; p < accepted; p++) outcome[p] = MUST_ERROR;
+    $display("fabric reset at source beat %0d of position %0d: positions %0d to %0d in flight",
+             beat, position, res_pos, accepted - 1);
+    repeat (core_reset_cycles) @(negedge core_clk);
+    fabric_rst_n = 1'b1;
+    wait_for_results(accepted);
+    first_job = (first_failed >= 0) ? seq_job[first_failed] : (seq_job[accepted - 1] + 1) % job_count;
+    position = accepted;
+  endtask
+
   // FIGURES
   function automatic int longest_result_interval();
     int longest;
@@ -834,6 +856,10 @@ module fme_top_tb;
         for (int delay = 0; delay < 4; delay++) begin
           fabric_event(restart, first_job, 1, 250, delay);
         end
+        // held from about ten cycles before the last footprint beat of a quad job and of
+        // a merged job, whose late lanes end last
+        fabric_event_at_release(restart, first_job, 236);
+        fabric_event_at_release(restart, first_job, 236);
         start_segment(restart, 2, first_job);
         wait_for_results(limit);
       end
