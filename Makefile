@@ -64,13 +64,20 @@ handoff: top-views
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
-# checks and the hand-off views.
-.PHONY: signoff
-signoff:
+# checks and the hand-off views. With -j2 the lane's sign-off runs beside the top's
+# layout, which needs only the lane's views.
+.PHONY: signoff signoff-lane-build signoff-lane signoff-top
+signoff-lane-build:
 	$(MAKE) lane-final lane-views
+
+signoff-lane: signoff-lane-build
 	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane
+
+signoff-top: signoff-lane-build
 	$(MAKE) top-final
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
+
+signoff: signoff-lane signoff-top
 	$(MAKE) checks CHECK_SOURCE=signoff
 	$(MAKE) check-withdrawn handoff
 
