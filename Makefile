@@ -68,7 +68,8 @@ handoff: top-views
 # layout, which needs only the lane's views.
 .PHONY: signoff signoff-lane-build signoff-lane signoff-top
 signoff-lane-build:
-	$(MAKE) lane-final lane-views
+	$(MAKE) lane-final
+	$(MAKE) lane-views
 
 signoff-lane: signoff-lane-build
 	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane
