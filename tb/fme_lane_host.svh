@@ -1,13 +1,23 @@
 // LIMITS
 localparam int MAX_JOBS      = 64;
 localparam int MAX_POSITIONS = 64;
-localparam int FILTER_WIDTH  = 16;    // lane default, printed as a figure
+localparam int FILTER_WIDTH  = 8;     // lane default, printed as a figure
+localparam int BLOCK_BOUND   = 1600 * 16 / FILTER_WIDTH;
 localparam int RESET_CYCLES  = 16;    // minimum reset length
 localparam int MERGED_START_DELAY = 2;
 localparam int LOADED_FALL   = 1;     // cycles from the blk_start cycle to the first with blk_loaded low
-localparam int LOADED_RISE   = 10;    // cycles from the last footprint beat to blk_loaded, from the lane schedule
+localparam int LOADED_RISE   = 11;    // cycles from the last footprint beat to blk_loaded
 localparam int LOAD_QUIET    = 12;    // the other load conditions must be met this long before the last beat
 localparam int MAX_REPORTS   = 20;
+
+// LANE SCHEDULE
+// Cycles counted from the cycle in which blk_start is high at the port, in quad mode.
+// Merged modes take their pick one cycle later, so their quarter-pel phase, the last
+// reads and the next blk_ready are one cycle later too, and a late pick adds its delay.
+localparam int CAND_CYCLE [17] = '{202, 204, 206, 336, 338, 494, 650, 806, 962,
+                                   1135, 1291, 1447, 1603, 1759, 1915, 2071, 2227};
+localparam int RESULT_CYCLE  = 2230;  // res_valid rises
+localparam int READY_CYCLE   = 2213;  // blk_ready high again, L+1
 
 // CLOCK AND RESET
 real  period_ns = 0.943;
@@ -96,6 +106,10 @@ int  src_beat;
 int  src_gap;
 bit  src_paused;
 
+int  run_start [MAX_POSITIONS];   // cycle in which the position's blk_start is high
+int  ready_wait_pos;              // position whose blk_ready rise is awaited, or -1
+bit  res_valid_seen;
+
 int  start_pos;
 int  start_wait;
 bit  start_armed;
@@ -164,6 +178,11 @@ endtask
 
 function automatic bit job_merged(int position);
   return job_mode[seq_job[position]] != 0;
+endfunction
+
+// Cycles that a position's quarter-pel phase runs behind the quad schedule.
+function automatic int quarter_delay(int position);
+  return job_merged(position) ? 1 + pick_extra_delay : 0;
 endfunction
 
 // CASE LOADING
@@ -249,6 +268,7 @@ task automatic plan_sequence(int positions);
     win_end_cycle[p] = -1;
     src_end_cycle[p] = -1;
     res_cycle[p] = -1;
+    run_start[p] = -1;
     segment_of[p] = 0;
   end
 endtask
@@ -319,6 +339,8 @@ initial begin
   reset_left = 0;
   reset_count = 0;
   loaded_checked = 0;
+  ready_wait_pos = -1;
+  res_valid_seen = 1'b0;
 end
 
 task automatic clear_stream_state(int restart);
@@ -341,6 +363,8 @@ task automatic clear_stream_state(int restart);
   cand_k = 0;
   res_pos = restart;
   res_pending = 1'b0;
+  res_valid_seen = 1'b0;
+  ready_wait_pos = -1;
   pick_pending = 1'b0;
   pick_wait = 0;
 endtask
@@ -370,6 +394,16 @@ always @(posedge core_clk) begin
     // UNKNOWN OUTPUTS
     if ($isunknown({blk_ready, blk_loaded, src_ready, cand_valid, res_valid})) begin
       report_error("a control output of the lane is unknown after reset");
+    end
+
+    // NEXT JOB READY
+    if (ready_wait_pos >= 0 && blk_ready) begin
+      if (cycle != run_start[ready_wait_pos] + READY_CYCLE + quarter_delay(ready_wait_pos)) begin
+        report_error($sformatf("position %0d: blk_ready rose %0d cycles after blk_start, the schedule gives %0d",
+                               ready_wait_pos, cycle - run_start[ready_wait_pos],
+                               READY_CYCLE + quarter_delay(ready_wait_pos)));
+      end
+      ready_wait_pos = -1;
     end
 
     // BLOCK WORDS
@@ -442,6 +476,11 @@ always @(posedge core_clk) begin
                                  cand_pos, job, cand_k, cand_index, cand_satd,
                                  expected_cand[25:21], expected_cand[20:0]));
         end
+        if (cycle != run_start[cand_pos] + CAND_CYCLE[cand_k] + ((cand_k >= 9) ? quarter_delay(cand_pos) : 0)) begin
+          report_error($sformatf("position %0d cand %0d: cand_valid %0d cycles after blk_start, the schedule gives %0d",
+                                 cand_pos, cand_k, cycle - run_start[cand_pos],
+                                 CAND_CYCLE[cand_k] + ((cand_k >= 9) ? quarter_delay(cand_pos) : 0)));
+        end
         if (cand_k == 8 && job_merged(cand_pos)) begin
           pick_pending = 1'b1;
           pick_wait = 1 + pick_extra_delay;
@@ -461,6 +500,13 @@ always @(posedge core_clk) begin
       report_error("res_valid or res_data changed before res_ready took the word");
     end
     res_pending = 1'b0;
+    if (res_valid && !res_valid_seen && res_pos < seq_len && res_pos < cand_pos && job_res_count[seq_job[res_pos]] != 0) begin
+      if (cycle != run_start[res_pos] + RESULT_CYCLE) begin
+        report_error($sformatf("position %0d: res_valid rose %0d cycles after blk_start, the schedule gives %0d",
+                               res_pos, cycle - run_start[res_pos], RESULT_CYCLE));
+      end
+    end
+    res_valid_seen = res_valid;
     if (res_valid && res_ready) begin
       last_progress = cycle;
       if (res_pos >= seq_len || res_pos >= cand_pos || job_res_count[seq_job[res_pos]] == 0) begin
@@ -562,6 +608,8 @@ always @(posedge core_clk) begin
         blk_start <= 1'b1;
         start_armed = 1'b0;
         start_quiet = LOADED_FALL + 1;
+        run_start[start_pos] = cycle + 1;
+        ready_wait_pos = start_pos;
         start_pos++;
       end else begin
         start_wait--;

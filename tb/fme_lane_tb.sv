@@ -71,7 +71,7 @@ module fme_lane_tb;
     load_case(case_name);
     positions = (test_name == "reset") ? 7 : job_count;
     plan_sequence(positions);
-    watchdog_cycles = 3000 * positions + 5000;
+    watchdog_cycles = BLOCK_BOUND * positions + 5000;
     $display("lane bench: test %s, case %s, %0d jobs, period %0.3f ns", test_name, case_name, positions, period_ns);
 
     // the first falling edge is counted after a rising one, so time zero cannot count

@@ -5,6 +5,12 @@ module fme_latency_tb;
   localparam int PLANE_READ_BOUND = 3;
   localparam int DECISION_BOUND   = 9;
 
+  // lane schedule
+  localparam int PLANE_READ_CYCLES = 2;     // address register to read data register
+  localparam int HALF_LAST_TERM    = 961;   // T, from the cycle in which blk_start is high
+  localparam int DECISION_QUAD     = 6;
+  localparam int DECISION_MERGED   = 7;
+
   fme_lane dut (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
@@ -73,6 +79,7 @@ module fme_latency_tb;
   int          longest_decision;
   int          shortest_decision;
   int          decisions;
+  int          half_terms;
 
   always @(posedge core_clk) begin
     logic [255:0] words;
@@ -94,6 +101,10 @@ module fme_latency_tb;
           latency = edge_count - issue_cycle.pop_front();
           words = issue_words.pop_front();
           reads++;
+          if (latency != PLANE_READ_CYCLES) begin
+            report_error($sformatf("plane read data registered %0d cycles after its address, the schedule gives %0d",
+                                   latency, PLANE_READ_CYCLES));
+          end
           if (latency > longest_read) longest_read = latency;
           for (int m = 0; m < 4; m++) begin
             if (issue_macros[0][m] && read_data[m] !== words[64 * m +: 64]) begin
@@ -115,6 +126,10 @@ module fme_latency_tb;
         end else begin
           latency = edge_count - last_half_term;
           awaiting_marker = 1'b0;
+          if (latency != (job_merged(decisions) ? DECISION_MERGED + pick_extra_delay : DECISION_QUAD)) begin
+            report_error($sformatf("position %0d: decision latency %0d, the schedule gives %0d", decisions, latency,
+                                   job_merged(decisions) ? DECISION_MERGED + pick_extra_delay : DECISION_QUAD));
+          end
           decisions++;
           if (latency > longest_decision) longest_decision = latency;
           if (latency < shortest_decision) shortest_decision = latency;
@@ -137,6 +152,11 @@ module fme_latency_tb;
         if (!(cand_valid && cand_index == 5'd8)) report_error("cand index 8 is not on the port in cycle T+1");
       end
       if (half_last_term) begin
+        if (half_terms >= seq_len || edge_count != run_start[half_terms] + HALF_LAST_TERM) begin
+          report_error($sformatf("last half-pel term of position %0d at cycle %0d after blk_start, the schedule gives %0d",
+                                 half_terms, edge_count - run_start[half_terms], HALF_LAST_TERM));
+        end
+        half_terms++;
         last_half_term = edge_count;
         awaiting_quarter = 1'b1;
         awaiting_cand = 1'b1;
@@ -158,6 +178,7 @@ module fme_latency_tb;
     longest_decision = 0;
     shortest_decision = 1 << 30;
     decisions = 0;
+    half_terms = 0;
 
     case (test_name)
       "quad": case_name = "workload";
@@ -175,7 +196,7 @@ module fme_latency_tb;
     load_case(case_name);
     positions = (job_count < 4) ? job_count : 4;
     plan_sequence(positions);
-    watchdog_cycles = 3000 * positions + 5000;
+    watchdog_cycles = BLOCK_BOUND * positions + 5000;
     $display("latency bench: test %s, case %s, %0d jobs", test_name, case_name, positions);
 
     @(posedge core_clk);

@@ -7,7 +7,8 @@ module fme_top_tb;
   localparam int MAX_REF       = 512 * MAX_JOBS;
   localparam int MAX_RES       = 4 * MAX_JOBS;
   localparam int MAX_POSITIONS = 128;
-  localparam int FILTER_WIDTH  = 16;      // lane default, printed as a figure
+  localparam int FILTER_WIDTH  = 8;       // lane default, printed as a figure
+  localparam int JOB_BOUND     = 1600 * 16 / FILTER_WIDTH;
   localparam int RESET_EDGES   = 16;      // minimum reset length in cycles of each clock
   localparam int RELEASE_EDGES = 3;       // fabric edges after release with ref_tready still low
   localparam real FABRIC_PERIOD_NS = 1.25;
@@ -809,7 +810,7 @@ module fme_top_tb;
     load_case(case_name);
     positions = job_count;
     plan_sequence(0);
-    watchdog_cycles = 2600 * (job_count + 12) + 20000;
+    watchdog_cycles = JOB_BOUND * (job_count + 24) + 20000;
     $display("top bench: test %s, case %s, %0d jobs, core period %0.3f ns, resets held %0d core cycles",
              test_name, case_name, job_count, period_ns, core_reset_cycles);
 
