@@ -68,14 +68,14 @@ handoff: top-views
 # layout, which needs only the lane's views.
 .PHONY: signoff signoff-lane-build signoff-lane signoff-top
 signoff-lane-build:
-	$(MAKE) lane-final
-	$(MAKE) lane-views
+	$(MAKE) -j1 lane-final
+	$(MAKE) -j1 lane-views
 
 signoff-lane: signoff-lane-build
 	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane
 
 signoff-top: signoff-lane-build
-	$(MAKE) top-final
+	$(MAKE) -j1 top-final
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
 
 signoff: signoff-lane signoff-top
