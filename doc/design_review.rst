@@ -5,6 +5,7 @@ The implementation plan was reviewed before any design work, by working concrete
 Each finding below comes with the case that fails.
 Rows 1 to 16 were fixed in the plan before the RTL was started, and rows 17 to 21 are further cases that the specification and the reference model settle.
 Rows 22 to 33 come from a second review, of the specification, done the same way, and each is settled in the specification and, where it changes the expected results, in the model and the cases.
+Rows 34 to 41 come from a review of the change to a filter width of 8, made the same way on the changed specification before the RTL was changed.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -183,3 +184,43 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - lesser
      - Recorded as a departure from the requirements. The vertical stage forms hv from the h plane while candidates 5 to 8 are scored.
      - ``lane test=winners`` (winners 5 to 8)
+   * - 34
+     - The load table called the source store free at L+4, but the last quarter-pel source read is in its address register at L+5. A source write requested at L+5 for the next block would meet that read on the single-port macro.
+     - lesser
+     - The schedule gives the release at L+4 (the cycle of the last read request) and ``src_ready`` high at L+6. Reads and writes of the source macro share one request register, so the first write of the next block reaches the macro after the last read.
+     - ``lane test=random`` (next job's words and source at the earliest cycles), ``lane test=workload``
+   * - 35
+     - The load writes of a footprint row now take R+1 to R+8, so the statement that row ``r``'s writes are made while row ``r + 1`` arrives is false, and the modulo-six argument covers only a six-cycle row spacing.
+     - lesser
+     - The specification and the interface specification give the overlaps at six and seven cycles' spacing (offsets 7 and 8 against 1 and 2, and 8 against 1), each on different macros, and none from eight cycles on.
+     - ``lane test=align``, ``lane test=bursty``, ``lane test=random`` (row spacings of six cycles and more), every cand word
+   * - 36
+     - The lane's ``block_cycles`` is checked against the bound, but the bound is defined on the interval between result groups, so a delay at the top could pass unseen.
+     - lesser
+     - The top's sign-off compares ``ctu_cycles`` x ``FILTER_WIDTH`` / 16 with 1,600, beside the lane's ``block_cycles``, and the specification says so.
+     - ``top test=workload``
+   * - 37
+     - The specification said that a window takes about a third of a job at full fabric rate. At width 8 it is 531 of about 2,476 cycles, a fifth.
+     - lesser
+     - Corrected.
+     - document
+   * - 38
+     - The RTL freeze named the width-16 commit, and the width-8 RTL changes the lane after it.
+     - lesser
+     - The RTL freeze is declared again at the width-8 RTL, and the specification names the commit of the width-16 sign-off once.
+     - the clean rebuild and sign-off at the new freeze
+   * - 39
+     - The RTL still accepts ``FILTER_WIDTH`` = 16, with no schedule, bench run or build at that width.
+     - lesser
+     - Kept, because the requirements accept widths 8 to 24 and the parameter is part of the plan. The lane bench was run once at 16 on the width-8 RTL and gave the expected words, and the specification says that 16 is not built and is outside CI. Any other value stops elaboration.
+     - lane bench at width 16 (eight runs, once)
+   * - 40
+     - The specification gave three different margins against 3,200 cycles, and counted in its budget the drain and the result word that the next load hides.
+     - lesser
+     - One margin, from the engine's interval between result groups (about 724 cycles), and the overlapped phases are left out of the budget.
+     - ``top test=workload``
+   * - 41
+     - The interpolation array section referred to the Area section for the cell count at each width, which it did not give.
+     - lesser
+     - The Area section gives the synthesized lane at widths 16 and 8 by unit.
+     - lane synthesis at width 8

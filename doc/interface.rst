@@ -187,7 +187,7 @@ footprint beat past the window edge               For ``c0`` = 40 the last beat 
 reference FIFO full                               ``ref_tready`` is low and the sender holds its beat.
 reference FIFO empty                              The writer waits. A push and a pop in one cycle are both taken when the FIFO is neither full nor empty before them.
 source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low from ``blk_start`` until the block's last reads of the source store are issued.
-plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r are made while row r + 1 arrives, in the order of the lane schedule.
+plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r take the eight cycles after it is stored, in the order of the lane schedule.
 plane store reads in the passes                   Every row read of a pass finds its words in different macros (the specification's table of reads by strip), so no two reads meet on a macro.
 two merged PUs deciding at once                   In ``halves`` both PUs are decided in the same cycles by two merge units, each with its own sum register, running best and pick outputs. In ``whole`` both units add the same four SATDs and reach the same pick, and only the top unit passes a result.
 results back-pressure                             With ``res_ready`` low the formatter holds its word. Lane results and merge results wait behind it, the lanes hold after their last candidate, the dispatcher starts no job, and then the decoder queue fills and ``cmd_ready`` and ``src_ready`` fall. The cycle at which each stalls is free. No word is lost or reordered.

@@ -100,7 +100,8 @@ event                                      cycle
 ========================================== ===========
 ``blk_ready`` high                         L+1
 block words at the port                    L+1, L+2
-source store free for the next block       L+4
+last source read request, block released   L+4
+``src_ready`` high for the next block        L+6
 footprint row 0 in its row register (R0)   L+9
 last footprint beat at the port            L+241
 footprint row 39 in its row register       L+243
@@ -126,7 +127,8 @@ R+7               h6         v6         v7
 R+8                                     h8
 ====== ========== ========== ========== ==========
 
-Rows arrive at least six cycles apart, and every macro's writes of one row fall in different cycles modulo six, so the writes of consecutive rows never meet.
+A row's writes take R+1 to R+8, so at full rate the last writes of row ``r`` fall in the first cycles of row ``r + 1``'s writes.
+Rows arrive at least six cycles apart. Six cycles apart, offsets 7 and 8 of row ``r`` meet offsets 1 and 2 of row ``r + 1``, and seven apart, offset 8 meets offset 1. In each case the two writes go to different macros, and from eight cycles apart no writes meet.
 The v words of a row are written from footprint row 7 on, for v row ``r - 7``.
 
 The h words come from the horizontal stage, which builds eight output columns at a time.
@@ -149,5 +151,5 @@ quad           2212     2,464
 merged         2213     2,465
 ============== ======== ==========
 
-The bound at width 8 is 1,600 x 16 / 8 = 3,200 cycles, so the lane's margin is 735 cycles (23%).
 In the engine the load is set by the source routing instead, which gives lanes 2 and 3 their 64 beats in the second half of the CTU's 256 source cycles, so their ``blk_loaded`` rises about 263 cycles after L and the interval is about 2,476 cycles.
+Against the bound at width 8, 1,600 x 16 / 8 = 3,200 cycles, that leaves a margin of about 724 cycles (23%).

@@ -352,8 +352,8 @@ m2           h2, h7, W2                  + v1, v3, v6  ``3r`` to ``3r + 2``, ``1
 m3           h1, h4, h8, E               + v7          ``4r`` to ``4r + 3``, ``160 + j``
 ============ =========================== ============= =========================
 
-A row brings 22 writes in all, at most six to one macro, and the next row takes six cycles to arrive.
-The writes of row ``r`` are made while row ``r + 1`` arrives, so ``m1`` and ``m2`` are written in each cycle of rows 7 to 39.
+A row brings 22 writes in all, at most six to one macro, and the next row takes at least six cycles to arrive.
+At full rate ``m1`` and ``m2`` are therefore written in every cycle of rows 7 to 39.
 The lane's schedule gives the cycle of each write.
 
 Source store
@@ -374,7 +374,7 @@ During load they are the v plane's line buffer, with two footprint samples in ea
 
 The RTL supports ``FILTER_WIDTH`` = 8 (one group) and 16 (two groups), and stops at elaboration on any other value.
 The released design is built at 8, the width whose lane comes nearest the plan's 28,000 cells (see Area), and only that width is laid out and signed off.
-Width 16 was laid out and signed off at commit a9220a8 with two groups and an earlier SATD drain order. At the current RTL it is not built or run.
+Width 16 was laid out and signed off on the layouts of commit a9220a8, with two groups and an earlier SATD drain order. At the current RTL it is not built, and its lane bench ran once at commit 6f829e3 (all eight runs passed, ``block_cycles`` 1,534), outside CI.
 Width 24 would need a plane store read of more than 256 bits and a third filter group, and is not supported.
 
 Passes
@@ -658,17 +658,16 @@ phase          work                                                             
 ============== ============================================================================== ==========
 load           256 source beats at one a cycle, lanes 2 and 3 last, against 120 footprint     about 263
                beats at one per two cycles (240), plus the last writes
-half           h triple 192, v pair 132, hv 4 x 156, pipeline fill about 12                   about 960
-decision       last half-pel SATD term to first quarter-pel read data registered              6 or 7
-quarter        eight passes of 156, pipeline fill about 14                                    about 1,262
-result         last compare and result word                                                   about 20
-total                                                                                         about 2,510
+half           h triple 192, v pair 132, hv 4 x 156, fill from ``blk_start``                   962
+decision       cand index 8 to the first quarter-pel read                                     3 or 4
+quarter        eight passes of 156                                                            1,248
+interval                                                                                      about 2,476
 ============== ============================================================================== ==========
 
-The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, 3,200 at width 8, so the margin is about 690 cycles (22%).
-The lane may take the next job's block words once its last quarter-pel reads are issued, which hides the result phase and part of the pipeline drain.
-The lane schedule gives the cycle-exact figures, and the lane workload measures the largest interval between block starts.
-The sign-off compares the measured interval scaled to width 16 (``block_cycles`` x ``FILTER_WIDTH`` / 16) with 1,600.
+The quarter-pel pipeline drain and the result word overlap the next load, because the lane takes the next job's block words once its last quarter-pel reads are issued.
+The bound is 1,600 x 16 / ``FILTER_WIDTH`` cycles, 3,200 at width 8, so the engine's margin is about 724 cycles (23%).
+The lane schedule gives the cycle-exact figures.
+The lane workload measures the largest interval between block starts (``block_cycles``), and the top workload the largest interval between result groups (``ctu_cycles``), which is the quantity that the bound is defined on. The sign-off compares both, scaled to width 16 (times ``FILTER_WIDTH`` / 16), with 1,600.
 
 Source rate during load
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -676,7 +675,7 @@ Source rate during load
 The source store is read through the half and quarter phases, so a job's 256 source beats can only arrive during its load.
 The bound holds only when the host sends one source beat in each cycle that ``src_ready`` is high during load.
 Every cycle in which the sender falls behind lengthens the load of lanes 2 and 3, and so the block, by one cycle. A sender at half rate stretches the block by about 256 cycles.
-The reference stream must deliver each window before the previous job's lanes finish, which takes about a third of a job at full fabric rate.
+The reference stream must deliver each window before the previous job's lanes finish. At full fabric rate a window takes 531 core cycles, about a fifth of a job.
 
 Logic budget
 ~~~~~~~~~~~~
@@ -714,19 +713,33 @@ The two paths with logic on the top side, ``cand_satd`` into the hub's sum regis
 Area
 ~~~~
 
-The estimate takes 0.36 um2 for a scan flop, 0.10 um2 for any other cell and 15% more for tree, repair and hold buffers.
-A 256x64 macro is 16.72 x 42.00 um (702 um2) and a 128x64 macro 16.72 x 21.60 um (361 um2).
+The plan estimated the lane at 28,000 cells and the top at 17,000.
+The synthesized lane is larger, and its planned size is corrected here to its count at the released width, by unit:
 
-======= ============================================================ ================= ========================================
-level   cells                                                        macros            outline
-======= ============================================================ ================= ========================================
-lane    28,000, of them 7,000 flops with the line buffer, 5,300 um2   4 x 702 + 361     16,000 um2 at 53%, about 148 x 108 um
-top     17,000 with 3,500 flops, plus 3,000 SRAM hold buffers,        8 x 702           spine about 70 x 236 um
-        3,300 um2
-======= ============================================================ ================= ========================================
+==================== ============ ============ ==========================================================
+unit                 width 16     width 8      at width 8
+==================== ============ ============ ==========================================================
+interpolation array  27,308       16,423       8 + 8 filters, the 7 x 16-value history and line buffer
+SATD                 6,446        6,437        one 4x4 Hadamard tree, its pipeline and three accumulators
+lane glue            2,696        2,140        port registers and read routing
+plane store          2,295        2,127        4 macros and their request and read registers
+footprint rows       2,015        1,795        beat staging and the row register
+source store         1,496        1,770        1 macro and the three-beat buffer
+rate and cost        1,443        1,605        rate, cost and best-candidate select
+residual             1,434        991          prediction and difference registers
+sequencer            726          663          schedule, tokens and read addresses
+plane writer         27           40           load schedule
+total                45,709       33,991       7,879 registers
+==================== ============ ============ ==========================================================
 
-The lane holds 8,470 um2 of cells and macros, which gives the 53% utilization in 16,000 um2.
-The spine holds 8,920 um2 in 16,520 um2 (54%).
+Width 16 is the last synthesis of commit 6b19d82, width 8 that of commit 6f829e3 (the run record Lane synthesis at width 8).
+Width 8 is the supported width nearest the plan's 28,000 cells. The line buffer, which the load needs at any width, and the SATD tree, which does not shrink with the width, keep the lane 6,000 cells above the plan.
+The top was synthesized at 16,802 cells against the lane's views.
+
+The outline follows from the netlist, as the lane's floorplan script computes it.
+The synthesized lane has 5,271 um2 of cells and 3,170 um2 of macros.
+Scan adds 574 um2 (7,879 flops from DFFHQNx1 to SDFHx1), and we allow 15% on the cells for the tree, repair and hold buffers, so the lane plans 9,892 um2.
+At the requirements' 53% utilization that is a core of 159.95 x 116.91 um (aspect 0.73), and a die of 162.11 x 119.07 um with four rows of margin.
 
 Floorplan
 ---------
@@ -802,5 +815,6 @@ The model also stops on any ``T``, vertical sum or ``L`` beyond its width in the
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit 6b19d82, the commit on which both levels were routed and signed off.
+The RTL of both levels is frozen at commit 6f829e3, the lane at ``FILTER_WIDTH`` = 8.
+The freeze at commit 6b19d82 (width 16, signed off on the layouts of commit a9220a8) was reopened to set the filter width from the cell count, and the change was reviewed before it was made (Bideford-FME design review, rows 34 to 41).
 A later change to the RTL or to a test is made as an ECO, with its own sign-off configuration and the frozen design left as it is.
