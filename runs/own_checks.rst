@@ -16,8 +16,9 @@ reads the flat hierarchy in seconds. ``CHECK_TIMER=sta`` runs them in OpenSTA in
 ======================= ========================= ===============================================
 target                  reads                     fails on
 ======================= ========================= ===============================================
-check-flat-timing       both netlists, SPEF of    negative register-to-register setup or hold
-                        each level, top SDC       slack in either mode at SS or FF
+check-flat-timing       both netlists, SPEF of    negative setup or hold slack, register to
+                        each level, top SDC       register or at a top port, in either mode at
+                                                  SS or FF
 check-insertion-delay   the same, func SDC        a clock pin over 590 ps at the top (lanes'
                                                   flops included) or 350 ps inside the lane,
                                                   and a database without a clock tree
@@ -112,6 +113,38 @@ write data before hold repair, with ideal clocks), insertion delay fails because
 no tree, and utilization lies 0.8 points under the band before the tree and hold
 buffers. These are the expected misses of a database from before the clock tree.
 
+Port model
+----------
+
+The integration notes ask the encoder core to balance its clock with the engine's
+flops. The registers that drive and take the engine's ports then sit at the mean clock
+arrival over all the engine's flops, of which the lanes hold 88% at width 8. Read flat,
+with the lanes linked in, the top's SDC counts its port delays from exactly that mean,
+so flat timing now judges every port path as well. The top's sign-off reads the lanes
+as abstracts and counts from the mean of the top's own flops, which is not what the
+encoder core will see.
+
+On the width-16 sign-off layouts this model fails: the lanes' flops averaged 331.9 ps at
+SS against 364.2 ps for the top's own, so the outside registers launched 30 ps earlier
+than the top's sign-off assumed, and 23 of the registered ``src_data`` inputs missed
+hold. On the width-8 layouts the lanes' flops are later than the top's (302.0 against
+296.9 ps), and every input keeps its margin. The width-16 column reads the sign-off
+outputs of a9220a8, the width-8 column the flow's routed ``6_final`` of both levels
+(``make check-flat-timing CHECK_STAGE=6_final``), both in func mode:
+
+=========================================== ============================ ============================
+figure                                      width 16, sign-off layouts   width 8, routed layouts
+=========================================== ============================ ============================
+mean flop arrival, ``core_clk``, SS / FF    335.4 / 220.7 ps             301.4 / 199.3 ps
+input hold, SS                              -10.2 ps (23 misses),        +21.8 ps, ``src_data[90]``
+                                            ``src_data[85]``
+input hold, FF                              -6.3 ps (22 misses)          +10.7 ps, ``src_data[101]``
+input setup, SS                             +167.8 ps, ``res_ready``     +72.8 ps, ``res_ready``
+output setup, SS                            +126.3 ps, ``res_data``      +149.6 ps, ``res_data``
+output hold, FF                             +40.8 ps                     +29.1 ps, ``scan_out[34]``
+verdict                                     FAIL                         PASS in both modes at SS and FF
+=========================================== ============================ ============================
+
 How each was seen to fail
 -------------------------
 
@@ -123,6 +156,8 @@ check                   bad input                                         result
 ======================= ================================================= ==================================
 flat timing             top func SDC with ``core_clk`` at 880 ps          WNS -17.0 ps, TNS -828.1 ps, 265
                                                                           misses at SS, FAIL
+flat timing, ports      top func SDC with a -min input delay of -30 ps    input hold -8.2 ps (11 misses) at
+                        on ``src_valid`` and ``src_data``                 SS and -19.3 ps (74) at FF, FAIL
 insertion delay         limits cut to 400 ps and 280 ps in a copy of the  top 422.7 ps and lane 289.4 ps at
                         script                                            SS, FAIL
 insertion delay         the placed databases                              FAIL, ideal clocks
@@ -172,11 +207,9 @@ and 419.2 ps), at 4.5 minutes and 8 seconds a session.
 Weaknesses and what is not checked
 ----------------------------------
 
-* Flat timing judges register-to-register paths only. The port paths are printed and
-  not judged, because the flat mean clock arrival includes the lanes' registers and the
-  port budgets count from the top's own. Against that mean the ``src_data`` and
-  ``cmd_data`` inputs show -10.2 ps of hold at SS and -6.3 ps at FF. The top's sign-off,
-  against its own mean, has +4.3 ps.
+* The flat port model puts the encoder core's registers at the engine's mean flop
+  arrival exactly. A core tree that misses that balance moves every input hold and
+  output setup figure by its error.
 * The lane's port constraints (60% of the period outside) do not apply in the flat run,
   which checks the sum instead.
 * Insertion delay counts flop and SRAM clock pins. Clock gates are not sinks.
