@@ -59,7 +59,9 @@ handoff: top-views
 	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
 	cp $(LANE_BUILD)/views/fme_lane.lef $(HANDOFF)/
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
-	$(PYTHON) scripts/memory_list.py --top $(TOP_BUILD)/views/fme_top.v --lane $(LANE_BUILD)/views/fme_lane.v \
+	$(PYTHON) scripts/memory_list.py --top-netlist $(TOP_BUILD)/views/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
+		--top-def $(TOP_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
 		--out $(HANDOFF)/memories.csv
 
 # SIGN-OFF
