@@ -85,9 +85,19 @@ signoff: signoff-lane signoff-top
 	$(MAKE) check-withdrawn handoff
 
 # README PICTURE
-# The routed top, drawn at half a micrometre a pixel.
-.PHONY: readme-picture
+# The routed top and lane from their final DEFs. The power routing is left out, and the
+# top keeps its M6 and M7 signal routing, so that the lanes, the window macros, the hub
+# and the channel show. The lane's cells are shaded by unit.
+PICTURE_LEFS = $(addprefix --lef ,$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
+	$(FLOW_PLATFORM)/lef/fakeram7_128x64.lef)
+
+.PHONY: readme-picture lane-picture
 readme-picture:
-	IMAGE_LEFS="$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef $(LANE_BUILD)/views/fme_lane.lef" \
-	IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(CURDIR)/doc/fme_top.png IMAGE_RESOLUTION=0.5 \
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_image.tcl > build/readme_picture.log 2>&1
+	$(PYTHON) flow/scripts/layout_picture.py --def $(TOP_RESULTS)/6_final.def $(PICTURE_LEFS) \
+		--lef $(LANE_BUILD)/views/fme_lane.lef --routing M6 M7 --width 1000 --png doc/fme_top.png
+
+lane-picture:
+	$(PYTHON) flow/scripts/layout_picture.py --def $(LANE_RESULTS)/6_final.def $(PICTURE_LEFS) \
+		--unit u_interp_array="filter array" --unit u_satd=SATD --unit u_footprint_rows="footprint rows" \
+		--unit u_rate_cost="rate cost" --unit u_sequencer=sequencer --unit u_source_store="source store" \
+		--width 900 --png doc/fme_lane.png
