@@ -756,6 +756,9 @@ A vertical spine of about 70 um between the columns holds the window store and t
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
 * The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
 
+.. image:: fme_lane.png
+   :alt: Routed fme_lane, cells shaded by unit, plane macros at the east end
+
 Clock tree
 ----------
 
