@@ -21,7 +21,7 @@ view                                content
 ``fme_top_func.sdc``                functional constraints
 ``fme_top_shift.sdc``               scan shift constraints
 ``fme_lane.lef``, ``fme_lane.gds``  the partition abstract and its layout
-``memories.csv``                    the rebanked memory list, from the final netlists
+``memories.csv``                    the rebanked memory list, from the final netlists and DEFs
 =================================== ==================================================
 
 Memories
@@ -41,12 +41,35 @@ macro          instances    level    use
 The SRAM timing views are typical-only, so the engine's timing figures through the macros are estimates.
 The constraints derate the macros by 10% to allow for it.
 
+``make handoff`` writes the memory list from the final netlists of both levels and their final DEFs.
+It has one row per macro, the lanes' macros once for each lane, and stops on a macro that is missing from a netlist or a DEF, on an instance it does not know and on a line it cannot read.
+
+============================================ =====================================================================
+column                                       content
+============================================ =====================================================================
+``level``                                    ``fme_top``, or ``fme_lane`` with the lane instance
+``instance``                                 instance path, the lane's macros under ``u_lane0`` to ``u_lane3``
+``macro``                                    ``fakeram_256x64`` or ``fakeram7_128x64``
+``store``, ``bank``                          window store (window A or B, pair, column), plane store (``m0`` to ``m3``) or source store (``s0``)
+``contents``                                 the words held and their address rule, as in the specification
+``addresses``                                the addresses used, from 0
+``words``, ``bits``                          words used and their bits (64 a word)
+``replaces``                                 the 256x128 bank that the macro stands for, if any
+``x_um``, ``y_um``, ``orientation``          lower left corner and DEF orientation in its own level
+``engine_x_um``, ``engine_y_um``,            the same in the engine's frame
+``engine_orientation``
+============================================ =====================================================================
+
+A window pair takes each 128-bit reference beat at one address, so it is the bank that one 256x128 macro held: column 0 holds bits 63:0 and column 1 bits 127:64.
+The plane store's four macros are addressed one by one, so none of them stands for a single 256x128 bank, and the source store is a 128x64.
+
 Clocks
 ------
 
 ``core_clk`` (943 ps) and ``fabric_clk`` (1,250 ps) enter on the north edge at the spine.
 The insertion delay from the top's ``core_clk`` pin to any flop or macro clock pin is at most 590 ps, of which at most 350 ps lie inside a lane.
 The encoder core's tree should present ``core_clk`` at the engine's pin so that the engine's flops balance with integer search and mode decision at the core's clock root.
+The balance point is the mean arrival over all the engine's flops, the lanes' included, which the table in Ports and floorplan gives.
 No path of the engine crosses ``core_clk`` and ``fabric_clk`` other than through the reference FIFO's synchronizers.
 
 Resets and host rules
@@ -63,7 +86,24 @@ Ports and floorplan
 
 Command, source and ``core_rst_n`` pins are spread along the west edge, results along the east edge, and the clocks, ``fabric_rst_n`` and the reference stream on the north edge at the spine.
 Scan pins are on the south edge.
-The port budgets are those of the specification, section Port budgets, counted from the mean clock arrival at the engine's port registers.
+The port budgets are those of the specification, section Port budgets.
+The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
+The mean over the ``core_clk`` port registers alone lies 3.4 ps (SS) and 6.1 ps (FF) before the balance point.
+The margins below are the worst over all ports, from the routed layouts at filter width 8 in the functional mode.
+
+================================================ ============ ============
+figure                                           SS           FF
+================================================ ============ ============
+``core_clk`` arrival, mean over the engine flops 301.4 ps     199.3 ps
+``fabric_clk`` arrival, the same                 114.9 ps     68.5 ps
+input hold margin                                +21.8 ps     +10.7 ps
+input setup margin                               +72.8 ps     +236.8 ps
+output hold margin                               +71.9 ps     +29.1 ps
+output setup margin                              +149.6 ps    +294.4 ps
+================================================ ============ ============
+
+The input hold margin is the smallest figure, on the registered ``src_data`` inputs.
+A core tree that misses the balance point by more than that margin, early, breaks the engine's input hold.
 
 Power
 -----
