@@ -88,18 +88,18 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The mean over the ``core_clk`` port registers alone lies 3.4 ps (SS) and 6.1 ps (FF) before the balance point.
-The margins below are the worst over all ports, from the routed layouts at filter width 8 in the functional mode.
+The mean over the ``core_clk`` port registers alone lies 2.4 ps (SS) and 5.5 ps (FF) before the balance point.
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8.
 
 ================================================ ============ ============
 figure                                           SS           FF
 ================================================ ============ ============
-``core_clk`` arrival, mean over the engine flops 301.4 ps     199.3 ps
-``fabric_clk`` arrival, the same                 114.9 ps     68.5 ps
-input hold margin                                +21.8 ps     +10.7 ps
-input setup margin                               +72.8 ps     +236.8 ps
-output hold margin                               +71.9 ps     +29.1 ps
-output setup margin                              +149.6 ps    +294.4 ps
+``core_clk`` arrival, mean over the engine flops 301.6 ps     200.5 ps
+``fabric_clk`` arrival, the same                 114.5 ps     68.4 ps
+input hold margin                                +22.7 ps     +11.2 ps
+input setup margin                               +77.6 ps     +238.4 ps
+output hold margin                               +88.4 ps     +30.7 ps
+output setup margin                              +168.6 ps    +292.9 ps
 ================================================ ============ ============
 
 The input hold margin is the smallest figure, on the registered ``src_data`` inputs.

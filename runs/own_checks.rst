@@ -145,6 +145,10 @@ output hold, FF                             +40.8 ps                     +29.1 p
 verdict                                     FAIL                         PASS in both modes at SS and FF
 =========================================== ============================ ============================
 
+On the sign-off outputs of the same width-8 layouts (``CHECK_SOURCE=signoff``), with
+the sign-off's own extraction, the mean arrival is 301.6 ps at SS and 200.5 ps at FF and
+the input hold +22.7 ps and +11.2 ps, and all four sessions pass.
+
 How each was seen to fail
 -------------------------
 
