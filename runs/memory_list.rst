@@ -17,8 +17,9 @@ routed ones. Both runs list 28 macros (24 ``fakeram_256x64`` and 4 ``fakeram7_12
   databases
 * the top's ``6_final.v`` and the lane's view netlist, with the ``6_final.def`` of both
   levels
+* the final netlists and DEFs that the sign-off run of each level wrote
 
-Both lists are the same row for row, since every macro is fixed before placement. The
+The three lists are the same row for row, since every macro is fixed before placement. The
 lane macros' corners in the engine's frame were compared with a flattening of the top's
 placed DEF with the lane's DEF under each lane instance, and all 28 corners and
 orientations agree.
@@ -47,5 +48,5 @@ Not checked
 * The contents column is typed in from the specification's plane, window and source
   store sections, not read from the RTL. A change of word placement must be made in
   both.
-* The list was not yet run by ``make handoff`` on the signed-off width-8 databases,
-  whose top views were not written when it ran.
+* The list was run by hand on those inputs, not yet by ``make handoff``, whose top
+  views were not written when it ran.
