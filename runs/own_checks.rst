@@ -147,7 +147,8 @@ verdict                                     FAIL                         PASS in
 
 On the sign-off outputs of the same width-8 layouts (``CHECK_SOURCE=signoff``), with
 the sign-off's own extraction, the mean arrival is 301.6 ps at SS and 200.5 ps at FF and
-the input hold +22.7 ps and +11.2 ps, and all four sessions pass.
+the input hold +22.7 ps and +11.2 ps, and all four sessions pass. OpenSTA
+(``CHECK_TIMER=sta``) gives the same mean at FF and +10.4 ps of input hold.
 
 How each was seen to fail
 -------------------------
