@@ -67,18 +67,19 @@ handoff: top-views
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
 # checks and the hand-off views. With -j2 the lane's sign-off runs beside the top's
-# layout, which needs only the lane's views.
+# layout, which needs only the lane's views. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv after a change that moves the figures.
 .PHONY: signoff signoff-lane-build signoff-lane signoff-top
 signoff-lane-build:
 	$(MAKE) -j1 lane-final
 	$(MAKE) -j1 lane-views
 
 signoff-lane: signoff-lane-build
-	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane
+	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane $(SIGNOFF_RECORD)
 
 signoff-top: signoff-lane-build
 	$(MAKE) -j1 top-final
-	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top
+	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD)
 
 signoff: signoff-lane signoff-top
 	$(MAKE) checks CHECK_SOURCE=signoff

@@ -11,6 +11,29 @@ define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+
+# CHANNEL STRAPS
+# The rails in the plane group's pin channel end at the macros' halos, where a regular
+# strap may fall, and the macros' clock buffers stand at their ends. Two more straps,
+# half a micrometre inside the channel's edges, feed each rail from both ends.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set lefts {}
+set rights {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set box [$inst getBBox]
+    lappend lefts [expr {double([$box xMin]) / $dbu}]
+    lappend rights [expr {double([$box xMax]) / $dbu}]
+}
+set channel_left [expr {[tcl::mathfunc::min {*}$rights] + 2.0}]
+set channel_right [expr {[tcl::mathfunc::max {*}$lefts] - 2.0}]
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -number_of_straps 2 \
+    -offset [expr {$channel_left + 0.5 - $core_left}] -pitch [expr {$channel_right - $channel_left - 1.0}] \
+    -extend_to_boundary
+puts [format "channel straps at %.3f and %.3f um" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
+
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 

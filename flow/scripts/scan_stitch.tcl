@@ -184,11 +184,17 @@ foreach spec $::env(SCAN_CHAINS) {
             odb::dbNet_destroy $net
             set net $next
         }
+        # A chain that ends far from its port gets a stronger buffer, since the leaf
+        # buffer is kept from repair and drives the whole wire to the edge.
         set name "scan_out_buffer_$number"
         if {[$block findInst $name] ne "NULL"} {
             set name "scan_out_leaf_buffer_$number"
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+        lassign [[lindex $members end] getLocation] last_x last_y
+        set port_box [$out_port getBBox]
+        set reach [expr {double(abs([$port_box xMin] - $last_x) + abs([$port_box yMin] - $last_y)) / [$block getDbUnitsPerMicron]}]
+        set buffer_master [expr {$reach > 100.0 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
         set port_net [odb::dbNet_create $block "${name}_out"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $port_net
