@@ -744,15 +744,21 @@ At the requirements' 53% utilization that is a core of 159.95 x 116.91 um (aspec
 Floorplan
 ---------
 
-The top outline is about 376 x 236 um (1.59:1).
+The floorplan scripts derive both outlines from the netlists, so they follow the filter width.
+At width 8 the lane's die is 162.11 x 119.07 um (Area), and the top's is 396.41 x 250.56 um (1.58:1): two lanes and a 70 um spine across, two lanes and a 10 um channel high, with four rows of margin all round.
 The four lanes sit in a 2x2 array with a plain horizontal channel of 10 um between the rows.
-A vertical spine of about 70 um between the columns holds the window store and the shared logic.
+The vertical spine between the columns holds the window store and the shared logic.
+
+The spine is as tall as the core, 248.4 um, and holds from north to south a 16 um band for the reference pins and ``fme_ref_fifo``, window A (two rows of 42 um with a 2 um gap), the hub, and window B against the south edge.
+The hub therefore gets 60.4 um at the channel's height, against about 82 um at width 16, because the shorter lanes take 11 um off the core.
+It holds the decoder, dispatcher, crossbar registers, cost merge and result formatter (3,560 um2 of cells at the top in all), and the top's cells may also use the spine's side strips beside the windows and the channel.
+The order follows the data flow: the reference stream enters at the north edge next to the FIFO and window A, both windows feed the crossbar in the hub, and the hub faces the four lanes' ports and clock pins across the spine and along the channel.
 
 * The spine holds, north to south, the reference pins and ``fme_ref_fifo``, window A (2 x 2 macros), the hub at the channel's height (decoder, dispatcher, crossbar registers, cost merge and result formatter) and window B (2 x 2 macros).
 * In each window the left column of macros is mirrored (MY) and the right is R0, so both face a pin channel of about 24 um where each pair's word joins.
 * ``cmd_*``, ``src_*`` and ``core_rst_n`` are spread along the west edge and reach the hub over the western lanes on M6 and M7 and along the channel. ``res_*`` leave the same way to the east edge. The clocks, ``fabric_rst_n`` and ``ref_*`` enter the north edge at the spine. The scan ports are on the south edge.
 * The lane is laid out once with its ports on its west edge and its clock pin at the south end of that edge. ``u_lane1`` is placed R0, ``u_lane0`` MY, ``u_lane3`` MX and ``u_lane2`` R180, so each lane faces the spine with its clock pin next to the hub.
-* Inside the lane the four plane macros form an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, and the group's data leaves through the gap between its rows. The filter array sits beside the plane group, then the SATD tree, then the sequencer, cost unit and port registers at the west edge.
+* Inside the lane the four plane macros form an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, and the group's data leaves through the gap between its rows, 33 um high at width 8. The filter array sits beside the plane group, then the SATD tree, then the sequencer, cost unit and port registers at the west edge.
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
 * The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
 
