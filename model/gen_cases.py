@@ -752,13 +752,37 @@ Cases
 """
 
 
+README_MUTANTS = """
+Mutant patches
+--------------
+
+The patches in ``mutants/`` are written by hand, not generated.
+Each one puts a surviving mutant of the sign-off's mutant check into a copy of ``rtl/`` and is named after the level whose proof it takes (``lane_*`` or ``top_*``).
+The equivalence proofs that apply them are described in ``tb/README.rst``.
+The generator copies the folder unchanged into any other output folder, so that a regenerated folder compares whole with this one.
+"""
+
+# Hand-written patches kept beside the generated cases.
+MUTANTS = Path(__file__).resolve().parent.parent / "tests" / "cases" / "mutants"
+
+
 def write_readme(root, lane_cases, top_cases):
     lines = [README_HEAD]
     for case in lane_cases:
         lines.append(f"* ``lane/{case.name}`` ({len(case.jobs)} jobs): {case.description}\n")
     for case in top_cases:
         lines.append(f"* ``top/{case.name}`` ({len(case.jobs)} jobs): {case.description}\n")
+    lines.append(README_MUTANTS)
     (root / "README.rst").write_text("".join(lines))
+
+
+def carry_mutants(root):
+    target = root / "mutants"
+    if not MUTANTS.is_dir() or target.resolve() == MUTANTS.resolve():
+        return
+    if target.exists():
+        shutil.rmtree(target)
+    shutil.copytree(MUTANTS, target)
 
 
 def remove_stale(folder, names):
@@ -792,6 +816,7 @@ def main():
     remove_stale(root / "lane", {case.name for case in lane_cases})
     remove_stale(root / "top", {case.name for case in top_cases})
     write_readme(root, lane_cases, top_cases)
+    carry_mutants(root)
     return 0
 
 
