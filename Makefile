@@ -66,10 +66,10 @@ handoff: top-views
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
-# checks and the hand-off views. With -j2 the lane's sign-off runs beside the top's
-# layout, which needs only the lane's views. SIGNOFF_RECORD=--record renews
-# runs/signoff.csv after a change that moves the figures.
-.PHONY: signoff signoff-lane-build signoff-lane signoff-top
+# checks and the hand-off views. With -j2 the top's layout runs beside the lane's
+# sign-off. The top's sign-off waits for the lane's, whose verdict it reads.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+.PHONY: signoff signoff-lane-build signoff-lane signoff-top-build signoff-top
 signoff-lane-build:
 	$(MAKE) -j1 lane-final
 	$(MAKE) -j1 lane-views
@@ -77,11 +77,13 @@ signoff-lane-build:
 signoff-lane: signoff-lane-build
 	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane $(SIGNOFF_RECORD)
 
-signoff-top: signoff-lane-build
+signoff-top-build: signoff-lane-build
 	$(MAKE) -j1 top-final
+
+signoff-top: signoff-lane signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD)
 
-signoff: signoff-lane signoff-top
+signoff: signoff-top
 	$(MAKE) checks CHECK_SOURCE=signoff
 	$(MAKE) check-withdrawn handoff
 
