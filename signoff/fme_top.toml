@@ -76,3 +76,11 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# The lanes' RTL runs inside the top's bench. A 40-row quarter pass exists only with two
+# filter groups, whose candidates can differ in iy; at the released width of 8 a pass
+# holds one candidate, so delay is always 0.
+[[coverage.exclude]]
+module = "fme_sequencer"
+text = ["pass.count = pass.delay ? 6'd40 : 6'd39;", "pass.fill = pass.delay ? 6'd8 : 6'd7;"]
+reason = "the 40-row pass of two filter groups with different iy cannot occur at FILTER_WIDTH = 8"
