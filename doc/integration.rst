@@ -88,18 +88,17 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The mean over the ``core_clk`` port registers alone lies 2.4 ps (SS) and 5.5 ps (FF) before the balance point.
-The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8.
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit ef1a3b1).
 
 ================================================ ============ ============
 figure                                           SS           FF
 ================================================ ============ ============
-``core_clk`` arrival, mean over the engine flops 301.6 ps     200.5 ps
-``fabric_clk`` arrival, the same                 114.5 ps     68.4 ps
-input hold margin                                +22.7 ps     +11.2 ps
-input setup margin                               +77.6 ps     +238.4 ps
-output hold margin                               +88.4 ps     +30.7 ps
-output setup margin                              +168.6 ps    +292.9 ps
+``core_clk`` arrival, mean over the engine flops 305.9 ps     206.5 ps
+``fabric_clk`` arrival, the same                 113.8 ps     68.4 ps
+input hold margin                                +15.4 ps     +5.8 ps
+input setup margin                               +127.7 ps    +266.4 ps
+output hold margin                               +77.1 ps     +34.8 ps
+output setup margin                              +125.5 ps    +284.8 ps
 ================================================ ============ ============
 
 The input hold margin is the smallest figure, on the registered ``src_data`` inputs.

@@ -23,26 +23,31 @@ lane, tree            lane    clock tree repair  +25.5      0          +10.2    
 lane, first route     lane    sign-off, FAIL     +37.1      0          +6.4       30         0          11,264
 lane, scan buffers    lane    sign-off, PASS     +50.9      0          +9.4       50         0          11,277
 top, first route      top     sign-off, PASS     +55.8      0          +4.3       1          0          101,298
+lane, width 8 first   lane    sign-off, FAIL     +37.6      0          +8.9       19         0          9,556
+top, width 8 first    top     sign-off, FAIL     +44.5      0          +1.5       1          0          86,525
+lane, width 8 release lane    sign-off, PASS     +40.0      0          +8.0       9          0          9,532
+top, width 8 release  top     sign-off, PASS     +70.7      0          +0.5       3          0          86,538
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
 
-The project's own checks ran on the sign-off outputs of "top, first route" with "lane,
-scan buffers", and on the placed databases of the same flow run.
+The project's own checks ran on the sign-off outputs of "top, width 8 release" with
+"lane, width 8 release" (``make signoff`` of commit ef1a3b1). The run record Own checks
+gives the width-16 figures and the bad inputs each check failed on.
 
-======================= ===================== ======================================== ================ ==========
-check                   target                routed, sign-off outputs                 placed           limit
-======================= ===================== ======================================== ================ ==========
-flat timing             check-flat-timing     WNS +46.0 ps, TNS 0, hold +9.5 ps, PASS  hold -6.8 ps,    0 ps
-                                                                                       FAIL
-insertion delay         check-insertion-delay top 422.7 ps, lane 289.4 ps, PASS        no tree, FAIL    590, 350 ps
-scan shift              check-scan-shift      8 and 40 chains intact, PASS             PASS             every chain
-four-state reset        check-reset-known     no X after reset, RTL and synthesized    same run         no X
-                                              netlists, PASS
-SLVT share              check-slvt            lane 4.4%, top 5.5%, engine 4.5%, PASS   4.8%, 1.6%, 4.5% 32%
-partition utilization   check-utilization     50.5%, PASS                              49.2%, FAIL      50 to 56%
-channel width           check-channel         10.20 um, PASS                           10.20 um         12 um
-======================= ===================== ======================================== ================ ==========
+======================= ===================== ================================================ ==========
+check                   target                routed, sign-off outputs                         limit
+======================= ===================== ================================================ ==========
+flat timing             check-flat-timing     WNS +26.6 ps, TNS 0, hold +8.9 ps, port input    0 ps
+                                              hold +5.8 ps at FF, PASS
+insertion delay         check-insertion-delay top 363.3 ps, lane 268.8 ps, PASS                590, 350 ps
+scan shift              check-scan-shift      8 and 40 chains intact, PASS                     every chain
+four-state reset        check-reset-known     no X after reset, RTL and synthesized netlists,  no X
+                                              PASS
+SLVT share              check-slvt            lane 6.9%, top 4.6%, engine 6.6%, PASS           32%
+partition utilization   check-utilization     51.0%, PASS                                      50 to 56%
+channel width           check-channel         10.20 um, PASS                                   12 um
+======================= ===================== ================================================ ==========
 
 Records
 -------
@@ -63,3 +68,7 @@ Records
   utilization and channel width, each with its figures and the bad input it failed on.
 * CI placed-design gate: the scan output buffers' open supply pins at the placed stage,
   and the connection that the stitch script now makes.
+* Width 8, first sign-off: the lane's synthesis and outline at the released width, the
+  lane's IR drop in the plane group's pin channel, the top's scan output slew and reset
+  port buffer, their fixes, and the global-route trials at the data gap's mouth.
+* Memory list: the hand-off list of the 28 macros and the bad inputs it fails on.

@@ -42,8 +42,38 @@ abstract stored in the top's database, and its netlists and parasitics are the f
 own where it extracted them, or are written from the DEF with parasitics estimated from
 placement.
 
-Figures
--------
+Figures at width 8
+------------------
+
+``make signoff`` ran every target on the sign-off outputs of the width-8 release
+layouts (commit ef1a3b1, both levels SIGNOFF PASS), and every one passed:
+
+======================= ==================================================================
+check                   figures
+======================= ==================================================================
+flat timing             func: WNS +26.6 ps at SS, +405.6 ps at FF, hold +28.1 ps at SS and
+                        +8.9 ps at FF, no miss; shift passes at both corners. Ports from
+                        the mean arrival over all flops (305.9 ps at SS, 206.5 ps at FF):
+                        input hold +15.4 ps (SS) and +5.8 ps (FF), input setup +127.7 ps,
+                        output setup +125.5 ps, output hold +34.8 ps (FF)
+lane crossings          ``cand_satd`` to the merge's sum +110.7 ps, the best to the lane's
+                        pick +533.4 ps at SS
+insertion delay         top 363.3 ps largest, 329.2 ps mean at SS (limit 590 ps); lane
+                        268.8 ps largest, 235.4 ps mean (limit 350 ps); a lane's clock pin
+                        98.2 ps
+scan shift              lane 8 chains of 984 to 985 flops (7,879), top 40 chains of 589 to
+                        985 flops (36,903), all intact
+four-state reset        no unknown control output in 400 cycles, RTL and netlists
+SLVT share              lane 6.9%, top 4.6%, engine 6.6%
+partition utilization   51.0% (cells 6,362 um2, macros 3,170 um2, core 18,700 um2)
+channel width           10.20 um between the rows
+======================= ==================================================================
+
+The sections below give the width-16 runs and the first width-8 layout, with the bad
+inputs that each check was seen to fail on.
+
+Figures at width 16
+-------------------
 
 We ran every target on the sign-off outputs of the routed pair ("top, first route" on
 "lane, scan buffers", both SIGNOFF PASS), and on the placed databases
