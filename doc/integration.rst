@@ -88,7 +88,7 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit ef1a3b1).
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit d550406).
 
 ================================================ ============ ============
 figure                                           SS           FF

@@ -32,7 +32,7 @@ top, width 8 release  top     sign-off, PASS     +70.7      0          +0.5     
 Area is the placed cells and macros, the lanes included at the top.
 
 The project's own checks ran on the sign-off outputs of "top, width 8 release" with
-"lane, width 8 release" (``make signoff`` of commit ef1a3b1). The run record Own checks
+"lane, width 8 release" (``make signoff`` of commit d550406). The run record Own checks
 gives the width-16 figures and the bad inputs each check failed on.
 
 ======================= ===================== ================================================ ==========

@@ -46,7 +46,7 @@ Figures at width 8
 ------------------
 
 ``make signoff`` ran every target on the sign-off outputs of the width-8 release
-layouts (commit ef1a3b1, both levels SIGNOFF PASS), and every one passed:
+layouts (commit d550406, both levels SIGNOFF PASS), and every one passed:
 
 ======================= ==================================================================
 check                   figures

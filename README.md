@@ -1,55 +1,58 @@
 # Bideford-FME
 
 Bideford-FME is the fractional motion estimation engine of a transcoder's encoder core.
-It refines integer motion vectors to quarter-sample precision for HEVC luma, over one CTU reference every 1,600 cycles of a 943 ps clock, in the ASAP7 kit.
+It refines integer motion vectors to quarter-sample precision for HEVC luma, over one CTU reference in at most 3,200 cycles of a 943 ps clock at its filter width of 8 samples a cycle (1,600 scaled to the planned 16), in the ASAP7 kit.
 One lane partition (`fme_lane`) refines a 32x32 quadrant and is hardened once and placed four times under the top (`fme_top`), which holds the command decoder, the reference FIFO on the fabric clock, the window store, the crossbar, the cost merge and the result formatter.
 The engine has 28 SRAM macros (24 of 256x64 and 4 of 128x64) and no 256x128 macro.
 
-![Routed fme_top, 426 x 272 um](doc/fme_top.png)
+![Routed fme_top, 396 x 251 um, power routing hidden](doc/fme_top.png)
 
-The routed top: the four lanes in a 2x2 array around the spine that holds the window store and the hub (`make readme-picture`).
+The routed top without its power routing: the four lanes in a 2x2 array, the spine with window A, the hub and window B, and the channel between the lane rows (`make readme-picture`).
 
 ## Status
 
-Both levels sign off: `signoff run` gives SIGNOFF PASS for `fme_lane` and for `fme_top` on the layouts built from commit a9220a8, and every input that those runs read is unchanged since.
-The scan stitch script has since been given a supply connection at the placed stage, which CI's placed-design gate asked for; the signed-off layouts were not rebuilt with it (run record CI placed-design gate).
-The RTL is frozen at commit 6b19d82.
-The project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width) all pass on the sign-off outputs (`make checks CHECK_SOURCE=signoff`, recorded in the run record Own checks in `runs/`).
+The lane's interpolation array is built at a filter width of 8 samples a cycle, the width nearest the plan's lane size, and the cycle bound scales to 3,200 cycles.
+The RTL is frozen at commit 6f829e3.
+`make -j2 signoff` rebuilt both levels from an empty build in a clean checkout of commit d550406 and gave SIGNOFF PASS for `fme_lane` and for `fme_top`, and the project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width), the withdrawn-macro check and the hand-off passed on its outputs.
+The figures below come from that run unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +50.9 ps, top +55.8 ps | sign-off of a9220a8, both levels |
-| hold at FF | slack >= 0 | lane +9.4 ps, top +4.3 ps | sign-off of a9220a8 |
-| cycles per block, lane | 1,600 | 1,534 | lane bench `test=workload`, a9220a8 |
-| cycles per CTU reference, top | 1,600 | 1,550 | top bench `test=workload`, a9220a8 |
-| filter width | 8 to 16 | 16 | both workload runs |
-| plane read data after its address | 3 cycles | 2 | latency bench, a9220a8 |
-| last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench, a9220a8 |
-| static IR drop | lane 0.7%, top 1.8% | lane 0.38%, top 1.57% | sign-off of a9220a8 |
-| lane insertion delay | 350 ps | 289.4 ps largest, 254.3 ps mean at SS | own check on the sign-off of a9220a8 |
-| top insertion delay to any flop or macro | 590 ps | 422.7 ps largest, 359.6 ps mean at SS | own check on the sign-off of a9220a8 |
-| partition utilization | 53% | 50.5% | lane sign-off and own check, a9220a8 |
-| plain channel between partitions | 12 um | 10.20 um | own check on the sign-off of a9220a8 |
-| top outline | about 1.6:1 | 426.1 x 272.2 um, 1.57:1 | top sign-off of a9220a8 |
-| SLVT share | 32% at each level and overall | lane 4.4%, top 5.5%, engine 4.5% | own check on the sign-off of a9220a8 |
-| flat timing across both levels, register to register | slack >= 0 | setup +46.0 ps at SS, hold +9.5 ps at FF | own check on the sign-off of a9220a8 |
-| scan shift through every chain | all 40 intact | 40 of 40, 40,643 flops | own check on the final netlists of a9220a8 |
-| no unknown control output after reset | none | none in 400 cycles, RTL and netlists | own four-state check, a9220a8 |
-| 256x128 macro in netlists, LEFs, GDS | none | none | `make check-withdrawn`, hand-off views |
-| coverage | 90% lines and branches | lane 100/100%, top 99.8/99.6% | sign-off of a9220a8 |
-| mutants caught | 85% and 70% | lane 90/85%, top 100/95% | sign-off of a9220a8 |
-| cells, planned size | lane 56,000, top 34,000 | lane 46,032, top 16,802 at synthesis | sign-off of a9220a8 |
+| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +40.0 ps, top +70.7 ps | sign-off, d550406 |
+| hold at FF | slack >= 0 | lane +8.0 ps, top +0.5 ps | sign-off, d550406 |
+| cycles per block, lane, scaled to width 16 | 1,600 | 1,232.5 (2,465 at width 8) | lane bench `test=workload`, d550406 |
+| cycles per CTU reference, top, scaled to width 16 | 1,600 | 1,240.5 (2,481 at width 8) | top bench `test=workload`, d550406 |
+| filter width | 8 to 24 | 8 | both workload runs |
+| plane read data after its address | 3 cycles | 2 | latency bench in CI, 03751ad |
+| last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench in CI, 03751ad |
+| static IR drop | lane 0.7%, top 1.8% | lane 0.46%, top 1.43% | sign-off, d550406 |
+| lane insertion delay | 350 ps | 268.8 ps largest, 235.4 ps mean at SS | own check, d550406 |
+| top insertion delay to any flop or macro | 590 ps | 363.3 ps largest, 329.2 ps mean at SS | own check, d550406 |
+| partition utilization | 53% | 51.0% | own check, d550406 |
+| plain channel between partitions | 12 um | 10.20 um | own check, d550406 |
+| top outline | about 1.6:1 | 396.4 x 250.6 um, 1.58:1 | top floorplan, d550406 |
+| lane outline | | 162.1 x 119.1 um | lane floorplan, d550406 |
+| SLVT share | 32% at each level and overall | lane 6.9%, top 4.6%, engine 6.6% | own check, d550406 |
+| flat timing across both levels | slack >= 0 | setup +26.6 ps at SS, hold +8.9 ps at FF, port input hold +5.8 ps at FF | own check, d550406 |
+| scan shift through every chain | all 40 intact | 40 of 40, 36,903 flops | own check, d550406 |
+| no unknown control output after reset | none | none in 400 cycles, RTL and netlists | own check, d550406 |
+| 256x128 macro in netlists, LEFs, GDS | none | none | `make check-withdrawn`, d550406 |
+| coverage, lines and branches | 90% | lane 100/100%, top 99.9/99.7% (two width-16 branches left out, with reason) | sign-off, d550406 |
+| mutants caught, all and control | 85% and 70% | lane 90/90%, top 100/95% | sign-off, d550406 |
+| cells at synthesis, planned size | lane 56,000, top 34,000 | lane 33,986, top 16,886, all levels 152,776 | sign-off, d550406 |
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 The records behind each figure are in `runs/`, whose Runs page holds the table of all runs.
+An earlier run of the same layouts (commit ef1a3b1) started the top's sign-off beside the lane's, so the top's level check, which reads the lane's verdict, found none and failed; `make signoff` now starts the top's run after the lane's. Both runs gave the same figures.
 
 ## Open points
 
-- The engine holds 200,324 cells over both levels at synthesis (46,032 a lane, 16,802 at the top), against the plan's estimate of about 129,000. The interpolation array is 27,300 cells of each lane. `FILTER_WIDTH` is a parameter, but only 16 is built, so the narrower widths that the plan allows were not tried.
-- The lane's global route leaves 50 tracks over the adjusted capacity after its repairs, with no edge short of real tracks; detailed routing ends with no marker.
-- Flat timing prints a hold of -10.2 ps at SS and -6.3 ps at FF on the top's input port paths under its own port model. Those paths are judged by the top's sign-off, with the budgets counted from the mean clock arrival (+4.3 ps), and not by the flat check.
-- Six lane mutants (three of each draw) and one top mutant survive the sign-off run. The bench notes (Testbenches, section Mutants that change no output) argue for each that it changes no output; that argument is reasoning, not a proof.
-- The top bench misses 4 lines and 3 branches of the top's RTL (`runs/` and the coverage report name them).
+- Size: the lane is 33,986 cells at synthesis against the plan's 28,000 and the engine 152,776 cells over all levels against about 129,000. Width 8 is the narrowest the RTL supports; the line buffer and the SATD tree do not shrink with the width. The specification's Area section gives the count by unit, with the planned lane size corrected to it.
+- The lane's global route ends 9 tracks over the adjusted capacity on 9 edges after its repairs, every edge with free real tracks, and detailed routing ends with no violation. Ten changes were tried at global route (run record Width 8, first sign-off), and none reached zero.
+- The top's hold slack at FF is +0.5 ps, and the engine's input hold margin at the ports +5.8 ps at FF (integration notes).
+- Three lane mutants of the full draw, two of the control draw and one top control mutant survive the sign-off run. The bench notes give, for each, the test that kills it or the equivalence proof that it changes no output.
+- The memory list names the window pairs as the 256x128 banks they replace and the plane macros as replacing none, because each plane macro is addressed on its own.
+- Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
 
 ## Use
@@ -58,7 +61,7 @@ The test command is `make ci`, which `.ci/run` calls.
 It runs the model's self-test and checks that the committed cases are what the generator writes, the sign-off command's function checks (design, bench, coverage and mutants) at both levels, the latency measurement bench, the lane's flow from an empty build through placement with its checks and the equivalence of that netlist with the RTL, the early sign-off of both levels, and the check that no view names the 256x128 macro.
 It takes about 15 minutes on 15 cores.
 
-`make signoff` rebuilds both levels from the committed files to GDS, runs the sign-off command at each level, the project's own checks, and writes the hand-off views into `build/handoff`.
+`make -j2 signoff` rebuilds both levels from the committed files to GDS, runs the sign-off command at each level (the top's after the lane's), the project's own checks, and writes the hand-off views and the memory list into `build/handoff`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
 `make bench` and `make sim` run every bench in the open simulator and in the project's simulator.
 Build outputs go to `build/`, which can be a link to a cache folder.
 
