@@ -50,7 +50,8 @@ An earlier run of the same layouts (commit ef1a3b1) started the top's sign-off b
 - Size: the lane is 33,986 cells at synthesis against the plan's 28,000 and the engine 152,776 cells over all levels against about 129,000. Width 8 is the narrowest the RTL supports; the line buffer and the SATD tree do not shrink with the width. The specification's Area section gives the count by unit, with the planned lane size corrected to it.
 - The lane's global route ends 9 tracks over the adjusted capacity on 9 edges after its repairs, every edge with free real tracks, and detailed routing ends with no violation. Ten changes were tried at global route (run record Width 8, first sign-off), and none reached zero.
 - The top's hold slack at FF is +0.5 ps, and the engine's input hold margin at the ports +5.8 ps at FF (integration notes).
-- Three lane mutants of the full draw, two of the control draw and one top control mutant survive the sign-off run. The bench notes give, for each, the test that kills it or the equivalence proof that it changes no output.
+- Three lane mutants of the full draw, two of the control draw and one top control mutant survive the sign-off run, and none has a killing test. The equivalence check (`make -f tools/mutants.mk mutant-proofs`) proves one of them (the SATD drain's default block) equal to the RTL; for three lane mutants and the top one it ended undecided, which is no proof, and for the history clock gate's reset it found a difference only under footprint beats that the interface forbids. The bench notes (Testbenches, Mutants that change no output) give each with its reason.
+- The top bench misses 2 lines and 2 branches of the top's RTL (`fme_dispatcher` line 124 and `fme_result_fmt` lines 225 and 226), which the bench notes argue cannot be reached and which are not left out of the coverage.
 - The memory list names the window pairs as the 256x128 banks they replace and the plane macros as replacing none, because each plane macro is addressed on its own.
 - Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
@@ -59,7 +60,7 @@ An earlier run of the same layouts (commit ef1a3b1) started the top's sign-off b
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs the model's self-test and checks that the committed cases are what the generator writes, the sign-off command's function checks (design, bench, coverage and mutants) at both levels, the latency measurement bench, the lane's flow from an empty build through placement with its checks and the equivalence of that netlist with the RTL, the early sign-off of both levels, and the check that no view names the 256x128 macro.
-It takes about 15 minutes on 15 cores.
+It took 25 minutes at four cores on a clean checkout of 03751ad.
 
 `make -j2 signoff` rebuilds both levels from the committed files to GDS, runs the sign-off command at each level (the top's after the lane's), the project's own checks, and writes the hand-off views and the memory list into `build/handoff`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
 `make bench` and `make sim` run every bench in the open simulator and in the project's simulator.
