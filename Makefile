@@ -4,6 +4,7 @@ include model.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
@@ -16,6 +17,7 @@ help:
 	@echo "make bench      every bench run in the open simulator"
 	@echo "make sim        every bench run in the project's simulator"
 	@echo "make cases      regenerate tests/cases from the model"
+	@echo "make mutant-formal  prove the surviving mutants equal to the RTL"
 
 # MODEL AND CASES
 # The committed cases must be what the generator writes now.

@@ -759,6 +759,7 @@ Mutant patches
 The patches in ``mutants/`` are written by hand, not generated.
 Each one puts a surviving mutant of the sign-off's mutant check into a copy of ``rtl/`` and is named after the level whose proof it takes (``lane_*`` or ``top_*``).
 The equivalence proofs that apply them are described in ``tb/README.rst``.
+The patches in ``mutants/controls/`` are mutants that change an output, on which each formal proof must end in a counterexample.
 The generator copies the folder unchanged into any other output folder, so that a regenerated folder compares whole with this one.
 """
 

@@ -1,0 +1,53 @@
+FORMAL_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FORMAL_ROOT := $(abspath $(dir $(FORMAL_MK))..)
+FORMAL_BUILD ?= $(FORMAL_ROOT)/build/formal
+SBY ?= sby
+
+# MUTANT PROOFS
+# Each proof runs a check harness of formal/ on the RTL and on a copy of rtl/ with the
+# mutant's patch applied. The copy's modules take the prefix mutant_ so that both can be
+# read at once. A guarantee that a proof assumes of another unit has a proof of its own,
+# run on the unchanged RTL, and its control patches the copy that it reads.
+FORMAL_PROOFS := lane_source_read_request lane_source_filling
+FORMAL_GUARANTEES := dispatcher_hold
+FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid
+
+formal_unit_lane_source_read_request := source_store
+formal_unit_lane_source_filling := source_store
+formal_unit_dispatcher_hold := dispatcher_hold
+formal_unit_lane_source_empty_write := source_store
+formal_unit_top_dispatcher_reset_valid := dispatcher_hold
+formal_copy_top_dispatcher_reset_valid := original
+
+formal_patch = $(firstword $(wildcard $(FORMAL_ROOT)/tests/cases/mutants/$(1).patch $(FORMAL_ROOT)/tests/cases/mutants/controls/$(1).patch))
+
+# $(call formal_run,NAME,UNIT,PATCH)
+define formal_run
+	rm -rf $(FORMAL_BUILD)/$(1)
+	mkdir -p $(FORMAL_BUILD)/$(1)/original $(FORMAL_BUILD)/$(1)/mutant
+	cp $(FORMAL_ROOT)/rtl/*.sv $(FORMAL_BUILD)/$(1)/original/
+	cp $(FORMAL_ROOT)/rtl/*.sv $(FORMAL_BUILD)/$(1)/mutant/
+	$(if $(3),cd $(FORMAL_BUILD)/$(1)/$(or $(formal_copy_$(1)),mutant) && patch -s -p2 < $(3))
+	sed -i -E 's/\bfme_/mutant_fme_/g' $(FORMAL_BUILD)/$(1)/mutant/*.sv
+	cp $(FORMAL_ROOT)/sim/icg_asap7.sv $(FORMAL_ROOT)/formal/*.sv $(FORMAL_ROOT)/formal/$(2).sby $(FORMAL_BUILD)/$(1)/
+	cd $(FORMAL_BUILD)/$(1) && { /usr/bin/time -f '%e' -o seconds $(SBY) -f $(2).sby -d run > sby.log 2>&1; echo $$? > exit; }
+	printf '%s %s %ss\n' $(1) "$$(cat $(FORMAL_BUILD)/$(1)/run/status 2>/dev/null || echo ERROR)" \
+		"$$(tail -n 1 $(FORMAL_BUILD)/$(1)/seconds)" > $(FORMAL_BUILD)/$(1)/verdict
+endef
+
+.PHONY: mutant-formal mutant-formal-controls
+mutant-formal: $(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES))
+	@cat $(foreach name,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES),$(FORMAL_BUILD)/$(name)/verdict)
+	@! grep -L '^[a-z_]* PASS ' $(foreach name,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES),$(FORMAL_BUILD)/$(name)/verdict) | grep .
+
+# A control is a mutant that changes an output, so its proof must end in a counterexample.
+mutant-formal-controls: $(addprefix mutant-formal-,$(FORMAL_CONTROLS))
+	@cat $(foreach name,$(FORMAL_CONTROLS),$(FORMAL_BUILD)/$(name)/verdict)
+	@! grep -L '^[a-z_]* FAIL ' $(foreach name,$(FORMAL_CONTROLS),$(FORMAL_BUILD)/$(name)/verdict) | grep .
+
+.PHONY: $(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES) $(FORMAL_CONTROLS))
+$(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_CONTROLS)): mutant-formal-%:
+	$(call formal_run,$*,$(formal_unit_$*),$(call formal_patch,$*))
+
+$(addprefix mutant-formal-,$(FORMAL_GUARANTEES)): mutant-formal-%:
+	$(call formal_run,$*,$(formal_unit_$*),)
