@@ -50,7 +50,7 @@ column                                       content
 ``level``                                    ``fme_top``, or ``fme_lane`` with the lane instance
 ``instance``                                 instance path, the lane's macros under ``u_lane0`` to ``u_lane3``
 ``macro``                                    ``fakeram_256x64`` or ``fakeram7_128x64``
-``store``, ``bank``                          window store (window A or B, pair, column), plane store (``m0`` to ``m3``) or source store (``s0``)
+``store``, ``bank``                          window store (window A or B, pair, column), plane store (``m0`` to ``m3`` with pair and column) or source store (``s0``)
 ``contents``                                 the words held and their address rule, as in the specification
 ``addresses``                                the addresses used, from 0
 ``words``, ``bits``                          words used and their bits (64 a word)
@@ -61,7 +61,10 @@ column                                       content
 ============================================ =====================================================================
 
 A window pair takes each 128-bit reference beat at one address, so it is the bank that one 256x128 macro held: column 0 holds bits 63:0 and column 1 bits 127:64.
-The plane store's four macros are addressed one by one, so none of them stands for a single 256x128 bank, and the source store is a 128x64.
+The plane store's macros pair by row as the floorplan places them (``m0`` and ``m1`` north, ``m2`` and ``m3`` south), and each pair faces one pin channel and stands in the place of one 256x128 bank.
+Unlike a window pair, the two macros of a plane pair take separate addresses, because the words of one plane read lie in different macros.
+The list stops if the two macros of a plane pair do not share a row or do not face each other.
+The source store is a 128x64 and replaces no bank.
 
 Clocks
 ------

@@ -40,7 +40,18 @@ two lines
 lane DEF with plane macro 1 unplaced                          FAIL, unparsed or unplaced component
 lane netlist with plane macro 0 on ``fakeram_256x128``        FAIL, not a ``fakeram_256x64``
 a DEF that does not exist                                     FAIL, no such file
+lane DEF with plane macro 1 mirrored (FN) like macro 0        FAIL, plane pair 0: the macros do not face each other
 ============================================================= ======================================================
+
+Plane pairs
+-----------
+
+The list first gave the plane macros as replacing no 256x128 bank, because each is
+addressed alone. It now pairs them by row, as the floorplan does, and names the 256x128
+bank that each pair stands for, with the note that the macros of a plane pair keep their
+own addresses. The pairs are checked against the lane's DEF (one row, facing each other).
+The run on the lane and top layouts of the rebuild with the changed global-route settings
+listed 28 macros and passed. The mirrored-macro input above failed.
 
 Not checked
 -----------

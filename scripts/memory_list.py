@@ -127,13 +127,14 @@ def window_bank(index):
 
 def plane_bank(index):
     contents, words = PLANE_CONTENTS[index]
+    pair = index // 2
     return {
         "store": "plane",
-        "bank": f"m{index}",
+        "bank": f"m{index}, pair {pair}, column {index % 2}",
         "contents": contents,
         "addresses": f"0 to {words - 1}",
         "words": words,
-        "replaces": "none, addressed alone",
+        "replaces": f"256x128 of plane pair {pair} (m{2 * pair} and m{2 * pair + 1}), each macro addressed alone",
     }
 
 
@@ -166,6 +167,19 @@ def canonical(name):
         if found:
             return template.format(found.group(1))
     return name.replace("/", ".")
+
+
+# A plane pair stands in one row with its pins facing a shared channel: the left macro
+# mirrored in x (FN or S) and the right one not (N or FS).
+def check_plane_pairs(layout, sizes):
+    for pair in range(2):
+        left, right = (layout[f"u_plane_store.g_macro[{index}].u_sram.u_macro"] for index in (2 * pair, 2 * pair + 1))
+        if left[2] != right[2]:
+            raise ListError(f"plane pair {pair}: m{2 * pair} and m{2 * pair + 1} are not in one row")
+        if left[1] + sizes[left[0]][0] > right[1]:
+            raise ListError(f"plane pair {pair}: m{2 * pair} is not west of m{2 * pair + 1}")
+        if MIRRORS[left[3]][0] > 0 or MIRRORS[right[3]][0] < 0:
+            raise ListError(f"plane pair {pair}: the macros do not face each other ({left[3]}, {right[3]})")
 
 
 def check_level(level, netlist_macros, placed):
@@ -218,6 +232,7 @@ def main():
                       {value[0] for value in expected_macros("lane").values()}:
             if master not in sizes:
                 raise ListError(f"no SIZE for {master} in the LEFs given")
+        check_plane_pairs(lane_layout, sizes)
     except (ListError, OSError) as error:
         sys.exit(f"FAIL memory list: {error}")
 

@@ -52,7 +52,6 @@ An earlier run of the same layouts (commit ef1a3b1) started the top's sign-off b
 - The top's hold slack at FF is +0.5 ps, and the engine's input hold margin at the ports +5.8 ps at FF (integration notes).
 - Three lane mutants of the full draw, two of the control draw and one top control mutant survive the sign-off run, and none has a killing test. The equivalence check (`make -f tools/mutants.mk mutant-proofs`) proves one of them (the SATD drain's default block) equal to the RTL; for three lane mutants and the top one it ended undecided, which is no proof, and for the history clock gate's reset it found a difference only under footprint beats that the interface forbids. The bench notes (Testbenches, Mutants that change no output) give each with its reason.
 - The top bench misses 2 lines and 2 branches of the top's RTL (`fme_dispatcher` line 124 and `fme_result_fmt` lines 225 and 226), which the bench notes argue cannot be reached and which are not left out of the coverage.
-- The memory list names the window pairs as the 256x128 banks they replace and the plane macros as replacing none, because each plane macro is addressed on its own.
 - Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
 
