@@ -224,3 +224,8 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - lesser
      - The Area section gives the synthesized lane at widths 16 and 8 by unit.
      - lane synthesis at width 8
+   * - 42
+     - The interface notes said that the lane's outputs take their reset values on the first edge at which ``rst_n`` is low. The lane registers ``rst_n`` once before it spreads it, so ``blk_ready`` can still be high in the cycle after that edge. Found while writing the formal proof of the dispatcher's hold.
+     - lesser
+     - The notes now give the second edge. The top's dispatcher offers no word in the cycle after a reset edge, which the formal proof of its hold of word 1 covers.
+     - formal proof ``dispatcher_hold`` (``make mutant-formal``)

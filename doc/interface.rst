@@ -92,7 +92,7 @@ Lane ports
 ----------
 
 All lane ports are on ``core_clk``.
-``rst_n`` is synchronous, and the outputs take their reset values on the first edge at which it is low.
+``rst_n`` is synchronous and registered once in the lane, so the outputs take their reset values on the second edge at which it is low.
 
 ================== ===== ===== ======= =====================================================================
 port               dir   bits  reset   meaning
