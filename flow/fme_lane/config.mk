@@ -58,17 +58,22 @@ export FME_SCAN_EN_FREE = 1
 # CLOCK TREE
 # The skew bound keeps the tree from spending skew on setup, which the scan shift paths
 # would pay back in hold buffers. SLVT buffers bring the insertion delay from about 320
-# to 260 ps at the slow corner. The tree's nets get the double-width rule by hook.
+# to 260 ps at the slow corner. The lane's clock nets get no double-width rule. The
+# detailed router wrote the rule's M4 and M5 wires at minimum width without its spacing
+# (DRT-9973), so the rule only took global-route tracks from the crowded M4.
 export CTS_ARGS = -max_skew 25 -apply_ndr none \
                   -buf_list "BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL"
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CLOCK_NDR_LAYERS = M4:M5
+export CLOCK_NDR_LAYERS =
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # PLACEMENT AND ROUTING
+# Global placement swells cells until the routes it foresees use 90% of the adjusted
+# capacity, not 100%, leaving room for the tree and the repairs at global route.
 export PLACE_DENSITY = 0.62
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5

@@ -52,10 +52,33 @@ place_inside $block $source $source_x [expr {$core_top - $source_height}] R0
 # PIN CHANNEL AND DATA GAP
 # The plane group's pin channel and the gap between its rows carry every word to and
 # from the macros. Filled with cells at the density of the rest, they overflowed global
-# routing by 1,565 tracks, so global placement holds them to half density. A soft
-# blockage emptied them and overflowed more.
-set blockage [odb::dbBlockage_create $block [expr {round(($left_x - 2) * $dbu)}] [$core yMin] [$core xMax] [$core yMax]]
-$blockage setMaxDensity 50
+# routing by 1,565 tracks, and emptied by a soft blockage they overflowed more. Global
+# placement holds the channel to 40% and the gap to 25%, because the gap is the only
+# way west for the words on the horizontal layers.
+set channel_left [expr {$left_x + $width}]
+set blockage [odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [$core yMin] \
+                  [expr {round($right_x * $dbu)}] [$core yMax]]
+$blockage setMaxDensity 40
+set blockage [odb::dbBlockage_create $block [expr {round(($left_x - 2) * $dbu)}] \
+                  [expr {round(($bottom_y + $height) * $dbu)}] [expr {round($channel_left * $dbu)}] \
+                  [expr {round($top_y * $dbu)}]]
+$blockage setMaxDensity 25
+
+# DIE MARGINS OVER THE PLANE GROUP
+# The strips between the core and the die above and below the group are two gcells high,
+# and the global router sent words west through them and overflowed there. M2 and M4 are
+# closed in them, so the words take the gap. They stop a fifth of a row short of the core,
+# which keeps the edge rails' vias to the straps.
+set die [$block getDieArea]
+set tech [$block getTech]
+set clearance [expr {round(0.054 * $dbu)}]
+foreach layer_name {M2 M4} {
+    set layer [$tech findLayer $layer_name]
+    odb::dbObstruction_create $block $layer [expr {round(($left_x - 2) * $dbu)}] [expr {[$core yMax] + $clearance}] \
+        [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $layer [expr {round(($left_x - 2) * $dbu)}] [$die yMin] \
+        [$die xMax] [expr {[$core yMin] - $clearance}]
+}
 
 foreach inst [concat $planes $sources] {
     set box [$inst getBBox]

@@ -34,6 +34,21 @@ add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -number_of_straps
     -extend_to_boundary
 puts [format "channel straps at %.3f and %.3f um" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
 
+# SOURCE MACRO STRAPS
+# The rows beside the source macro end at its halo, where the source store's clock
+# buffers and read registers gather. A strap half a micrometre outside the halo on
+# each side feeds those rail ends.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+    set box [$inst getBBox]
+    set source_west [expr {double([$box xMin]) / $dbu - 2.0 - 0.5 - 0.312}]
+    set source_east [expr {double([$box xMax]) / $dbu + 2.0 + 0.5}]
+    add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -number_of_straps 2 \
+        -offset [expr {$source_west - $core_left}] -pitch [expr {$source_east - $source_west}] \
+        -extend_to_boundary
+    puts [format "source macro straps at %.3f and %.3f um" $source_west $source_east]
+}
+
 add_pdn_connect -grid lane -layers {M1 M2}
 add_pdn_connect -grid lane -layers {M2 M5}
 

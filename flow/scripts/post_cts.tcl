@@ -88,7 +88,9 @@ detailed_placement
 set ::scan_by_leaf 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
-assign_ndr -ndr clock_double -all_clocks
+if {$::env(CLOCK_NDR_LAYERS) ne ""} {
+    assign_ndr -ndr clock_double -all_clocks
+}
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only once

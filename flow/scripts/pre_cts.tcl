@@ -18,7 +18,11 @@ foreach inst [$block getInsts] {
 puts "clock: [llength $::macro_clock_pins] SRAM clock pins taken off the tree"
 
 # CLOCK ROUTING RULE
-# Clock nets route at twice the width and spacing on their own layers (M4 and M5 in the
-# lane, M6 and M7 at the top).
+# Global routing gives clock nets twice the width and spacing on the layers of
+# CLOCK_NDR_LAYERS (M6 and M7 at the top, none in the lane). The detailed router writes
+# them at the least width without the rule's spacing (DRT-9973), so the rule costs only
+# global-route tracks.
 set clock_layers $::env(CLOCK_NDR_LAYERS)
-create_ndr -name clock_double -width [list $clock_layers *2] -spacing [list $clock_layers *2]
+if {$clock_layers ne ""} {
+    create_ndr -name clock_double -width [list $clock_layers *2] -spacing [list $clock_layers *2]
+}
