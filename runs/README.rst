@@ -27,6 +27,7 @@ lane, width 8 first   lane    sign-off, FAIL     +37.6      0          +8.9     
 top, width 8 first    top     sign-off, FAIL     +44.5      0          +1.5       1          0          86,525
 lane, width 8 release lane    sign-off, PASS     +40.0      0          +8.0       9          0          9,532
 top, width 8 release  top     sign-off, PASS     +70.7      0          +0.5       3          0          86,538
+lane, margins closed  lane    sign-off, FAIL     +51.0      0          +8.4       3          0          9,456
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -72,3 +73,6 @@ Records
   lane's IR drop in the plane group's pin channel, the top's scan output slew and reset
   port buffer, their fixes, and the global-route trials at the data gap's mouth.
 * Memory list: the hand-off list of the 28 macros and the bad inputs it fails on.
+* Lane global route at width 8: where the overflow gathers, the trials over three
+  placement seeds, the settings kept, the source macro's IR drop, and the overflow that
+  is left.

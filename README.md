@@ -50,7 +50,7 @@ An earlier run of the same layouts (commit ef1a3b1) started the top's sign-off b
 - Size: the lane is 33,986 cells at synthesis against the plan's 28,000 and the engine 152,776 cells over all levels against about 129,000. Width 8 is the narrowest the RTL supports; the line buffer and the SATD tree do not shrink with the width. The specification's Area section gives the count by unit, with the planned lane size corrected to it.
 - The lane's global route ends 9 tracks over the adjusted capacity on 9 edges after its repairs, every edge with free real tracks, and detailed routing ends with no violation. Ten changes were tried at global route (run record Width 8, first sign-off), and none reached zero.
 - The top's hold slack at FF is +0.5 ps, and the engine's input hold margin at the ports +5.8 ps at FF (integration notes).
-- Three lane mutants of the full draw, two of the control draw and one top control mutant survive the sign-off run, and none has a killing test. The equivalence check (`make -f tools/mutants.mk mutant-proofs`) proves one of them (the SATD drain's default block) equal to the RTL; for three lane mutants and the top one it ended undecided, which is no proof, and for the history clock gate's reset it found a difference only under footprint beats that the interface forbids. The bench notes (Testbenches, Mutants that change no output) give each with its reason.
+- Five lane mutants and one top mutant survive the sign-off's mutant runs, and none has a killing test, since no stimulus within the interface notes was found to change an output. Three are proved to change no output and stay counted as survivors: the SATD drain's default block by the equivalence check (`make -f tools/mutants.mk mutant-proofs`), and the source store's two write terms by k-induction in the open formal tools (`make mutant-formal`, whose two control mutants each give a counterexample). Three are open: the vertical filter's mirror (the carry-save sums defeat the solvers so far), the history clock gate's reset (a proof needs the plane pins compared under their enables), and the top's job registers loaded every cycle (the dispatcher's hold of word 1 is proved, the lane's half is not). The bench notes (Testbenches, Mutants that change no output) give each.
 - The top bench misses 2 lines and 2 branches of the top's RTL (`fme_dispatcher` line 124 and `fme_result_fmt` lines 225 and 226), which the bench notes argue cannot be reached and which are not left out of the coverage.
 - Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
