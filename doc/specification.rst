@@ -783,12 +783,14 @@ The targets put the lanes' flops at about 480 ps, and the top's tree balances th
 The four lane clock pins face the hub, so the top's tree reaches them over short branches from the spine.
 Macro clock pins hang on the register tree.
 ``fabric_clk`` drives only the FIFO's write side and its port, about 1,200 flops, and has no insertion limit beyond its timing.
-Clock nets route on M4 and M5 in the lane and on M6 and M7 at the top, at double width and spacing.
+Clock nets route on M4 and M5 in the lane and on M6 and M7 at the top.
+The top's global route gives them double width and spacing, but the detailed router writes them at the least width at both levels, because the vias under a wider wire would have to be as wide, so the lane's clock nets have no such rule.
 
 Power grid and IR drop
 ----------------------
 
 The lane's grid has M1 and M2 rails and M5 straps that cross the plane and source macros, whose supply pins are M4 bars, and the lane's supply pins are on M5.
+Where rows end at a macro's halo, in the plane group's pin channel and on both sides of the source macro, extra straps stand half a micrometre from the rail ends, so that the clock buffers and registers that gather there are fed from both sides.
 The top's M8 and M9 mesh drops through M7 and M6 onto the lanes' M5 pins and onto the top's own straps over the window macros.
 The top's feed points are its M9 straps.
 
