@@ -70,3 +70,6 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 10
+# Hold is repaired once more on the routed and extracted top, with the port budgets
+# taken from the routed tree.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
