@@ -28,24 +28,28 @@ top, width 8 first    top     sign-off, FAIL     +44.5      0          +1.5     
 lane, width 8 release lane    sign-off, PASS     +40.0      0          +8.0       9          0          9,532
 top, width 8 release  top     sign-off, PASS     +70.7      0          +0.5       3          0          86,538
 lane, margins closed  lane    sign-off, FAIL     +51.0      0          +8.4       3          0          9,456
+lane, aaf2c0b         lane    sign-off, PASS     +35.1      0          +4.4       10         0          9,470
+top, aaf2c0b          top     sign-off, FAIL     +124.0     0          -7.3       1          0          86,472
+lane, width 8 rel. 2  lane    sign-off, PASS     +35.1      0          +4.4       10         0          9,470
+top, width 8 rel. 2   top     sign-off, PASS     +106.1     0          +12.7      1          0          86,485
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
 
-The project's own checks ran on the sign-off outputs of "top, width 8 release" with
-"lane, width 8 release" (``make signoff`` of commit d550406). The run record Own checks
-gives the width-16 figures and the bad inputs each check failed on.
+The project's own checks ran on the sign-off outputs of "top, width 8 rel. 2" with
+"lane, width 8 rel. 2" (``make -j2 signoff`` from an empty build of commit f242ea9). The
+run record Own checks gives the width-16 figures and the bad inputs each check failed on.
 
 ======================= ===================== ================================================ ==========
 check                   target                routed, sign-off outputs                         limit
 ======================= ===================== ================================================ ==========
-flat timing             check-flat-timing     WNS +26.6 ps, TNS 0, hold +8.9 ps, port input    0 ps
-                                              hold +5.8 ps at FF, PASS
-insertion delay         check-insertion-delay top 363.3 ps, lane 268.8 ps, PASS                590, 350 ps
+flat timing             check-flat-timing     WNS +34.4 ps, TNS 0, hold +10.1 ps, port input   0 ps
+                                              hold +5.3 ps at FF, PASS
+insertion delay         check-insertion-delay top 400.8 ps, lane 262.4 ps, PASS                590, 350 ps
 scan shift              check-scan-shift      8 and 40 chains intact, PASS                     every chain
 four-state reset        check-reset-known     no X after reset, RTL and synthesized netlists,  no X
                                               PASS
-SLVT share              check-slvt            lane 6.9%, top 4.6%, engine 6.6%, PASS           32%
+SLVT share              check-slvt            lane 4.4%, top 5.8%, engine 4.5%, PASS           32%
 partition utilization   check-utilization     51.0%, PASS                                      50 to 56%
 channel width           check-channel         10.20 um, PASS                                   12 um
 ======================= ===================== ================================================ ==========
@@ -76,3 +80,5 @@ Records
 * Lane global route at width 8: where the overflow gathers, the trials over three
   placement seeds, the settings kept, the source macro's IR drop, and the overflow that
   is left.
+* Top hold after routing: the command ports' hold miss at FF after the lane's change,
+  and the hold repair on the routed top that mended it.

@@ -3,32 +3,32 @@ fme_lane,bench_block_cycles,2465
 fme_lane,bench_bursty_block_cycles,2465
 fme_lane,bench_filter_width,8
 fme_lane,block_cycles_at_width_16,1232.5
-fme_lane,cell_area_um2,6286.6
+fme_lane,cell_area_um2,6300.32
 fme_lane,core_area_um2,18699.5
 fme_lane,die_area_um2,19302.2
 fme_lane,excepted_endpoints,0
 fme_lane,exceptions,2
-fme_lane,hold_slack_ns,0.008032
+fme_lane,hold_slack_ns,0.004424
 fme_lane,period_ns,0.943
-fme_lane,power_mw,44.2727
-fme_lane,setup_slack_ns,0.040007
+fme_lane,power_mw,44.3007
+fme_lane,setup_slack_ns,0.035069
 fme_lane,synth_cells,33986
 fme_lane,timed_endpoints,32434
-fme_lane,wire_length_um,289905
+fme_lane,wire_length_um,286673
 fme_top,bench_bursty_ctu_cycles,3057
 fme_top,bench_ctu_cycles,2481
 fme_top,bench_filter_width,8
-fme_top,cell_area_um2,3573.15
+fme_top,cell_area_um2,3658.65
 fme_top,core_area_um2,17384
 fme_top,ctu_cycles_at_width_16,1240.5
 fme_top,die_area_um2,99325.5
 fme_top,excepted_endpoints,676
 fme_top,exceptions,18
-fme_top,hold_slack_ns,0.000477
+fme_top,hold_slack_ns,0.012695
 fme_top,max_delays_ns,12.193
 fme_top,period_ns,0.943
-fme_top,power_mw,225.641
-fme_top,setup_slack_ns,0.070699
-fme_top,synth_cells,16886
+fme_top,power_mw,225.835
+fme_top,setup_slack_ns,0.106054
+fme_top,synth_cells,16874
 fme_top,timed_endpoints,25748
-fme_top,wire_length_um,385056
+fme_top,wire_length_um,383661
