@@ -61,9 +61,10 @@ The release run of commit aaf2c0b, before the hold repair on the routed top, pas
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs the model's self-test and checks that the committed cases are what the generator writes, the sign-off command's function checks (design, bench, coverage and mutants) at both levels, the latency measurement bench, the lane's flow from an empty build through placement with its checks and the equivalence of that netlist with the RTL, the early sign-off of both levels, and the check that no view names the 256x128 macro.
-It took 25 minutes at four cores on a clean checkout of 03751ad.
+It took 14 minutes on fifteen cores, with an empty HOME, on a clean checkout of f242ea9.
 
 `make -j2 signoff` rebuilds both levels from the committed files to GDS, runs the sign-off command at each level (the top's after the lane's), the project's own checks, and writes the hand-off views and the memory list into `build/handoff`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
+`make mutant-formal` runs the formal proofs of the surviving mutants and `make mutant-formal-controls` their control mutants, which must fail.
 `make bench` and `make sim` run every bench in the open simulator and in the project's simulator.
 Build outputs go to `build/`, which can be a link to a cache folder.
 
