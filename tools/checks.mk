@@ -64,3 +64,28 @@ check-reset-known:
 		$(CHECK_RESET)/fme_lane_synth.v,-nospecify)
 	@$(call check_verdict,reset known|miss,$(foreach run,lane_rtl top_rtl lane_netlist top_netlist,\
 		$(CHECK_RESET)/$(run)/run.log))
+
+# GLOBAL ROUTE
+# The routes that detailed routing starts from, as the layout flow saved them after its
+# repairs at global route. Only laypnr reads its databases, and the routing layers are
+# the level's own, so that the capacity is what the flow's router was given.
+CHECK_GRT := $(CHECKS_BUILD)/global_route
+CHECK_GRT_STAGE ?= 5_1_grt
+check_config = $(shell sed -n 's/^export $(2) *= *//p' $(CHECKS_ROOT)/flow/fme_$(1)/config.mk)
+
+# $(call route_session,LEVEL,DATABASE)
+route_session = CHECK_DATABASE=$(2) CHECK_PLATFORM=$(CHECK_PLATFORM) \
+	MIN_ROUTING_LAYER=$(call check_config,$(1),MIN_ROUTING_LAYER) \
+	MAX_ROUTING_LAYER=$(call check_config,$(1),MAX_ROUTING_LAYER) \
+	MIN_CLK_ROUTING_LAYER=$(call check_config,$(1),MIN_CLK_ROUTING_LAYER) \
+	$(LAYPNR) -no_init -exit -threads $(CHECK_THREADS) $(CHECK_SCRIPTS)/global_route.tcl > $(CHECK_GRT)/$(1).log 2>&1
+
+.PHONY: check-global-route
+checks: check-global-route
+
+check-global-route:
+	@mkdir -p $(CHECK_GRT)
+	@echo "global route of $(CHECK_LANE_RESULTS)/$(CHECK_GRT_STAGE).odb and $(CHECK_TOP_RESULTS)/$(CHECK_GRT_STAGE).odb"
+	-@$(call route_session,lane,$(CHECK_LANE_RESULTS)/$(CHECK_GRT_STAGE).odb)
+	-@$(call route_session,top,$(CHECK_TOP_RESULTS)/$(CHECK_GRT_STAGE).odb)
+	@$(call check_verdict,global route,$(CHECK_GRT)/lane.log $(CHECK_GRT)/top.log)
