@@ -751,7 +751,10 @@ The vertical spine between the columns holds the window store and the shared log
 
 The spine is as tall as the core, 248.4 um, and holds from north to south a 16 um band for the reference pins and ``fme_ref_fifo``, window A (two rows of 42 um with a 2 um gap), the hub, and window B against the south edge.
 The hub therefore gets 60.4 um at the channel's height, against about 82 um at width 16, because the shorter lanes take 11 um off the core.
-It holds the decoder, dispatcher, crossbar registers, cost merge and result formatter (3,560 um2 of cells at the top in all), and the top's cells may also use the spine's side strips beside the windows and the channel.
+It holds the decoder, dispatcher, crossbar registers, cost merge and result formatter (3,560 um2 of cells at the top in all), and the top's cells may also use the windows' pin channels.
+Beside the windows, the side strips between the lanes' and the macros' halos hold 2.3 um of rows.
+They face the lanes' pin edges and are the only vertical ways between the hub and the lane pins and source wires south and north of it.
+Their rows are cut back to the window columns, so that they carry wires only, because filled with the source router's registers they overflowed global routing where they open into the hub at the windows' corners.
 The order follows the data flow: the reference stream enters at the north edge next to the FIFO and window A, both windows feed the crossbar in the hub, and the hub faces the four lanes' ports and clock pins across the spine and along the channel.
 
 * The spine holds, north to south, the reference pins and ``fme_ref_fifo``, window A (2 x 2 macros), the hub at the channel's height (decoder, dispatcher, crossbar registers, cost merge and result formatter) and window B (2 x 2 macros).

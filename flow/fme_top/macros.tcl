@@ -83,6 +83,31 @@ foreach inst $windows {
     incr number
 }
 
+# SPINE STRIPS
+# Beside the windows, the strips between the lanes' and the macros' halos hold 2.3 um of
+# rows and are the only vertical ways between the hub and the lane pins and source wires
+# south and north of it. Filled with the source router's registers, they overflowed
+# global routing where they open into the hub at the windows' corners. Their rows are
+# cut back to the window columns, so that they carry wires only.
+set strip_left [expr {round(($left_x - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+set strip_right [expr {round(($right_x + $macro_width + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+set hub_bottom [expr {round(([lindex $row_y 2] + $macro_height) * $dbu)}]
+set hub_top [expr {round([lindex $row_y 1] * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $hub_bottom && [$box yMin] < $hub_top} continue
+    set site [$row getSite]
+    set name [$row getName]
+    set y [$box yMin]
+    set orient [$row getOrient]
+    set site_width [$site getWidth]
+    set first [expr {int(ceil(($strip_left - [$box xMin]) / double($site_width)))}]
+    set last [expr {int(floor(($strip_right - [$box xMin]) / double($site_width)))}]
+    set x [expr {[$box xMin] + $first * $site_width}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL [expr {$last - $first}] $site_width
+}
+
 foreach inst [concat $lanes $windows] {
     set box [$inst getBBox]
     puts [format "macro %s %s at %.3f %.3f" [$inst getName] [$inst getOrient] \
