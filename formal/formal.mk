@@ -7,10 +7,13 @@ SBY ?= sby
 # Each proof runs a check harness of formal/ on the RTL and on a copy of rtl/ with the
 # mutant's patch applied. The copy's modules take the prefix mutant_ so that both can be
 # read at once. A guarantee that a proof assumes of another unit has a proof of its own,
-# run on the unchanged RTL, and its control patches the copy that it reads.
-FORMAL_PROOFS := lane_source_read_request lane_source_filling
-FORMAL_GUARANTEES := dispatcher_hold
-FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid
+# run on the unchanged RTL, and its control patches the copy that it reads. A harness
+# whose .sby has tasks runs one task per entry.
+FORMAL_PROOFS := lane_source_read_request lane_source_filling lane_vertical_mirror
+FORMAL_GUARANTEES := dispatcher_hold row_source_codes filter_first_level filter_upper_levels \
+	filter_symmetry
+FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid lane_vertical_mirror_pass \
+	lane_row_source_load lane_filter_first_level lane_filter_last_level lane_filter_asymmetric_tap
 
 formal_unit_lane_source_read_request := source_store
 formal_unit_lane_source_filling := source_store
@@ -18,6 +21,28 @@ formal_unit_dispatcher_hold := dispatcher_hold
 formal_unit_lane_source_empty_write := source_store
 formal_unit_top_dispatcher_reset_valid := dispatcher_hold
 formal_copy_top_dispatcher_reset_valid := original
+
+formal_unit_lane_vertical_mirror := interp_array
+formal_unit_lane_vertical_mirror_pass := interp_array
+formal_unit_row_source_codes := row_source
+formal_unit_lane_row_source_load := row_source
+formal_copy_lane_row_source_load := original
+
+formal_unit_filter_first_level := filter_symmetry
+formal_unit_filter_upper_levels := filter_symmetry
+formal_unit_filter_symmetry := filter_symmetry
+formal_task_filter_first_level := first_level
+formal_task_filter_upper_levels := upper_levels
+formal_task_filter_symmetry := totals
+formal_unit_lane_filter_first_level := filter_symmetry
+formal_unit_lane_filter_last_level := filter_symmetry
+formal_unit_lane_filter_asymmetric_tap := filter_symmetry
+formal_task_lane_filter_first_level := first_level
+formal_task_lane_filter_last_level := upper_levels
+formal_task_lane_filter_asymmetric_tap := totals
+formal_copy_lane_filter_first_level := original
+formal_copy_lane_filter_last_level := original
+formal_copy_lane_filter_asymmetric_tap := original
 
 formal_patch = $(firstword $(wildcard $(FORMAL_ROOT)/tests/cases/mutants/$(1).patch $(FORMAL_ROOT)/tests/cases/mutants/controls/$(1).patch))
 
@@ -30,7 +55,7 @@ define formal_run
 	$(if $(3),cd $(FORMAL_BUILD)/$(1)/$(or $(formal_copy_$(1)),mutant) && patch -s -p2 < $(3))
 	sed -i -E 's/\bfme_/mutant_fme_/g' $(FORMAL_BUILD)/$(1)/mutant/*.sv
 	cp $(FORMAL_ROOT)/sim/icg_asap7.sv $(FORMAL_ROOT)/formal/*.sv $(FORMAL_ROOT)/formal/$(2).sby $(FORMAL_BUILD)/$(1)/
-	cd $(FORMAL_BUILD)/$(1) && { /usr/bin/time -f '%e' -o seconds $(SBY) -f $(2).sby -d run > sby.log 2>&1; echo $$? > exit; }
+	cd $(FORMAL_BUILD)/$(1) && { /usr/bin/time -f '%e' -o seconds $(SBY) -f $(2).sby -d run $(formal_task_$(1)) > sby.log 2>&1; echo $$? > exit; }
 	printf '%s %s %ss\n' $(1) "$$(cat $(FORMAL_BUILD)/$(1)/run/status 2>/dev/null || echo ERROR)" \
 		"$$(tail -n 1 $(FORMAL_BUILD)/$(1)/seconds)" > $(FORMAL_BUILD)/$(1)/verdict
 endef
@@ -38,12 +63,12 @@ endef
 .PHONY: mutant-formal mutant-formal-controls
 mutant-formal: $(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES))
 	@cat $(foreach name,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES),$(FORMAL_BUILD)/$(name)/verdict)
-	@! grep -L '^[a-z_]* PASS ' $(foreach name,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES),$(FORMAL_BUILD)/$(name)/verdict) | grep .
+	@! grep -L '^[a-z0-9_]* PASS ' $(foreach name,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES),$(FORMAL_BUILD)/$(name)/verdict) | grep .
 
 # A control is a mutant that changes an output, so its proof must end in a counterexample.
 mutant-formal-controls: $(addprefix mutant-formal-,$(FORMAL_CONTROLS))
 	@cat $(foreach name,$(FORMAL_CONTROLS),$(FORMAL_BUILD)/$(name)/verdict)
-	@! grep -L '^[a-z_]* FAIL ' $(foreach name,$(FORMAL_CONTROLS),$(FORMAL_BUILD)/$(name)/verdict) | grep .
+	@! grep -L '^[a-z0-9_]* FAIL ' $(foreach name,$(FORMAL_CONTROLS),$(FORMAL_BUILD)/$(name)/verdict) | grep .
 
 .PHONY: $(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_GUARANTEES) $(FORMAL_CONTROLS))
 $(addprefix mutant-formal-,$(FORMAL_PROOFS) $(FORMAL_CONTROLS)): mutant-formal-%:
