@@ -15,3 +15,23 @@ foreach port {core_rst_n fabric_rst_n} {
         }
     }
 }
+
+# INPUT PORT BUFFERS
+# The repairs after placement and after the tree also removed the buffers of src_data
+# ports whose registers stand in the hub, which leaves those ports on the source router's
+# gates. The buffer of every data input is kept from here on.
+set held 0
+foreach port [get_ports -quiet * -filter "direction == input"] {
+    set name [get_name $port]
+    if {$name in {core_clk fabric_clk core_rst_n fabric_rst_n}} continue
+    set net [[$block findBTerm $name] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr held
+        }
+    }
+}
+puts "input port buffers kept: $held"
