@@ -91,20 +91,20 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit f242ea9).
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit aac37ea).
 
 ================================================ ============ ============
 figure                                           SS           FF
 ================================================ ============ ============
-``core_clk`` arrival, mean over the engine flops 319.5 ps     209.9 ps
-``fabric_clk`` arrival, the same                 125.2 ps     76.4 ps
-input hold margin                                +22.2 ps     +5.3 ps
-input setup margin                               +135.7 ps    +284.6 ps
-output hold margin                               +103.2 ps    +55.9 ps
-output setup margin                              +106.6 ps    +268.0 ps
+``core_clk`` arrival, mean over the engine flops 310.7 ps     206.4 ps
+``fabric_clk`` arrival, the same                 113.6 ps     68.4 ps
+input hold margin                                +17.4 ps     +7.9 ps
+input setup margin                               +90.6 ps     +235.9 ps
+output hold margin                               +69.4 ps     +38.0 ps
+output setup margin                              +153.4 ps    +296.8 ps
 ================================================ ============ ============
 
-The input hold margin is the smallest figure, on the registered ``cmd_data`` inputs.
+The input hold margin is the smallest figure, on the registered ``src_data`` inputs at FF and on ``cmd_data`` at SS.
 A core tree that misses the balance point by more than that margin, early, breaks the engine's input hold.
 
 Power

@@ -4,9 +4,9 @@ Runs
 One row per run that reached a stage. Timing is setup at SS and hold at FF with scan,
 clock gates, derates and uncertainty in. Placement rows are on placement parasitics
 with ideal clocks, and the tree rows on placement parasitics with a built tree. Routed
-rows give the sign-off's own slack on its extraction, overflow as the global route's
-tracks over its adjusted capacity after its repairs, and DRC as the router's markers
-at sign-off. Top figures rest on the lane's views. Those before the routed top rest on
+rows give the sign-off's own slack on its extraction, overflow as the tracks over the
+adjusted capacity in the stored global routes that detailed routing starts from, and DRC
+as the router's markers at sign-off. Top figures rest on the lane's views. Those before the routed top rest on
 its placed abstract, and all are estimates where they touch the SRAMs.
 
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
@@ -28,30 +28,42 @@ top, width 8 first    top     sign-off, FAIL     +44.5      0          +1.5     
 lane, width 8 release lane    sign-off, PASS     +40.0      0          +8.0       9          0          9,532
 top, width 8 release  top     sign-off, PASS     +70.7      0          +0.5       3          0          86,538
 lane, margins closed  lane    sign-off, FAIL     +51.0      0          +8.4       3          0          9,456
-lane, aaf2c0b         lane    sign-off, PASS     +35.1      0          +4.4       10         0          9,470
+lane, aaf2c0b         lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, aaf2c0b          top     sign-off, FAIL     +124.0     0          -7.3       1          0          86,472
-lane, width 8 rel. 2  lane    sign-off, PASS     +35.1      0          +4.4       10         0          9,470
+lane, width 8 rel. 2  lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, width 8 rel. 2   top     sign-off, PASS     +106.1     0          +12.7      1          0          86,485
+lane, 5a4a787         lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
+top, 5a4a787          top     sign-off, FAIL     +84.9      0          +12.9      0          0          86,362
+lane, aac37ea         lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
+top, aac37ea          top     sign-off, PASS     +42.7      0          +13.1      0          0          86,400
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
 
-The project's own checks ran on the sign-off outputs of "top, width 8 rel. 2" with
-"lane, width 8 rel. 2" (``make -j2 signoff`` from an empty build of commit f242ea9). The
-run record Own checks gives the width-16 figures and the bad inputs each check failed on.
+Up to the rows of f242ea9 the overflow was read from the last overflow line of the
+global-route log, which the router prints only while edges are over capacity. The lane
+rows of aaf2c0b and f242ea9 first gave 10, the first route's figure; a rebuild of the
+same layout files read 0 in the stored routes (run record Stored global routes). The
+earlier lane rows were not rebuilt and may also give the first route's figure.
+
+The project's own checks ran on the sign-off outputs of "top, aac37ea" with "lane,
+aac37ea" (``make -j2 signoff`` from an empty build of commit aac37ea). The run record Own
+checks gives the width-16 figures and the bad inputs each check failed on.
 
 ======================= ===================== ================================================ ==========
 check                   target                routed, sign-off outputs                         limit
 ======================= ===================== ================================================ ==========
 flat timing             check-flat-timing     WNS +34.4 ps, TNS 0, hold +10.1 ps, port input   0 ps
-                                              hold +5.3 ps at FF, PASS
-insertion delay         check-insertion-delay top 400.8 ps, lane 262.4 ps, PASS                590, 350 ps
+                                              hold +7.9 ps at FF, PASS
+insertion delay         check-insertion-delay top 381.5 ps, lane 262.4 ps, PASS                590, 350 ps
 scan shift              check-scan-shift      8 and 40 chains intact, PASS                     every chain
 four-state reset        check-reset-known     no X after reset, RTL and synthesized netlists,  no X
                                               PASS
-SLVT share              check-slvt            lane 4.4%, top 5.8%, engine 4.5%, PASS           32%
+SLVT share              check-slvt            lane 4.4%, top 4.2%, engine 4.3%, PASS           32%
 partition utilization   check-utilization     51.0%, PASS                                      50 to 56%
 channel width           check-channel         10.20 um, PASS                                   12 um
+global route            check-global-route    lane 0, top 0 tracks over the adjusted           0 tracks
+                                              capacity, PASS
 ======================= ===================== ================================================ ==========
 
 Records
@@ -82,3 +94,6 @@ Records
   is left.
 * Top hold after routing: the command ports' hold miss at FF after the lane's change,
   and the hold repair on the routed top that mended it.
+* Stored global routes: the overflow that detailed routing receives and the check that
+  reads it, the top's spine strips left to wires, the port buffers that the repairs took
+  out, and the lane's spread over placement seeds.

@@ -3,14 +3,15 @@ Own checks
 
 These are the checks that the sign-off command does not make: flat timing across both
 levels, clock insertion delay, a scan shift through every chain, a four-state reset run,
-SLVT share, partition utilization and channel width. The absence of the 256x128 macro is
+SLVT share, partition utilization, channel width and the overflow of the stored global
+routes. The absence of the 256x128 macro is
 ``check-withdrawn`` in the flow's make include and is not repeated here.
 
 Each check ends on one line that starts with PASS or FAIL, and make reads that line, so
 a session that stops or crashes fails. ``checks.mk`` holds the targets that use open
 tools only (OpenSTA, OpenROAD, Verilator, Python). ``tools/checks.mk`` includes it, adds
-the four-state run in the simulator and the DEF export from the layout tool's
-databases, and runs flat timing and insertion delay in the layout tool's timer, which
+the four-state run in the simulator, the DEF export and the global-route check, which
+read the layout tool's databases, and runs flat timing and insertion delay in the layout tool's timer, which
 reads the flat hierarchy in seconds. ``CHECK_TIMER=sta`` runs them in OpenSTA instead.
 
 ======================= ========================= ===============================================
@@ -33,6 +34,10 @@ check-slvt              both DEFs                 over 32% SLVT cells in the lan
                                                   the engine (each lane counted four times)
 check-utilization       lane DEF                  lane utilization outside 50% to 56%
 check-channel           top DEF, lane abstract    a plain channel between lanes over 12 um
+check-global-route      each level's database     a database without stored global routes, a
+                        after global route        missing congestion table, any track over the
+                                                  adjusted capacity (run record Stored global
+                                                  routes)
 ======================= ========================= ===============================================
 
 ``CHECK_SOURCE=signoff`` reads the final netlists, DEFs and SS and FF parasitics that the

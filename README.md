@@ -13,45 +13,46 @@ The routed top without its power routing: the four lanes in a 2x2 array, the spi
 
 The lane's interpolation array is built at a filter width of 8 samples a cycle, the width nearest the plan's lane size, and the cycle bound scales to 3,200 cycles.
 The RTL is frozen at commit 6f829e3.
-`make -j2 signoff` rebuilt both levels from an empty build in a clean checkout of commit f242ea9 and gave SIGNOFF PASS for `fme_lane` and for `fme_top`, and the project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization and channel width), the withdrawn-macro check and the hand-off passed on its outputs.
-That commit holds the lane's global-route settings and the hold repair on the routed top (run records Lane global route at width 8 and Top hold after routing). Later commits change documents only.
+`make -j2 signoff` rebuilt both levels from an empty build in a clean checkout of commit aac37ea and gave SIGNOFF PASS for `fme_lane` and for `fme_top`, and the project's own checks (flat timing, insertion delay, scan shift through every chain, four-state reset, SLVT share, utilization, channel width and the overflow of the stored global routes), the withdrawn-macro check and the hand-off passed on its outputs.
+That commit holds the top's spine strips left to wires and its kept port buffers (run record Stored global routes), on the lane's global-route settings and the hold repair on the routed top (run records Lane global route at width 8 and Top hold after routing). Later commits change documents and formal proofs only.
 The figures below come from that run unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +35.1 ps, top +106.1 ps | sign-off, f242ea9 |
-| hold at FF | slack >= 0 | lane +4.4 ps, top +12.7 ps | sign-off, f242ea9 |
-| cycles per block, lane, scaled to width 16 | 1,600 | 1,232.5 (2,465 at width 8) | lane bench `test=workload`, f242ea9 |
-| cycles per CTU reference, top, scaled to width 16 | 1,600 | 1,240.5 (2,481 at width 8) | top bench `test=workload`, f242ea9 |
+| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +35.1 ps, top +42.7 ps | sign-off, aac37ea |
+| hold at FF | slack >= 0 | lane +4.4 ps, top +13.1 ps | sign-off, aac37ea |
+| cycles per block, lane, scaled to width 16 | 1,600 | 1,232.5 (2,465 at width 8) | lane bench `test=workload`, aac37ea |
+| cycles per CTU reference, top, scaled to width 16 | 1,600 | 1,240.5 (2,481 at width 8) | top bench `test=workload`, aac37ea |
 | filter width | 8 to 24 | 8 | both workload runs |
 | plane read data after its address | 3 cycles | 2 | latency bench in CI, f242ea9 |
 | last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench in CI, f242ea9 |
-| static IR drop | lane 0.7%, top 1.8% | lane 0.32%, top 1.38% | sign-off, f242ea9 |
-| global route before detailed routing | no overflow | lane 10 tracks on 10 edges, top 1 on 1 (open) | layout of the sign-off run, f242ea9 |
-| lane insertion delay | 350 ps | 262.4 ps largest, 232.4 ps mean at SS | own check, f242ea9 |
-| top insertion delay to any flop or macro | 590 ps | 400.8 ps largest, 343.0 ps mean at SS | own check, f242ea9 |
-| partition utilization | 53% | 51.0% | own check, f242ea9 |
-| plain channel between partitions | 12 um | 10.20 um | own check, f242ea9 |
-| top outline | about 1.6:1 | 396.4 x 250.6 um, 1.58:1 | top floorplan, f242ea9 |
-| lane outline | | 162.1 x 119.1 um | lane floorplan, f242ea9 |
-| SLVT share | 32% at each level and overall | lane 4.4%, top 5.8%, engine 4.5% | own check, f242ea9 |
-| flat timing across both levels | slack >= 0 | setup +34.4 ps at SS, hold +10.1 ps at FF, port input hold +5.3 ps at FF | own check, f242ea9 |
-| scan shift through every chain | all 40 intact | 40 of 40 at the top, 8 of 8 in the lane | own check, f242ea9 |
-| no unknown control output after reset | none | none in 400 cycles, RTL and netlists | own check, f242ea9 |
-| 256x128 macro in netlists, LEFs, GDS | none | none | `make check-withdrawn`, f242ea9 |
-| coverage, lines and branches | 90% | lane 100/100%, top 99.9/99.7% (two width-16 branches left out, with reason) | sign-off, f242ea9 |
-| mutants caught, all and control | 85% and 70% | lane 90/90%, top 100/95% | sign-off, f242ea9 |
-| cells at synthesis, planned size | lane 56,000, top 34,000 | lane 33,986, top 16,874, all levels 152,764 | sign-off, f242ea9 |
+| static IR drop | lane 0.7%, top 1.8% | lane 0.32%, top 1.38% | sign-off, aac37ea |
+| global route before detailed routing | no overflow | lane 0, top 0 tracks in the stored routes (the lane's first route, before its repairs, 10) | own check `check-global-route`, aac37ea |
+| lane insertion delay | 350 ps | 262.4 ps largest, 232.4 ps mean at SS | own check, aac37ea |
+| top insertion delay to any flop or macro | 590 ps | 381.5 ps largest, 334.5 ps mean at SS | own check, aac37ea |
+| partition utilization | 53% | 51.0% | own check, aac37ea |
+| plain channel between partitions | 12 um | 10.20 um | own check, aac37ea |
+| top outline | about 1.6:1 | 396.4 x 250.6 um, 1.58:1 | top floorplan, aac37ea |
+| lane outline | | 162.1 x 119.1 um | lane floorplan, aac37ea |
+| SLVT share | 32% at each level and overall | lane 4.4%, top 4.2%, engine 4.3% | own check, aac37ea |
+| flat timing across both levels | slack >= 0 | setup +34.4 ps at SS, hold +10.1 ps at FF, port input hold +7.9 ps at FF | own check, aac37ea |
+| scan shift through every chain | all 40 intact | 40 of 40 at the top, 8 of 8 in the lane | own check, aac37ea |
+| no unknown control output after reset | none | none in 400 cycles, RTL and netlists | own check, aac37ea |
+| 256x128 macro in netlists, LEFs, GDS | none | none | `make check-withdrawn`, aac37ea |
+| coverage, lines and branches | 90% | lane 100/100%, top 99.9/99.7% (two width-16 branches left out, with reason) | sign-off, aac37ea |
+| mutants caught, all and control | 85% and 70% | lane 90/90%, top 100/95% | sign-off, aac37ea |
+| cells at synthesis, planned size | lane 56,000, top 34,000 | lane 33,986, top 16,874, all levels 152,764 | sign-off, aac37ea |
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 The records behind each figure are in `runs/`, whose Runs page holds the table of all runs.
 The release run of commit aaf2c0b, before the hold repair on the routed top, passed the lane and failed the top on hold at FF by 7.3 ps on `cmd_data[59]` (run record Top hold after routing).
+The release run of commit 5a4a787, before the top kept its port buffers, passed the lane and failed the top on seven `src_data` ports left without a buffer (run record Stored global routes).
 
 ## Open points
 
 - Size: the lane is 33,986 cells at synthesis against the plan's 28,000 and the engine 152,764 cells over all levels against about 129,000. Width 8 is the narrowest the RTL supports; the line buffer and the SATD tree do not shrink with the width. The specification's Area section gives the count by unit, with the planned lane size corrected to it.
-- Global route before detailed routing still overflows: the lane by 10 tracks on 10 edges after its repairs, eight of them at the two corners where the plane group's pin channel meets the data gap, and the top by 1 track on 1 edge. Every edge has free real tracks, and detailed routing ends with no violation at both levels. The lane's settings of f242ea9 took the overflow over three placement seeds from 9, 18 and 214 tracks to 10, 4 and 2, but none of the trials reached zero (run record Lane global route at width 8).
-- Hold margins are thin in places: the lane's hold slack at FF is +4.4 ps (within the 4 to 6 ps by which a block's hold can read worse in flat timing, though the flat check gives +10.1 ps), and the engine's input hold margin at the ports is +5.3 ps at FF (integration notes).
+- The stored global routes have no overflow at the default placement seed, but the figure moves with the seed: the lane's stored routes gave 4 and 2 tracks on seeds 2 and 3, and the top's 1 track on seed 3 (run record Stored global routes). The lane's first route, before the repairs at global route, still ends 10 tracks over, and the reroutes after the repairs remove them. Figures in older run rows were read from the log's last overflow line and may give the first route's figure.
+- Hold margins are thin in places: the lane's hold slack at FF is +4.4 ps (within the 4 to 6 ps by which a block's hold can read worse in flat timing, though the flat check gives +10.1 ps), and the engine's input hold margin at the ports is +7.9 ps at FF (integration notes).
 - Five lane mutants and one top mutant survive the sign-off's mutant runs, and none has a killing test, since no stimulus within the interface notes was found to change an output. Four are proved to change no output and stay counted as survivors: the SATD drain's default block by the equivalence check (`make -f tools/mutants.mk mutant-proofs`), and the source store's two write terms and the vertical filter's mirror by k-induction in the open formal tools (`make mutant-formal`, whose control mutants each give a counterexample). The mirror's proof rests on a check of the filter's carry-save tree in steps and on the lane's row source codes, each proved on its own. Two are open: the history clock gate's reset (a proof needs the plane pins compared under their enables), and the top's job registers loaded every cycle (the dispatcher's hold of word 1 is proved, the lane's half is not). The bench notes (Testbenches, Mutants that change no output) give each.
 - The top bench misses 2 lines and 2 branches of the top's RTL (`fme_dispatcher` line 124 and `fme_result_fmt` lines 225 and 226), which the bench notes argue cannot be reached and which are not left out of the coverage.
 - Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
