@@ -10,6 +10,12 @@ the overflow that is left after the repairs at global route::
     [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 9 tracks; all have free tracks.
     [INFO GRT-9011] Tightest area (94.6, 59.3) (96.9, 61.6) um: 106% of what detailed routing can fill; 0.8% of the die is above 100%.
 
+The figures in this record were read from the last overflow line of each global-route
+log. The router prints that line only while edges are over capacity, so where the
+reroutes after the repairs ended with none, the figure is the first route's. The default
+seed of row 13, rebuilt, gives 10 at the first route and 0 in the stored routes (run
+record Stored global routes). The other rows were not rebuilt.
+
 Causes
 ------
 
