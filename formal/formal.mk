@@ -9,11 +9,13 @@ SBY ?= sby
 # read at once. A guarantee that a proof assumes of another unit has a proof of its own,
 # run on the unchanged RTL, and its control patches the copy that it reads. A harness
 # whose .sby has tasks runs one task per entry.
-FORMAL_PROOFS := lane_source_read_request lane_source_filling lane_vertical_mirror
+FORMAL_PROOFS := lane_source_read_request lane_source_filling lane_vertical_mirror \
+	lane_history_gate_reset
 FORMAL_GUARANTEES := dispatcher_hold row_source_codes filter_first_level filter_upper_levels \
-	filter_symmetry
+	filter_symmetry history_refill
 FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid lane_vertical_mirror_pass \
-	lane_row_source_load lane_filter_first_level lane_filter_last_level lane_filter_asymmetric_tap
+	lane_row_source_load lane_filter_first_level lane_filter_last_level lane_filter_asymmetric_tap \
+	lane_v_enable_row lane_plane_enable_reset
 
 formal_unit_lane_source_read_request := source_store
 formal_unit_lane_source_filling := source_store
@@ -44,6 +46,16 @@ formal_copy_lane_filter_first_level := original
 formal_copy_lane_filter_last_level := original
 formal_copy_lane_filter_asymmetric_tap := original
 
+formal_unit_lane_history_gate_reset := history_gate
+formal_task_lane_history_gate_reset := proof
+formal_unit_history_refill := load_rows
+formal_task_history_refill := proof
+formal_unit_lane_v_enable_row := load_rows
+formal_task_lane_v_enable_row := trace
+formal_copy_lane_v_enable_row := original
+formal_unit_lane_plane_enable_reset := history_gate
+formal_task_lane_plane_enable_reset := trace
+
 formal_patch = $(firstword $(wildcard $(FORMAL_ROOT)/tests/cases/mutants/$(1).patch $(FORMAL_ROOT)/tests/cases/mutants/controls/$(1).patch))
 
 # $(call formal_run,NAME,UNIT,PATCH)
@@ -54,7 +66,7 @@ define formal_run
 	cp $(FORMAL_ROOT)/rtl/*.sv $(FORMAL_BUILD)/$(1)/mutant/
 	$(if $(3),cd $(FORMAL_BUILD)/$(1)/$(or $(formal_copy_$(1)),mutant) && patch -s -p2 < $(3))
 	sed -i -E 's/\bfme_/mutant_fme_/g' $(FORMAL_BUILD)/$(1)/mutant/*.sv
-	cp $(FORMAL_ROOT)/sim/icg_asap7.sv $(FORMAL_ROOT)/formal/*.sv $(FORMAL_ROOT)/formal/$(2).sby $(FORMAL_BUILD)/$(1)/
+	cp $(FORMAL_ROOT)/sim/icg_asap7.sv $(FORMAL_ROOT)/formal/*.sv $(FORMAL_ROOT)/formal/*.svh $(FORMAL_ROOT)/formal/$(2).sby $(FORMAL_BUILD)/$(1)/
 	cd $(FORMAL_BUILD)/$(1) && { /usr/bin/time -f '%e' -o seconds $(SBY) -f $(2).sby -d run $(formal_task_$(1)) > sby.log 2>&1; echo $$? > exit; }
 	printf '%s %s %ss\n' $(1) "$$(cat $(FORMAL_BUILD)/$(1)/run/status 2>/dev/null || echo ERROR)" \
 		"$$(tail -n 1 $(FORMAL_BUILD)/$(1)/seconds)" > $(FORMAL_BUILD)/$(1)/verdict
