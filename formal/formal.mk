@@ -10,12 +10,12 @@ SBY ?= sby
 # run on the unchanged RTL, and its control patches the copy that it reads. A harness
 # whose .sby has tasks runs one task per entry.
 FORMAL_PROOFS := lane_source_read_request lane_source_filling lane_vertical_mirror \
-	lane_history_gate_reset
+	lane_history_gate_reset top_job_words
 FORMAL_GUARANTEES := dispatcher_hold row_source_codes filter_first_level filter_upper_levels \
 	filter_symmetry history_refill
 FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid lane_vertical_mirror_pass \
 	lane_row_source_load lane_filter_first_level lane_filter_last_level lane_filter_asymmetric_tap \
-	lane_v_enable_row lane_plane_enable_reset
+	lane_v_enable_row lane_plane_enable_reset top_job_vectors_every_cycle
 
 formal_unit_lane_source_read_request := source_store
 formal_unit_lane_source_filling := source_store
@@ -55,6 +55,11 @@ formal_task_lane_v_enable_row := trace
 formal_copy_lane_v_enable_row := original
 formal_unit_lane_plane_enable_reset := history_gate
 formal_task_lane_plane_enable_reset := trace
+
+formal_unit_top_job_words := job_words
+formal_task_top_job_words := proof
+formal_unit_top_job_vectors_every_cycle := job_words
+formal_task_top_job_vectors_every_cycle := trace
 
 formal_patch = $(firstword $(wildcard $(FORMAL_ROOT)/tests/cases/mutants/$(1).patch $(FORMAL_ROOT)/tests/cases/mutants/controls/$(1).patch))
 
