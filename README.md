@@ -24,8 +24,8 @@ The figures below come from that run unless the row says otherwise.
 | cycles per block, lane, scaled to width 16 | 1,600 | 1,232.5 (2,465 at width 8) | lane bench `test=workload`, aac37ea |
 | cycles per CTU reference, top, scaled to width 16 | 1,600 | 1,240.5 (2,481 at width 8) | top bench `test=workload`, aac37ea |
 | filter width | 8 to 24 | 8 | both workload runs |
-| plane read data after its address | 3 cycles | 2 | latency bench in CI, f242ea9 |
-| last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench in CI, f242ea9 |
+| plane read data after its address | 3 cycles | 2 | latency bench in CI, 2208b68 |
+| last half-pel term to first quarter-pel data | 9 cycles | 6 quad, 7 merged | latency bench in CI, 2208b68 |
 | static IR drop | lane 0.7%, top 1.8% | lane 0.32%, top 1.38% | sign-off, aac37ea |
 | global route before detailed routing | no overflow | lane 0, top 0 tracks in the stored routes (the lane's first route, before its repairs, 10) | own check `check-global-route`, aac37ea |
 | lane insertion delay | 350 ps | 262.4 ps largest, 232.4 ps mean at SS | own check, aac37ea |
@@ -62,7 +62,7 @@ The release run of commit 5a4a787, before the top kept its port buffers, passed 
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs the model's self-test and checks that the committed cases are what the generator writes, the sign-off command's function checks (design, bench, coverage and mutants) at both levels, the latency measurement bench, the lane's flow from an empty build through placement with its checks and the equivalence of that netlist with the RTL, the early sign-off of both levels, and the check that no view names the 256x128 macro.
-It took 14 minutes on fifteen cores, with an empty HOME, on a clean checkout of f242ea9.
+It took 11 minutes on fifteen cores, with an empty HOME, on a clean checkout of 2208b68.
 
 `make -j2 signoff` rebuilds both levels from the committed files to GDS, runs the sign-off command at each level (the top's after the lane's), the project's own checks, and writes the hand-off views and the memory list into `build/handoff`. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`.
 `make mutant-formal` runs the formal proofs of the surviving mutants and `make mutant-formal-controls` their control mutants, which must fail.
