@@ -53,7 +53,7 @@ The release run of commit 5a4a787, before the top kept its port buffers, passed 
 - Size: the lane is 33,986 cells at synthesis against the plan's 28,000 and the engine 152,764 cells over all levels against about 129,000. Width 8 is the narrowest the RTL supports; the line buffer and the SATD tree do not shrink with the width. The specification's Area section gives the count by unit, with the planned lane size corrected to it.
 - The stored global routes have no overflow at the default placement seed, but the figure moves with the seed: the lane's stored routes gave 4 and 2 tracks on seeds 2 and 3, and the top's 1 track on seed 3 (run record Stored global routes). The lane's first route, before the repairs at global route, still ends 10 tracks over, and the reroutes after the repairs remove them. Figures in older run rows were read from the log's last overflow line and may give the first route's figure.
 - Hold margins are thin in places: the lane's hold slack at FF is +4.4 ps (within the 4 to 6 ps by which a block's hold can read worse in flat timing, though the flat check gives +10.1 ps), and the engine's input hold margin at the ports is +7.9 ps at FF (integration notes).
-- Five lane mutants and one top mutant survive the sign-off's mutant runs, and none has a killing test, since no stimulus within the interface notes was found to change an output. All six are proved to change no output and stay counted as survivors: the SATD drain's default block by the equivalence check (`make -f tools/mutants.mk mutant-proofs`), and the source store's two write terms, the vertical filter's mirror, the history clock gate's reset and the top's job registers loaded every cycle by k-induction in the open formal tools (`make mutant-formal`, whose control mutants each give a counterexample). The mirror's proof rests on a check of the filter's carry-save tree in steps and on the lane's row source codes, the history gate's on the load schedule's refill of the history, and the job registers' on the dispatcher's hold of word 1, each proved on its own. The bench notes (Testbenches, Mutants that change no output) give each.
+- Five lane mutants and one top mutant survive the sign-off's mutant runs, and none has a killing test, since no stimulus within the interface notes was found to change an output. All six are proved to change no output and stay counted as survivors: the SATD drain's default block by the equivalence check (`make -f tools/mutants.mk mutant-proofs`), and the source store's two write terms, the vertical filter's mirror, the history clock gate's reset and the top's job registers loaded every cycle by k-induction in the open formal tools (`make mutant-formal`, whose control mutants each give a counterexample). The mirror's proof rests on a check of the filter's carry-save tree in steps and on the lane's row source codes, the history gate's on the load schedule's refill of the history, and the job registers' on the dispatcher's hold of word 1, each proved on its own. Three facts are argued from the RTL and not proved: that a filter gives equal outputs for equal inputs in both copies (the patches leave the filter module unchanged), that the array's vertical results reach nothing in the lane but the prediction register, and that the lane samples its job registers only where the top mutant's proof compares them. The bench notes (Testbenches, Mutants that change no output) give each.
 - The top bench misses 2 lines and 2 branches of the top's RTL (`fme_dispatcher` line 124 and `fme_result_fmt` lines 225 and 226), which the bench notes argue cannot be reached and which are not left out of the coverage.
 - Width 16 is supported by the RTL but not built; its lane bench ran once at 6f829e3 and is outside CI.
 - The scan shift run is two-state and without delays, so it shows the chains' connectivity. Shift timing rests on the sign-off's `shift` mode.
