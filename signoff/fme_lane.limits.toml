@@ -30,3 +30,9 @@ macro_mw.fakeram7_128x64 = 1.4
 figure = "block_cycles_at_width_16"
 value = "bench_block_cycles * bench_filter_width / 16"
 max = 1600
+
+# OUTLINE
+# Fixed at the RTL freeze: 162.11 x 119.07 um from 53% partition utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 19400

@@ -67,3 +67,10 @@ macro_mw.fakeram_256x64 = 2.6
 figure = "ctu_cycles_at_width_16"
 value = "bench_ctu_cycles * bench_filter_width / 16"
 max = 1600
+
+# OUTLINE
+# Fixed at the RTL freeze: 396.41 x 250.56 um, four lanes at 53% in a 2x2 array
+# with the spine and the channel.
+[[goal]]
+figure = "die_area_um2"
+max = 99800
