@@ -48,42 +48,58 @@ early-top:
 ci: cases-check function-lane function-top bench-latency flow-ci early-lane early-top check-withdrawn
 
 # HAND-OFF
-# The views that chip integration takes, from the signed-off databases.
+# The views that chip integration takes, from the signed-off databases: the top's
+# layout, abstract, timing models, netlist and parasitics with its constraints, the
+# partition abstract (the lane's LEF, timing models, final netlist, parasitics and
+# layout), the memory list, and a manifest with every view's checksum, the commit and
+# each level's sign-off run.
 HANDOFF ?= build/handoff
+HANDOFF_SOURCES = fme_top.gds=build/flow/top/results/asap7/fme_top/base/6_final.gds \
+	fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
+	fme_lane.lef=build/flow/lane/views/fme_lane.lef \
+	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=build/flow/lane/views/fme_lane_$(corner).lib) \
+	$(foreach mode,func shift,fme_top_$(mode).sdc=flow/constraints/fme_top_$(mode).sdc)
 
 .PHONY: handoff
 handoff: top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/fme_top.gds
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/fme_top.spef
-	cp $(TOP_BUILD)/views/fme_top.lef $(TOP_BUILD)/views/fme_top.v $(TOP_BUILD)/views/fme_top_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/views/fme_top.lef $(TOP_BUILD)/views/fme_top.v $(TOP_BUILD)/views/fme_top.spef \
+		$(TOP_BUILD)/views/fme_top_*.lib $(HANDOFF)/
 	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
-	cp $(LANE_BUILD)/views/fme_lane.lef $(HANDOFF)/
+	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
+		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF)/
 	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
 	$(PYTHON) scripts/memory_list.py --top-netlist $(TOP_BUILD)/views/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
 		--top-def $(TOP_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
 		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
 		--out $(HANDOFF)/memories.csv
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --root . \
+		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
+		$(addprefix --source ,$(HANDOFF_SOURCES))
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
 # checks and the hand-off views. With -j2 the top's layout runs beside the lane's
 # sign-off. The top's sign-off waits for the lane's, whose verdict it reads.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_RELEASE=--release applies the release bars at both levels. The sign-off
+# command takes the two in separate runs only: a release compares its figures with the
+# committed record.
 .PHONY: signoff signoff-lane-build signoff-lane signoff-top-build signoff-top
 signoff-lane-build:
 	$(MAKE) -j1 lane-final
 	$(MAKE) -j1 lane-views
 
 signoff-lane: signoff-lane-build
-	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff-top-build: signoff-lane-build
 	$(MAKE) -j1 top-final
 
 signoff-top: signoff-lane signoff-top-build
-	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff: signoff-top
 	$(MAKE) checks CHECK_SOURCE=signoff

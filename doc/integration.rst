@@ -9,20 +9,33 @@ Hand-off views
 --------------
 
 ``make signoff`` rebuilds both levels from a clean checkout, signs them off and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
+The engine is one hard macro, so an integrator needs the top's views alone.
+The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
-=================================== ==================================================
-view                                content
-=================================== ==================================================
-``fme_top.gds``                     top-level layout, the lanes and SRAMs merged in
-``fme_top.lef``                     abstract of the top, pins and obstructions
-``fme_top_{slow,typical,fast}.lib`` timing model per corner (SS, TT, FF)
-``fme_top.v``                       final netlist of the top, lanes as instances
-``fme_top.spef``                     parasitics of the top (the kit has one set of RC rules)
-``fme_top_func.sdc``                functional constraints
-``fme_top_shift.sdc``               scan shift constraints
-``fme_lane.lef``, ``fme_lane.gds``  the partition abstract and its layout
-``memories.csv``                    the rebanked memory list, from the final netlists and DEFs
-=================================== ==================================================
+===================================== ========= ==============================================================
+view                                  level     content and use
+===================================== ========= ==============================================================
+``fme_top.gds``                       top       layout, the lanes and SRAMs merged in, for the chip's GDS merge
+``fme_top.lef``                       top       abstract: signal pins, obstructions on every layer, supply pins
+                                                on M8 and M9, for the chip's floorplan and routing
+``fme_top_{slow,typical,fast}.lib``   top       timing model per corner (SS, TT, FF) for chip timing
+``fme_top.v``                         top       final netlist, lanes as instances of ``fme_lane``
+``fme_top.spef``                      top       parasitics of the top's own nets (the kit has one set of RC
+                                                rules)
+``fme_top_func.sdc``                  top       functional constraints
+``fme_top_shift.sdc``                 top       scan shift constraints
+``fme_lane.lef``                      partition abstract as the top's layout placed it, supply pins on M5
+``fme_lane_{slow,typical,fast}.lib``  partition timing model per corner, as the top was timed with it
+``fme_lane.v``                        partition final netlist, linked under each lane instance
+``fme_lane.spef``                     partition parasitics, read under each lane instance
+``fme_lane.gds``                      partition routed layout, merged four times into ``fme_top.gds``
+``memories.csv``                      both      the rebanked memory list, from the final netlists and DEFs
+``manifest.txt``                      both      every view's SHA-256, the commit they were built from and each
+                                                level's sign-off run
+===================================== ========= ==============================================================
+
+The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
+The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
 Memories
 --------
