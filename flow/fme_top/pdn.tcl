@@ -7,8 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # Rails on M1 and M2 and M5 straps feed the spine's cells. M6 straps run across the whole
 # die and land on the lanes' M5 supply pins, M7 ties them together, and the M8 and M9
-# mesh, whose M9 straps are the top's feed points, drops onto them.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# mesh, whose M9 straps are the top's feed points, drops onto them. The M8 and M9
+# straps are both the top's supply pins, so that its abstract offers the chip's grid
+# either layer.
+define_pdn_grid -name top -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
