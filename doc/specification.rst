@@ -795,7 +795,7 @@ Power grid and IR drop
 The lane's grid has M1 and M2 rails and M5 straps that cross the plane and source macros, whose supply pins are M4 bars, and the lane's supply pins are on M5.
 Where rows end at a macro's halo, in the plane group's pin channel and on both sides of the source macro, extra straps stand half a micrometre from the rail ends, so that the clock buffers and registers that gather there are fed from both sides.
 The top's M8 and M9 mesh drops through M7 and M6 onto the lanes' M5 pins and onto the top's own straps over the window macros.
-The top's feed points are its M9 straps.
+The top's feed points are its M9 straps. The M8 and M9 straps are both supply pins of the top, so that its abstract offers the chip's grid either layer; the drop analysis feeds the grid at the M9 pins alone.
 
 Static IR drop is limited to 2.5% of 0.63 V, 15.75 mV, on each rail.
 The drops of the two levels add along the path from the M9 straps to a lane cell, so the limit is shared out as 1.8% (11.34 mV) for the top and 0.7% (4.41 mV) for the lane.
