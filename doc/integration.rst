@@ -125,7 +125,7 @@ Power
 
 The top routes signals on M1 to M7 and carries power on M8 and M9.
 The engine is fed at its M9 straps, which the chip's bumps or upper grid must reach along their whole length.
-The M8 straps are supply pins too, under the M9 straps' obstruction; the drop figures below assume the feed at M9.
+The M8 straps are supply pins too; the drop figures below assume the feed at M9.
 The static IR drop inside the engine is within 1.8% of the supply at the top and 0.7% inside a lane, so that the engine uses at most 2.5% of its rail in all.
 For the drop analysis each 256x64 macro counts 2.6 mW and each 128x64 macro 1.4 mW at full access.
 
