@@ -38,7 +38,11 @@ if {![info exists ::env(FME_SCAN_EN_FREE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Block views are written with FME_NO_PORT_DRIVERS set, because a driving cell on the
+# clock port would be counted into every arc of the view.
+if {![info exists ::env(FME_NO_PORT_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # RESETS
