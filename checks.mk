@@ -198,4 +198,42 @@ check-utilization: $(CHECK_LANE_DEF)
 
 check-channel: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
 	@$(call floorplan_session,channel_width.tcl,channel,channel width)
+
+# TIMING MODEL
+# The top's Liberty view at SS and FF against flat timing of both levels. The views' own
+# configuration, the top's netlist and parasitics with the lane's view, is timed as well
+# and must give the model's figures, so that the check counts what the model writer
+# counts. CHECK_TOP_MODELS names another folder of models, such as a planted copy.
+.PHONY: check-timing-model
+checks: check-timing-model
+
+CHECK_TOP_VIEWS ?= $(CHECK_FLOW_BUILD)/top/views
+CHECK_LANE_VIEWS ?= $(CHECK_FLOW_BUILD)/lane/views
+CHECK_TOP_MODELS ?= $(CHECK_TOP_VIEWS)
+CHECK_MODEL_TOP_NETLIST ?= $(CHECK_TOP_VIEWS)/fme_top.v
+CHECK_MODEL_TOP_SPEF ?= $(CHECK_TOP_VIEWS)/fme_top.spef
+CHECK_MODEL_TOLERANCE ?= 5
+CHECK_MODEL := $(CHECK_DIR)/timing_model
+
+# $(call model_session,CORNER)
+model_session = CHECK_MODEL_SOURCE=views CHECK_FIGURES=$(CHECK_MODEL)/views_$(1).txt CHECK_CORNER=$(1) \
+	CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_SDC=$(CHECK_SDC_DIR)/fme_top_func.sdc \
+	CHECK_TOP_NETLIST=$(CHECK_MODEL_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_MODEL_TOP_SPEF) \
+	CHECK_LANE_LIB=$(CHECK_LANE_VIEWS)/fme_lane_$(1).lib $(CHECK_TIMER) -no_init -exit -threads $(CHECK_THREADS) \
+	$(CHECK_SCRIPTS)/timing_model.tcl > $(CHECK_MODEL)/views_$(1).log 2>&1
+
+# $(call model_compare,CORNER)
+model_compare = $(PYTHON) $(CHECK_SCRIPTS)/timing_model.py --corner $(1) --tolerance $(CHECK_MODEL_TOLERANCE) \
+	--model $(CHECK_TOP_MODELS)/fme_top_$(1).lib --lane-model $(CHECK_LANE_VIEWS)/fme_lane_$(1).lib \
+	--views $(CHECK_MODEL)/views_$(1).txt --flat $(CHECK_MODEL)/flat_$(1).txt > $(CHECK_MODEL)/compare_$(1).log 2>&1
+
+CHECK_MODEL_LOGS := $(foreach corner,slow fast,$(foreach step,views flat compare,$(CHECK_MODEL)/$(step)_$(corner).log))
+check-timing-model: $(CHECK_TIMING_INPUTS)
+	@rm -rf $(CHECK_MODEL) && mkdir -p $(CHECK_MODEL)
+	@echo "timing model $(CHECK_TOP_MODELS)/fme_top_{slow,fast}.lib against flat timing on the $(CHECK_ORIGIN)"
+	-@$(foreach corner,slow fast,$(call model_session,$(corner)); \
+		CHECK_MODEL_SOURCE=flat CHECK_FIGURES=$(CHECK_MODEL)/flat_$(corner).txt \
+		$(call timing_session,timing_model.tcl,top,func,$(corner),$(CHECK_MODEL)/flat_$(corner).log); \
+		$(call model_compare,$(corner));)
+	@$(call check_verdict,timing model,$(CHECK_MODEL_LOGS))
 endif
