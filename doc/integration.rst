@@ -24,6 +24,31 @@ view                                content
 ``memories.csv``                    the rebanked memory list, from the final netlists and DEFs
 =================================== ==================================================
 
+Timing model accuracy
+---------------------
+
+The timing model is written by the layout tool from the routed top, with the lanes read as their timing views and the top's parasitics from the layout flow's own extraction.
+Its setup and hold arcs hold the SDC's derates and the clock latency at the capturing register, with the resets timed as ordinary recovery checks.
+Its clock-to-output and clock tree arcs carry no derate, so the timer that reads the model applies its own.
+The model holds no clock uncertainty and no input driver, and it is valid for the functional mode with ``scan_en`` treated as a free input.
+The integrator's drivers, loads, derates and uncertainty come on top.
+
+The specification (section Timing model accuracy) allows 5 ps between the model and flat timing.
+``make check-timing-model CHECK_SOURCE=signoff``, run at commit 67a98a4 on the views and sign-off outputs of the layouts of commit aac37ea, fails that limit at both corners:
+
+====== =========================================== =========================================== ==============
+corner largest difference, model minus flat        largest on a functional port                arcs over 5 ps
+====== =========================================== =========================================== ==============
+SS     +32.0 ps, ``scan_en`` setup                 -19.5 ps, ``src_data[27]`` setup            907 of 1,910
+FF     -20.7 ps, ``res_data[39]`` clock to output  -20.7 ps, ``res_data[39]`` clock to output  885 of 1,910
+====== =========================================== =========================================== ==============
+
+The model's hold on ``src_data[105]``, the port with the smallest flat margin (+7.9 ps at FF), is 7.9 ps lower than flat, so the model shows twice the margin there.
+Most of the difference comes from the parasitics. The views are written from the layout flow's extraction, and flat timing reads the sign-off's.
+With the sign-off's parasitics the views' configuration equals flat timing on every command, source, reference, result and reset arc, and up to 14 ps remain on the scan paths through the lanes.
+Until the views are written again and pass the check, integrators should time the engine's ports flat, from ``fme_top.v`` and the lanes' netlists with the sign-off's parasitics, or allow the figures above on top of the model.
+The run record Own checks, section Timing model, gives the figures by port group and the causes.
+
 Memories
 --------
 

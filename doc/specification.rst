@@ -710,6 +710,14 @@ Every top port is registered in the top, so the inside share holds one clock-to-
 A registered lane port needs only clock-to-Q and the wire to the pin inside the lane.
 The two paths with logic on the top side, ``cand_satd`` into the hub's sum register and the running best into the lane's pick register, must fit their 566 ps outside the lane with the wire across the spine, a five-operand carry-save add and a 24-bit add. The flat timing run across both levels checks their sums.
 
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's timing model (one Liberty view a corner, handed to chip integration) must agree with flat timing of both levels within 5 ps either way, at SS and FF, on every setup and hold arc of an input, every clock-to-output arc of an output and the clock tree arcs of the clock ports.
+The model is read at the operating point it was written for, with zero input slew and 4 fF on each output.
+The smallest port margin of the engine is the input hold at FF in flat timing, +7.9 ps on the sign-off outputs of the layouts of commit aac37ea.
+A model error of up to 5 ps stays inside that margin, so an integrator who times the engine's ports with the model cannot pass a port path by more than the margin that flat timing leaves.
+
 Area
 ~~~~
 

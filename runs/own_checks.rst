@@ -3,8 +3,8 @@ Own checks
 
 These are the checks that the sign-off command does not make: flat timing across both
 levels, clock insertion delay, a scan shift through every chain, a four-state reset run,
-SLVT share, partition utilization, channel width and the overflow of the stored global
-routes. The absence of the 256x128 macro is
+SLVT share, partition utilization, channel width, the overflow of the stored global
+routes and the accuracy of the top's timing model. The absence of the 256x128 macro is
 ``check-withdrawn`` in the flow's make include and is not repeated here.
 
 Each check ends on one line that starts with PASS or FAIL, and make reads that line, so
@@ -38,6 +38,12 @@ check-global-route      each level's database     a database without stored glob
                         after global route        missing congestion table, any track over the
                                                   adjusted capacity (run record Stored global
                                                   routes)
+check-timing-model      the top's Liberty views   a model arc more than 5 ps from flat timing
+                        at SS and FF, the views'  (setup, hold, clock to output, clock tree), a
+                        netlist and SPEF, both    model arc without a flat figure, a timed port
+                        netlists and SPEFs, top   without an arc, the views' own configuration
+                        func SDC                  more than 5 ps from the model, an unreadable
+                                                  Liberty line
 ======================= ========================= ===============================================
 
 ``CHECK_SOURCE=signoff`` reads the final netlists, DEFs and SS and FF parasitics that the
@@ -185,6 +191,87 @@ the sign-off's own extraction, the mean arrival is 301.6 ps at SS and 200.5 ps a
 the input hold +22.7 ps and +11.2 ps, and all four sessions pass. OpenSTA
 (``CHECK_TIMER=sta``) gives the same mean at FF and +10.4 ps of input hold.
 
+Timing model
+------------
+
+The hand-off carries the top's timing model, one Liberty file a corner, written by the
+layout tool from the routed top with the lanes read as their timing views. The check
+reads every port's tables in ``fme_top_slow.lib`` and ``fme_top_fast.lib`` and compares
+them with flat timing of the sign-off outputs, in func mode. Each session takes about
+7 seconds in the layout tool's timer, and the whole check 14 seconds.
+
+Before the flat comparison the check times the configuration that the model was written
+from (the top's ``fme_top.v`` and ``fme_top.spef`` from the views, the lane's view of
+the same corner) and reads the model's figures back from it. The first attempt was 30
+to 60 ps off. The model was found to count:
+
+* the SDC's derates in the setup and hold arcs, and none in the clock-to-output and
+  clock tree arcs, which the reading timer derates itself,
+* no clock uncertainty,
+* no input drivers. The top's SDC sets ``set_driving_cell`` whatever
+  ``FME_NO_PORT_DRIVERS`` says, but the model's tables at zero input slew equal timing
+  without drivers. With them the timer adds 4 ps at ``core_clk`` and 17 ps at
+  ``cmd_valid``,
+* ``scan_en`` free, as the layout flow leaves it (``FME_SCAN_EN_FREE``), so that it has
+  setup and hold arcs to both clocks,
+* the resets' setup as an ordinary recovery check against the clock latency, where the
+  SDC bounds them by a period without latency (296 ps apart on ``core_rst_n`` at SS),
+* the rising clock edge only, and for the clock tree arcs the lanes' own tree arcs added
+  at each lane's clock pin.
+
+The check therefore reads the SDC without drivers, sets the uncertainty to zero, takes
+back the inputs' setup exceptions and times the delay arcs without derates. The
+operating point is zero input slew and, on an output, the model's pin capacitance (the
+wire inside) plus the SDC's 4 fF. The configuration of the views then gives the model's
+figures within 0.86 ps at SS and 0.56 ps at FF, which is the tables' interpolation.
+
+``make check-timing-model CHECK_SOURCE=signoff`` at commit 67a98a4 on the views and
+sign-off outputs of the release layouts of commit aac37ea fails at both corners, with
+907 of 1,910 arcs over 5 ps at SS and 885 at FF. Largest difference model minus flat
+by group, in ps:
+
+=========== ========================= ========================= ============================
+group       setup SS / FF             hold SS / FF              clock to output SS / FF
+=========== ========================= ========================= ============================
+command     +13.8 / +9.6 (cmd_data)   -13.6 / -9.8 (cmd_data)   -2.0 / -3.6 (``cmd_ready``)
+source      -19.5 / -19.1             +16.5 / +16.2             -3.7 / -4.5 (``src_ready``)
+            (``src_data[27]``)        (``src_data[27]``)
+reference   +2.1 / +1.1 (ref_tdata)   -1.9 / -1.1 (ref_tdata)   -0.9 / -0.8 (``ref_tready``)
+result      +3.2 / +2.4               -2.8 / -2.2               -16.8 / -20.7
+            (``res_ready``)           (``res_ready``)           (``res_data[39]``)
+reset       +7.4 / +6.3               no hold arc               none
+            (``core_rst_n``)
+scan        +32.0 / +16.8             -14.3 / -10.2 (scan_in)   -14.4 / -13.7
+            (``scan_en``)                                       (``scan_out[37]``)
+=========== ========================= ========================= ============================
+
+The clock tree arcs of ``core_clk`` lie within -8.4 ps (SS) and -5.6 ps (FF) of the
+flat arrivals. The reference group, whose paths stay on the north edge, is the only
+interface within 5 ps. Every model arc was matched to a flat figure, and every port
+that flat timing times has arcs in the model.
+
+The hold errors run both ways. On ``src_data[105]``, whose flat input hold margin of
++7.9 ps at FF is the smallest of the engine, the model's hold is 7.9 ps lower than flat,
+so the model shows that port about twice the margin that flat timing leaves. The lowest
+model hold against flat is -13.7 ps at SS and -10.1 ps at FF, both on ``src_data``.
+
+Cause
+~~~~~
+
+The views are written from the layout flow's extraction (``6_final.spef``), and flat
+timing reads the sign-off's extraction of the same layouts. Run again with the sign-off's
+top netlist and SS parasitics in place of the views' (``CHECK_MODEL_TOP_NETLIST`` and
+``CHECK_MODEL_TOP_SPEF``), the views' configuration equals flat timing to 0.00 ps on
+every command, source, reference, result and reset arc at both corners. What remains is
+the lane's view on the scan paths that pass through the lanes: ``scan_en`` setup +14.1
+ps at SS and +6.5 ps at FF, ``scan_in`` hold -8.8 and -5.2 ps, ``scan_out`` +8.8 and
++5.8 ps.
+
+The 5 ps tolerance is not widened. Writing the top's views from the sign-off's
+parasitics would remove the larger part, and the scan arcs through the lanes would
+still miss. The check stays in ``checks`` and fails until the views change, so the
+release layouts of aac37ea do not pass it.
+
 How each was seen to fail
 -------------------------
 
@@ -211,6 +298,11 @@ four-state reset        lane netlist with that flop's D at 1'bx           lane n
 SLVT share              lane DEF with every second LVT cell made SLVT     lane 52.2%, engine 47.6%, FAIL
 partition utilization   the placed lane                                   49.2%, FAIL
 channel width           top DEF with the upper lanes 3 um higher          13.20 um, FAIL
+timing model            copy of both models with the setup tables of      setup, reference: +21.0 ps at
+                        ``ref_tdata[5]`` 20 ps higher                     ``ref_tdata[5]`` (SS), +20.6 ps
+                        (``timing_model_plant.py``)                       (FF), views rebuilt +20.0 ps, FAIL
+timing model            models and lane views from a missing folder       missing input, FAIL at both
+                                                                          corners
 ======================= ================================================= ==================================
 
 With an input missing, each script stops on its own line, for example::
@@ -266,3 +358,9 @@ Weaknesses and what is not checked
   counts as a plain channel.
 * The ASAP7 kit has one set of RC rules, so the SS and FF parasitics are the same
   extraction.
+* The timing model check reads the model at the views' operating point (zero input slew,
+  4 fF outside). Other slews and loads are read from the same tables and are not
+  compared. The pulse width and minimum period arcs of the clocks are not compared.
+* The model's figures are compared in func mode only. The shift mode has no model.
+* An integrator's drivers and clock uncertainty come on top of the model's figures. The
+  check does not judge them.
