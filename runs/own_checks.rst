@@ -362,5 +362,8 @@ Weaknesses and what is not checked
   4 fF outside). Other slews and loads are read from the same tables and are not
   compared. The pulse width and minimum period arcs of the clocks are not compared.
 * The model's figures are compared in func mode only. The shift mode has no model.
+* The timing model check reads the arrival and required time of a path end, which the
+  layout tool's timer gives and OpenSTA does not, so ``CHECK_TIMER=sta`` stops its
+  sessions and the check fails.
 * An integrator's drivers and clock uncertainty come on top of the model's figures. The
   check does not judge them.

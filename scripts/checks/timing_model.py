@@ -374,6 +374,9 @@ def main():
     except CheckError as error:
         print(f"FAIL {check}: {error}")
         return 1
+    except KeyError as error:
+        print(f"FAIL {check}: the figures give no slew or load for {error}, so a session stopped early")
+        return 1
 
     print(f"{check}: {len(arcs)} tables on {len(pins)} pins of {arguments.model}, "
           f"{len(skipped)} pulse width and period checks not compared")
