@@ -198,4 +198,27 @@ check-utilization: $(CHECK_LANE_DEF)
 
 check-channel: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
 	@$(call floorplan_session,channel_width.tcl,channel,channel width)
+
+# LEF ABSTRACTS
+# Each level's abstract, as the flow writes it for chip integration, against that level's
+# final DEF: size, signal pins, obstructions over the routing and the supply pins.
+CHECK_LANE_VIEW_LEF ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane.lef
+CHECK_TOP_VIEW_LEF ?= $(CHECK_FLOW_BUILD)/top/views/fme_top.lef
+CHECK_TECH_LEF ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECK_ABSTRACTS := $(CHECK_DIR)/lef_abstract
+check_level_def = $(if $(filter fme_lane,$(1)),$(CHECK_LANE_DEF),$(CHECK_TOP_DEF))
+
+# $(call abstract_session,LEVEL,LEF,LOG)
+abstract_session = $(PYTHON) $(CHECK_SCRIPTS)/lef_abstract.py --level $(1) --lef $(2) \
+	--def $(call check_level_def,$(1)) --tech-lef $(CHECK_TECH_LEF) > $(3) 2>&1
+
+.PHONY: check-lef-abstract
+checks: check-lef-abstract
+
+check-lef-abstract: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	@mkdir -p $(CHECK_ABSTRACTS)
+	@echo "LEF abstracts $(CHECK_LANE_VIEW_LEF) and $(CHECK_TOP_VIEW_LEF) against $(CHECK_LANE_DEF) and $(CHECK_TOP_DEF)"
+	-@$(call abstract_session,fme_lane,$(CHECK_LANE_VIEW_LEF),$(CHECK_ABSTRACTS)/fme_lane.log)
+	-@$(call abstract_session,fme_top,$(CHECK_TOP_VIEW_LEF),$(CHECK_ABSTRACTS)/fme_top.log)
+	@$(call check_verdict,LEF abstract,$(CHECK_ABSTRACTS)/fme_lane.log $(CHECK_ABSTRACTS)/fme_top.log)
 endif
