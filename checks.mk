@@ -212,7 +212,7 @@ check_level_def = $(if $(filter fme_lane,$(1)),$(CHECK_LANE_DEF),$(CHECK_TOP_DEF
 abstract_session = $(PYTHON) $(CHECK_SCRIPTS)/lef_abstract.py --level $(1) --lef $(2) \
 	--def $(call check_level_def,$(1)) --tech-lef $(CHECK_TECH_LEF) > $(3) 2>&1
 
-.PHONY: check-lef-abstract
+.PHONY: check-lef-abstract check-lef-abstract-planted
 checks: check-lef-abstract
 
 check-lef-abstract: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
@@ -221,4 +221,21 @@ check-lef-abstract: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 	-@$(call abstract_session,fme_lane,$(CHECK_LANE_VIEW_LEF),$(CHECK_ABSTRACTS)/fme_lane.log)
 	-@$(call abstract_session,fme_top,$(CHECK_TOP_VIEW_LEF),$(CHECK_ABSTRACTS)/fme_top.log)
 	@$(call check_verdict,LEF abstract,$(CHECK_ABSTRACTS)/fme_lane.log $(CHECK_ABSTRACTS)/fme_top.log)
+
+# Copies of both abstracts with one fault each. Every copy must fail the check, so the
+# target fails on a copy that passes. Run it on a pair of layouts whose abstracts pass.
+CHECK_PLANTED := $(CHECKS_BUILD)/planted/lef_abstract
+CHECK_PLANTS := pin_moved obstruction_dropped supply_dropped
+check-lef-abstract-planted: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
+	@rm -rf $(CHECK_PLANTED) && mkdir -p $(CHECK_PLANTED)
+	@$(PYTHON) $(CHECK_SCRIPTS)/planted_lef.py --lef $(CHECK_LANE_VIEW_LEF) --tech-lef $(CHECK_TECH_LEF) \
+		--supply-layer M5 --out $(CHECK_PLANTED)
+	@$(PYTHON) $(CHECK_SCRIPTS)/planted_lef.py --lef $(CHECK_TOP_VIEW_LEF) --tech-lef $(CHECK_TECH_LEF) \
+		--supply-layer M8 --out $(CHECK_PLANTED)
+	@passed=0; $(foreach level,fme_lane fme_top,$(foreach plant,$(CHECK_PLANTS),\
+		$(call abstract_session,$(level),$(CHECK_PLANTED)/$(level)_$(plant).lef,$(CHECK_PLANTED)/$(level)_$(plant).log); \
+		echo "planted $(level) $(plant):"; grep -h '^miss:\|^PASS\|^FAIL' $(CHECK_PLANTED)/$(level)_$(plant).log; \
+		tail -n 1 $(CHECK_PLANTED)/$(level)_$(plant).log | grep -q '^FAIL' || passed=$$((passed + 1));)) \
+	if [ $$passed -eq 0 ]; then echo "PASS LEF abstract planted: every copy fails"; \
+	else echo "FAIL LEF abstract planted: $$passed copies pass"; exit 1; fi
 endif
