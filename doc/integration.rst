@@ -24,6 +24,21 @@ view                                content
 ``memories.csv``                    the rebanked memory list, from the final netlists and DEFs
 =================================== ==================================================
 
+The two LEF views are abstracts of the final layouts.
+Each holds the block's size, every signal pin with its layer and rectangle, an obstruction over the whole die on each routing layer that the level uses, and the supply pins VDD (USE POWER) and VSS (USE GROUND).
+The table gives the pin counts of the release build of commit aac37ea and the layers on which each abstract must have its supply pins.
+
+============ ====================== ==================== =====================
+view         signal pins            obstructions         supply pin layers
+============ ====================== ==================== =====================
+``fme_top``  478 on M4 and M5       M1 to M9             M8 and M9 straps
+``fme_lane`` 444 on M4              M1 to M5             M5 straps
+============ ====================== ==================== =====================
+
+The own check ``check-lef-abstract``, which ``make signoff`` runs, holds each abstract to its level's final DEF: the size to the die, each signal pin's layer, rectangle and direction to the DEF's pin, the obstructions to the wiring on each layer, and each supply rectangle to a special wire or pin shape of its net on that layer.
+In the release build of commit aac37ea the top's supply pins are on M9 alone, so the check fails there.
+The top's grid must make its pins on M8 as well, and a trial build with that setting passes (run record Own checks).
+
 Memories
 --------
 

@@ -38,6 +38,14 @@ check-global-route      each level's database     a database without stored glob
                         after global route        missing congestion table, any track over the
                                                   adjusted capacity (run record Stored global
                                                   routes)
+check-lef-abstract      each level's LEF view     a SIZE other than the die, a signal pin whose
+                        from the flow and its     layer, rectangle or direction differs from the
+                        final DEF, the technology DEF's or that one side lacks, a routing layer
+                        LEF                       of the nets or special nets without
+                                                  obstructions over its wiring, VDD or VSS
+                                                  missing from a supply layer (M5 in the lane, M8
+                                                  and M9 at the top), a supply rectangle off the
+                                                  DEF's special wires and pin shapes of its net
 ======================= ========================= ===============================================
 
 ``CHECK_SOURCE=signoff`` reads the final netlists, DEFs and SS and FF parasitics that the
@@ -185,6 +193,41 @@ the sign-off's own extraction, the mean arrival is 301.6 ps at SS and 200.5 ps a
 the input hold +22.7 ps and +11.2 ps, and all four sessions pass. OpenSTA
 (``CHECK_TIMER=sta``) gives the same mean at FF and +10.4 ps of input hold.
 
+LEF abstracts
+-------------
+
+The LEF views that chip integration receives were held to the layouts they were written
+from. The lane's abstract and the top's come from the release build of commit aac37ea
+(``make -j2 signoff`` from an empty build, both levels SIGNOFF PASS), read against the
+sign-off's final DEFs with ``make check-lef-abstract CHECK_SOURCE=signoff`` and
+``CHECK_FLOW_BUILD``, ``CHECK_SIGNOFF_OUT`` and ``CHECK_PLATFORM`` set to that build. The
+top was also read from a trial build of commit 4524686 with the top's grid script
+changed to make its pins on M8 and M9 (``define_pdn_grid ... -pins {M8 M9}``), with that
+trial's LEF view and routed ``6_final.def`` given as ``CHECK_TOP_VIEW_LEF`` and
+``CHECK_TOP_DEF``. That change is not committed. ``CHECK_SOURCE=flow`` on the release build, with the stage DEFs
+exported from ``6_final``, gave the same figures.
+
+======= ============================ ============ ============ ======================= =======
+level   layouts                      signal pins  routing      power rectangles        verdict
+======= ============================ ============ ============ ======================= =======
+lane    aac37ea, sign-off DEF        444          M1 to M5     204 on M5               PASS
+top     aac37ea, sign-off DEF        478          M1 to M9     111, all on M9          FAIL
+top     M8 and M9 pin trial, routed  478          M1 to M9     135 (24 on M8)          PASS
+======= ============================ ============ ============ ======================= =======
+
+On every layer that the nets use, the abstract's obstruction is one rectangle over the
+whole die, because the views are written with ``-bloat_occupied_layers``. The release
+top fails on its layout and not on the writing of its view. Its grid makes pins on M9
+alone, so neither its DEF nor its LEF has a supply shape on M8::
+
+    miss: fme_top pin VDD has no rectangle on M8 in the LEF (the DEF has 0 VDD pin shapes on M8)
+    miss: fme_top pin VSS has no rectangle on M8 in the LEF (the DEF has 0 VSS pin shapes on M8)
+    FAIL LEF abstract fme_top: 2 misses, 478 signal pins compared, 9 routing layers, 111 power rectangles on M8 M9
+
+The trial top passes with the same signal pins and obstructions and 12 M8 straps of
+each net added to its supply pins. ``make signoff`` fails this check until the top's
+grid makes M8 pins.
+
 How each was seen to fail
 -------------------------
 
@@ -211,6 +254,13 @@ four-state reset        lane netlist with that flop's D at 1'bx           lane n
 SLVT share              lane DEF with every second LVT cell made SLVT     lane 52.2%, engine 47.6%, FAIL
 partition utilization   the placed lane                                   49.2%, FAIL
 channel width           top DEF with the upper lanes 3 um higher          13.20 um, FAIL
+LEF abstract            lane and top LEF with their first signal pin      the pin's LEF and DEF rectangles,
+                        (``blk_data[0]``, ``cmd_data[0]``) one M4 track   1 miss at each level, FAIL
+                        (0.048 um) north
+LEF abstract            lane and top LEF without the M3 obstruction       M3 routed without obstruction,
+                                                                          1 miss at each level, FAIL
+LEF abstract            lane LEF without its M5 supply shapes, top LEF    VDD and VSS without a rectangle
+                        without its M8 supply shapes                      on that layer, 2 misses, FAIL
 ======================= ================================================= ==================================
 
 With an input missing, each script stops on its own line, for example::
@@ -220,6 +270,28 @@ With an input missing, each script stops on its own line, for example::
     FAIL channel width: missing input build/checks/6_final/missing_top.def
 
 and make stops where a stage's database or a synthesized netlist is absent.
+
+The LEF copies are written by ``make check-lef-abstract-planted`` (with
+``scripts/checks/planted_lef.py``), which runs the check on each copy and fails if one
+passes. It ran on the lane of aac37ea and the M8 and M9 pin trial of the top, whose
+clean abstracts pass, and every copy failed on its planted fault alone::
+
+    miss: fme_lane pin blk_data[0]: LEF M4 (0.000 13.392 0.084 13.416) against DEF M4 (0.000 13.344 0.084 13.368)
+    miss: fme_top pin cmd_data[0]: LEF M4 (0.000 166.608 0.084 166.632) against DEF M4 (0.000 166.560 0.084 166.584)
+    miss: fme_lane M3: no obstruction in the LEF, and the level routes on it over (0.036 0.949 159.417 118.253)
+    miss: fme_top M3: no obstruction in the LEF, and the level routes on it over (162.864 0.043 234.054 250.493)
+    miss: fme_lane pin VDD has no rectangle on M5 in the LEF (the DEF has 102 VDD pin shapes on M5)
+    miss: fme_lane pin VSS has no rectangle on M5 in the LEF (the DEF has 102 VSS pin shapes on M5)
+    miss: fme_top pin VDD has no rectangle on M8 in the LEF (the DEF has 12 VDD pin shapes on M8)
+    miss: fme_top pin VSS has no rectangle on M8 in the LEF (the DEF has 12 VSS pin shapes on M8)
+
+A missing LEF, a DEF cut short, a DEF without its special nets, a wiring token that the
+script does not know and a LEF coordinate off the DEF's grid, each a copy made by hand
+in the build folder, ended in one line, for example::
+
+    FAIL LEF abstract fme_top: missing input /nonexistent.lef (LEF abstract)
+    FAIL LEF abstract fme_top: build/scratch/nospecial.def: no SPECIALNETS
+    FAIL LEF abstract fme_top: build/scratch/offgrid.lef: 396.4145 um is off the DEF's 1000 units a micron
 
 What the planting found
 -----------------------
@@ -266,3 +338,10 @@ Weaknesses and what is not checked
   counts as a plain channel.
 * The ASAP7 kit has one set of RC rules, so the SS and FF parasitics are the same
   extraction.
+* The LEF abstract check holds the obstructions only to the bounding box of each
+  layer's wiring, so it cannot show that an obstruction follows the wiring more closely.
+  With the whole die obstructed it also says nothing of room for the chip's routing over
+  the block. Cut and implant layers, antenna figures, pin USE beyond power and ground,
+  and the GDS are not compared.
+* The supply pin layers are a table in the check script, taken from the specification
+  and the grid scripts, and must change with them.
