@@ -102,7 +102,7 @@ signoff-top: signoff-lane signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff: signoff-top
-	$(MAKE) checks CHECK_SOURCE=signoff
+	$(MAKE) -k checks CHECK_SOURCE=signoff
 	$(MAKE) check-withdrawn handoff
 
 # README PICTURE
