@@ -90,7 +90,7 @@ lane-place: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/place.inputs
 # rebuilt only when the repair changed. The layout flow does not follow its hooks and
 # settings, so a stage whose stamp is newer than its database is dropped and redone.
 LANE_CTS_INPUTS = $(FLOW_ROOT)/flow/fme_lane/config.mk $(FLOW_ROOT)/flow/fme_lane/layer_rc.tcl \
-	$(foreach hook,pre_cts post_cts scan_stitch via_resistance,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(LANE_BUILD)/cts.inputs: STAMP_FILES = $(LANE_CTS_INPUTS)
 $(LANE_BUILD)/route.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_lane/config.mk
 
@@ -164,7 +164,7 @@ TOP_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_top/config.mk \
 	$(foreach hook,macro_util scan_swap scan_stitch dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(TOP_BUILD)/place.inputs: STAMP_FILES = $(TOP_PLACE_INPUTS)
 $(TOP_BUILD)/cts.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk $(FLOW_ROOT)/flow/fme_top/layer_rc.tcl \
-	$(foreach hook,pre_cts post_cts scan_stitch via_resistance,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(TOP_BUILD)/route.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk
 
 top-place: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/place.inputs
