@@ -1,5 +1,4 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um, which no layer has. The lane's clock

@@ -1,5 +1,4 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
-source [file join [file dirname [info script]] .. scripts via_resistance.tcl]
 
 # POWER MESH LAYERS
 # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
