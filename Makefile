@@ -81,24 +81,27 @@ handoff: top-views
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
-# checks and the hand-off views. With -j2 the top's layout runs beside the lane's
-# sign-off. The top's sign-off waits for the lane's, whose verdict it reads.
+# checks and the hand-off views. The lane's views are written on the lane's sign-off
+# extraction, so the top's layout starts once the lane's sign-off run has ended, and the
+# top's views likewise follow the top's sign-off run.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
 # SIGNOFF_RELEASE=--release applies the release bars at both levels. The sign-off
 # command takes the two in separate runs only: a release compares its figures with the
 # committed record.
-.PHONY: signoff signoff-lane-build signoff-lane signoff-top-build signoff-top
+.PHONY: signoff signoff-lane-build signoff-lane signoff-lane-views signoff-top-build signoff-top
 signoff-lane-build:
 	$(MAKE) -j1 lane-final
-	$(MAKE) -j1 lane-views
 
 signoff-lane: signoff-lane-build
 	$(SIGNOFF) run signoff/fme_lane.toml --out $(SIGNOFF_OUT)/fme_lane $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
-signoff-top-build: signoff-lane-build
+signoff-lane-views: signoff-lane
+	$(MAKE) -j1 lane-views
+
+signoff-top-build: signoff-lane-views
 	$(MAKE) -j1 top-final
 
-signoff-top: signoff-lane signoff-top-build
+signoff-top: signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff: signoff-top
