@@ -110,14 +110,23 @@ lane-final: lane-route
 	$(LANE_LAYOUT) $(LANE_KEEP) finish
 
 # One session a corner for the lane's views, from the stage in LANE_VIEW_STAGE. The
-# routed stage, 6_final, gives them on extracted parasitics, with the netlist and SPEF.
+# routed stage, 6_final, gives them on the sign-off run's extraction of that corner,
+# with the netlist and SPEF, so they wait for the level's sign-off run.
 LANE_VIEW_STAGE ?= 6_final
+SIGNOFF_OUT ?= build/signoff
+view_corner = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
+# $(call view_spef,LEVEL,STAGE,CORNER)
+view_spef = $(if $(filter 6_final,$(2)),$(abspath $(SIGNOFF_OUT))/$(1)/parasitics/$(call view_corner,$(3)).spef)
+.SECONDEXPANSION:
 lane-views: $(foreach corner,slow typical fast,$(LANE_BUILD)/views/fme_lane_$(corner).lib)
-$(LANE_BUILD)/views/fme_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl
+$(LANE_BUILD)/views/fme_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+		$$(call view_spef,fme_lane,$(LANE_VIEW_STAGE),$$*)
 	$(LANE_LAYOUT) $(LANE_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-		VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) VIEWS_DIR=$(LANE_BUILD)/views > /dev/null
+		VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) VIEWS_DIR=$(LANE_BUILD)/views \
+		VIEW_SPEF=$(call view_spef,fme_lane,$(LANE_VIEW_STAGE),$*) > /dev/null
 
-# The top's views for chip integration, likewise one corner a session.
+# The top's views for chip integration, likewise one corner a session, on the top's
+# sign-off extraction.
 TOP_VIEW_STAGE ?= 6_final
 TOP_TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120.lib.gz INVBUF_$(vt)_TT_nldm_220122.lib.gz \
 	OA_$(vt)_TT_nldm_211120.lib.gz SIMPLE_$(vt)_TT_nldm_211120.lib.gz SEQ_$(vt)_TT_nldm_220123.lib,\
@@ -125,9 +134,11 @@ TOP_TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120
 	$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 	$(LANE_BUILD)/views/fme_lane_typical.lib
 top-views: $(foreach corner,slow typical fast,$(TOP_BUILD)/views/fme_top_$(corner).lib)
-$(TOP_BUILD)/views/fme_top_%.lib: $(TOP_RESULTS)/$(TOP_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl
+$(TOP_BUILD)/views/fme_top_%.lib: $(TOP_RESULTS)/$(TOP_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+		$$(call view_spef,fme_top,$(TOP_VIEW_STAGE),$$*)
 	$(TOP_LAYOUT) $(TOP_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-		VIEW_CORNER=$* VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=$(TOP_BUILD)/views "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" > /dev/null
+		VIEW_CORNER=$* VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=$(TOP_BUILD)/views "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
+		VIEW_SPEF=$(call view_spef,fme_top,$(TOP_VIEW_STAGE),$*) > /dev/null
 
 # PICTURES
 # The routed layout as a PNG, drawn by OpenROAD from the final DEF.
