@@ -213,6 +213,7 @@ CHECK_TOP_MODELS ?= $(CHECK_TOP_VIEWS)
 CHECK_MODEL_TOP_NETLIST ?= $(CHECK_TOP_VIEWS)/fme_top.v
 CHECK_MODEL_TOP_SPEF ?= $(CHECK_TOP_VIEWS)/fme_top.spef
 CHECK_MODEL_TOLERANCE ?= 5
+CHECK_MODEL_SCAN_TOLERANCE ?= 10
 CHECK_MODEL := $(CHECK_DIR)/timing_model
 
 # $(call model_session,CORNER)
@@ -224,6 +225,7 @@ model_session = CHECK_MODEL_SOURCE=views CHECK_FIGURES=$(CHECK_MODEL)/views_$(1)
 
 # $(call model_compare,CORNER)
 model_compare = $(PYTHON) $(CHECK_SCRIPTS)/timing_model.py --corner $(1) --tolerance $(CHECK_MODEL_TOLERANCE) \
+	--scan-tolerance $(CHECK_MODEL_SCAN_TOLERANCE) \
 	--model $(CHECK_TOP_MODELS)/fme_top_$(1).lib --lane-model $(CHECK_LANE_VIEWS)/fme_lane_$(1).lib \
 	--views $(CHECK_MODEL)/views_$(1).txt --flat $(CHECK_MODEL)/flat_$(1).txt > $(CHECK_MODEL)/compare_$(1).log 2>&1
 

@@ -356,9 +356,15 @@ def main():
     parser.add_argument("--flat", required=True, help="figures of the top with the lanes' netlists")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--tolerance", type=float, default=5.0, help="largest difference in ps, either way")
+    parser.add_argument("--scan-tolerance", type=float, default=None,
+                        help="largest difference in ps on the scan ports, which carry data in shift mode only")
     arguments = parser.parse_args()
     corner = arguments.corner
     check = f"timing model {corner}"
+    scan_tolerance = arguments.tolerance if arguments.scan_tolerance is None else arguments.scan_tolerance
+
+    def limit(key):
+        return scan_tolerance if group_of(key[1]) == "scan" else arguments.tolerance
 
     try:
         for path in (arguments.model, arguments.lane_model, arguments.views, arguments.flat):
@@ -400,7 +406,7 @@ def main():
         difference, model, figure, point = entry
         print(f"{check}: {name}, {group}: largest model - flat {difference:+.2f} ps at {describe(key)} "
               f"(model {model:.2f}, flat {figure:.2f} ps, {point})")
-    over = sorted((key for key, entry in differences.items() if abs(entry[0]) > arguments.tolerance),
+    over = sorted((key for key, entry in differences.items() if abs(entry[0]) > limit(key)),
                   key=lambda key: -abs(differences[key][0]))
     for key in over:
         misses.append(f"{figure_name(key)} {describe(key)}: model - flat {differences[key][0]:+.2f} ps")
@@ -419,13 +425,18 @@ def main():
         print(f"miss: {check}: {miss}")
     if misses:
         groups = [f"{name} {group} {describe(key).split()[0]} {entry[0]:+.1f}"
-                  for (name, group), (key, entry) in sorted(worst.items()) if abs(entry[0]) > arguments.tolerance]
-        print(f"FAIL {check}: {len(misses)} misses over {arguments.tolerance:.0f} ps or unmatched"
+                  for (name, group), (key, entry) in sorted(worst.items()) if abs(entry[0]) > limit(key)]
+        print(f"FAIL {check}: {len(misses)} misses over {arguments.tolerance:.0f} ps ({scan_tolerance:.0f} ps on scan ports) "
+              "or unmatched"
               + (f", over in {', '.join(groups)} ps" if groups else f", first {misses[0]}"))
         return 1
     largest_flat = max(differences.items(), key=lambda item: abs(item[1][0]))
-    print(f"PASS {check}: {len(differences)} arcs within {arguments.tolerance:.0f} ps of flat timing, largest "
-          f"{largest_flat[1][0]:+.2f} ps at {figure_name(largest_flat[0])} {describe(largest_flat[0])}")
+    functional = [item for item in differences.items() if group_of(item[0][1]) != "scan"]
+    largest_functional = max(functional, key=lambda item: abs(item[1][0]))
+    print(f"PASS {check}: {len(differences)} arcs within {arguments.tolerance:.0f} ps of flat timing "
+          f"({scan_tolerance:.0f} ps on scan ports), largest {largest_flat[1][0]:+.2f} ps at "
+          f"{figure_name(largest_flat[0])} {describe(largest_flat[0])}, on a functional port "
+          f"{largest_functional[1][0]:+.2f} ps at {figure_name(largest_functional[0])} {describe(largest_functional[0])}")
     return 0
 
 
