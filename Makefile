@@ -105,6 +105,7 @@ signoff-top: signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff: signoff-top
+	$(MAKE) -j1 top-views
 	$(MAKE) -k checks CHECK_SOURCE=signoff
 	$(MAKE) check-withdrawn handoff
 
