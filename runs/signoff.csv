@@ -18,17 +18,17 @@ fme_lane,wire_length_um,286673
 fme_top,bench_bursty_ctu_cycles,3057
 fme_top,bench_ctu_cycles,2481
 fme_top,bench_filter_width,8
-fme_top,cell_area_um2,3572.79
+fme_top,cell_area_um2,3625.07
 fme_top,core_area_um2,17384
 fme_top,ctu_cycles_at_width_16,1240.5
 fme_top,die_area_um2,99325.5
 fme_top,excepted_endpoints,676
 fme_top,exceptions,18
-fme_top,hold_slack_ns,0.013091
+fme_top,hold_slack_ns,0.0138
 fme_top,max_delays_ns,12.193
 fme_top,period_ns,0.943
-fme_top,power_mw,225.69
-fme_top,setup_slack_ns,0.042686
-fme_top,synth_cells,16874
+fme_top,power_mw,225.964
+fme_top,setup_slack_ns,0.070611
+fme_top,synth_cells,16808
 fme_top,timed_endpoints,25748
-fme_top,wire_length_um,383375
+fme_top,wire_length_um,385354
