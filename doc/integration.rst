@@ -40,42 +40,24 @@ The top's LEF, timing models, netlist and parasitics are written from the same r
 Timing model accuracy
 ---------------------
 
-The timing model is written by the layout tool from the routed top, with the lanes read as their timing views and the top's parasitics from the layout flow's own extraction.
-Its setup and hold arcs hold the SDC's derates and the clock latency at the capturing register, with the resets timed as ordinary recovery checks.
-Its clock-to-output and clock tree arcs carry no derate, so the timer that reads the model applies its own.
-The model holds no clock uncertainty and no input driver, and it is valid for the functional mode with ``scan_en`` treated as a free input.
+The timing models of both levels are written by the layout tool from the routed database, one corner a session, on the sign-off run's extraction of the same layout; the top's model reads the lanes as their timing views.
+The setup and hold arcs hold the SDC's derates and the clock latency at the capturing register, with the resets timed as ordinary recovery checks.
+The clock-to-output and clock tree arcs carry no derate, so the timer that reads the model applies its own.
+The models hold no clock uncertainty and no input driver, and they are valid for the functional mode with ``scan_en`` treated as a free input.
 The integrator's drivers, loads, derates and uncertainty come on top.
 
-The specification (section Timing model accuracy) allows 5 ps between the model and flat timing.
-``make check-timing-model CHECK_SOURCE=signoff``, run at commit 67a98a4 on the views and sign-off outputs of the layouts of commit aac37ea, fails that limit at both corners:
+The specification (section Timing model accuracy) allows 5 ps between the top's model and flat timing on the functional ports and 10 ps on the scan ports.
+``make check-timing-model CHECK_SOURCE=signoff`` on the views and sign-off outputs of the layouts of commit dd0cdd0 passes at both corners, over 1,910 arcs a corner:
 
-====== =========================================== =========================================== ==============
-corner largest difference, model minus flat        largest on a functional port                arcs over 5 ps
-====== =========================================== =========================================== ==============
-SS     +32.0 ps, ``scan_en`` setup                 -19.5 ps, ``src_data[27]`` setup            907 of 1,910
-FF     -20.7 ps, ``res_data[39]`` clock to output  -20.7 ps, ``res_data[39]`` clock to output  885 of 1,910
-====== =========================================== =========================================== ==============
+====== ============================================ ============================================
+corner largest difference on a functional port      largest difference on a scan port
+====== ============================================ ============================================
+SS     +0.45 ps, ``cmd_ready`` clock to output       +8.30 ps, ``scan_in[11]`` setup
+FF     +0.41 ps, ``res_data[59]`` clock to output    +4.97 ps, ``scan_in[1]`` setup
+====== ============================================ ============================================
 
-The model's hold on ``src_data[105]``, the port with the smallest flat margin (+7.9 ps at FF), is 7.9 ps lower than flat, so the model shows twice the margin there.
-Most of the difference comes from the parasitics. The views are written from the layout flow's extraction, and flat timing reads the sign-off's.
-With the sign-off's parasitics the views' configuration equals flat timing on every command, source, reference, result and reset arc, and up to 14 ps remain on the scan paths through the lanes.
-Until the views are written again and pass the check, integrators should time the engine's ports flat, from ``fme_top.v`` and the lanes' netlists with the sign-off's parasitics, or allow the figures above on top of the model.
-The run record Own checks, section Timing model, gives the figures by port group and the causes.
-
-The two LEF views are abstracts of the final layouts.
-Each holds the block's size, every signal pin with its layer and rectangle, an obstruction over the whole die on each routing layer that the level uses, and the supply pins VDD (USE POWER) and VSS (USE GROUND).
-The table gives the pin counts of the release build of commit aac37ea and the layers on which each abstract must have its supply pins.
-
-============ ====================== ==================== =====================
-view         signal pins            obstructions         supply pin layers
-============ ====================== ==================== =====================
-``fme_top``  478 on M4 and M5       M1 to M9             M8 and M9 straps
-``fme_lane`` 444 on M4              M1 to M5             M5 straps
-============ ====================== ==================== =====================
-
-The own check ``check-lef-abstract``, which ``make signoff`` runs, holds each abstract to its level's final DEF: the size to the die, each signal pin's layer, rectangle and direction to the DEF's pin, the obstructions to the wiring on each layer, and each supply rectangle to a special wire or pin shape of its net on that layer.
-In the release build of commit aac37ea the top's supply pins are on M9 alone, so the check fails there.
-The top's grid must make its pins on M8 as well, and a trial build with that setting passes (run record Own checks).
+The scan ports differ more because their paths run into the lanes, where the lanes' timing views stand for them; every functional port is registered in the top.
+The run records Own checks (section Timing model) and Hand-off views for release 1.0 give the figures by port group, and the earlier views, written on the layout tool's own extraction, which were up to 20 ps off.
 
 Memories
 --------
@@ -144,20 +126,20 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit aac37ea).
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit dd0cdd0).
 
 ================================================ ============ ============
 figure                                           SS           FF
 ================================================ ============ ============
-``core_clk`` arrival, mean over the engine flops 310.7 ps     206.4 ps
-``fabric_clk`` arrival, the same                 113.6 ps     68.4 ps
-input hold margin                                +17.4 ps     +7.9 ps
-input setup margin                               +90.6 ps     +235.9 ps
-output hold margin                               +69.4 ps     +38.0 ps
-output setup margin                              +153.4 ps    +296.8 ps
+``core_clk`` arrival, mean over the engine flops 303.6 ps     202.7 ps
+``fabric_clk`` arrival, the same                 125.3 ps     77.0 ps
+input hold margin                                +24.9 ps     +12.8 ps
+input setup margin                               +113.9 ps    +250.7 ps
+output hold margin                               +76.7 ps     +43.8 ps
+output setup margin                              +126.4 ps    +272.7 ps
 ================================================ ============ ============
 
-The input hold margin is the smallest figure, on the registered ``src_data`` inputs at FF and on ``cmd_data`` at SS.
+The input hold margin is the smallest figure, on the registered ``src_data`` inputs at FF and on ``scan_in`` at SS.
 A core tree that misses the balance point by more than that margin, early, breaks the engine's input hold.
 
 Power

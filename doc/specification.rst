@@ -716,9 +716,9 @@ Timing model accuracy
 The top's timing model (one Liberty view a corner, handed to chip integration) must agree with flat timing of both levels at SS and FF, on every setup and hold arc of an input, every clock-to-output arc of an output and the clock tree arcs of the clock ports.
 The model is read at the operating point it was written for, with zero input slew and 4 fF on each output.
 On the functional ports the limit is 5 ps either way.
-The smallest functional port margin of the engine is the input hold at FF in flat timing, +7.9 ps on the sign-off outputs of the layouts of commit aac37ea; a model error of up to 5 ps stays inside it, so an integrator who times the engine's ports with the model cannot pass a port path by more than the margin that flat timing leaves.
+The smallest functional port margin of the engine is the input hold at FF in flat timing, +12.8 ps on the sign-off outputs of the layouts of commit dd0cdd0 (+7.9 ps on those of commit aac37ea); a model error of up to 5 ps stays inside it, so an integrator who times the engine's ports with the model cannot pass a port path by more than the margin that flat timing leaves.
 On the scan ports (``scan_in``, ``scan_out`` and ``scan_en``) the limit is 10 ps either way.
-They carry data only in shift mode, where their smallest margin in flat timing is the ``scan_in`` hold, +11.5 ps at FF and +26.8 ps at SS (the layouts of commit 44a2d2a with the lane of commit aac37ea); the scan paths run through the lanes, whose timing views stand for them in the model.
+They carry data only in shift mode, where their smallest margin in flat timing is the ``scan_in`` hold, +15.0 ps at FF and +24.9 ps at SS on the same outputs of commit dd0cdd0; the scan paths run through the lanes, whose timing views stand for them in the model.
 
 Area
 ~~~~

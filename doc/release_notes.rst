@@ -1,0 +1,83 @@
+Bideford-FME release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the engine at a filter width of 8 samples a cycle, with the RTL frozen at
+commit 6f829e3, built and signed off from commit @RELEASE@. The release run and its
+figures are in the run record Release 1.0.
+
+Contents
+~~~~~~~~
+
+* ``fme_top``, one hard macro of 396.41 x 250.56 um: the command decoder, the reference
+  FIFO on ``fabric_clk``, the window store (two windows of 2 x 2 macros of 256x64), the
+  crossbar, the dispatcher, the cost merge and the result formatter, and four instances of
+  the lane.
+* ``fme_lane``, the lane partition of 162.11 x 119.07 um, hardened once and placed four
+  times: the plane store (4 macros of 256x64), the source store (1 macro of 128x64), the
+  interpolation array of 8 + 8 filters, the SATD tree, rate and cost, residual and
+  sequencer.
+* 28 SRAM macros in all, 24 of 256x64 and 4 of 128x64, and no 256x128 macro. The memory
+  list in the hand-off gives each with its bank, contents and the 256x128 bank it
+  replaces.
+* The hand-off views, written by ``make signoff`` into ``build/handoff`` with a manifest
+  of their checksums: the top's GDS, LEF, timing models at SS, TT and FF, netlist,
+  parasitics and constraints by mode; the partition abstract (the lane's LEF, timing
+  models at SS, TT and FF, final netlist, parasitics and GDS); and the memory list. The
+  integration notes give each view's level and use.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command judged both levels against the limits in ``signoff/`` with the
+release bars (``--release``), among them:
+
+=============================== ============================= =============================
+limit                           ``fme_lane``                  ``fme_top``
+=============================== ============================= =============================
+clock period, functional        ``core_clk`` 943 ps           ``core_clk`` 943 ps,
+                                                              ``fabric_clk`` 1,250 ps
+clock uncertainty, hold / setup 8 / 28 ps                     8 / 28 ps core, 8 / 38 ps
+                                                              fabric
+static IR drop                  0.7% of the supply            1.8% of the supply
+cells                           56,000                        34,000
+die area                        19,400 um2                    99,800 um2
+routing                         M1 to M5                      M1 to M7, supply on M8 and M9
+port budgets                    60% of the period outside     the specification's, by
+                                                              interface (400 to 560 ps)
+cycles, scaled to width 16      1,600 a block                 1,600 a CTU reference
+=============================== ============================= =============================
+
+The project's own checks hold the rest of the specification's targets (flat timing,
+insertion delay, scan shift, four-state reset, SLVT share, utilization, channel width,
+global route, the timing model and the LEF abstracts); the run record Own checks gives
+each.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* Width 16 is supported by the RTL but not built or signed off; its lane bench ran once,
+  outside CI.
+* The lane is 33,986 cells at synthesis, 6,000 over the plan's estimate of 28,000 (the
+  specification's Area section corrects the planned size to 33,991 at width 8).
+* The stored global routes have no overflow at the default placement seed, but the lane
+  gave 4 and 2 tracks on seeds 2 and 3 and the top 1 track on seed 3, and the lane's first
+  route, before the repairs at global route, ends 10 tracks over (run record Stored
+  global routes).
+* Thin hold margins: the lane's hold slack at FF is @LANE_HOLD@ in its own sign-off, and
+  the engine's input hold at the ports is @PORT_HOLD@ at FF in flat timing. A core clock
+  that reaches the engine earlier than the balance point by more than that breaks input
+  hold (integration notes, Ports and floorplan).
+* Six mutants survive the sign-off's mutant runs without a killing test; each is proved
+  to change no output (five by k-induction, one by the equivalence check), and three facts
+  behind those proofs are argued from the RTL and not proved (bench notes).
+* The top bench misses two lines and two branches of the top (``fme_dispatcher`` line 124,
+  ``fme_result_fmt`` lines 225 and 226), argued unreachable and not left out of the
+  coverage.
+* The SRAM timing views are typical-only, so the figures through the macros are
+  estimates.
+* The timing model's scan arcs differ from flat timing by up to @SCAN_MODEL@ (the lanes'
+  views stand for the scan paths inside the lanes); the functional arcs by up to
+  @FUNC_MODEL@ (specification, section Timing model accuracy).
