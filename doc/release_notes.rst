@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 is the engine at a filter width of 8 samples a cycle, with the RTL frozen at
-commit 6f829e3, built and signed off from commit @RELEASE@. The release run and its
+commit 6f829e3. The README names the commit it was built and signed off from; the release run and its
 figures are in the run record Release 1.0.
 
 Contents
@@ -45,7 +45,7 @@ static IR drop                  0.7% of the supply            1.8% of the supply
 cells                           56,000                        34,000
 die area                        19,400 um2                    99,800 um2
 routing                         M1 to M5                      M1 to M7, supply on M8 and M9
-port budgets                    60% of the period outside     the specification's, by
+port budgets                    the constraints' 60% outside  the specification's, by
                                                               interface (400 to 560 ps)
 cycles, scaled to width 16      1,600 a block                 1,600 a CTU reference
 =============================== ============================= =============================
@@ -66,8 +66,8 @@ Known limitations
   gave 4 and 2 tracks on seeds 2 and 3 and the top 1 track on seed 3, and the lane's first
   route, before the repairs at global route, ends 10 tracks over (run record Stored
   global routes).
-* Thin hold margins: the lane's hold slack at FF is @LANE_HOLD@ in its own sign-off, and
-  the engine's input hold at the ports is @PORT_HOLD@ at FF in flat timing. A core clock
+* Thin hold margins: the lane's hold slack at FF is +4.4 ps in its own sign-off, and
+  the engine's input hold at the ports is +12.8 ps at FF in flat timing. A core clock
   that reaches the engine earlier than the balance point by more than that breaks input
   hold (integration notes, Ports and floorplan).
 * Six mutants survive the sign-off's mutant runs without a killing test; each is proved
@@ -78,6 +78,6 @@ Known limitations
   coverage.
 * The SRAM timing views are typical-only, so the figures through the macros are
   estimates.
-* The timing model's scan arcs differ from flat timing by up to @SCAN_MODEL@ (the lanes'
+* The timing model's scan arcs differ from flat timing by up to 8.3 ps (the lanes'
   views stand for the scan paths inside the lanes); the functional arcs by up to
-  @FUNC_MODEL@ (specification, section Timing model accuracy).
+  0.5 ps (specification, section Timing model accuracy).
