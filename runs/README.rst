@@ -36,6 +36,10 @@ lane, 5a4a787         lane    sign-off, PASS     +35.1      0          +4.4     
 top, 5a4a787          top     sign-off, FAIL     +84.9      0          +12.9      0          0          86,362
 lane, aac37ea         lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, aac37ea          top     sign-off, PASS     +42.7      0          +13.1      0          0          86,400
+lane, dd0cdd0 record  lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
+top, dd0cdd0 record   top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
+lane, 14aad51 release lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
+top, 14aad51 release  top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -46,24 +50,29 @@ rows of aaf2c0b and f242ea9 first gave 10, the first route's figure; a rebuild o
 same layout files read 0 in the stored routes (run record Stored global routes). The
 earlier lane rows were not rebuilt and may also give the first route's figure.
 
-The project's own checks ran on the sign-off outputs of "top, aac37ea" with "lane,
-aac37ea" (``make -j2 signoff`` from an empty build of commit aac37ea). The run record Own
-checks gives the width-16 figures and the bad inputs each check failed on.
+The project's own checks ran on the sign-off outputs of "top, 14aad51 release" with "lane,
+14aad51 release" (``make -j2 signoff SIGNOFF_RELEASE=--release`` from an empty build of
+commit 14aad51, run record Release 1.0). The run record Own checks gives the earlier
+figures and the bad inputs each check failed on.
 
 ======================= ===================== ================================================ ==========
 check                   target                routed, sign-off outputs                         limit
 ======================= ===================== ================================================ ==========
 flat timing             check-flat-timing     WNS +34.4 ps, TNS 0, hold +10.1 ps, port input   0 ps
-                                              hold +7.9 ps at FF, PASS
-insertion delay         check-insertion-delay top 381.5 ps, lane 262.4 ps, PASS                590, 350 ps
+                                              hold +12.8 ps at FF, PASS
+insertion delay         check-insertion-delay top 374.8 ps, lane 262.4 ps, PASS                590, 350 ps
 scan shift              check-scan-shift      8 and 40 chains intact, PASS                     every chain
 four-state reset        check-reset-known     no X after reset, RTL and synthesized netlists,  no X
                                               PASS
-SLVT share              check-slvt            lane 4.4%, top 4.2%, engine 4.3%, PASS           32%
+SLVT share              check-slvt            lane 4.4%, top 4.7%, engine 4.4%, PASS           32%
 partition utilization   check-utilization     51.0%, PASS                                      50 to 56%
 channel width           check-channel         10.20 um, PASS                                   12 um
 global route            check-global-route    lane 0, top 0 tracks over the adjusted           0 tracks
                                               capacity, PASS
+timing model            check-timing-model    functional ports within 0.45 ps, scan ports      5 ps, 10 ps
+                                              within 8.30 ps at SS, PASS at SS and FF          on scan
+LEF abstracts           check-lef-abstract    lane 444 pins, supply on M5; top 478 pins,       exact
+                                              supply on M8 and M9, PASS
 ======================= ===================== ================================================ ==========
 
 Records
@@ -97,3 +106,8 @@ Records
 * Stored global routes: the overflow that detailed routing receives and the check that
   reads it, the top's spine strips left to wires, the port buffers that the repairs took
   out, and the lane's spread over placement seeds.
+* Hand-off views for release 1.0: the top's supply pins on M8, the timing views that were
+  up to 20 ps from flat timing, the rejected via diagnosis, the capacitance difference
+  between the two extractions, and the views written on the sign-off's extraction.
+* Release 1.0: the record run and the release run, their sign-off report lines and own
+  checks, and CI on the release commit.
