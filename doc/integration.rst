@@ -37,6 +37,23 @@ view                                  level     content and use
 The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
+LEF abstracts
+-------------
+
+The two LEF views are abstracts of the final layouts.
+Each holds the block's size, every signal pin with its layer and rectangle, an obstruction over the whole die on each routing layer that the level uses, and the supply pins VDD (USE POWER) and VSS (USE GROUND).
+The table gives the pin counts of the release build of commit 14aad51 and the layers of each abstract's supply pins.
+
+============ ====================== ==================== =====================
+view         signal pins            obstructions         supply pin layers
+============ ====================== ==================== =====================
+``fme_top``  478 on M4 and M5       M1 to M9             M8 and M9 straps
+``fme_lane`` 444 on M4              M1 to M5             M5 straps
+============ ====================== ==================== =====================
+
+The own check ``check-lef-abstract``, which ``make signoff`` runs, holds each abstract to its level's final DEF: the size to the die, each signal pin's layer, rectangle and direction to the DEF's pin, the obstructions to the wiring on each layer, and each supply rectangle to a special wire or pin shape of its net on that layer.
+It passes on the release build; on the build of commit aac37ea, whose top made its supply pins on M9 alone, it failed for M8 (run record Own checks, section LEF abstracts).
+
 Timing model accuracy
 ---------------------
 
