@@ -6,6 +6,7 @@ Each finding below comes with the case that fails.
 Rows 1 to 16 were fixed in the plan before the RTL was started, and rows 17 to 21 are further cases that the specification and the reference model settle.
 Rows 22 to 33 come from a second review, of the specification, done the same way, and each is settled in the specification and, where it changes the expected results, in the model and the cases.
 Rows 34 to 41 come from a review of the change to a filter width of 8, made the same way on the changed specification before the RTL was changed.
+Rows 43 to 49 come from a review of the release 1.1 change (error reasons) and of its ECO plan, made the same way before any patch was written, with each cause alone and two at once, each reset in mid-job and the first job after each reset worked through the RTL.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -229,3 +230,38 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - lesser
      - The notes now give the second edge. The top's dispatcher offers no word in the cycle after a reset edge, which the formal proof of its hold of word 1 covers.
      - formal proof ``dispatcher_hold`` (``make mutant-formal``)
+   * - 43
+     - The ECO plan said that no port net is touched, but the cone of ``current_reason`` reaches ``res_ready`` through the formatter's emit logic, and a new scan flop's enable would have been joined to the ``scan_en`` port net, both ahead of their port buffers.
+     - medium
+     - A cone input on a port joins the net that the port buffer drives, and a new flop takes the scan enable net of the flop that it sits ahead of. The ECO script stops if a port net gains or loses a pin.
+     - ECO stage log, sign-off ``electrical`` (port buffers) and port budgets on ``fme_top_eco``
+   * - 44
+     - The nets-rerouted target rested on the 430 cells of the cones, while the cells-added target allows 800, and it left out the 1.0 nets that gain a pin (about 220), so an ECO inside its cell target could miss its net target.
+     - low
+     - Both targets come from the same cell count, and the net target counts the 220 nets (5,000).
+     - ECO sign-off ``goals``
+   * - 45
+     - Cause 6 was defined by the window transfer to the lanes, which starts at least three cycles after the dispatcher takes a job. A fabric reset seen one cycle after a dispatch leaves that job with good results, while the text gave it error words.
+     - low
+     - The cause, the Resets section and the interface notes now say "before the dispatcher took the job". The text was wrong in release 1.0 as well, and the RTL is unchanged.
+     - ``top test=fabric_reset`` on the patched bench, resets swept over the cycles after a dispatch
+   * - 46
+     - A job rejected by the decoder whose window ends within the synchronizer's two or three cycles of a fabric reset alone can be rejected before or after the core side sees the reset, so its code is its own or 6, and the plan did not say which a bench accepts.
+     - low
+     - The specification gives both outcomes and states that code 6 means exactly that the job took no window. The bench accepts either for such a job, and checks that the windows of the re-sent jobs line up.
+     - patched bench, fabric reset around a rejected job's window end
+   * - 47
+     - Placing each new cell at the centre of the pins that it connects to is undefined for the inner gates of a copied cone, which connect only to other new gates.
+     - low
+     - Placement goes from the boundary inward, a round at a time, until every new cell is placed.
+     - ECO stage log (placement rounds, legalization displacement)
+   * - 48
+     - The plan left out the supply connection of new cells and antenna repair after the incremental route.
+     - low
+     - Supplies are connected after legalization, and antennas are checked and repaired after detailed routing.
+     - sign-off ``grid``, ``antenna`` and ``lvs`` on ``fme_top_eco``
+   * - 49
+     - The new registers had no reset value in the plan.
+     - low
+     - Every new register resets to 0. Each is written before it is read, so no stale code can reach an error word.
+     - four-state reset check on the ECO netlist, patched bench's first job after each reset

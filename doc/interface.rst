@@ -81,6 +81,21 @@ The engine returns one word per PU, PUs in index order and jobs in command order
 ``res_valid`` stays high with ``res_data`` unchanged until ``res_ready`` takes the word.
 ``res_ready`` may stay low for any time. The engine then stops, and no word is lost or reordered.
 
+A good result holds the vector, the cost, the PU index and the reference tag. An error word has bit 63 set, the PU index and the tag, and zero in the vector and cost fields, apart from its reason code in bits 35:32 from release 1.1 on.
+
+==== =========================================== ====================================
+code cause                                       job takes its window
+==== =========================================== ====================================
+1    reserved mode                               yes
+2    integer vector with bit 0 or 1 set          yes
+3    footprint outside the window                yes
+4    MVD outside -32,768 to 32,767               yes
+5    window not 400 beats ending in ``ref_tlast`` yes, the bad window
+6    fabric reset alone                          no
+==== =========================================== ====================================
+
+The code is the job's, the same in all its error words. With several causes, 6 comes first, then 1, then the first PU in index order with a cause (the lowest of 2, 3 and 4 in that PU), and 5 last. A job that the decoder rejects, and whose window ends within a few cycles of a fabric reset alone, may carry its own code or 6. Code 6 always means that the job took no window. Release 1.0 sends zero in bits 35:32 of every error word.
+
 Scan
 ~~~~
 
@@ -195,9 +210,9 @@ command while busy                                The decoder takes commands whi
 command, source and window of one job             Their order is free, but the source of a job is taken only after its command has been accepted and the job dispatched. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must send each stream without waiting for another, or they deadlock.
 block job words while the lane is busy            ``blk_ready`` is low, and the dispatcher holds the words.
 pick in the cycle of a later candidate            The pick comes after index 8 and before the quarter-pel phase, so it meets no other candidate of its job.
-rejected job between good jobs                    Its window and 256 source beats are consumed in their places, and its error words leave between the results of its neighbours.
+rejected job between good jobs                    Its window and 256 source beats are consumed in their places, and its error words leave between the results of its neighbours, each with the job's reason code (release 1.1).
 core reset during a transfer                      Every transfer on every port is void from the cycle of assertion. Every ready output is low from the first edge at which its domain sees the reset, the engine takes nothing until the reset is released, and the host follows the specification's Host restart rule section.
-fabric reset alone during traffic                 Reference beats from the cycle of assertion are void and ``ref_tready`` is low until both domains have released. The command, source and result ports carry on. Windows not being read are discarded, windows still owed are cancelled, and every job whose first command word was taken before the core side saw the reset and whose window transfer has not started ends with error words, taking its source beats and no window (the specification's Resets section).
+fabric reset alone during traffic                 Reference beats from the cycle of assertion are void and ``ref_tready`` is low until both domains have released. The command, source and result ports carry on. Windows not being read are discarded, windows still owed are cancelled, and every job whose first command word was taken before the core side saw the reset and that the dispatcher has not yet taken ends with error words, taking its source beats and no window (the specification's Resets section). In release 1.1 those words carry code 6, a job that the decoder rejects included if it was still waiting for its window.
 transfer in the first cycle after reset           Taken in the first cycle in which the ready output is high again. ``cmd_ready``, ``src_ready`` and ``blk_ready`` rise when the core domain leaves reset, and ``ref_tready`` when both domains have.
 ================================================= =====================================================================================
 

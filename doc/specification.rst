@@ -170,14 +170,33 @@ whole    0              -4 to +4         -4 to +4
 Every legal footprint has ``c0`` and ``r0`` from 0 to 40.
 The displacement is computed with at least 17 bits, because a vector and a window vector near opposite ends of their ranges differ by more than 16 bits can hold.
 
-A job ends with error words, the error flag set in each of its result words, when:
+A job ends with error words, the error flag set in each of its result words, for one of the causes below.
+From release 1.1 each error word also carries the cause's reason code (Result word). Release 1.0 sends no code.
 
-* its mode is reserved
-* a PU's integer vector has a component with bit 0 or bit 1 set
-* a PU's footprint leaves the window
-* a PU's integer vector has an MVD outside -32,768 to 32,767
-* its window is not exactly 400 beats ending in ``ref_tlast``
-* a fabric reset alone reaches the core side after the job's first command word was taken and before its window transfer to the lanes started (see Resets)
+==== ================================================================================================================
+code cause
+==== ================================================================================================================
+1    its mode is reserved
+2    a PU's integer vector has a component with bit 0 or bit 1 set
+3    a PU's footprint leaves the window
+4    a PU's integer vector has an MVD outside -32,768 to 32,767
+5    its window is not exactly 400 beats ending in ``ref_tlast``
+6    a fabric reset alone reaches the core side after the job's first command word was taken and before the dispatcher took the job (see Resets)
+==== ================================================================================================================
+
+The code belongs to the job, and every error word of the job carries the same code.
+A job with several causes gets one code by these rules, in order:
+
+#. code 6 if the job lost its window to a fabric reset, whatever its other causes, because such a job took no window and the host must send it again
+#. code 1 for a reserved mode
+#. otherwise the first PU in index order that has a cause gives the code, and within that PU the lowest of codes 2, 3 and 4
+#. code 5 if the job has no other cause and its window is bad
+
+A job's code is fixed when the dispatcher rejects it, which happens in job order.
+A job that the decoder rejects waits for its window before it is rejected, so if the core side sees a fabric reset alone in that time, the job loses the window and ends with code 6.
+Near the reset this depends on the cycle in which the synchronizer passes it on, so a rejected job whose window ends within a few cycles of the reset may carry its own code, with its window taken, or code 6, with none.
+In every case code 6 means exactly that the job took no window.
+Code 0 is never sent with the error flag set.
 
 The decoder rejects a job for the first four reasons.
 A rejected job still consumes its window and its 256 source beats, and its error words leave in job order.
@@ -212,17 +231,20 @@ Result word
 
 One word per PU, PUs in index order, jobs in command order.
 
-======= =================================================
-bits    field
-======= =================================================
-15:0    vector x, quarter samples (zero on error)
-31:16   vector y (zero on error)
-55:32   cost (zero on error)
-57:56   PU index
-61:58   reference tag
-62      zero
-63      error
-======= =================================================
+======= ================================================= =================================================
+bits    good result                                       error word
+======= ================================================= =================================================
+15:0    vector x, quarter samples                         zero
+31:16   vector y                                          zero
+35:32   cost, bits 3:0                                    reason code (1.1), zero (1.0)
+55:36   cost, bits 23:4                                   zero
+57:56   PU index                                          PU index
+61:58   reference tag                                     reference tag
+62      zero                                              zero
+63      zero                                              one
+======= ================================================= =================================================
+
+The good result is the same in both releases, bit for bit, and a host that reads only bit 63 of an error word sees no change.
 
 Streams
 ~~~~~~~
@@ -566,9 +588,9 @@ When the core side sees a fabric reset alone:
 
 * it discards every window that is not being read by a job, complete or partly written, whether or not a job has claimed it
 * it cancels every window still owed, including the window of a rejected job whose error words have already left
-* every job whose first command word was taken before that point, and whose window transfer to the lanes has not started, ends with error words in job order
+* every job whose first command word was taken before that point, and that the dispatcher has not yet taken (dispatched or rejected), ends with error words in job order
 * those jobs still take their 256 source beats, and take no window
-* jobs whose window transfer has started finish normally
+* jobs that the dispatcher has dispatched finish normally, even if their window transfer to the lanes starts a few cycles later
 
 A job whose packet was in progress is accepted, as always, when its last command word is taken, and it ends with error words like the others.
 Jobs whose first command word is taken later are bound to the windows that follow the next ``ref_tlast``.
@@ -617,6 +639,7 @@ After a fabric reset alone the host must, in this order:
 #. re-send, in job order, every job that ended with error words (command, source and window), and then continue with new jobs and their windows
 
 A job that the decoder rejected is rejected again when it is re-sent, and it consumes the window sent with it.
+From release 1.1 the jobs that must be re-sent are exactly those whose error words carry code 6, since only they took no window. A host may still re-send every job that ended with error words, as release 1.0 requires.
 
 Sizes and margins
 -----------------
@@ -775,6 +798,10 @@ The order follows the data flow: the reference stream enters at the north edge n
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
 * The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
 
+Release 1.0 carries no spare cells, so a functional change to its top is a placed ECO, in which new cells are placed in free sites and the fill around them is redone.
+A metal-only change would need spare gates and scan flops placed in the hub when the layout is built, with their inputs tied, enough of each kind for the change (for release 1.1 about 500 gates and 21 flops next to the decoder and the formatter).
+Such a change then rewires the spares on the routing layers alone and keeps every cell, fill cell and M1 shape where it is.
+
 .. image:: fme_lane.png
    :alt: Routed fme_lane, cells shaded by unit, plane macros at the east end
 
@@ -842,3 +869,58 @@ RTL freeze
 The RTL of both levels is frozen at commit 6f829e3, the lane at ``FILTER_WIDTH`` = 8.
 The freeze at commit 6b19d82 (width 16, signed off on the layouts of commit a9220a8) was reopened to set the filter width from the cell count, and the change was reviewed before it was made (Bideford-FME design review, rows 34 to 41).
 A later change to the RTL or to a test is made as an ECO, with its own sign-off configuration and the frozen design left as it is.
+
+Release 1.1: error reasons
+--------------------------
+
+Release 1.1 puts the reason code of Window and range rules into every error word.
+It changes the top only. The lanes never see a rejected job, so ``fme_lane``, its layout and its views are those of release 1.0.
+
+Logic
+~~~~~
+
+==================================== ====== =========================================================================================
+register                             bits   use
+==================================== ====== =========================================================================================
+``u_cmd_decoder.reason[e]``          2 x 3  code of queue entry ``e``, 1 on a reserved header and 0 on another, then set by the first PU word with a cause while still 0; reset 0
+``u_result_fmt.queue_reason[i]``     4 x 3  code of job queue entry ``i``, written with its error flag; reset 0
+``u_result_fmt.current_reason``      3      code of the job whose words are being sent; reset 0
+``u_result_fmt.res_data[34:32]``     3      existing output register bits, which take ``current_reason`` in an error word; reset 0
+==================================== ====== =========================================================================================
+
+The dispatcher forms the job's code as it rejects the job: 6 if the job lost its window, the decoder's code if the decoder found a cause, and 5 otherwise.
+This adds 21 registers and changes the next-state function of three. Every other register keeps its function.
+
+ECO plan
+~~~~~~~~
+
+The RTL, constraints and layout scripts of release 1.0 stay as they are, so that ``make`` still builds its database.
+The change is a set of patches in ``eco/`` (RTL, model and benches), which ``make`` applies to copies under ``build/eco``.
+The ECO stage then works on the routed top of release 1.0:
+
+#. The patched RTL is synthesized with the release's synthesis script and the lane's views.
+#. The changed registers are the new ones and those whose fan-in reaches a new one. Their fan-in cones, back to registers, ports and macro pins, are taken from that netlist.
+#. The ECO script reads the routed top and the sign-off run's parasitics, removes the fill, and adds the cones' cells and flops. A cone's inputs join the database nets of the same registers and macro pins. An input port is joined behind its port buffer, on the net that the buffer drives. Each changed register takes its new data input, and gates left without a load are removed.
+#. Each new flop becomes a scan flop and joins the ``core_clk`` chain just ahead of the nearest release 1.0 scan flop of its clock, so the chains keep their ports and grow by the flops added. It takes its clock and its scan enable from the leaf nets of that flop. No clock buffer is added or moved.
+#. New cells are placed from the boundary inward: each round puts every new cell that connects to a placed cell at the centre of those pins, until all are placed. They are legalized with every other cell locked, and their supply pins are connected. Timing and design repair may size new cells and add buffers. Release 1.0's cells are marked dont_touch, so none is moved or resized.
+#. The nets whose pins changed are routed incrementally, antennas are repaired where the check finds any, fill is put back, and the final database, DEF, GDS and netlist are written. The script stops if a port net gains or loses a pin.
+
+The new cells use the synthesis and repair cell lists of release 1.0, so the SLVT rule holds, and no port net is touched, so every port keeps its buffer.
+
+``signoff/fme_top_eco.toml`` includes the top's limits and names the patched design. Its ``[frozen]`` table starts from the routed top of release 1.0, as the DEF that the release's database writes, and keeps the ports, the pins and their order, the outline, the placement, the clock tree and the M8 and M9 power layers. Gates removed by the sweep and fill cells removed under new cells are listed under ``except`` with that reason, and so are the added flops for the clock tree.
+
+Targets
+~~~~~~~
+
+The targets come from the fan-in cones of the registers that the new ones copy, in the synthesized top of release 1.0 (commit 14aad51): 210 cells for the decoder's two error flags, 129 for the formatter's job queue, 43 for ``current_error`` and 16 for each of ``res_data[34:32]``.
+The cones' inputs are about 220 nets of release 1.0 that gain a pin: the decoder's word and window registers (96), other decoder, dispatcher and formatter state (about 80), 21 scan nets and up to 21 clock leaf nets.
+
+============== ======= ==================================================================================================
+figure         goal    derivation
+============== ======= ==================================================================================================
+cells added    800     the cones above (about 430 cells) with the 21 flops, the decoder's priority of codes, and up to a third more for repair buffers and sizing
+cells removed  60      at most the three output bits' own gates, of the 48 in their cones, with margin
+cells resized  0       release 1.0's cells are dont_touch
+cells moved    0       release 1.0's cells are locked
+nets rerouted  5,000   one net for each cell added (800) and the 220 nets of release 1.0 that gain a pin, and the neighbours that the detailed router moves, at most four for each
+============== ======= ==================================================================================================
