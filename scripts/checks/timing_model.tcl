@@ -2,18 +2,13 @@ set check "timing model"
 source [file dirname [info script]]/inputs.tcl
 
 # CONDITIONS OF THE VIEWS
-# The views are written from the functional SDC with FME_NO_PORT_DRIVERS set, with
-# FME_SCAN_EN_FREE as the layout flow sets it, and with propagated clocks.
+# The views are written from the functional SDC with FME_NO_PORT_DRIVERS set, so that
+# both levels' SDCs leave out the input drivers, with FME_SCAN_EN_FREE as the layout flow
+# sets it, and with propagated clocks.
 set ::env(FME_NO_PORT_DRIVERS) 1
 set ::env(FME_SCAN_EN_FREE) 1
 set source [require_env $check CHECK_MODEL_SOURCE]
 set figures [require_env $check CHECK_FIGURES]
-
-# The top's SDC sets its input drivers whatever FME_NO_PORT_DRIVERS says, and the model
-# writer leaves them out all the same (its tables at zero input slew equal timing without
-# them). set_driving_cell is therefore skipped while the SDC is read.
-rename set_driving_cell sdc_driving_cell
-proc set_driving_cell {args} {}
 
 # DESIGN
 # views: the top's netlist and parasitics with the lane's timing view, as the model was
