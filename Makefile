@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := help
 
 include model.mk
+include eco.mk
 include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
@@ -10,7 +11,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 CI_OUT ?= build/ci
 
-.PHONY: help cases-check function-lane function-top early-lane early-top ci
+.PHONY: help cases-check function-lane function-top function-top-eco early-lane early-top early-top-eco ci
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -33,6 +34,10 @@ function-lane:
 function-top:
 	$(SIGNOFF) run signoff/fme_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
 
+# Release 1.1: the patched RTL with the patched bench and the patched model's cases.
+function-top-eco: eco-cases
+	$(SIGNOFF) run signoff/fme_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_eco
+
 # EARLY SIGN-OFF
 # The lane is judged on its placed DEF, the top on its netlist synthesized against the
 # lane's placed views.
@@ -44,51 +49,74 @@ early-top:
 	$(MAKE) lane-views top-synth LANE_VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/fme_top.toml --early $(TOP_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top
 
+early-top-eco: early-top
+	$(MAKE) eco-synth LANE_VIEW_STAGE=3_place
+	$(SIGNOFF) run signoff/fme_top_eco.toml --early $(ECO_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top_eco
+
 # CI
-ci: cases-check function-lane function-top bench-latency flow-ci early-lane early-top check-withdrawn
+ci: cases-check function-lane function-top function-top-eco bench-latency flow-ci early-lane early-top early-top-eco \
+	check-withdrawn
 
 # HAND-OFF
 # The views that chip integration takes, from the signed-off databases: the top's
 # layout, abstract, timing models, netlist and parasitics with its constraints, the
 # partition abstract (the lane's LEF, timing models, final netlist, parasitics and
 # layout), the memory list, and a manifest with every view's checksum, the commit and
-# each level's sign-off run.
+# each level's sign-off run. build/handoff holds release 1.1, whose top is the ECO
+# layout, and build/handoff_1_0 the release 1.0 set of the same build. The lane's views
+# of 1.1 must be those of 1.0, byte for byte.
 HANDOFF ?= build/handoff
-HANDOFF_SOURCES = fme_top.gds=build/flow/top/results/asap7/fme_top/base/6_final.gds \
-	fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
+HANDOFF_1_0 ?= build/handoff_1_0
+RELEASE_1_0 ?= 14aad51
+LANE_HANDOFF_SOURCES = fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
 	fme_lane.lef=build/flow/lane/views/fme_lane.lef \
 	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=build/flow/lane/views/fme_lane_$(corner).lib) \
 	$(foreach mode,func shift,fme_top_$(mode).sdc=flow/constraints/fme_top_$(mode).sdc)
 
-.PHONY: handoff
-handoff: top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/fme_top.gds
-	cp $(TOP_BUILD)/views/fme_top.lef $(TOP_BUILD)/views/fme_top.v $(TOP_BUILD)/views/fme_top.spef \
-		$(TOP_BUILD)/views/fme_top_*.lib $(HANDOFF)/
-	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
+# $(call handoff_set,FOLDER,TOP RESULTS,TOP VIEWS)
+handoff_set = rm -rf $(1) && mkdir -p $(1) && \
+	cp $(2)/6_final.gds $(1)/fme_top.gds && \
+	cp $(3)/fme_top.lef $(3)/fme_top.v $(3)/fme_top.spef $(3)/fme_top_*.lib $(1)/ && \
+	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(1)/ && \
 	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
-		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF)/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
-	$(PYTHON) scripts/memory_list.py --top-netlist $(TOP_BUILD)/views/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
-		--top-def $(TOP_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+		$(LANE_BUILD)/views/fme_lane_*.lib $(1)/ && \
+	cp $(LANE_RESULTS)/6_final.gds $(1)/fme_lane.gds && \
+	$(PYTHON) scripts/memory_list.py --top-netlist $(3)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
+		--top-def $(2)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
 		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-		--out $(HANDOFF)/memories.csv
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --root . \
+		--out $(1)/memories.csv
+
+.PHONY: handoff handoff-1.0
+handoff-1.0: top-views
+	$(call handoff_set,$(HANDOFF_1_0),$(TOP_RESULTS),$(TOP_BUILD)/views)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_0) --root . --release "1.0=this build" \
 		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
-		$(addprefix --source ,$(HANDOFF_SOURCES))
+		--source fme_top.gds=build/flow/top/results/asap7/fme_top/base/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
+
+handoff: handoff-1.0 eco-views
+	$(call handoff_set,$(HANDOFF),$(ECO_RESULTS),$(ECO_VIEWS))
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --root . \
+		--release "1.1=this build, the top as an ECO on the release 1.0 top" \
+		--release "1.0=commit $(RELEASE_1_0), whose top layout the ECO starts from and whose lane views are kept" \
+		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
+		--same-as $(HANDOFF_1_0) --same fme_lane.lef --same fme_lane.v --same fme_lane.spef --same fme_lane.gds \
+		$(foreach corner,slow typical fast,--same fme_lane_$(corner).lib) \
+		--source fme_top.gds=build/flow/top/results/asap7/fme_top/eco/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
 # checks and the hand-off views. The lane's views are written on the lane's sign-off
 # extraction, so the top's layout starts once the lane's sign-off run has ended, and the
-# top's views likewise follow the top's sign-off run.
+# top's views likewise follow the top's sign-off run. Release 1.1's ECO stage then starts
+# from the signed-off top and its extraction, and its own checks read the ECO top with
+# the same lane.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
-# SIGNOFF_RELEASE=--release applies the release bars at both levels. The sign-off
+# SIGNOFF_RELEASE=--release applies the release bars at every level. The sign-off
 # command takes the two in separate runs only: a release compares its figures with the
 # committed record.
-.PHONY: signoff signoff-lane-build signoff-lane signoff-lane-views signoff-top-build signoff-top
+ECO_CHECKS_BUILD ?= $(abspath build/checks/eco)
+.PHONY: signoff signoff-lane-build signoff-lane signoff-lane-views signoff-top-build signoff-top \
+	signoff-eco-build signoff-eco checks-eco
 signoff-lane-build:
 	$(MAKE) -j1 lane-final
 
@@ -104,9 +132,21 @@ signoff-top-build: signoff-lane-views
 signoff-top: signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
-signoff: signoff-top
-	$(MAKE) -j1 top-views
+signoff-eco-build: signoff-top
+	$(MAKE) -j1 eco-final
+
+signoff-eco: signoff-eco-build
+	$(SIGNOFF) run signoff/fme_top_eco.toml --out $(SIGNOFF_OUT)/fme_top_eco $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+
+checks-eco:
+	$(MAKE) -k checks CHECK_SOURCE=signoff CHECK_TOP_SIGNOFF=fme_top_eco CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+		CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_VIEW_LEF=$(ECO_VIEWS)/fme_top.lef \
+		CHECK_TOP_SYNTH=$(abspath $(SIGNOFF_OUT))/fme_top_eco/layout/final.v
+
+signoff: signoff-eco
+	$(MAKE) -j1 top-views eco-views
 	$(MAKE) -k checks CHECK_SOURCE=signoff
+	$(MAKE) checks-eco
 	$(MAKE) check-withdrawn handoff
 
 # README PICTURE

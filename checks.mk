@@ -32,14 +32,19 @@ CHECK_LANE_LIB ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane_slow.lib
 CHECK_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff
 CHECK_SPEF_CORNERS ?= slow=SS fast=FF
 
+# CHECK_TOP_SIGNOFF names the sign-off run of the top, fme_top_eco for release 1.1.
+CHECK_TOP_SIGNOFF ?= fme_top
+CHECK_TOP_DESIGN ?= $(CHECK_TOP_SIGNOFF)
+
 ifeq ($(CHECK_SOURCE),signoff)
 CHECK_DIR := $(CHECKS_BUILD)/signoff
 CHECK_LANE_LEF ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane.lef
 CHECK_LANE_DEF ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.def
-CHECK_TOP_DEF ?= $(CHECK_SIGNOFF_OUT)/fme_top/layout/final.def
+CHECK_TOP_DEF ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/layout/final.def
 CHECK_LANE_NETLIST ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.v
-CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_OUT)/fme_top/layout/final.v
-check_spef = $(CHECK_SIGNOFF_OUT)/$(1)/parasitics/$(patsubst $(2)=%,%,$(filter $(2)=%,$(CHECK_SPEF_CORNERS))).spef
+CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/layout/final.v
+check_run = $(if $(filter fme_top,$(1)),$(CHECK_TOP_SIGNOFF),$(1))
+check_spef = $(CHECK_SIGNOFF_OUT)/$(call check_run,$(1))/parasitics/$(patsubst $(2)=%,%,$(filter $(2)=%,$(CHECK_SPEF_CORNERS))).spef
 CHECK_CLOCK_TREE ?= 1
 CHECK_ORIGIN := final netlists and extracted parasitics of the sign-off run
 CHECK_NETLIST_ORIGIN := final netlists of the sign-off run

@@ -1,0 +1,123 @@
+include = "signoff/fme_top.limits.toml"
+name = "fme_top_eco"
+design = "designs/fme_top_eco.json"
+
+# Release 1.1: the release 1.0 top with a reason code in every error word, made as a
+# placed ECO on its routed database.
+[files]
+synth = "build/eco/synth/fme_top.v"
+def = "build/flow/top/results/asap7/fme_top/eco/6_final.def"
+gds = "build/flow/top/results/asap7/fme_top/eco/6_final.gds"
+
+# The sign-off reads the release database through the DEF that it wrote, since it cannot
+# read the layout tool's own database.
+[frozen]
+start = "build/flow/top/results/asap7/fme_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+except = ["u_cmd_decoder.reason*", "u_result_fmt.queue_reason*", "u_result_fmt.current_reason*",
+          "hold6981", "hold6987", "hold7034", "u_result_fmt._1008_", "u_result_fmt._1009_", "u_result_fmt._1010_",
+          "u_result_fmt._1011_", "u_result_fmt._1012_", "u_result_fmt._1013_", "u_result_fmt._1014_",
+          "u_result_fmt._1015_", "u_result_fmt._1016_"]
+reason = """the 21 registers of the reason codes join the clock tree as sinks; the hold buffers and gates \
+that fed only the old data inputs of res_data[34:32] are removed, since the new cones replace them"""
+
+# ECO TARGETS
+# From the plan, in the specification's section on release 1.1.
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 5000
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fme_top_shift.sdc"]
+
+# Scan ports carry no data in the functional mode, which gives them 10% outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# Shift mode gives every port 60% of its clock period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_fifo.write_gray*", "u_ref_fifo.read_gray*"]
+reason = "Gray-coded pointers of the reference FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_fifo.g_entry*"]
+reason = "FIFO entries, read only after the synchronized write pointer has passed them"
+
+# This entry stands ahead of the reset entry, which would otherwise take its crossing.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset.stage2*"]
+to = ["u_fabric_state.*"]
+reason = "fabric reset level seen by the job logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
+modes = ["func"]
+reason = "asynchronous resets, released through fme_reset_sync in each domain"
+
+[[macro]]
+name = "fme_lane"
+lef = "build/flow/lane/views/fme_lane.lef"
+gds = "build/flow/lane/results/asap7/fme_lane/base/6_final.gds"
+lib = { slow = "build/flow/lane/views/fme_lane_slow.lib", typical = "build/flow/lane/views/fme_lane_typical.lib", fast = "build/flow/lane/views/fme_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# The lanes' RTL runs inside the top's bench. A 40-row quarter pass exists only with two
+# filter groups, whose candidates can differ in iy; at the released width of 8 a pass
+# holds one candidate, so delay is always 0.
+[[coverage.exclude]]
+module = "fme_sequencer"
+text = ["pass.count = pass.delay ? 6'd40 : 6'd39;", "pass.fill = pass.delay ? 6'd8 : 6'd7;"]
+reason = "the 40-row pass of two filter groups with different iy cannot occur at FILTER_WIDTH = 8"
