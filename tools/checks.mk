@@ -58,7 +58,7 @@ check-reset-known:
 	$(call rvt_copy,$(CHECK_TOP_SYNTH),$(CHECK_RESET)/fme_top_synth.v)
 	@echo "four-state reset runs on the RTL in $(CHECK_RTL_ROOT) and on $(CHECK_LANE_SYNTH) and $(CHECK_TOP_SYNTH)"
 	-@$(call reset_run,lane,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,fme_lane))
-	-@$(call reset_run,top,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,fme_top))
+	-@$(call reset_run,top,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,$(CHECK_TOP_DESIGN)))
 	-@$(call reset_run,lane,netlist,$(CHECK_RESET_CELL_MODELS) $(CHECK_RESET)/fme_lane_synth.v,-nospecify)
 	-@$(call reset_run,top,netlist,$(CHECK_RESET_CELL_MODELS) $(CHECK_RESET)/fme_top_synth.v \
 		$(CHECK_RESET)/fme_lane_synth.v,-nospecify)

@@ -140,6 +140,69 @@ $(TOP_BUILD)/views/fme_top_%.lib: $(TOP_RESULTS)/$(TOP_VIEW_STAGE).odb $(FLOW_RO
 		VIEW_CORNER=$* VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=$(TOP_BUILD)/views "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
 		VIEW_SPEF=$(call view_spef,fme_top,$(TOP_VIEW_STAGE),$*) > /dev/null
 
+# RELEASE 1.1 ECO
+# The patched top is synthesized as the release top was, against the lane's views. The
+# ECO stage then edits the release top's routed database in the layout variant eco,
+# and the flow's final report and GDS merge finish that variant.
+ECO_BUILD ?= $(FLOW_ROOT)/build/eco
+ECO_RTL = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/fme_top_eco.json'))['files']))"))
+ECO_RESULTS := $(TOP_BUILD)/results/asap7/fme_top/eco
+ECO_LAYOUT = $(TOP_LAYOUT) FLOW_VARIANT=eco
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 15
+ECO_LIBERTY = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*) $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	$(FLOW_PLATFORM)/lib/NLDM/fakeram7_128x64.lib $(LANE_BUILD)/views/fme_lane_slow.lib
+
+.PHONY: eco-synth eco-edits eco-layout eco-final eco-views
+$(ECO_BUILD)/synth.inputs: STAMP_FILES = $(ECO_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
+	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
+$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/src/applied
+
+eco-synth: $(ECO_BUILD)/synth/fme_top.v
+$(ECO_BUILD)/synth/fme_top.v: $(ECO_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
+	mkdir -p $(dir $@)
+	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_top out=$(dir $@) platform=$(FLOW_PLATFORM) \
+		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_top_func.sdc "files=$(ECO_RTL)" \
+		blocks=fme_lane block_libs=$(LANE_BUILD)/views/fme_lane_slow.lib \
+		block_lefs=$(LANE_BUILD)/views/fme_lane.lef > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
+
+eco-edits: $(ECO_BUILD)/edits.txt
+$(ECO_BUILD)/edits.txt: $(ECO_BUILD)/synth/fme_top.v $(TOP_RESULTS)/6_final.v $(FLOW_ROOT)/scripts/eco_cones.py
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/eco_cones.py --synth $< --start $(TOP_RESULTS)/6_final.v \
+		--liberty $(ECO_LIBERTY) --out $@
+
+# The stage starts from copies of the release top's final database and SDC, and reads
+# the top's sign-off extraction for its start figures.
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/edits.txt $(TOP_RESULTS)/6_final.odb $(FLOW_ROOT)/flow/eco/eco.tcl \
+		$(SIGNOFF_OUT)/fme_top/parasitics/SS.spef $(SIGNOFF_OUT)/fme_top/parasitics/FF.spef
+	rm -rf $(ECO_RESULTS) $(TOP_BUILD)/logs/asap7/fme_top/eco $(TOP_BUILD)/reports/asap7/fme_top/eco \
+		$(TOP_BUILD)/objects/asap7/fme_top/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco ECO_EDITS=$< \
+		ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/fme_top/parasitics/SS.spef \
+		ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/fme_top/parasitics/FF.spef \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(ECO_BUILD)/eco.log 2>&1 \
+		|| (grep -E "^eco:|Error" $(ECO_BUILD)/eco.log | tail -20; exit 1)
+	grep -E "^eco:" $(ECO_BUILD)/eco.log | cut -c1-200
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+eco-final: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_LAYOUT) do-6_report do-gds > $(ECO_BUILD)/final.log 2>&1 || (tail -20 $(ECO_BUILD)/final.log; exit 1)
+
+# The ECO top's views, one corner a session, on its own sign-off extraction.
+ECO_VIEWS := $(TOP_BUILD)/eco_views
+eco-views: $(foreach corner,slow typical fast,$(ECO_VIEWS)/fme_top_$(corner).lib)
+$(ECO_VIEWS)/fme_top_%.lib: $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+		$$(call view_spef,fme_top_eco,6_final,$$*)
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEW_CORNER=$* VIEW_STAGE=6_final VIEWS_DIR=$(ECO_VIEWS) "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
+		VIEW_SPEF=$(call view_spef,fme_top_eco,6_final,$*) > /dev/null
+
 # PICTURES
 # The routed layout as a PNG, drawn by OpenROAD from the final DEF.
 FLOW_TECH_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -288,4 +351,5 @@ flow-ci:
 check-withdrawn: $(FLOW_PLATFORM)/config.mk
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_no_256x128.py $(FLOW_PLATFORM)/lef $(FLOW_PLATFORM)/gds \
 		$(wildcard $(LANE_BUILD)/synth/*.v $(TOP_BUILD)/synth/*.v $(LANE_BUILD)/views/*.lef \
-		$(LANE_RESULTS)/*.def $(TOP_RESULTS)/*.def $(LANE_RESULTS)/*.gds $(TOP_RESULTS)/*.gds)
+		$(LANE_RESULTS)/*.def $(TOP_RESULTS)/*.def $(LANE_RESULTS)/*.gds $(TOP_RESULTS)/*.gds \
+		$(ECO_BUILD)/synth/*.v $(ECO_RESULTS)/*.def $(ECO_RESULTS)/*.gds $(ECO_VIEWS)/*.lef)
