@@ -324,12 +324,15 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+# The setup margin, in ps, covers the gap between placement estimates and the sign-off
+# extraction on the new paths from the decoder's word register, whose start flops drive
+# the copied cones: with 10 ps they came out at +11.8 ps at SS in sign-off.
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin 40
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin 15
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement
 check_placement -verbose

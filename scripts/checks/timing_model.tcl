@@ -36,8 +36,6 @@ if {$source eq "flat"} {
 } else {
     check_fail $check "CHECK_MODEL_SOURCE is views or flat, not $source"
 }
-rename set_driving_cell {}
-rename sdc_driving_cell set_driving_cell
 
 # The SDC is read without the tree flag, so that every port delay is a plain offset from
 # its clock's edge and can be replaced below. The model holds no clock uncertainty.
