@@ -148,8 +148,6 @@ ECO_BUILD ?= $(FLOW_ROOT)/build/eco
 ECO_RTL = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/fme_top_eco.json'))['files']))"))
 ECO_RESULTS := $(TOP_BUILD)/results/asap7/fme_top/eco
 ECO_LAYOUT = $(TOP_LAYOUT) FLOW_VARIANT=eco
-ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 15
 ECO_LIBERTY = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*) $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
 	$(FLOW_PLATFORM)/lib/NLDM/fakeram7_128x64.lib $(LANE_BUILD)/views/fme_lane_slow.lib
 
@@ -184,8 +182,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BUILD)/edits.txt $(TOP_RESULTS)/6_final.odb $
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
 	$(ECO_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=eco ECO_EDITS=$< \
 		ECO_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/fme_top/parasitics/SS.spef \
-		ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/fme_top/parasitics/FF.spef \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) > $(ECO_BUILD)/eco.log 2>&1 \
+		ECO_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/fme_top/parasitics/FF.spef > $(ECO_BUILD)/eco.log 2>&1 \
 		|| (grep -E "^eco:|Error" $(ECO_BUILD)/eco.log | tail -20; exit 1)
 	grep -E "^eco:" $(ECO_BUILD)/eco.log | cut -c1-200
 	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
