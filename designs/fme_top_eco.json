@@ -78,6 +78,7 @@
       "+test=backpressure",
       "+test=bursty_source",
       "+test=mv_limits",
+      "+test=reasons",
       "+test=random +seed=1"
     ]
   },
