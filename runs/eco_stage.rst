@@ -1,0 +1,86 @@
+Release 1.1 ECO stage
+=====================
+
+The stage adds the reason codes of release 1.1 to the routed top of release 1.0, as the
+specification's section Release 1.1 describes. These runs were made on the release 1.0
+layouts of the release run of commit 14aad51 (the lane, the top and their sign-off
+extractions), with the ECO stage and its sign-off taken from the commits named below.
+
+Runs
+----
+
+============================ ============ ========= ======= ======= ======== ======= ========== ========== ============
+run                          commit       added     removed resized  moved   nets    setup SS   hold FF    verdict
+============================ ============ ========= ======= ======= ======== ======= ========== ========== ============
+stand-in edit                before RTL   528       341     0        0       1,408   not run    not run    frozen only
+ECO, setup margin 10 ps      8f3d2de      514       12      0        0       894     +11.8 ps   +14.0 ps   FAIL (bench)
+ECO, setup margin 40 ps      c4ecf20      534       12      0        0       not run +68.5 ps   +14.0 ps   slack only
+============================ ============ ========= ======= ======= ======== ======= ========== ========== ============
+
+Cells added, removed, resized and moved and nets rerouted are the sign-off's figures
+from its ``frozen`` check; the targets are 800, 60, 0, 0 and 5,000.
+
+Stand-in edit
+~~~~~~~~~~~~~
+
+Before the RTL patch was written, the stage's commands were tried on a stand-in edit
+that needs no RTL change: ``u_result_fmt.current_error`` was taken as a new register, so
+that the stage copied it under another name and gave the 89 start flops whose fan-in
+reaches it new copies of their cones. The edit is equivalent to release 1.0 and was only
+judged for its ``frozen`` figures. It showed that fill is not counted in the figures and
+that the start for ``[frozen]`` must be the release's DEF, since the sign-off reads
+databases with an older OpenROAD::
+
+    error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+The targets had been written into the specification before this trial. The review of the
+plan then raised the nets target from 4,000 to 5,000 from its own count of the nets that
+gain a pin, not from this trial.
+
+ECO of the change
+~~~~~~~~~~~~~~~~~
+
+The patched top synthesizes to 16,511 cells. ``scripts/eco_cones.py`` finds 21 new flops
+and 3 changed start flops (``res_data[34:32]``), with 344 gates in their cones. The stage
+log of the second run::
+
+    eco: 365 cells added, 21 of them flops, 3 start flops take new data
+    eco: 12 gates removed: hold6987 hold7034 hold6981 u_result_fmt._1010_ ...
+    eco: 826 nets with new pins
+    eco: 29824 fill cells back in place, 591 dropped under new cells
+    eco: 0 start cells resized
+    eco: 0 start cells moved
+    eco: 534 cells added with repair, 12 removed
+
+The 12 removed cells are the three hold buffers and nine gates that fed only the old
+data inputs of ``res_data[34:32]``. The 21 new flops sit ahead of ``u_cmd_decoder.error``
+and ``u_result_fmt`` flops in their chains, and the chains trace 589 to 985 flops, 36,924
+in all. Detailed routing ended with no violation after five rounds, and the antenna
+check found none.
+
+In the first run the equivalence check proved the ECO netlist equal to the patched
+synthesis, and the layout, timing, power, IR drop, DRC and LVS checks passed. The
+release 1.0 bench failed on every error word, as it should, since it expects zero in
+bits 35:32::
+
+    fail run/test=reject: ... result 8400000200000000, expected 8400000000000000
+
+Setup at SS was +11.8 ps on a new path from the decoder's word register through the
+copied footprint adders to ``u_cmd_decoder.reason[2]``. The word flop's output, an SDFHx1
+that the stage may not resize, now drives the copied cone as well (5 loads, 12.7 fF, a
+slew of 164 ps). The repair had aimed at 10 ps on placement estimates. At a 40 ps margin
+the repair buffered and sized the copied cone further (20 more cells), and the worst
+setup path at SS is a release 1.0 path again, ``u_cmd_decoder.word[0]`` to
+``u_cmd_decoder.error[0]``, at +68.5 ps (+70.6 ps in release 1.0).
+
+Two runs of the stage on the same inputs wrote the same database, DEF and netlist, byte
+for byte.
+
+Failed on the way
+~~~~~~~~~~~~~~~~~
+
+* The first run of the script stopped in the sweep on a net destroyed twice; the sweep
+  now walks nets by name.
+* The own timing model check stopped on the ECO top at a line that put back an override
+  the previous commit had taken out; the line is removed, and the check then passed
+  (functional arcs within 0.45 ps at SS and 0.41 ps at FF, scan arcs within 8.31 ps).
