@@ -109,7 +109,7 @@ handoff: handoff-1.0 eco-views
 # extraction, so the top's layout starts once the lane's sign-off run has ended, and the
 # top's views likewise follow the top's sign-off run. Release 1.1's ECO stage then starts
 # from the signed-off top and its extraction, and its own checks read the ECO top with
-# the same lane.
+# the same lane, and the routes that the ECO's incremental global route stored.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
 # SIGNOFF_RELEASE=--release applies the release bars at every level. The sign-off
 # command takes the two in separate runs only: a release compares its figures with the
@@ -140,7 +140,7 @@ signoff-eco: signoff-eco-build
 
 checks-eco:
 	$(MAKE) -k checks CHECK_SOURCE=signoff CHECK_TOP_SIGNOFF=fme_top_eco CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
-		CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_VIEW_LEF=$(ECO_VIEWS)/fme_top.lef \
+		CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_VIEW_LEF=$(ECO_VIEWS)/fme_top.lef \
 		CHECK_TOP_SYNTH=$(abspath $(SIGNOFF_OUT))/fme_top_eco/layout/final.v
 
 signoff: signoff-eco

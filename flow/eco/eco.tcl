@@ -324,9 +324,12 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+# A site of padding on each side of a new cell spreads their pins over the hub's M3
+# tracks, where without it the incremental global route left one edge a track over.
 # The setup margin, in ps, covers the gap between placement estimates and the sign-off
 # extraction on the new paths from the decoder's word register, whose start flops drive
 # the copied cones: with 10 ps they came out at +11.8 ps at SS in sign-off.
+set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 repair_design
@@ -359,6 +362,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets with new pins"
 global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 set route_args [list -output_drc $report_dir/eco_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
