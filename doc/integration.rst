@@ -8,7 +8,9 @@ The reference stream comes from the fabric on ``fabric_clk``, asynchronous to th
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout, signs them off and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
+``make signoff`` rebuilds both levels from a clean checkout, signs them off, makes and signs off the release 1.1 ECO of the top, and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
+``build/handoff`` holds release 1.1, whose top views come from the ECO layout, and ``build/handoff_1_0`` the release 1.0 set of the same build, whose top views come from the release 1.0 layout.
+The partition's views are the same files in both, and ``make handoff`` fails if any of them differs between the two sets.
 The engine is one hard macro, so an integrator needs the top's views alone.
 The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
@@ -30,12 +32,16 @@ view                                  level     content and use
 ``fme_lane.spef``                     partition parasitics, read under each lane instance
 ``fme_lane.gds``                      partition routed layout, merged four times into ``fme_top.gds``
 ``memories.csv``                      both      the rebanked memory list, from the final netlists and DEFs
-``manifest.txt``                      both      every view's SHA-256, the commit they were built from and each
-                                                level's sign-off run
+``manifest.txt``                      both      every view's SHA-256, the commit they were built from, the
+                                                releases they belong to and each level's sign-off run
 ===================================== ========= ==============================================================
 
 The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
+
+Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (both written by the ECO trial build of commit c4ecf20), so the chip's floorplan needs no change.
+Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
+The lane's views are unchanged.
 
 LEF abstracts
 -------------

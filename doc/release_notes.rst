@@ -1,6 +1,75 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a reason code in every error word.
+A host that reads only bit 63 of a result word sees no change, and the words of a good job are those of release 1.0 bit for bit.
+The change is in the top only and was made as a placed ECO on the routed top of release 1.0, so the lane, its layout and its views are those of release 1.0.
+The README names the commit it was built and signed off from, and the run record Release 1.1 gives the release run and its figures.
+
+Change
+~~~~~~
+
+Bits 35:32 of an error word carry the job's reason code, and every error word of a job carries the same code:
+
+==== ============================================
+code cause
+==== ============================================
+1    reserved mode
+2    integer vector with bit 0 or 1 set
+3    footprint outside the window
+4    MVD outside -32,768 to 32,767
+5    window not 400 beats ending in ``ref_tlast``
+6    fabric reset alone, the job took no window
+==== ============================================
+
+A job with several causes gets code 6 first, then 1, then the first PU in index order with a cause (the lowest of 2, 3 and 4 in it), and 5 last (specification, Window and range rules).
+After a fabric reset alone the host needs to re-send only the jobs with code 6, which are exactly those that took no window.
+Release 1.0 sends zero in these bits.
+
+How it was made
+~~~~~~~~~~~~~~~
+
+The RTL, constraints and layout scripts of release 1.0 are unchanged, and ``make`` still builds its database.
+The RTL, model and bench changes are patches in ``eco/``, applied to a copy under ``build/eco``.
+The ECO stage (``flow/eco/eco.tcl``) takes the fan-in cones of the 21 new registers and of the three changed bits of the output register from a synthesis of the patched RTL, adds them to the routed release 1.0 top with every release cell locked and dont_touch, joins the new flops to the clock leaves and scan chains of their neighbours, repairs, routes the changed nets incrementally and puts the fill back.
+Release 1.0 carries no spare cells, so the change is a placed ECO and not a metal-only one.
+``signoff/fme_top_eco.toml`` signs it off against the top's limits, with a frozen table that keeps the ports, pins and their order, the outline, the placement, the clock tree and the M8 and M9 power layers, and with the ECO's own targets as goals.
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.1, in ``build/handoff``, holds the ECO top's GDS, LEF, timing models, netlist and parasitics with the same constraints, and the lane's views of release 1.0, which ``make handoff`` checks byte for byte against the release 1.0 set of the same build in ``build/handoff_1_0``.
+The manifest names both releases.
+The top's LEF is unchanged. Its timing models and netlist are new.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fme_top_eco`` is judged against the top's limits of release 1.0 (table below), with these goals of its own, set in the specification before the first ECO run:
+
+=============== =========
+figure          goal
+=============== =========
+cells added     800
+cells removed   60
+cells resized   0
+cells moved     0
+nets rerouted   5,000
+=============== =========
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.0's limitations below stand for release 1.1 too. In addition:
+
+* The copied cones repeat logic that release 1.0 already has (the decoder's footprint and MVD checks), because an ECO cannot share gates whose names differ between the two syntheses.
+* The three new code registers of the decoder and formatter have a reset that no port can show, since each is written before it is read. Hand-planted mutants that drop those resets survive the bench, and no sign-off mutant fell in the new logic.
+* The bench sees no dispatch cycle, so a fabric reset one to three cycles after a dispatch is covered only by the run that steps the reset over a job's window end, in which the job kept its window from the second step on.
+* A job that reported code 6 after taking its window would look the same at the ports as one that took none; the bench checks the converse, that any other code means the window was sent whole.
+
 Release 1.0
 -----------
 

@@ -862,6 +862,7 @@ The model also stops on any ``T``, vertical sum or ``L`` beyond its width in the
 * The top bench runs the whole engine as the host. Its workload run covers all three shape modes at full rate, prints ``FIGURE ctu_cycles``, the longest interval between the last result words of consecutive jobs after the first, and ``FIGURE filter_width``, and gives the activity for power.
 * The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a FIFO transfer, and with an access in the first cycle after release.
 * RTL assertions in the lane check the plane read latency (at most 3 cycles) and the decision latency (at most 9). A measurement testbench also observes both and prints the largest of each.
+* For release 1.1 the patched top bench checks the reason code of every error word against the patched model, each code alone and several causes in one job (case ``reasons``), codes held at the port, in the formatter and in the decoder across core and combined resets with a rejected and a good job first after each, and a fabric reset stepped over a job's window end and dispatch, after which the host re-sends exactly the jobs with code 6.
 
 RTL freeze
 ----------
