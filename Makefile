@@ -54,8 +54,18 @@ early-top-eco: early-top
 	$(SIGNOFF) run signoff/fme_top_eco.toml --early $(ECO_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top_eco
 
 # CI
-ci: cases-check function-lane function-top function-top-eco bench-latency flow-ci early-lane early-top early-top-eco \
-	check-withdrawn
+# Two streams side by side: the function checks, and the lane's flow with the early
+# sign-off runs that need its placed views, then the ECO level's function checks. Each
+# stream runs its targets in order.
+.PHONY: ci-function ci-layout
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) -j1 cases-check function-lane function-top bench-latency
+
+ci-layout:
+	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco function-top-eco check-withdrawn
 
 # HAND-OFF
 # The views that chip integration takes, from the signed-off databases: the top's
