@@ -74,8 +74,13 @@ Release 1.0
 -----------
 
 Release 1.0 is the engine at a filter width of 8 samples a cycle, with the RTL frozen at
-commit 6f829e3. The README names the commit it was built and signed off from; the release run and its
-figures are in the run record Release 1.0.
+commit 6f829e3. It was built and signed off from commit 14aad51: ``make -j2 signoff
+SIGNOFF_RELEASE=--release`` from an empty build gave SIGNOFF PASS for both levels under the
+release bars, after the record run of commit dd0cdd0, and the own checks, the
+withdrawn-macro check and the hand-off passed. The run record Release 1.0 gives the runs
+and their figures. Two earlier release runs failed: aaf2c0b on the top's hold at FF by
+7.3 ps on ``cmd_data[59]`` (run record Top hold after routing), and 5a4a787 on seven
+``src_data`` ports left without a buffer (run record Stored global routes).
 
 Contents
 ~~~~~~~~

@@ -40,9 +40,17 @@ lane, dd0cdd0 record  lane    sign-off, PASS     +35.1      0          +4.4     
 top, dd0cdd0 record   top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
 lane, 14aad51 release lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, 14aad51 release  top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
+ECO, 8f3d2de          top ECO sign-off, FAIL     +11.8      0          +14.0      not kept   0          86,503
+ECO, c4ecf20          top ECO slack only         +68.5      0          +14.0      1          not run    not kept
+ECO, d5055b8          top ECO slack only         +46.6      0          +14.0      0          not run    not kept
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
+The ECO rows are the release 1.1 ECO stage on the release 1.0 layouts of the 14aad51
+release run (run record Release 1.1 ECO stage); their overflow is that of the ECO's
+incremental global route, which c4ecf20 printed as one edge a track over and d5055b8
+stores for the own check. 8f3d2de failed on the release 1.0 bench, which the patched
+bench replaced.
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -111,3 +119,6 @@ Records
   between the two extractions, and the views written on the sign-off's extraction.
 * Release 1.0: the record run and the release run, their sign-off report lines and own
   checks, and CI on the release commit.
+* Release 1.1 ECO stage: a stand-in edit that tried the stage's commands, the ECO of the
+  reason codes at 10 and 40 ps of setup margin, the padding that cleared the incremental
+  global route, and what failed on the way.

@@ -15,6 +15,8 @@ run                          commit       added     removed resized  moved   net
 stand-in edit                before RTL   528       341     0        0       1,408   not run    not run    frozen only
 ECO, setup margin 10 ps      8f3d2de      514       12      0        0       894     +11.8 ps   +14.0 ps   FAIL (bench)
 ECO, setup margin 40 ps      c4ecf20      534       12      0        0       not run +68.5 ps   +14.0 ps   slack only
+ECO, new cells padded        d5055b8      513       12      0        0       883     +46.6 ps   +14.0 ps   slack only
+ECO, padded, margin 60 ps    not kept     508       12      0        0       896     +39.2 ps   +14.0 ps   slack only
 ============================ ============ ========= ======= ======= ======== ======= ========== ========== ============
 
 Cells added, removed, resized and moved and nets rerouted are the sign-off's figures
@@ -75,6 +77,31 @@ setup path at SS is a release 1.0 path again, ``u_cmd_decoder.word[0]`` to
 
 Two runs of the stage on the same inputs wrote the same database, DEF and netlist, byte
 for byte.
+
+Incremental global route
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own global route check had read the release 1.0 routes for the ECO top, since the
+ECO stage stored none of its own. The stage log of c4ecf20 shows that its incremental
+route did not end clean::
+
+    [INFO GRT-0752] Incremental routing of 826 nets left an overflow of 17. Rerouting them
+    with the nets around the congestion, in up to 3 passes.
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The edge is on M3 in the hub, at (183.5, 142.5) um, where the legalizer had packed new
+cells between the decoder's locked cells. Detailed routing was clean, but the plan asks
+for no overflow before it. One site of padding on each side of every new cell spreads
+their pins, and the route then ends with no overflow on any layer. The stage now writes
+``5_1_grt.odb`` after its incremental route, and ``make checks-eco`` runs the global route
+check on it::
+
+    global route fme_top (5_1_grt.odb): 0 tracks over the adjusted capacity, usage 0.33%
+    PASS global route: fme_top
+
+The padding moved the worst setup path at SS back to the decoder's reason path, at
++46.6 ps. A repair margin of 60 ps in place of 40 gave +39.2 ps and was not kept, since
+the estimates on placement do not follow the sign-off extraction closely on these paths.
 
 Failed on the way
 ~~~~~~~~~~~~~~~~~
