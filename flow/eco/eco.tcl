@@ -1,8 +1,5 @@
-# FUNCTIONAL ECO ON THE ROUTED TOP
-# Reads the routed top of the release and the cells and connections that the patched
-# RTL adds (ECO_EDITS, from scripts/eco_cones.py), and writes 6_1_fill.odb of the ECO
-# variant. The start's cells keep their masters and places, so only new cells, the
-# buffers of repair and the fill around them are placed.
+# LOAD
+# The start is a copy of the release top's final database and SDC, with the tree built.
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
 load_design 6_0_start.odb 6_0_start.sdc
@@ -11,7 +8,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir
 
@@ -313,7 +309,9 @@ puts "eco: chains: [join $chained {; }]"
 
 # LEGALIZATION AND REPAIR
 # The start's cells are locked and dont_touch, so that legalization and repair move and
-# size only new cells and add buffers.
+# size only new cells and add buffers. The start's nets whose pins did not change are
+# dont_touch as well: on placement estimates the repair had buffered long nets of the
+# release that its sign-off passed, a port net among them.
 set start_status {}
 foreach inst [$block getInsts] {
     if {[info exists start_cell([$inst getName])]} {
@@ -324,6 +322,15 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+puts "eco: [llength $held_nets] start nets held as they are"
 # A site of padding on each side of a new cell spreads their pins over the hub's M3
 # tracks, where without it the incremental global route left one edge a track over.
 # The setup margin, in ps, covers the gap between placement estimates and the sign-off
@@ -343,9 +350,14 @@ puts "eco: after repair, on parasitics estimated from placement"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
 # ROUTING
 # Every net whose pins changed loses its wires, and the incremental global route gives
-# the detailed router new guides for them.
+# the detailed router new guides for them. A port net must keep its pins, so that every
+# port keeps its buffer.
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -353,6 +365,9 @@ foreach net [$block getNets] {
         continue
     }
     if {![info exists start_pins($name)] || $start_pins($name) ne [net_pins $net]} {
+        if {[llength [$net getBTerms]]} {
+            eco_error "port net $name gained or lost a pin: [net_pins $net], at the start $start_pins($name)"
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
