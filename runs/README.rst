@@ -43,6 +43,7 @@ top, 14aad51 release  top     sign-off, PASS     +70.6      0          +13.8    
 ECO, 8f3d2de          top ECO sign-off, FAIL     +11.8      0          +14.0      not kept   0          86,503
 ECO, c4ecf20          top ECO slack only         +68.5      0          +14.0      1          not run    not kept
 ECO, d5055b8          top ECO slack only         +46.6      0          +14.0      0          not run    not kept
+ECO, fdb143e          top ECO slack, frozen      +51.8      0          +13.8      0          not run    not kept
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.

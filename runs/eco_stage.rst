@@ -17,6 +17,7 @@ ECO, setup margin 10 ps      8f3d2de      514       12      0        0       894
 ECO, setup margin 40 ps      c4ecf20      534       12      0        0       not run +68.5 ps   +14.0 ps   slack only
 ECO, new cells padded        d5055b8      513       12      0        0       883     +46.6 ps   +14.0 ps   slack only
 ECO, padded, margin 60 ps    not kept     508       12      0        0       896     +39.2 ps   +14.0 ps   slack only
+ECO, start nets held         fdb143e      414       12      0        0       697     +51.8 ps   +13.8 ps   slack, frozen
 ============================ ============ ========= ======= ======= ======== ======= ========== ========== ============
 
 Cells added, removed, resized and moved and nets rerouted are the sign-off's figures
@@ -102,6 +103,25 @@ check on it::
 The padding moved the worst setup path at SS back to the decoder's reason path, at
 +46.6 ps. A repair margin of 60 ps in place of 40 gave +39.2 ps and was not kept, since
 the estimates on placement do not follow the sign-off extraction closely on these paths.
+
+Repair held to the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The check that no port net gains or loses a pin, which the review of the plan asked for,
+stopped the stage of d5055b8 at its first run::
+
+    Error: eco.tcl, 362 eco: port net cmd_data[2] gained or lost a pin: load_slew7134/A,
+    at the start input44/A
+
+On parasitics estimated from placement the design repair found slew and long-wire misses
+on nets of release 1.0 that the sign-off extraction passes, and buffered them, here the
+port net ahead of its port buffer. The start's cells were dont_touch, but their nets were
+not. From fdb143e every start net whose pins the ECO leaves as they are is dont_touch
+during the repairs (23,848 nets), so the repairs work only on the new cells and the nets
+that meet them. The ECO then adds 414 cells in place of 513, reroutes 697 nets, and signs
+off its slack at +51.8 ps setup at SS and +13.8 ps hold at FF, with the frozen table and
+the stored routes clean. The check was also seen to stop a copy of the script that joins
+``res_ready``'s cone ahead of its port buffer.
 
 Failed on the way
 ~~~~~~~~~~~~~~~~~
