@@ -903,7 +903,7 @@ The ECO stage then works on the routed top of release 1.0:
 #. The changed registers are the new ones and those whose fan-in reaches a new one. Their fan-in cones, back to registers, ports and macro pins, are taken from that netlist.
 #. The ECO script reads the routed top and the sign-off run's parasitics, removes the fill, and adds the cones' cells and flops. A cone's inputs join the database nets of the same registers and macro pins. An input port is joined behind its port buffer, on the net that the buffer drives. Each changed register takes its new data input, and gates left without a load are removed.
 #. Each new flop becomes a scan flop and joins the ``core_clk`` chain just ahead of the nearest release 1.0 scan flop of its clock, so the chains keep their ports and grow by the flops added. It takes its clock and its scan enable from the leaf nets of that flop. No clock buffer is added or moved.
-#. New cells are placed from the boundary inward: each round puts every new cell that connects to a placed cell at the centre of those pins, until all are placed. They are legalized with every other cell locked, and their supply pins are connected. Timing and design repair may size new cells and add buffers. Release 1.0's cells are marked dont_touch, so none is moved or resized.
+#. New cells are placed from the boundary inward: each round puts every new cell that connects to a placed cell at the centre of those pins, until all are placed. They are legalized with every other cell locked, and their supply pins are connected. A site of padding on each side of a new cell keeps their pins from crowding the hub's tracks. Timing and design repair may size new cells and add buffers. Release 1.0's cells are marked dont_touch, so none is moved or resized, and so are its nets whose pins the change leaves as they are, so that repair works only on the new logic and the nets that meet it.
 #. The nets whose pins changed are routed incrementally, antennas are repaired where the check finds any, fill is put back, and the final database, DEF, GDS and netlist are written. The script stops if a port net gains or loses a pin.
 
 The new cells use the synthesis and repair cell lists of release 1.0, so the SLVT rule holds, and no port net is touched, so every port keeps its buffer.
