@@ -143,7 +143,7 @@ signoff-top: signoff-top-build
 	$(SIGNOFF) run signoff/fme_top.toml --out $(SIGNOFF_OUT)/fme_top $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 signoff-eco-build: signoff-top
-	$(MAKE) -j1 eco-final
+	$(MAKE) -j1 eco-final eco-cases
 
 signoff-eco: signoff-eco-build
 	$(SIGNOFF) run signoff/fme_top_eco.toml --out $(SIGNOFF_OUT)/fme_top_eco $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
