@@ -32,3 +32,20 @@ fme_top,setup_slack_ns,0.070611
 fme_top,synth_cells,16808
 fme_top,timed_endpoints,25748
 fme_top,wire_length_um,385354
+fme_top_eco,bench_bursty_ctu_cycles,3057
+fme_top_eco,bench_ctu_cycles,2481
+fme_top_eco,bench_filter_width,8
+fme_top_eco,cell_area_um2,3669.67
+fme_top_eco,core_area_um2,17384
+fme_top_eco,ctu_cycles_at_width_16,1240.5
+fme_top_eco,die_area_um2,99325.5
+fme_top_eco,excepted_endpoints,676
+fme_top_eco,exceptions,18
+fme_top_eco,hold_slack_ns,0.013791
+fme_top_eco,max_delays_ns,12.193
+fme_top_eco,period_ns,0.943
+fme_top_eco,power_mw,226.003
+fme_top_eco,setup_slack_ns,0.051794
+fme_top_eco,synth_cells,16511
+fme_top_eco,timed_endpoints,25832
+fme_top_eco,wire_length_um,389953
