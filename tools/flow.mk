@@ -154,7 +154,10 @@ ECO_LIBERTY = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_*) $(FLOW_PL
 .PHONY: eco-synth eco-edits eco-layout eco-final eco-views
 $(ECO_BUILD)/synth.inputs: STAMP_FILES = $(ECO_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
 	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
-$(ECO_BUILD)/synth.inputs: $(ECO_BUILD)/src/applied
+$(ECO_BUILD)/synth.inputs: flow-always $(ECO_BUILD)/src/applied
+	mkdir -p $(dir $@)
+	sha256sum $(STAMP_FILES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 eco-synth: $(ECO_BUILD)/synth/fme_top.v
 $(ECO_BUILD)/synth/fme_top.v: $(ECO_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
