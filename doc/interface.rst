@@ -83,16 +83,16 @@ The engine returns one word per PU, PUs in index order and jobs in command order
 
 A good result holds the vector, the cost, the PU index and the reference tag. An error word has bit 63 set, the PU index and the tag, and zero in the vector and cost fields, apart from its reason code in bits 35:32 from release 1.1 on.
 
-==== =========================================== ====================================
-code cause                                       job takes its window
-==== =========================================== ====================================
-1    reserved mode                               yes
-2    integer vector with bit 0 or 1 set          yes
-3    footprint outside the window                yes
-4    MVD outside -32,768 to 32,767               yes
-5    window not 400 beats ending in ``ref_tlast`` yes, the bad window
-6    fabric reset alone                          no
-==== =========================================== ====================================
+==== ============================================= ====================================
+code cause                                         job takes its window
+==== ============================================= ====================================
+1    reserved mode                                 yes
+2    integer vector with bit 0 or 1 set            yes
+3    footprint outside the window                  yes
+4    MVD outside -32,768 to 32,767                 yes
+5    window not 400 beats ending in ``ref_tlast``  yes, the bad window
+6    fabric reset alone                            no
+==== ============================================= ====================================
 
 The code is the job's, the same in all its error words. With several causes, 6 comes first, then 1, then the first PU in index order with a cause (the lowest of 2, 3 and 4 in that PU), and 5 last. A job that the decoder rejects, and whose window ends within a few cycles of a fabric reset alone, may carry its own code or 6. Code 6 always means that the job took no window. Release 1.0 sends zero in bits 35:32 of every error word.
 
