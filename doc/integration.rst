@@ -39,7 +39,7 @@ view                                  level     content and use
 The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
-Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (both written by the ECO trial build of commit c4ecf20), so the chip's floorplan needs no change.
+Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (release run of commit 2d22765), so the chip's floorplan needs no change.
 Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
 The lane's views are unchanged.
 

@@ -44,6 +44,10 @@ ECO, 8f3d2de          top ECO sign-off, FAIL     +11.8      0          +14.0    
 ECO, c4ecf20          top ECO slack only         +68.5      0          +14.0      1          not run    not kept
 ECO, d5055b8          top ECO slack only         +46.6      0          +14.0      0          not run    not kept
 ECO, fdb143e          top ECO slack, frozen      +51.8      0          +13.8      0          not run    not kept
+ECO, 240a7e9 record   top ECO sign-off, PASS     +51.8      0          +13.8      0          0          86,496
+lane, 2d22765 release lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
+top, 2d22765 release  top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
+ECO, 2d22765 release  top ECO sign-off, PASS     +51.8      0          +13.8      0          0          86,496
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -120,6 +124,9 @@ Records
   between the two extractions, and the views written on the sign-off's extraction.
 * Release 1.0: the record run and the release run, their sign-off report lines and own
   checks, and CI on the release commit.
+* Release 1.1: the record run, taken on for the ECO's steps, its hand-off failure and the
+  stamp that caused it, the release run with the ECO's figures before and after, the own
+  checks on the ECO top and the 1.1 hand-off.
 * Release 1.1 ECO stage: a stand-in edit that tried the stage's commands, the ECO of the
   reason codes at 10 and 40 ps of setup margin, the padding that cleared the incremental
   global route, and what failed on the way.
