@@ -794,13 +794,15 @@ The order follows the data flow: the reference stream enters at the north edge n
 * In each window the left column of macros is mirrored (MY) and the right is R0, so both face a pin channel of about 24 um where each pair's word joins.
 * ``cmd_*``, ``src_*`` and ``core_rst_n`` are spread along the west edge and reach the hub over the western lanes on M6 and M7 and along the channel. ``res_*`` leave the same way to the east edge. The clocks, ``fabric_rst_n`` and ``ref_*`` enter the north edge at the spine. The scan ports are on the south edge.
 * The lane is laid out once with its ports on its west edge and its clock pin at the south end of that edge. ``u_lane1`` is placed R0, ``u_lane0`` MY, ``u_lane3`` MX and ``u_lane2`` R180, so each lane faces the spine with its clock pin next to the hub.
-* Inside the lane the four plane macros form an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, and the group's data leaves through the gap between its rows, 33 um high at width 8. The filter array sits beside the plane group, then the SATD tree, then the sequencer, cost unit and port registers at the west edge.
+* Inside the lane the four plane macros stand, from release 1.2, as two columns against the north and south edges, one at the east edge and one 80 um further west, with their pins facing the 80 um region between them, which holds the plane store's registers, the filter array, the residual unit and the footprint rows (Release 1.2, Lane floorplan). The SATD tree, the sequencer, the cost unit, the source store and the port registers stand west of the west column.
+  Releases 1.0 and 1.1 placed them as an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, with the group's data leaving through the gap between its rows, 33 um high at width 8.
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
 * The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
 
-Release 1.0 carries no spare cells, so a functional change to its top is a placed ECO, in which new cells are placed in free sites and the fill around them is redone.
+Releases 1.0 and 1.1 carry no spare cells, so a functional change to its top is a placed ECO, in which new cells are placed in free sites and the fill around them is redone.
 A metal-only change would need spare gates and scan flops placed in the hub when the layout is built, with their inputs tied, enough of each kind for the change (for release 1.1 about 500 gates and 21 flops next to the decoder and the formatter).
 Such a change then rewires the spares on the routing layers alone and keeps every cell, fill cell and M1 shape where it is.
+Release 1.2 carries them at both levels (Release 1.2, Spare cells and Metal-only change).
 
 .. image:: fme_lane.png
    :alt: Routed fme_lane, cells shaded by unit, plane macros at the east end
@@ -925,3 +927,137 @@ cells resized  0       release 1.0's cells are dont_touch
 cells moved    0       release 1.0's cells are locked
 nets rerouted  5,000   one net for each cell added (800) and the 220 nets of release 1.0 that gain a pin, and the neighbours that the detailed router moves, at most four for each
 ============== ======= ==================================================================================================
+
+Release 1.2: base-layer respin with spare cells
+-----------------------------------------------
+
+Release 1.2 is the same engine as release 1.1 on new layouts of both levels.
+The RTL stays at its freeze, and release 1.1's change is applied to the new top as the same ECO from ``eco/``, with the same patches, ECO stage and goals.
+Two weaknesses of the 1.0 layouts call for it.
+Neither level has spare cells, so every change has to add cells on the base layers.
+The lane's stored global routes move with the placement seed (0, 4 and 2 tracks over on seeds 1 to 3, and 10 tracks in the first route before its repairs), because the plane macros' read words funnel westward through the one gap between the rows of the 2 x 2 plane group.
+
+Read data flow in the lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below are signal nets with pins in both units, read from the placed lane of release 1.0.
+Each plane macro's 64 read bits go only to the plane store's read registers, which register 256 bits, two cycles after the address.
+From those registers the words go to the interpolation array (849 nets with the plane store, 265 registers as sinks) and to the residual unit's prediction registers (154 nets, 192 registers), since the h triple and the v pair take their predictions from the planes unfiltered.
+The other large flows are the array to the residual (452), the residual to the SATD tree (325), the footprint rows to the array (218) and the plane store to the macros (544 nets, the write words, addresses and enables).
+The SATD tree, the sequencer, the cost unit, the source store and the port registers exchange 145 to 163 nets a pair, and the lane's ports enter at the west edge.
+
+The words of a row read therefore have one consumer, the array and the residual, which take the plane store's read registers between them.
+In release 1.0 the group's pin channel faced east and west inside the group, so the words of the right-hand column crossed the left-hand column through the gap between the rows, together with the write words of all four macros.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The four plane macros leave the 2 x 2 group and stand as two pairs, each pair a column against the north and south edges with its pins facing the centre of the lane:
+
+* The east pair stands at the east edge, ``m1`` north in R0 and ``m2`` south in MX, pins on their west edges.
+* The west pair stands 80 um further west, ``m0`` north in MY and ``m3`` south in R180, pins on their east edges.
+* The region between the pairs, 80 um wide and the full core height, holds the plane store's registers, the interpolation array, the residual unit and the footprint rows. Every macro's pin edge opens straight into it, over the whole 42 um of the edge, and no read word crosses a macro.
+* In every orientation above the read pins (the lowest 18.2 um of the edge in R0) lie on the half of the edge nearer the lane's middle row, where the array sits, and the write and address pins on the half nearer the die edge.
+* West of the west pair stand the SATD tree, the sequencer, the cost unit, the port registers and the source store, against the ports on the west edge.
+* The source store keeps its place on the north edge, 45% of the way from the west edge to the west pair, in R0 with its pins facing west, since it is written from the source ports and read 64 bits at a time by the residual unit.
+* No macro turns by 90 degrees, so their M4 supply bars still cross the M5 straps.
+
+The region's width follows from the cells it holds: the array, plane store, residual unit, footprint rows and plane writer are 21,500 of the lane's 33,991 synthesized cells (63%).
+The core's free area, 18,700 um2 less 2,809 um2 of plane macros and 361 um2 of source macro, is 15,530 um2, and 63% of it is 9,780 um2.
+The gap between the east pair's rows (16.7 x 32.9 um, 550 um2) belongs to the region, so the region needs (9,780 - 550) / 116.91 = 79 um, rounded to 80 um.
+That puts the west pair's west edge 46.5 um from the core's west edge, which leaves the west side 5,800 um2 for 37% of the cells.
+
+The flows between the two sides (the residual unit to the SATD tree, the sequencer's controls, the source words and the footprint words from the ports, about 700 nets in all) pass the west pair through the 32.9 um gap between its rows, or round the pair's ends through the die margins, which stay closed on M2 and M4 as in release 1.0.
+This is fewer nets than the 1,500 that the 1.0 gap carried, and they are spread over many units rather than packed at one macro's pins.
+If global routing shows the west pair's gap over capacity, the next floorplan staggers the pair: ``m3`` moves east along the south edge by its width and a channel, so that a vertical line through the lane meets at most one west macro.
+
+The lane's outline, ports and pins stay as in release 1.0, so the top's floorplan holds, and the utilization stays at or under 53%.
+Global placement holds the west pair's gap to 25%, as the 1.0 data gap was held, because it is the only way between the sides on the horizontal layers. The pin channel of release 1.0 and its 40% hold are gone.
+The power grid keeps its rails and straps, and the channel straps of release 1.0 become straps half a micrometre outside the halo of each plane macro's pin edge, where the rows end and the read registers and clock buffers gather.
+
+The floorplan is judged at global route, before any detailed route, on placement seeds 1, 2 and 3 at both levels (seed 1 at eight threads, as the flow runs, and seeds 2 and 3 at four).
+The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for later metal-only changes.
+A floorplan-stage script (``flow/scripts/spare_cells.tcl``, after the power grid and before global placement) finds the standard-cell regions by querying the rows, places the groups, ties their inputs and fixes them.
+
+A full group holds 32 spare cells and 4 tie cells:
+
+============================== ===== ============================================================
+cell                           count use
+============================== ===== ============================================================
+``INVx2_ASAP7_75t_L``          4     inversion, and the select of a mux
+``BUFx2_ASAP7_75t_L``          4     buffering and hold delay
+``BUFx4_ASAP7_75t_L``          2     drive on a long net
+``NAND2x1_ASAP7_75t_L``        4     gating and decode
+``NOR2x1_ASAP7_75t_L``         4     gating and decode
+``AOI21x1_ASAP7_75t_L``        2     and-or terms
+``OAI21x1_ASAP7_75t_L``        2     or-and terms
+``AOI22x1_ASAP7_75t_L``        2     two-term selects
+``OAI22x1_ASAP7_75t_L``        2     two-term selects
+``XOR2x1_ASAP7_75t_L``         2     parity, compare and inversion under control
+``AO22x1_ASAP7_75t_L``         2     two-input mux with an ``INVx2`` on the select; the kit has no MUX2 cell
+``SDFHx1_ASAP7_75t_L``         2     state
+``TIELOx1_ASAP7_75t_L``        4     the group's input ties, 18 or 19 inputs each
+============================== ===== ============================================================
+
+Cells are LVT, the threshold of the level's other logic, and none of them is a barred cell of the flow.
+Every spare input is tied low through one of the group's tie cells, outputs stay open, and each group's cells stand together on two adjacent rows.
+Names start with ``SPARE_`` (``SPARE_g<group>_<type><n>`` for the spares and ``SPARE_g<group>_tie<n>`` for the ties, and their input nets ``SPARE_g<group>_lo<n>``), so a later change finds them by ``get_cells SPARE_*``.
+The cells are placed FIRM and marked dont_touch, and so are their tie nets, before global placement, so that no placement, repair, tree or ECO step moves, sizes, removes or rewires them.
+
+Reach and share: a group should stand within 30 um of every cell.
+A square grid of pitch ``p`` leaves at most ``p / sqrt(2)`` from any point to the nearest grid point, so ``p`` is at most 42.4 um.
+The lane's core, 159.95 x 116.91 um, takes a grid of 4 x 3 points (pitch 40.0 x 39.0 um, at most 27.9 um to the nearest point).
+Each group stands at the free place in the rows nearest its grid point, and a grid point whose nearest row lies more than 10 um away drops out.
+The script then samples every row every 2 um and adds a group at any sample that is more than 30 um from every group, until none is.
+The lane had 38,293 cells in its final layout of release 1.0 (fill and taps not counted); 12 full groups are 384 spares, 1.0%.
+The top's standard-cell regions are the spine's hub, the reference band and the windows' pin channels, and the channels between the lane rows; there the reach decides the count, about 12 groups, so the top's groups take half the mix (16 spares and 2 ties, one ``SDFHx1``), about 190 spares or 0.9% of the top's 22,300 cells.
+
+Spare flops stay out of the scan chains, with their clock, scan enable, scan input and data input tied low.
+A flop on a clock net that is dont_touch stops the tree builder, flops off the tree leave the tree and the chains (40 at the top, 8 in a lane) as they are, and an unclocked flop that drives nothing changes no function or test of the design.
+The cost is that the spare flops are not tested by scan until a change uses them; a change that uses one joins its clock to the nearest leaf net of the tree and may join it to a chain in the same change.
+Their state is unknown in a four-state simulation, and no output depends on it.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A later metal-only change may alter the signal wiring on M2 and above with the vias V1 and above: it may cut a spare's inputs from their tie nets, join spare inputs and outputs to other nets, and reroute the nets whose pins change.
+Everything below M2 stays fixed: every cell (functional, spare, tie, tap, fill and decap) with its place, orientation and master, and the M1 rails and cell pins.
+The macros, the ports and their pin shapes, the power grid (M1 and M2 rails, the lane's M5 straps and the top's M6 to M9 mesh) and the clock tree's cells stay fixed as well. A clock leaf net may gain a spare flop as a sink.
+At the top, the sign-off's ``[frozen]`` table of such a change keeps the ports, pins, pin order, outline, placement, clock tree and the M8 and M9 layers, as release 1.1's does, with cells added 0.
+
+Release 1.1's change on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage of release 1.1 runs unchanged on the new routed top: the same patches and ECO stage, and the goals of ``signoff/fme_top_eco.toml`` (cells added 800, removed 60, resized 0, moved 0, nets rerouted 5,000).
+The stage does not use spare cells: it adds its cells on the base layers as in release 1.1, since the change needs 21 flops and about 400 gates, more than the spares.
+The spare cells are start cells, so they are locked and dont_touch like the rest, and the stage checks at its end that every ``SPARE_`` cell has kept its master, place and orientation and that every spare input is still on its tie net. It stops otherwise.
+The sweep of gates left without loads starts from the changed registers' old data nets, and spares drive nothing, so it never reaches them.
+The ``except`` list names the cells that the sweep removes on the new base, which differ in name from release 1.1's.
+
+Verification and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Equivalence, the gate-level benches, the scan shift simulation, the four-state reset simulation, LVS and the sign-off's design checks run with the spare cells in.
+A check that reports them is read for the reason and fixed at its cause.
+The CI check of the placed design holds the spare cells to this plan: the group count and reach, the mix of each group, the tied inputs, the open outputs, the ``SPARE_`` names and the fixed, dont_touch status.
+The release 1.1 bench runs in the project's own simulator as well (``make sim``).
+
+Targets
+~~~~~~~
+
+=========================================== ======================= ====================================================
+figure                                      target                  from
+=========================================== ======================= ====================================================
+lane stored global routes, seeds 1 to 3     0 tracks over           release 1.0: 0, 4 and 2
+top stored global routes, seeds 1 to 3      0 tracks over           release 1.0: 0, 0 and 1
+lane utilization                            at most 53%             the requirements
+lane die area                               goal 19,400 um2         the locked limits; outline as release 1.0
+spares                                      about 1% of each level  this section
+reach                                       30 um                   this section
+ECO goals                                   as release 1.1          ``signoff/fme_top_eco.toml``
+=========================================== ======================= ====================================================
