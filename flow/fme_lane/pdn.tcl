@@ -12,10 +12,11 @@ add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
 
-# CHANNEL STRAPS
-# The rails in the plane group's pin channel end at the macros' halos, where a regular
-# strap may fall, and the macros' clock buffers stand at their ends. Two more straps,
-# half a micrometre inside the channel's edges, feed each rail from both ends.
+# PIN-EDGE STRAPS
+# The rows of the region between the plane macros' columns end at the halos of the
+# macros' pin edges, where a regular strap may fall, and the read registers and the
+# macros' clock buffers stand at those rail ends. Two more straps, half a micrometre
+# inside the region's edges, feed each rail from both ends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
@@ -32,7 +33,7 @@ set channel_right [expr {[tcl::mathfunc::max {*}$lefts] - 2.0}]
 add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -number_of_straps 2 \
     -offset [expr {$channel_left + 0.5 - $core_left}] -pitch [expr {$channel_right - $channel_left - 1.0}] \
     -extend_to_boundary
-puts [format "channel straps at %.3f and %.3f um" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
+puts [format "pin-edge straps at %.3f and %.3f um" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
 
 # SOURCE MACRO STRAPS
 # The rows beside the source macro end at its halo, where the source store's clock
