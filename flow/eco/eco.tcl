@@ -41,9 +41,11 @@ proc is_fill {master} {
 array set start_cell {}
 array set start_place {}
 array set start_pins {}
+array set start_orient {}
 foreach inst [$block getInsts] {
     set start_cell([$inst getName]) [[$inst getMaster] getName]
     set start_place([$inst getName]) [$inst getLocation]
+    set start_orient([$inst getName]) [$inst getOrient]
 }
 proc net_pins {net} {
     set pins {}
@@ -55,6 +57,24 @@ proc net_pins {net} {
 foreach net [$block getNets] {
     set start_pins([$net getName]) [net_pins $net]
 }
+
+# SPARE CELLS
+# The base's spare cells are for later metal-only changes, and this change leaves them as
+# they are: their places, masters and tie nets are recorded here and checked at the end.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match SPARE_* [$inst getName]]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isSignal]} {
+                set net [$iterm getNet]
+                lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+            }
+        }
+        dict set spares [$inst getName] $pins
+    }
+}
+puts "eco: [dict size $spares] spare cells in the start"
 
 # FILL
 # Fill comes out, and goes back unchanged wherever no new cell took its sites.
@@ -313,9 +333,11 @@ puts "eco: chains: [join $chained {; }]"
 # dont_touch as well: on placement estimates the repair had buffered long nets of the
 # release that its sign-off passed, a port net among them.
 set start_status {}
+set start_dont_touch {}
 foreach inst [$block getInsts] {
     if {[info exists start_cell([$inst getName])]} {
         dict set start_status [$inst getName] [$inst getPlacementStatus]
+        dict set start_dont_touch [$inst getName] [$inst isDoNotTouch]
         if {[$inst isPlaced] && ![$inst isFixed]} {
             $inst setPlacementStatus LOCKED
         }
@@ -325,7 +347,7 @@ foreach inst [$block getInsts] {
 set held_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net]} {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
@@ -431,7 +453,7 @@ dict for {name status} $start_status {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
         $inst setPlacementStatus $status
-        $inst setDoNotTouch 0
+        $inst setDoNotTouch [dict get $start_dont_touch $name]
     }
 }
 
@@ -451,6 +473,30 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $resized] start cells resized: $resized"
 puts "eco: [llength $moved] start cells moved: $moved"
+
+set spare_changes {}
+dict for {name pins} $spares {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend spare_changes "$name removed"
+        continue
+    }
+    if {[[$inst getMaster] getName] ne $start_cell($name) || [$inst getLocation] ne $start_place($name)
+        || [$inst getOrient] ne $start_orient($name) || ![$inst isDoNotTouch]} {
+        lappend spare_changes "$name resized, moved, turned or released"
+    }
+    foreach {pin net} $pins {
+        set iterm [$inst findITerm $pin]
+        set now [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        if {$now ne $net} {
+            lappend spare_changes "$name/$pin on '$now', was '$net'"
+        }
+    }
+}
+if {[llength $spare_changes]} {
+    eco_error "spare cells changed: [join $spare_changes {; }]"
+}
+puts "eco: [dict size $spares] spare cells unchanged"
 
 set added 0
 foreach inst [$block getInsts] {
