@@ -7,6 +7,7 @@ Rows 1 to 16 were fixed in the plan before the RTL was started, and rows 17 to 2
 Rows 22 to 33 come from a second review, of the specification, done the same way, and each is settled in the specification and, where it changes the expected results, in the model and the cases.
 Rows 34 to 41 come from a review of the change to a filter width of 8, made the same way on the changed specification before the RTL was changed.
 Rows 43 to 49 come from a review of the release 1.1 change (error reasons) and of its ECO plan, made the same way before any patch was written, with each cause alone and two at once, each reset in mid-job and the first job after each reset worked through the RTL.
+Rows 50 to 59 come from a review of the release 1.2 plan (base-layer respin with spare cells), made the same way before any layout run, with the plane read routes in each macro orientation, the west pair's gap against its tracks, the spare cells against utilization and reach, the tree, the scan chains and checks, the equivalence and design checks, the release 1.1 ECO on the new base and the metal-only rules worked through the plan and the release 1.1 layouts.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -265,3 +266,53 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - low
      - Every new register resets to 0. Each is written before it is read, so no stale code can reach an error word.
      - four-state reset check on the ECO netlist, patched bench's first job after each reset
+   * - 50
+     - Every ``SDFH*`` instance counts as a scan flop in the project's scan check (``check_floorplan.tcl``), which fails on scan flops that sit in no chain. The lane's 12 groups carry 24 spare ``SDFHx1`` and the top's about 12, all outside the chains by the plan, so the placed-design check of both levels fails with 24 and about 12 loose scan flops. The stitch skips them only because its clock trace ends at a tie cell.
+     - serious
+     - The plan names the spare flops as outside the scan set: the stitch and the scan check leave out ``SPARE_*`` by name, and the scan check instead holds each spare flop's CLK, SE, SI and D on a tie net.
+     - CI placed-design check (lane and top), seen to fail once on a spare flop joined to a chain; scan shift simulation
+   * - 51
+     - The placed-design check runs ``check_setup -unconstrained_endpoints -no_clock`` and fails on any warning. A spare flop with CLK tied low is an unclocked register, and its D pin is an endpoint with no check, so the 24 spare flops of the lane and about 12 of the top make the check fail at both levels. The plan does not say how timing treats them.
+     - serious
+     - The plan states how the spare flops appear in timing and how the check reads them: either its warnings are matched against the ``SPARE_`` flops, with a written reason and their count, and any other warning still fails, or the spare flops hang on a leaf net. Sign-off timing is read for the same pins, and a misjudgement there stays pending with a reason that starts with 'tool:'.
+     - CI placed-design check (``check_setup`` report) at both levels; sign-off ``timing`` on ``fme_lane`` and ``fme_top``
+   * - 52
+     - The plan marks the spare flops dont_touch before global placement, so they are dont_touch when the tree is built. The sign-off's own notes record that a dont_touch spare flop stops the tree builder (ODB-0370). The plan argues that flops off the clock net are safe, but shows no run.
+     - medium
+     - The spare flops are placed FIRM before global placement and marked dont_touch after the tree, or the plan cites a tree run that passed with them marked. The ECO and later repairs still see them dont_touch.
+     - lane and top global-route trials on seeds 1 to 3 (their tree stage log)
+   * - 53
+     - The metal-only rules keep every cell, fill cell and M1 shape, but the ``[frozen]`` table that the plan offers for such a change keeps only ports, pins, pin order, outline, placement, clock tree and M8 and M9. ``placement`` does not compare fill or masters, and no layer below M8 is held, so a change that moves fill or draws on M1 passes. Its ``clock_tree`` keep compares sinks, so a spare flop joined to a leaf net, which the rules allow, fails it.
+     - medium
+     - A metal-only change keeps ``base_layers`` (same cells and fill in the same places) and ``layers`` M1 with the power layers of its level (M8 and M9 at the top), besides ports, pins, pin order, outline and clock tree, with the spare flops that gain a clock listed under ``except`` with that reason, and cells added 0.
+     - sign-off ``frozen`` on the configuration of the first metal-only change
+   * - 54
+     - The ``except`` list of ``signoff/fme_top_eco.toml`` names ``hold6981``, ``hold6987`` and ``hold7034``, hold buffers numbered by the repair of the release 1.0 layout. A new base numbers its hold buffers afresh, so these names match nothing or other cells, and the sweep may remove different buffers. The plan says both that the configuration is unchanged and that the list differs.
+     - medium
+     - The plan says that the ECO's goals, keeps and layers stay as in release 1.1 and that the ``except`` list is rewritten from the stage's list of removed gates on the new base, with the same reason. Any removed gate that is not a hold buffer or a gate of the old ``res_data[34:32]`` cones is read before it is listed.
+     - ECO stage log (``gates removed`` line); sign-off ``frozen`` and goals on ``fme_top_eco``
+   * - 55
+     - The top's spare count is given as about 12 groups, but not derived. Worked over the top's regions at 30 um reach, the two 10 um lane-row channels of 162 um need 3 groups each beyond the hub's reach, the hub (70 x 60.4 um) 4, the reference band (70 x 16 um) 2, and each window's pin channel (about 24 x 86 um) 1 or 2, so about 15 to 16 groups (240 to 256 spares at half the mix). The CI check is to hold the count, and neither level has a fixed count, since the row sampling adds groups.
+     - medium
+     - The plan derives each level's grid and count from its rows (lane and top), gives the exact group count that the CI check holds, and says that reach is checked on every row sample.
+     - CI placed-design check (spare count and reach), seen to fail on a layout with a group missing
+   * - 56
+     - The plan says the 700 nets between the lane's sides pass through the west pair's gap or round the pair's ends through the die margins, but ``macros.tcl`` closes M2 and M4 in the margins from the west pair to the east edge, so the gap is the only way. Its tracks are 731 on M2 (six a 0.27 um row over 32.9 um) and 685 on M4, about 1,060 after the router's 25% reduction, before the wiring of the gap's own cells at 25% density and the clock nets on M4. The plan gives no track count.
+     - low
+     - The plan drops the margins as a way, states the gap's track count against its nets, and counts the nets crossing it on the first placement of each trial.
+     - lane global-route trials on seeds 1 to 3 (congestion map at the west gap)
+   * - 57
+     - The lane's 4 x 3 spare grid has a column at x = 60 um from the core's west edge, inside the west pair (46.5 to 63.2 um). The point at y = 58.5 um lies in the west gap, the only horizontal way between the sides, and those at y = 19.5 and 97.4 um lie inside ``m3`` and ``m0``, so three groups are pushed to the halos or into the gap.
+     - low
+     - The grid is offset so that no column falls in the west pair's span, and no group is placed in the west gap.
+     - CI placed-design check (spare places and reach); lane global-route trials
+   * - 58
+     - The plan gives the west side 5,800 um2, but 159.95 - 80 - 2 x 16.72 leaves 46.5 um, or 5,437 um2 less the source macro (361 um2), which is 5,076 um2 before halos. The 5,800 includes the west gap, held at 25%. At the planned 6,722 um2 of standard cells, 37% on the west side fills it to about 52% against 44% in the region.
+     - low
+     - The region width is derived from the real west side and the gap's hold, and the plan gives the expected local use of each side.
+     - lane global-route trials on seeds 1 to 3 (placement density and congestion map)
+   * - 59
+     - The plan says none of the spare cells is barred in the flow, but the kit's dont-use list has ``SDF*``, so ``SDFHx1`` is barred for synthesis and repair.
+     - low
+     - The plan says that the spare flops, like the scan flops, are created directly and are not subject to the dont-use list.
+     - CI placed-design check (spare mix)
