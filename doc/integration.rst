@@ -119,7 +119,7 @@ column                                       content
 ============================================ =====================================================================
 
 A window pair takes each 128-bit reference beat at one address, so it is the bank that one 256x128 macro held: column 0 holds bits 63:0 and column 1 bits 127:64.
-The plane store's macros pair by row as the floorplan places them (``m0`` and ``m1`` north, ``m2`` and ``m3`` south), and each pair faces one pin channel and stands in the place of one 256x128 bank.
+The plane store's macros pair by row as the floorplan places them (``m0`` and ``m1`` north, ``m2`` and ``m3`` south). Each pair's macros face each other, across a 24 um pin channel in releases 1.0 and 1.1 and across the lane's 80 um read region from release 1.2, and each pair stands in the place of one 256x128 bank.
 Unlike a window pair, the two macros of a plane pair take separate addresses, because the words of one plane read lie in different macros.
 The list stops if the two macros of a plane pair do not share a row or do not face each other.
 The source store is a 128x64 and replaces no bank.

@@ -954,8 +954,9 @@ Lane floorplan
 
 The four plane macros leave the 2 x 2 group and stand as two pairs, each pair a column against the north and south edges with its pins facing the centre of the lane:
 
-* The east pair stands at the east edge, ``m1`` north in R0 and ``m2`` south in MX, pins on their west edges.
-* The west pair stands 80 um further west, ``m0`` north in MY and ``m3`` south in R180, pins on their east edges.
+* The east pair stands at the east edge, ``m1`` north in R0 and ``m3`` south in MX, pins on their west edges.
+* The west pair stands 80 um further west, ``m0`` north in MY and ``m2`` south in R180, pins on their east edges.
+* So each row's two macros still face each other, ``m0`` and ``m1`` north and ``m2`` and ``m3`` south, now across the region instead of a 24 um pin channel.
 * The region between the pairs, 80 um wide and the full core height, holds the plane store's registers, the interpolation array, the residual unit and the footprint rows. Every macro's pin edge opens straight into it, over the whole 42 um of the edge, and no read word crosses a macro.
 * In every orientation above the read pins (the lowest 18.2 um of the edge in R0) lie on the half of the edge nearer the lane's middle row, where the array sits, and the write and address pins on the half nearer the die edge.
 * West of the west pair stand the SATD tree, the sequencer, the cost unit, the port registers and the source store, against the ports on the west edge.
@@ -969,7 +970,7 @@ That puts the west pair's west edge 46.5 um from the core's west edge, which lea
 
 The flows between the two sides (the residual unit to the SATD tree, the sequencer's controls, the source words and the footprint words from the ports, about 700 nets in all) pass the west pair through the 32.9 um gap between its rows, or round the pair's ends through the die margins, which stay closed on M2 and M4 as in release 1.0.
 This is fewer nets than the 1,500 that the 1.0 gap carried, and they are spread over many units rather than packed at one macro's pins.
-If global routing shows the west pair's gap over capacity, the next floorplan staggers the pair: ``m3`` moves east along the south edge by its width and a channel, so that a vertical line through the lane meets at most one west macro.
+If global routing shows the west pair's gap over capacity, the next floorplan staggers the pair: ``m2`` moves east along the south edge by its width and a channel, so that a vertical line through the lane meets at most one west macro.
 
 The lane's outline, ports and pins stay as in release 1.0, so the top's floorplan holds, and the utilization stays at or under 53%.
 Global placement holds the west pair's gap to 25%, as the 1.0 data gap was held, because it is the only way between the sides on the horizontal layers. The pin channel of release 1.0 and its 40% hold are gone.

@@ -169,8 +169,9 @@ def canonical(name):
     return name.replace("/", ".")
 
 
-# A plane pair stands in one row with its pins facing a shared channel: the left macro
-# mirrored in x (FN or S) and the right one not (N or FS).
+# A plane pair stands in one row with the pins of its two macros facing each other, across
+# the lane's read region: the left macro mirrored in x (FN or S) and the right one not
+# (N or FS).
 def check_plane_pairs(layout, sizes):
     for pair in range(2):
         left, right = (layout[f"u_plane_store.g_macro[{index}].u_sram.u_macro"] for index in (2 * pair, 2 * pair + 1))

@@ -1,7 +1,7 @@
 # PLANE STORE
 # The four plane macros stand as two columns against the north and south edges, with the
-# read and write region between them. The east pair (m1 R0 north, m2 MX south) has its
-# pins on its west edges, the west pair (m0 MY north, m3 R180 south) on its east edges,
+# read and write region between them. The east pair (m1 R0 north, m3 MX south) has its
+# pins on its west edges, the west pair (m0 MY north, m2 R180 south) on its east edges,
 # so every macro's pins face the region, with the read pins on the half of each edge
 # nearer the lane's middle row. The region's width follows from the share of the cells
 # that it holds (specification, Release 1.2, Lane floorplan). No macro turns by 90
@@ -34,8 +34,8 @@ set bottom_y $core_bottom
 foreach inst $planes {x y orient} [list \
         $west_x $top_y MY \
         $east_x $top_y R0 \
-        $east_x $bottom_y MX \
-        $west_x $bottom_y R180] {
+        $west_x $bottom_y R180 \
+        $east_x $bottom_y MX] {
     place_inside $block $inst $x $y $orient
 }
 
