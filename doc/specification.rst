@@ -955,21 +955,22 @@ Lane floorplan
 The four plane macros leave the 2 x 2 group and stand as two pairs, each pair a column against the north and south edges with its pins facing the centre of the lane:
 
 * The east pair stands at the east edge, ``m1`` north in R0 and ``m3`` south in MX, pins on their west edges.
-* The west pair stands 80 um further west, ``m0`` north in MY and ``m2`` south in R180, pins on their east edges.
-* So each row's two macros still face each other, ``m0`` and ``m1`` north and ``m2`` and ``m3`` south, now across the region instead of a 24 um pin channel.
-* The region between the pairs, 80 um wide and the full core height, holds the plane store's registers, the interpolation array, the residual unit and the footprint rows. Every macro's pin edge opens straight into it, over the whole 42 um of the edge, and no read word crosses a macro.
+* The west pair stands 75 um further west, ``m0`` north in MY and ``m2`` south in R180, pins on their east edges.
+* So each row's two macros still face each other, ``m0`` and ``m1`` north and ``m2`` and ``m3`` south, now across the region instead of a 24 um pin channel (design review, row 57 onward, for the region's width).
+* The region between the pairs, 75 um wide and the full core height, holds the plane store's registers, the interpolation array, the residual unit and the footprint rows. Every macro's pin edge opens straight into it, over the whole 42 um of the edge, and no read word crosses a macro.
 * In every orientation above the read pins (the lowest 18.2 um of the edge in R0) lie on the half of the edge nearer the lane's middle row, where the array sits, and the write and address pins on the half nearer the die edge.
 * West of the west pair stand the SATD tree, the sequencer, the cost unit, the port registers and the source store, against the ports on the west edge.
 * The source store keeps its place on the north edge, 45% of the way from the west edge to the west pair, in R0 with its pins facing west, since it is written from the source ports and read 64 bits at a time by the residual unit.
 * No macro turns by 90 degrees, so their M4 supply bars still cross the M5 straps.
 
-The region's width follows from the cells it holds: the array, plane store, residual unit, footprint rows and plane writer are 21,500 of the lane's 33,991 synthesized cells (63%).
-The core's free area, 18,700 um2 less 2,809 um2 of plane macros and 361 um2 of source macro, is 15,530 um2, and 63% of it is 9,780 um2.
-The gap between the east pair's rows (16.7 x 32.9 um, 550 um2) belongs to the region, so the region needs (9,780 - 550) / 116.91 = 79 um, rounded to 80 um.
-That puts the west pair's west edge 46.5 um from the core's west edge, which leaves the west side 5,800 um2 for 37% of the cells.
+The region's width follows from the cells it holds and the fill of the two sides.
+The array, plane store, residual unit, footprint rows and plane writer are 21,500 of the lane's 33,991 synthesized cells (63%), and the planned cell area with scan and growth is 9,546 um2.
+At 80 um the west side has 5,076 um2 of rows outside the halos and the source macro (the west gap's 550 um2 is held at 25% and not counted), and the two sides would fill to about 52% and 44%.
+Five micrometres taken from the region, 585 um2, bring both to about 47%, so the region is 75 um wide and the west pair's west edge stands 51.5 um from the core's west edge.
 
-The flows between the two sides (the residual unit to the SATD tree, the sequencer's controls, the source words and the footprint words from the ports, about 700 nets in all) pass the west pair through the 32.9 um gap between its rows, or round the pair's ends through the die margins, which stay closed on M2 and M4 as in release 1.0.
-This is fewer nets than the 1,500 that the 1.0 gap carried, and they are spread over many units rather than packed at one macro's pins.
+The flows between the two sides (the residual unit to the SATD tree, the sequencer's controls, the source words and the footprint words from the ports, about 700 nets in all) pass the west pair through the 32.9 um gap between its rows, which is their only way, since the die margins above and below the macros stay closed on M2 and M4 as in release 1.0.
+The gap has 731 M2 and 685 M4 tracks, about 1,060 after the router's 25% reduction, for the 700 nets, the gap's own cells held to 25%, and the clock nets.
+That is fewer nets than the 1,500 that the 1.0 gap carried, and they are spread over many units rather than packed at one macro's pins.
 If global routing shows the west pair's gap over capacity, the next floorplan staggers the pair: ``m2`` moves east along the south edge by its width and a channel, so that a vertical line through the lane meets at most one west macro.
 
 The lane's outline, ports and pins stay as in release 1.0, so the top's floorplan holds, and the utilization stays at or under 53%.
@@ -977,7 +978,7 @@ Global placement holds the west pair's gap to 25%, as the 1.0 data gap was held,
 The power grid keeps its rails and straps, and the channel straps of release 1.0 become straps half a micrometre outside the halo of each plane macro's pin edge, where the rows end and the read registers and clock buffers gather.
 
 The floorplan is judged at global route, before any detailed route, on placement seeds 1, 2 and 3 at both levels (seed 1 at eight threads, as the flow runs, and seeds 2 and 3 at four).
-The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well.
+The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well. The first trials run without the spare cells, whose script is written alongside, and the seeds are run again with them in.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1005,18 +1006,21 @@ cell                           count use
 ``TIELOx1_ASAP7_75t_L``        4     the group's input ties, 18 or 19 inputs each
 ============================== ===== ============================================================
 
-Cells are LVT, the threshold of the level's other logic, and none of them is a barred cell of the flow.
+Cells are LVT, the threshold of the level's other logic. The flow bars the ``SDF*`` cells from synthesis and repair, since its scan flops come only from the scan swap; the spare flops are placed by the script in the same way.
 Every spare input is tied low through one of the group's tie cells, outputs stay open, and each group's cells stand together on two adjacent rows.
 Names start with ``SPARE_`` (``SPARE_g<group>_<type><n>`` for the spares and ``SPARE_g<group>_tie<n>`` for the ties, and their input nets ``SPARE_g<group>_lo<n>``), so a later change finds them by ``get_cells SPARE_*``.
 The cells are placed FIRM and marked dont_touch, and so are their tie nets, before global placement, so that no placement, repair, tree or ECO step moves, sizes, removes or rewires them.
+The tree builder stops on a dont_touch flop that is a sink of a clock net; the spare flops' clocks are tied, so they are no sinks, and the first tree run with them in shows it. Should it stop, the flops are marked after the tree is built.
 
 Reach and share: a group should stand within 30 um of every cell.
 A square grid of pitch ``p`` leaves at most ``p / sqrt(2)`` from any point to the nearest grid point, so ``p`` is at most 42.4 um.
 The lane's core, 159.95 x 116.91 um, takes a grid of 4 x 3 points (pitch 40.0 x 39.0 um, at most 27.9 um to the nearest point).
-Each group stands at the free place in the rows nearest its grid point, and a grid point whose nearest row lies more than 10 um away drops out.
-The script then samples every row every 2 um and adds a group at any sample that is more than 30 um from every group, until none is.
-The lane had 38,293 cells in its final layout of release 1.0 (fill and taps not counted); 12 full groups are 384 spares, 1.0%.
-The top's standard-cell regions are the spine's hub, the reference band and the windows' pin channels, and the channels between the lane rows; there the reach decides the count, about 12 groups, so the top's groups take half the mix (16 spares and 2 ties, one ``SDFHx1``), about 190 spares or 0.9% of the top's 22,300 cells.
+Each group stands at the free place in the rows nearest its grid point, outside macros, their halos and the gaps that global placement holds to 25%, and a grid point whose nearest such place lies more than 10 um away drops out.
+In the lane the grid's second column (60 um from the core's west edge) falls in the west pair, so its three points move to the nearest free places beside the pair.
+The script then samples every row every 2 um and adds a group at any sample that is more than 30 um from every group, until none is, and prints the count and the worst reach.
+The lane had 38,293 cells in its final layout of release 1.0 (fill and taps not counted); 12 full groups are 384 spares, 1.0%, and about 48 um2, which takes the lane's planned utilization from 51.0% to about 51.3%.
+The top's standard-cell regions are the spine's hub, the reference band and the windows' pin channels, and the two 10 um channels between the lane rows. Worked over these the 30 um reach needs about 15 to 16 groups, so the top's groups take half the mix (16 spares and 2 ties, one ``SDFHx1``), about 250 spares or 1.1% of the top's 22,300 cells.
+The exact count of each level is the one the script finds on the level's rows; the CI check holds each level to at least its grid's points on rows and to the 30 um reach on every row sample.
 
 Spare flops stay out of the scan chains, with their clock, scan enable, scan input and data input tied low.
 A flop on a clock net that is dont_touch stops the tree builder, flops off the tree leave the tree and the chains (40 at the top, 8 in a lane) as they are, and an unclocked flop that drives nothing changes no function or test of the design.
@@ -1029,7 +1033,7 @@ Metal-only change
 A later metal-only change may alter the signal wiring on M2 and above with the vias V1 and above: it may cut a spare's inputs from their tie nets, join spare inputs and outputs to other nets, and reroute the nets whose pins change.
 Everything below M2 stays fixed: every cell (functional, spare, tie, tap, fill and decap) with its place, orientation and master, and the M1 rails and cell pins.
 The macros, the ports and their pin shapes, the power grid (M1 and M2 rails, the lane's M5 straps and the top's M6 to M9 mesh) and the clock tree's cells stay fixed as well. A clock leaf net may gain a spare flop as a sink.
-At the top, the sign-off's ``[frozen]`` table of such a change keeps the ports, pins, pin order, outline, placement, clock tree and the M8 and M9 layers, as release 1.1's does, with cells added 0.
+The sign-off's ``[frozen]`` table of such a change keeps the ports, pins, pin order, outline, base layers (the same cells in the same places, fill too) and clock tree, and the M1 layer (with M8 and M9 at the top), with cells added 0. A spare flop that joins a clock leaf net is listed under ``except`` for the clock tree.
 
 Release 1.1's change on the new base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,13 +1042,15 @@ The ECO stage of release 1.1 runs unchanged on the new routed top: the same patc
 The stage does not use spare cells: it adds its cells on the base layers as in release 1.1, since the change needs 21 flops and about 400 gates, more than the spares.
 The spare cells are start cells, so they are locked and dont_touch like the rest, and the stage checks at its end that every ``SPARE_`` cell has kept its master, place and orientation and that every spare input is still on its tie net. It stops otherwise.
 The sweep of gates left without loads starts from the changed registers' old data nets, and spares drive nothing, so it never reaches them.
-The ``except`` list names the cells that the sweep removes on the new base, which differ in name from release 1.1's.
+The goals, keeps and layers of ``signoff/fme_top_eco.toml`` stay as in release 1.1. Its ``except`` list names the cells that the sweep removes on the new base, rewritten from the stage's list of removed gates, since the hold buffers of a new base are numbered afresh.
 
 Verification and checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Equivalence, the gate-level benches, the scan shift simulation, the four-state reset simulation, LVS and the sign-off's design checks run with the spare cells in.
 A check that reports them is read for the reason and fixed at its cause.
+The spare flops are left out of the scan set by their ``SPARE_`` names, in the scan stitch and in the project's scan check, which instead confirms that their clock, scan enable, scan input and data input are tied.
+In timing the spare flops are unclocked registers whose data pins have no check. The placed-design check matches those warnings to the ``SPARE_`` flops, counts them and fails on any other; the sign-off's timing of the same pins is read in the first sign-off run.
 The CI check of the placed design holds the spare cells to this plan: the group count and reach, the mix of each group, the tied inputs, the open outputs, the ``SPARE_`` names and the fixed, dont_touch status.
 The release 1.1 bench runs in the project's own simulator as well (``make sim``).
 

@@ -6,7 +6,7 @@
 # nearer the lane's middle row. The region's width follows from the share of the cells
 # that it holds (specification, Release 1.2, Lane floorplan). No macro turns by 90
 # degrees, so their M4 supply bars cross the vertical M5 straps.
-set region 80.0
+set region 75.0
 
 source [file join [file dirname [info script]] .. scripts macro_util.tcl]
 
