@@ -1,4 +1,5 @@
 include tb/bench.mk
+include eco.mk
 
 POPPY       ?= poppy
 POPPY_SEED  ?= 1
@@ -18,10 +19,19 @@ $(POPPY_DIR)/latency.f: designs/fme_lane.json tools/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/100fs -Itb -Irtl $(LATENCY_BENCH_FILES) > $@
 
-# RUNS
-.PHONY: sim sim-lane sim-top sim-latency
+# Release 1.1: the patched top and bench, listed in build/eco/src by the ECO's design
+# description, with the same memory models as the sign-off's bench.
+ECO_TOP_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_eco.json,["files"]) \
+	$(call json_files,designs/fme_top_eco.json,["bench"]["files"])
 
-sim: sim-lane sim-top sim-latency
+$(POPPY_DIR)/top_eco.f: designs/fme_top_eco.json tools/sim.mk
+	@mkdir -p $(@D)
+	printf '%s\n' --timescale 1ns/100fs -I$(ECO_SRC)/tb -I$(ECO_SRC)/rtl $(ECO_TOP_BENCH_FILES) > $@
+
+# RUNS
+.PHONY: sim sim-lane sim-top sim-latency sim-top-eco
+
+sim: sim-lane sim-top sim-latency sim-top-eco
 
 sim-lane: $(POPPY_DIR)/lane.f
 	$(PYTHON) tb/run_bench.py --design designs/fme_lane.json --logs $(POPPY_DIR)/lane \
@@ -34,3 +44,8 @@ sim-top: $(POPPY_DIR)/top.f
 sim-latency: $(POPPY_DIR)/latency.f
 	$(PYTHON) tb/run_bench.py $(addprefix --plusargs ,$(LATENCY_RUNS)) --period 0.943 --logs $(POPPY_DIR)/latency \
 	  -- $(POPPY) sim -f $< --top fme_latency_tb $(POPPY_FLAGS)
+
+# The patched bench reads the patched model's cases from build/eco/cases/top.
+sim-top-eco: $(POPPY_DIR)/top_eco.f eco-cases
+	$(PYTHON) tb/run_bench.py --design designs/fme_top_eco.json --logs $(POPPY_DIR)/top_eco \
+	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
