@@ -48,6 +48,7 @@ ECO, 240a7e9 record   top ECO sign-off, PASS     +51.8      0          +13.8    
 lane, 2d22765 release lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, 2d22765 release  top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
 ECO, 2d22765 release  top ECO sign-off, PASS     +51.8      0          +13.8      0          0          86,496
+ECO bench, f0101eb    top ECO RTL bench, PASS    not run    not run    not run    not run    not run    not run
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -55,7 +56,8 @@ The ECO rows are the release 1.1 ECO stage on the release 1.0 layouts of the 14a
 release run (run record Release 1.1 ECO stage); their overflow is that of the ECO's
 incremental global route, which c4ecf20 printed as one edge a track over and d5055b8
 stores for the own check. 8f3d2de failed on the release 1.0 bench, which the patched
-bench replaced.
+bench replaced. The row of f0101eb is the patched bench alone, run in the project's
+simulator by ``make sim`` (run record Release 1.1 bench in the project's simulator).
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -130,3 +132,6 @@ Records
 * Release 1.1 ECO stage: a stand-in edit that tried the stage's commands, the ECO of the
   reason codes at 10 and 40 ps of setup margin, the padding that cleared the incremental
   global route, and what failed on the way.
+* Release 1.1 bench in the project's simulator: the twelve runs of the patched top bench
+  beside the release 1.0 benches, the lines that differ from the sign-off's bench, and the
+  bad expected value that the new target failed on.
