@@ -70,10 +70,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
 # PLACEMENT AND ROUTING
-# Global placement swells cells until the routes it foresees use 90% of the adjusted
-# capacity, not 100%, leaving room for the tree and the repairs at global route.
+# Global placement swells cells until the routes it foresees use 85% of the adjusted
+# capacity, not 100%, leaving room for the tree and the repairs at global route. On the
+# release 1.2 floorplan 90% left single M2 edges a track over, spread over the read
+# region's logic, and 85% cleared them on all three seeds.
 export PLACE_DENSITY = 0.62
-export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.85
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M5
