@@ -48,7 +48,11 @@ ECO, 240a7e9 record   top ECO sign-off, PASS     +51.8      0          +13.8    
 lane, 2d22765 release lane    sign-off, PASS     +35.1      0          +4.4       0          0          9,470
 top, 2d22765 release  top     sign-off, PASS     +70.6      0          +13.8      0          0          86,452
 ECO, 2d22765 release  top ECO sign-off, PASS     +51.8      0          +13.8      0          0          86,496
-ECO bench, f0101eb    top ECO RTL bench, PASS    not run    not run    not run    not run    not run    not run
+ECO bench, bcd193c    top ECO RTL bench, PASS    not run    not run    not run    not run    not run    not run
+lane 1.2, try A       lane    global route       not read   not read   not read   3          not routed not kept
+lane 1.2, try B       lane    global route       not read   not read   not read   67         not routed not kept
+lane 1.2, try C       lane    final report       +36.1      0          +10.8      0          0          not kept
+top 1.2, try C        top     global route       not read   not read   not read   0          not routed not kept
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -56,8 +60,11 @@ The ECO rows are the release 1.1 ECO stage on the release 1.0 layouts of the 14a
 release run (run record Release 1.1 ECO stage); their overflow is that of the ECO's
 incremental global route, which c4ecf20 printed as one edge a track over and d5055b8
 stores for the own check. 8f3d2de failed on the release 1.0 bench, which the patched
-bench replaced. The row of f0101eb is the patched bench alone, run in the project's
+bench replaced. The row of bcd193c is the patched bench alone, run in the project's
 simulator by ``make sim`` (run record Release 1.1 bench in the project's simulator).
+The 1.2 rows are seed 1 of the floorplan tries (run record Release 1.2 lane floorplan at
+global route), without spare cells; the figures of try C are the flow's own, both corners
+loaded, not the sign-off's.
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -116,6 +123,8 @@ Records
 * Lane global route at width 8: where the overflow gathers, the trials over three
   placement seeds, the settings kept, the source macro's IR drop, and the overflow that
   is left.
+* Release 1.2 lane floorplan at global route: the two facing macro columns, the tries
+  over three placement seeds at both levels, and the placement target that cleared them.
 * Top hold after routing: the command ports' hold miss at FF after the lane's change,
   and the hold repair on the routed top that mended it.
 * Stored global routes: the overflow that detailed routing receives and the check that

@@ -5,6 +5,8 @@ Release 1.1 gives every error word of the top a reason code. The patches in ``ec
 change the top's RTL, the model and ``fme_top_tb``, which gains the ``reasons`` run and
 a longer fabric reset run. The sign-off ran that bench only in the open simulator, so we
 ran it in the project's simulator as well, beside the three benches of release 1.0.
+The runs were made on a clone whose make include for the simulator and whose sources are
+those of commit bcd193c.
 
 Runs
 ----
@@ -12,9 +14,9 @@ Runs
 ============ ======================================== ================================== ========
 commit       command                                  result                             time
 ============ ======================================== ================================== ========
-f0101eb      ``make -j1 sim`` from an empty build     33 of 33 runs pass; ``make``       25 s
+bcd193c      ``make -j1 sim`` from an empty build     33 of 33 runs pass; ``make``       25 s
                                                       exits 0
-f0101eb      ``make sim-top-eco`` with one expected   11 of 12 runs pass, ``reasons``    8 s
+bcd193c      ``make sim-top-eco`` with one expected   11 of 12 runs pass, ``reasons``    8 s
              word of the ``reasons`` case changed     fails; ``make`` exits 2
 ============ ======================================== ================================== ========
 

@@ -1,0 +1,75 @@
+Release 1.2 lane floorplan at global route
+==========================================
+
+The lane's new floorplan (specification, Release 1.2, Lane floorplan) judged at global
+route, before any detailed route, on placement seeds 1, 2 and 3. Seed 1 is the flow as it
+runs, at eight threads; seeds 2 and 3 add ``-random_seed`` to the placement arguments and
+run at four threads. Each try was a clean clone of the commit named, with the release
+1.1 lane synthesis copied in (the RTL is frozen, so the netlist is the same), run to
+``5_1_grt`` with ``make lane-grt`` and read with ``make check-global-route`` on its own
+databases. The first route is the router's first congestion table, before the repairs;
+the stored routes are those that detailed routing starts from.
+
+These tries ran without the spare cells, whose script was written alongside; the seeds
+are to be run again with them in.
+
+Release 1.0 for comparison (run record Stored global routes): stored routes 0, 4 and 2
+tracks over on seeds 1 to 3 (on the aac37ea layouts), first route 10 tracks on seed 1.
+
+===== ============================================= ========== ========== ========== ====================
+try   floorplan and placement                       seed 1     seed 2     seed 3     first route 1, 2, 3
+===== ============================================= ========== ========== ========== ====================
+A     two facing columns, 75 um region (23c9cdb)    3          1          0          9, 7, 4
+B     A with the region held to 55%                 67         476        76         136, 503, 93
+C     A with placement aimed at 85% (0c77aa4)       0          0          0          0, 0, 1
+===== ============================================= ========== ========== ========== ====================
+
+Try A
+-----
+
+The macros landed as planned (floorplan log): ``m0`` MY at (52.588, 75.984), ``m1`` R0 at
+(144.308, 75.984), ``m2`` R180 at (52.588, 1.080), ``m3`` MX at (144.308, 1.080), and the
+source macro R0 at (24.259, 96.384). Usage of the stored routes was 25.9 to 26.2%.
+
+Every edge over capacity was on M2, a track each. The router's congestion reports put
+them in single gcells spread over the read region (x 70 to 132 um, y 34 to 79 um), on nets
+of the array, the plane store, the residual unit and the footprint rows, and none in the
+west pair's gap (x 51 to 70 um, y 43 to 76 um), which the plan had named as the risk. The
+tightest areas were (96.9, 59.3), (103.7, 55.9) and (86.6, 53.6) um, at 99 to 103% of what
+detailed routing can fill. The read words do not funnel any more: the overflow is the
+region's own logic packed at the placement density, crowding M2 around its pins.
+
+Try B
+-----
+
+A partial placement blockage held the region to 55%, below the lane's 62%. Global
+placement pushed the region's cells west through the gap, usage rose to 32 to 33%, and
+the overflow gathered at the gap's east mouth (tightest areas at x 66 to 70 um, 102 to
+110%), up to 476 tracks on seed 2. The region must keep its cells; the blockage was
+dropped.
+
+Try C
+-----
+
+Global placement's routability target went from 90% to 85% of the adjusted capacity, so
+that it swells the cells in crowded gcells sooner and spreads the region's pins without
+moving cells out of it. Stored routes 0, 0 and 0, first route 0, 0 and 1. The tightest
+areas (95 to 98%) moved to the west pair's pin edges (x 52 to 68 um, y 74 to 77 um), where
+the rows meet the north macro's halo. Kept.
+
+Seed 1 of try C went on through detailed routing and the final report: setup +36.1 ps
+(the flow's own figure, both corners loaded), no DRC markers, no antenna violations. Its
+worst hold at FF in the flow's report was ``scan_in[2]`` to ``u_rate_cost.best_offset[0]``,
++10.8 ps, a shift path, with scan enable free as the flow's constraints leave it; the
+sign-off holds scan enable by case analysis and times it in the shift mode.
+
+Top with the new lane
+---------------------
+
+The top was synthesized against the try C lane's placed views (16,844 cells) and run to
+global route on the same three seeds: stored routes 0, 0 and 0 tracks over, first route
+0, 0 and 0, usage 13.4 to 13.6%. The top's floorplan is unchanged: the lane's outline and
+pins are those of release 1.0.
+
+Not run here: the seeds with the spare cells in, the sign-off of either level on this
+floorplan, and the lane's hold paths in the sign-off.
