@@ -71,5 +71,38 @@ global route on the same three seeds: stored routes 0, 0 and 0 tracks over, firs
 0, 0 and 0, usage 13.4 to 13.6%. The top's floorplan is unchanged: the lane's outline and
 pins are those of release 1.0.
 
-Not run here: the seeds with the spare cells in, the sign-off of either level on this
-floorplan, and the lane's hold paths in the sign-off.
+Lane sign-off trial
+-------------------
+
+``signoff run signoff/fme_lane.toml`` on the routed seed 1 of try C (commit 0c77aa4,
+no spare cells) gave SIGNOFF FAIL on one item only, the comparison with the committed
+record: ``fail wire_length_um: 2.6976e+05, recorded as 2.8667e+05 (within 5.73e+03)``.
+The wires are 5.9% shorter than release 1.0's, which a record run renews. Every other
+check passed, 27 in all, equivalence, LVS, DRC, IR and the benches included. Figures
+against release 1.0's lane (release run of 2d22765):
+
+======================== ============== ==============
+figure                   release 1.0    try C
+======================== ============== ==============
+setup at SS              +35.1 ps       +42.2 ps
+hold at FF               +4.4 ps        +8.7 ps
+IR drop                  0.32%          0.30%
+wire length              286,670 um     269,763 um
+utilization              51.0%          50.9%
+DRC                      0              0
+======================== ============== ==============
+
+The worst hold paths at FF in the sign-off's functional mode (``timing/func/FF/hold.rpt``)
+are of two kinds. The worst, +8.7 ps, is ``scan_in[2]`` into the first flop of its chain
+through two hold buffers: the port's input delay follows the tree's arrival at the
+lane's flops (0.136 ns here), so the path has only its own buffers to give hold. Then
+come register-to-register paths between neighbouring flops, ``u_rate_cost.lambda[2]`` to
+``u_sequencer.job_lambda[3]`` (+10.6 ps), ``u_interp_array.v1_sum[1]`` to ``v1_sum[8]`` and
+``u_satd.coefficient_index[0]`` to ``[1]`` (+11.1 ps), and the port path
+``win_data[122]`` to ``win_data_q[122]`` (+10.8 ps). All sit at the flow's hold repair
+margin of 10 ps (``HOLD_SLACK_MARGIN``), which the repair stops at on its own
+extraction; the sign-off reads them 1.3 ps either side of it. The lane's hold is
+therefore set by that margin, not by the floorplan.
+
+Not run here: the seeds with the spare cells in, and the sign-off of the top on this
+floorplan.
