@@ -45,6 +45,14 @@ export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
+
+# SPARE CELLS
+# Full groups of 32 spares on a grid of at most 42 um pitch, so that a group stands
+# within 30 um of every row.
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_MIX = full
+export SPARE_PITCH = 42
+export SPARE_REACH = 30
 export LAYER_PARASITICS_FILE = $(LANE_DIR)/layer_rc.tcl
 
 # SCAN

@@ -45,6 +45,14 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
+# SPARE CELLS
+# The top's rows are narrow channels where the reach sets the count, so its groups
+# hold half the lane's mix.
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/spare_cells.tcl
+export SPARE_MIX = half
+export SPARE_PITCH = 42
+export SPARE_REACH = 30
+
 # SCAN
 export SCAN_CHAINS = core_clk:32-37 fabric_clk:38-39
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
