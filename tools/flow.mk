@@ -78,7 +78,7 @@ lane-gp: $(LANE_RESULTS)/1_synth.odb
 
 LANE_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_lane/config.mk \
 	$(foreach hook,outline pins macros pdn,$(FLOW_ROOT)/flow/fme_lane/$(hook).tcl) \
-	$(foreach hook,macro_util scan_swap scan_stitch release_density dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(foreach hook,macro_util scan_swap spare_cells scan_stitch release_density dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(LANE_BUILD)/place.inputs: STAMP_FILES = $(LANE_PLACE_INPUTS)
 
 lane-place: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/place.inputs
@@ -235,7 +235,7 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/fme_top.v
 TOP_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_top/config.mk \
 	$(foreach hook,outline pins macros pdn layer_rc,$(FLOW_ROOT)/flow/fme_top/$(hook).tcl) \
 	$(foreach hook,pre_repair port_buffers,$(FLOW_ROOT)/flow/fme_top/$(hook).tcl) \
-	$(foreach hook,macro_util scan_swap scan_stitch dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(foreach hook,macro_util scan_swap spare_cells scan_stitch dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(TOP_BUILD)/place.inputs: STAMP_FILES = $(TOP_PLACE_INPUTS)
 $(TOP_BUILD)/cts.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk $(FLOW_ROOT)/flow/fme_top/layer_rc.tcl \
 	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
