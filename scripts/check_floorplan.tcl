@@ -335,10 +335,14 @@ proc reaches_port {net name} {
     expr {$name in $ports}
 }
 
+# The scan set is every SDFH but the spare flops. A spare is an SDFH by master and sits
+# in no chain, because its clock and scan pins are tied low until a change uses it, so
+# counting it here would report it as an unstitched functional flop.
 set scan_flops {}
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match SPARE_* [$inst getName]]} continue
     if {[string match SDFH* $master]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[regexp {^DFFH} $master]} {

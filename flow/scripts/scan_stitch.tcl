@@ -79,10 +79,13 @@ proc serpentine {entries} {
 }
 
 # SCAN FLOPS BY CLOCK
+# Spare flops are SDFH too but stay out of the chains, with every input on their
+# group's tie, until a change puts one to use.
 set flops {}
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match SPARE_* [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
     set clock [clock_port_of $clock_pin]
     lassign [$inst getLocation] x y
