@@ -1008,7 +1008,7 @@ cell                           count use
 
 Cells are LVT, the threshold of the level's other logic. The flow bars the ``SDF*`` cells from synthesis and repair, since its scan flops come only from the scan swap; the spare flops are placed by the script in the same way.
 Every spare input is tied low through one of the group's tie cells, outputs stay open, and each group's cells stand together on two adjacent rows.
-Names start with ``SPARE_`` (``SPARE_g<group>_<type><n>`` for the spares and ``SPARE_g<group>_tie<n>`` for the ties, and their input nets ``SPARE_g<group>_lo<n>``), so a later change finds them by ``get_cells SPARE_*``.
+Names start with ``SPARE_`` (``SPARE_g<group>_<type>_<n>`` for the spares, such as ``SPARE_g3_NAND2x1_0``, since the type names end in a digit, with ties and tie nets named in the same way), so a later change finds them by ``get_cells SPARE_*``.
 The cells are placed FIRM and marked dont_touch, and so are their tie nets, before global placement, so that no placement, repair, tree or ECO step moves, sizes, removes or rewires them.
 The tree builder stops on a dont_touch flop that is a sink of a clock net; the spare flops' clocks are tied, so they are no sinks, and the first tree run with them in shows it. Should it stop, the flops are marked after the tree is built.
 
