@@ -137,7 +137,9 @@ proc block_area {xmin ymin xmax ymax} {
 
 # OBSTACLES
 # Placed cells (taps among them), macros with their halos and hard placement blockages.
-# A blockage with a density limit still takes cells, so spares may stand in it.
+# A blockage with a density limit of 25% or less marks a gap that is kept for wires, such
+# as the lane's west gap, and takes no spares either; one with a higher limit still takes
+# cells, so spares may stand in it.
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
 set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]
 foreach inst [$block getInsts] {
@@ -151,7 +153,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 25} continue
     set box [$blockage getBBox]
     block_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
