@@ -1021,6 +1021,7 @@ The script then samples every row every 2 um and adds a group at any sample that
 The lane had 38,293 cells in its final layout of release 1.0 (fill and taps not counted); 12 full groups are 384 spares, 1.0%, and about 48 um2, which takes the lane's planned utilization from 51.0% to about 51.3%.
 The top's standard-cell regions are the spine's hub, the reference band and the windows' pin channels, and the two 10 um channels between the lane rows. Worked over these the 30 um reach needs about 15 to 16 groups, so the top's groups take half the mix (16 spares and 2 ties, one ``SDFHx1``), about 250 spares or 1.1% of the top's 22,300 cells.
 The exact count of each level is the one the script finds on the level's rows; the CI check holds each level to at least its grid's points on rows and to the 30 um reach on every row sample.
+On the release 1.2 floorplan the script finds 16 lane groups (512 spares, 1.5% of the synthesized cells; two grid points fall on the plane macros, and the sampling adds six groups, four of them beside the west pair to reach the gap's rows, which take no group) and 12 top groups in the spine (192 spares, 1.2%), with the worst reach 27.8 and 28.8 um (run record Release 1.2 lane floorplan at global route).
 
 Spare flops stay out of the scan chains, with their clock, scan enable, scan input and data input tied low.
 A flop on a clock net that is dont_touch stops the tree builder, flops off the tree leave the tree and the chains (40 at the top, 8 in a lane) as they are, and an unclocked flop that drives nothing changes no function or test of the design.

@@ -104,5 +104,33 @@ margin of 10 ps (``HOLD_SLACK_MARGIN``), which the repair stops at on its own
 extraction; the sign-off reads them 1.3 ps either side of it. The lane's hold is
 therefore set by that margin, not by the floorplan.
 
-Not run here: the seeds with the spare cells in, and the sign-off of the top on this
-floorplan.
+Seeds with the spare cells
+--------------------------
+
+Try D is try C with the spare cell script of the floorplan stage at both levels
+(commits 5838bb0 to 8697b17), on the same three seeds at both levels.
+
+===== ============================================= ========== ========== ========== ====================
+try   level and spare placement                     seed 1     seed 2     seed 3     first route 1, 2, 3
+===== ============================================= ========== ========== ========== ====================
+D     lane, groups on the grid (8697b17)            0          2          0          2, 5, 0
+D'    lane, no group in the west gap (52ac69a)      0          0          0          1, 2, 0
+D'    top, with the D' lane's placed views          0          1          0          2, 1, 0
+===== ============================================= ========== ========== ========== ====================
+
+In try D the lane's grid put group ``SPARE_g4`` at (61.1, 59.0) um, in the west pair's
+gap, which the plan keeps for wires, and seed 2 left two M4 edges a track over in the
+read region near (104, 65) um. The script now treats a blockage held to 25% or less as
+closed to spares (52ac69a); that group moved out of the gap, and the row sampling added
+groups west of the pair to reach the gap's rows. The lane then has 16 groups, 512 spares
+and 64 ties, 1.50% of the synthesized cells (the plan estimated 12 groups and 1.0%),
+with the worst reach 27.8 um. The top has 12 groups in the spine, 192 spares and 24
+ties, 1.17%, worst reach 28.8 um.
+
+The top's seed 2 left one M7 edge a track over at (229.1, 144.8) um, where the hub opens
+east towards the eastern lanes' pins, beside the spare group at (218.0, 144.0) um; that
+area was already the tightest (99%) without spares. This is left open: the default seed
+is clean at both levels.
+
+Not run here: the top's sign-off on this floorplan, and the release 1.1 ECO on the new
+base.

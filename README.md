@@ -9,6 +9,22 @@ The engine has 28 SRAM macros (24 of 256x64 and 4 of 128x64) and no 256x128 macr
 
 The routed top of release 1.0 without its power routing: the four lanes in a 2x2 array, the spine with window A, the hub and window B, and the channel between the lane rows (`make readme-picture`). Release 1.1 adds 414 cells in the hub and changes nothing else in the picture.
 
+## Release 1.2, under way
+
+The main branch holds the work towards release 1.2, a base-layer respin of both levels with spare cells (specification, Release 1.2). It is not signed off yet, and the release 1.1 figures below are those of commit 2d22765.
+- The lane's four plane macros stand as two columns facing a 75 um read region, so that no read word crosses a macro. The lane's global placement aims at 85% of the routing capacity.
+- Both levels get spare cell groups at the floorplan stage: 16 in the lane and 12 at the top, all tied low, FIRM and dont_touch, and named `SPARE_*`. The CI placed-design check holds them to the plan.
+- At global route, with the spares in, the stored routes are 0, 0 and 0 tracks over in the lane on placement seeds 1 to 3, and 0, 1 and 0 at the top. Release 1.0 had 0, 4 and 2 in the lane. The source is the run record Release 1.2 lane floorplan at global route.
+- A sign-off run of the routed lane without spares (commit 0c77aa4) passed every check except its comparison with the committed record, because the wires are 5.9% shorter. It gave +42.2 ps setup at SS, +8.7 ps hold at FF and 0.30% IR drop.
+- `make sim` now runs the release 1.1 bench as well, and all 33 runs pass (run record Release 1.1 bench in the project's simulator).
+
+Still to come:
+- a record run, then the release run of `make signoff` on the new layouts;
+- the release 1.1 ECO replayed on the new top;
+- the hand-off set of release 1.2 with its spare cell list.
+
+Until then, `make signoff` on this branch builds the new layouts, and its record comparison is expected to fail. Releases 1.1 and 1.0 are built from their commits: `git checkout 2d22765` (or `14aad51`), then `make -j2 signoff` from an empty build.
+
 ## Release 1.1
 
 This is release 1.1, built and signed off from commit 2d22765.
