@@ -132,5 +132,12 @@ east towards the eastern lanes' pins, beside the spare group at (218.0, 144.0) u
 area was already the tightest (99%) without spares. This is left open: the default seed
 is clean at both levels.
 
+The routed seed 1 of try D' (commit 52ac69a) went through ``signoff run
+signoff/fme_lane.toml`` with the spares in. Again only the record comparison failed
+(``fail wire_length_um: 2.7093e+05, recorded as 2.8667e+05``); the other 27 checks passed,
+among them design, structure, equiv, rtl, lvs, gatesim, clocks, electrical and drc, so
+none of them judged the spare cells amiss. Setup +48.0 ps at SS, hold +9.0 ps at FF, IR
+drop 0.30%, utilization 51.3% (51.0% in release 1.0), 38,809 placed cells, DRC 0.
+
 Not run here: the top's sign-off on this floorplan, and the release 1.1 ECO on the new
 base.
