@@ -1,7 +1,7 @@
 # TARGETS
 set targets {
     fme_lane {
-        utilization 53 top_layer M5 supply_layer M5 pair_channel 80
+        utilization 53 top_layer M5 supply_layer M5 pair_channel 75
         pins {west *}
         first_pin {core_clk south}
         chains {core_clk {0 7}}
