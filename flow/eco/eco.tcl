@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     if {[string match SPARE_* [$inst getName]]} {
         set pins {}
         foreach iterm [$inst getITerms] {
-            if {[$iterm isSignal]} {
+            if {[$iterm getSigType] ni {POWER GROUND}} {
                 set net [$iterm getNet]
                 lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
             }
