@@ -139,5 +139,32 @@ among them design, structure, equiv, rtl, lvs, gatesim, clocks, electrical and d
 none of them judged the spare cells amiss. Setup +48.0 ps at SS, hold +9.0 ps at FF, IR
 drop 0.30%, utilization 51.3% (51.0% in release 1.0), 38,809 placed cells, DRC 0.
 
-Not run here: the top's sign-off on this floorplan, and the release 1.1 ECO on the new
-base.
+Release 1.1 ECO on the new base
+-------------------------------
+
+The top of try D' was taken to the final report on the lane's views written on that
+lane sign-off run's extraction (setup +70.1 ps in the flow's own report), and the
+unchanged release 1.1 ECO stage ran on it (``make eco-layout``). With no sign-off run of
+this top, the stage read the flow's own extraction in place of the sign-off's for its
+start figures. Its first try stopped on an error in the new spare-cell record of the
+stage itself (a pin method that the database lacks), fixed in the same commit as the
+except list below. The second try:
+
+=================================== ============== ==============
+figure                              release 1.1    try D'
+=================================== ============== ==============
+cones copied                        344 gates      334 gates
+cells added with repair             414            435
+cells removed by the sweep          12             9
+start cells resized, moved          0, 0           0, 0
+nets with new pins                  697            642
+spare cells unchanged               none in base   216 of 216
+=================================== ============== ==============
+
+The nine removed gates are ``u_result_fmt._0972_`` to ``_0980_``, and no hold buffer was
+removed, against three in release 1.1; ``signoff/fme_top_eco.toml`` now names these nine
+under ``except``. The figures are the stage's own log lines (``eco:``), not the
+sign-off's ``frozen`` and ``goals`` checks, which were not run on this base.
+
+Not run here: the top's and the ECO top's sign-off on this floorplan, the project's own
+checks on both tops, and the hand-off set of release 1.2.
