@@ -20,7 +20,7 @@ The main branch holds the work towards release 1.2, a base-layer respin of both 
 
 Still to come:
 - a record run, then the release run of `make signoff` on the new layouts;
-- the release 1.1 ECO replayed on the new top;
+- the sign-off of the release 1.1 ECO on the new top, whose ECO stage has run once on a trial base: 435 cells added, 9 removed, none resized or moved, every spare cell unchanged;
 - the hand-off set of release 1.2 with its spare cell list.
 
 Until then, `make signoff` on this branch builds the new layouts, and its record comparison is expected to fail. Releases 1.1 and 1.0 are built from their commits: `git checkout 2d22765` (or `14aad51`), then `make -j2 signoff` from an empty build.
