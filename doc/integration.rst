@@ -179,3 +179,13 @@ Scan
 
 The engine has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``: chains ``8q`` to ``8q + 7`` run through lane ``q``, chains 32 to 37 through the top's ``core_clk`` flops, and chains 38 and 39 through its ``fabric_clk`` flops.
 Scan shift runs at 100 MHz with ``scan_en`` high, and every clock gate's test enable follows ``scan_en``.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells for metal-only changes (Bideford-FME specification, Release 1.2, Spare cells and Metal-only change). Releases 1.0 and 1.1 have none.
+Every spare and its tie cells are named ``SPARE_g<group>_<type>_<n>``, so ``get_cells SPARE_*`` in a lane or in the top finds them, and ``u_lane<q>/SPARE_*`` finds those of lane ``q`` in the flat netlist.
+A lane group holds four each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, two each of ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` and ``SDFHx1``, and four ``TIELOx1`` (all ``_ASAP7_75t_L``); a top group holds half of each.
+Every input is tied low, outputs are open, and the spare flops are on no clock and in no scan chain.
+The cells are placed FIXED and marked dont_touch; a change that uses one cuts its inputs from the tie nets and routes on M2 and above, and joins a flop's clock to the nearest leaf net of the tree.
+The hand-off list of release 1.2, with each spare's place, is not yet written.
