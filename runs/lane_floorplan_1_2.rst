@@ -166,5 +166,23 @@ removed, against three in release 1.1; ``signoff/fme_top_eco.toml`` now names th
 under ``except``. The figures are the stage's own log lines (``eco:``), not the
 sign-off's ``frozen`` and ``goals`` checks, which were not run on this base.
 
-Not run here: the top's and the ECO top's sign-off on this floorplan, the project's own
-checks on both tops, and the hand-off set of release 1.2.
+Top sign-off trial
+------------------
+
+``signoff run signoff/fme_top.toml`` on the same trial top (spares in, lane views on the
+lane's sign-off extraction) gave SIGNOFF FAIL on two checks of 29:
+
+* ``levels``: the lane's report says FAIL, from its record comparison above.
+* ``drc``: ``rule/M4.S.2: 20 of 'Min. horizontal spacing between M4 : 40nm' at (138.87,
+  247.16) in fme_top, (138.91, 247.16) in fme_top, (138.87, 245.62) in fme_top and 17
+  more; stock blocks have none``. The markers lie near the die's north edge over a lane
+  (the top's die is 250.56 um high). Not yet read further; a likely place to look is the
+  lane's M2 and M4 obstructions in the die margins, which now start at the west pair,
+  further west than in release 1.0.
+
+The other 27 checks passed, the record comparison (19 of 19), equivalence, LVS, IR,
+gate simulation, clocks and slack among them; the worst hold in the functional mode at
+FF was +13.2 ps (``timing/func/FF/hold.rpt``).
+
+Not run here: the ECO top's sign-off on this floorplan, the project's own checks on both
+tops, and the hand-off set of release 1.2.
