@@ -794,7 +794,7 @@ The order follows the data flow: the reference stream enters at the north edge n
 * In each window the left column of macros is mirrored (MY) and the right is R0, so both face a pin channel of about 24 um where each pair's word joins.
 * ``cmd_*``, ``src_*`` and ``core_rst_n`` are spread along the west edge and reach the hub over the western lanes on M6 and M7 and along the channel. ``res_*`` leave the same way to the east edge. The clocks, ``fabric_rst_n`` and ``ref_*`` enter the north edge at the spine. The scan ports are on the south edge.
 * The lane is laid out once with its ports on its west edge and its clock pin at the south end of that edge. ``u_lane1`` is placed R0, ``u_lane0`` MY, ``u_lane3`` MX and ``u_lane2`` R180, so each lane faces the spine with its clock pin next to the hub.
-* Inside the lane the four plane macros stand, from release 1.2, as two columns against the north and south edges, one at the east edge and one 80 um further west, with their pins facing the 80 um region between them, which holds the plane store's registers, the filter array, the residual unit and the footprint rows (Release 1.2, Lane floorplan). The SATD tree, the sequencer, the cost unit, the source store and the port registers stand west of the west column.
+* Inside the lane the four plane macros stand, from release 1.2, as two columns against the north and south edges, one at the east edge and one 75 um further west, with their pins facing the 75 um region between them, which holds the plane store's registers, the filter array, the residual unit and the footprint rows (Release 1.2, Lane floorplan). The SATD tree, the sequencer, the cost unit, the source store and the port registers stand west of the west column.
   Releases 1.0 and 1.1 placed them as an unrotated 2 x 2 group at the east end, facing a pin channel of about 24 um, with the group's data leaving through the gap between its rows, 33 um high at width 8.
 * No macro is rotated by 90 degrees, because its M4 supply bars would then run parallel to the lane's vertical M5 straps.
 * The lanes route M1 to M5, the top M1 to M7, and M8 and M9 carry power.
@@ -960,7 +960,10 @@ The four plane macros leave the 2 x 2 group and stand as two pairs, each pair a 
 * The region between the pairs, 75 um wide and the full core height, holds the plane store's registers, the interpolation array, the residual unit and the footprint rows. Every macro's pin edge opens straight into it, over the whole 42 um of the edge, and no read word crosses a macro.
 * In every orientation above the read pins (the lowest 18.2 um of the edge in R0) lie on the half of the edge nearer the lane's middle row, where the array sits, and the write and address pins on the half nearer the die edge.
 * West of the west pair stand the SATD tree, the sequencer, the cost unit, the port registers and the source store, against the ports on the west edge.
-* The source store keeps its place on the north edge, 45% of the way from the west edge to the west pair, in R0 with its pins facing west, since it is written from the source ports and read 64 bits at a time by the residual unit.
+* The source store keeps its place on the north edge, about 45% of the way from the west edge to the west pair, in R0 with its pins facing west, since it is written from the source ports and read 64 bits at a time by the residual unit.
+  Its west edge, the pin edge, stands a quarter of the strap pitch (1.35 um) west of a pair of the lane's M5 straps, at x = 22.93 um, the nearest such place to the 45% point (24.26 um).
+  A strap pair just inside a pin edge puts its vias on the macro's M4 supply bars 37 nm from the pins' wires, against the 40 nm M4 spacing rule; at the plain 45% point the first top trial of release 1.2 met exactly that (run record Release 1.2 lane floorplan at global route, Top sign-off trial).
+  The lane's power grid script stops the floorplan if any M5 strap stands within 0.5 um of a macro's pin edge.
 * No macro turns by 90 degrees, so their M4 supply bars still cross the M5 straps.
 
 The region's width follows from the cells it holds and the fill of the two sides.

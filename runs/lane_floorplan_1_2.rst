@@ -176,9 +176,7 @@ lane's sign-off extraction) gave SIGNOFF FAIL on two checks of 29:
 * ``drc``: ``rule/M4.S.2: 20 of 'Min. horizontal spacing between M4 : 40nm' at (138.87,
   247.16) in fme_top, (138.91, 247.16) in fme_top, (138.87, 245.62) in fme_top and 17
   more; stock blocks have none``. The markers lie near the die's north edge over a lane
-  (the top's die is 250.56 um high). Not yet read further; a likely place to look is the
-  lane's M2 and M4 obstructions in the die margins, which now start at the west pair,
-  further west than in release 1.0.
+  (the top's die is 250.56 um high).
 
 The other 27 checks passed, the record comparison (19 of 19), equivalence, LVS, IR,
 gate simulation, clocks and slack among them; the worst hold in the functional mode at
@@ -186,3 +184,48 @@ FF was +13.2 ps (``timing/func/FF/hold.rpt``).
 
 Not run here: the ECO top's sign-off on this floorplan, the project's own checks on both
 tops, and the hand-off set of release 1.2.
+
+Cause of the M4 spacing markers
+-------------------------------
+
+The 20 markers (``drc/violations.txt`` of that run) stand in two columns, x = 138.87 to
+138.91 um and 257.51 to 257.55 um, at y = 232.6 to 247.2 um. ``u_lane0`` stands at
+(1.08, 130.37) um in FN and ``u_lane1`` at (233.23, 130.37) um in N, so both columns are
+the same place in the lane: x = 24.32 um, y = 102.2 to 116.8 um. The deck ran on 208 of
+the top's 1,040 windows and on 41 of the lane's 204, and the lane's own run did not draw
+this one, so only the top saw it; the lower lanes' copies lie in windows not drawn.
+
+Read from the lane's GDS (klayout, M4 and V4 within 0.3 um of the marker): the source
+macro's west edge, its pin edge, stood at x = 24.259 um, and a pair of the lane's M5
+straps had its VSS strap at 24.312 to 24.432 um, just inside that edge. The macro grid
+puts a V4 array on the macro's M4 supply bars where the strap crosses them, and the
+array's M4 enclosure (24.320 to 24.424 um) stood 37 nm from the M4 wires on the macro's
+signal pins (ending at 24.283 um), against the rule's 40 nm. The new floorplan had put
+the macro at 45% of the way to the west pair without regard to the strap grid; in
+release 1.0 its edge stood elsewhere.
+
+Fix: the source macro's west edge now stands a quarter of the strap pitch west of a
+strap pair, at 22.926 um, the nearest such place to the 45% point; the nearest strap is
+1.2 um inside the macro, and the extra straps outside its halo move with it (20.114 and
+42.146 um). The lane's ``pdn.tcl`` now stops the floorplan if any M5 strap stands within
+0.5 um of a macro's pin edge. Run on the old placement it stopped with ``pdn.tcl: an M5
+strap at 24.180 um stands 0.019 um from the pin edge of u_source_store.u_sram.u_macro at
+24.259 um`` (experiment clone, ``make lane-place``).
+
+Seeds again with the macro moved (try E, the commit of this section), first route and
+stored route, tracks over:
+
+===== ============================================= ========== ========== ========== ====================
+try   level                                         seed 1     seed 2     seed 3     first route 1, 2, 3
+===== ============================================= ========== ========== ========== ====================
+E     lane                                          0          0          0          0, 0, 0
+E     top, with the E lane's placed views           0          1          0          0, 1, 2
+===== ============================================= ========== ========== ========== ====================
+
+The lane's tightest gcells are 96 to 98% of what detailed routing can fill. Seed 2 of
+the lane left 140 tracks over after its first incremental route in repair
+(``GRT-0752``), which its further passes cleared. The top's seed 2 again leaves one
+track, now on M6 at (226.9, 142.5) um, and seed 1's tightest gcell is the same mouth of
+the hub towards the eastern lanes' pins, (229.1, 144.8) um at 103%; seed 3's is (208.6,
+128.8) um at 102%. That mouth stays open, as above.
+

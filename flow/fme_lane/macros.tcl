@@ -41,14 +41,26 @@ foreach inst $planes {x y orient} [list \
 
 # SOURCE STORE
 # The source macro stands unrotated against the north edge between the port registers
-# and the west pair, with its pins facing west towards the source ports and the SATD tree.
+# and the west pair, with its pins facing west towards the source ports and the SATD tree,
+# about 45% of the way from the core's west edge to the west pair. Its west edge is then
+# moved to the nearest place a quarter of the strap pitch west of a pair of the lane's
+# M5 straps (pdn.tcl: centres 1.5 um from the core's edge and 0.192 um apart, every
+# 5.4 um). A strap pair just inside the pin edge puts its vias on the macro's M4 supply
+# bars beside the pins' wires, 37 nm from them against the 40 nm rule (M4.S.2). A
+# quarter pitch keeps every strap at least 1.2 um from the pin edge and clear of the
+# extra strap that pdn.tcl puts outside the macro's halo.
+set strap_offset 1.5
+set strap_pitch 5.4
+set strap_pair_centre 0.096
 set sources [macros_of $block fakeram7_128x64]
 if {[llength $sources] != 1} {
     error "macros.tcl: expected 1 fakeram7_128x64 in the lane, found [llength $sources]"
 }
 set source [lindex $sources 0]
 lassign [size_of $source] source_width source_height
-set source_x [expr {$core_left + 0.45 * ($west_x - $core_left)}]
+set source_goal [expr {$core_left + 0.45 * ($west_x - $core_left)}]
+set first_place [expr {$core_left + $strap_offset + $strap_pair_centre - $strap_pitch / 4.0}]
+set source_x [expr {$first_place + round(($source_goal - $first_place) / $strap_pitch) * $strap_pitch}]
 place_inside $block $source $source_x [expr {$core_top - $source_height}] R0
 
 # WEST GAP

@@ -10,7 +10,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5 -extend_to_boundary
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.5
+add_pdn_stripe -grid lane -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -extend_to_boundary
 
 # PIN-EDGE STRAPS
 # The rows of the region between the plane macros' columns end at the halos of the
@@ -48,6 +53,41 @@ foreach inst [$block getInsts] {
         -offset [expr {$source_west - $core_left}] -pitch [expr {$source_east - $source_west}] \
         -extend_to_boundary
     puts [format "source macro straps at %.3f and %.3f um" $source_west $source_east]
+}
+
+# STRAPS AGAINST MACRO PIN EDGES
+# The macro grid below puts vias on a macro's M4 supply bars wherever an M5 strap crosses
+# them. A strap within half a micrometre of a macro's pin edge puts such vias beside the
+# pins' wires, closer than the M4 spacing rule allows, so the floorplan stops here. The
+# pin edge is the macro edge nearest its signal pins.
+set core_right [expr {double([[$block getCoreArea] xMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set west [expr {double([$box xMin]) / $dbu}]
+    set east [expr {double([$box xMax]) / $dbu}]
+    set pins_west 0
+    set pins_east 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_box [$iterm getBBox]
+        if {abs([$pin_box xMin] - [$box xMin]) <= abs([$box xMax] - [$pin_box xMax])} {
+            incr pins_west
+        } else {
+            incr pins_east
+        }
+    }
+    set edge [expr {$pins_west >= $pins_east ? $west : $east}]
+    for {set centre [expr {$core_left + $strap_offset}]} {$centre < $core_right} \
+            {set centre [expr {$centre + $strap_pitch}]} {
+        foreach strap [list $centre [expr {$centre + $strap_width + $strap_spacing}]] {
+            set gap [expr {abs($strap - $edge) - $strap_width / 2.0}]
+            if {$gap < 0.5} {
+                error [format "pdn.tcl: an M5 strap at %.3f um stands %.3f um from the pin edge of %s at %.3f um" \
+                           $strap $gap [$inst getName] $edge]
+            }
+        }
+    }
 }
 
 add_pdn_connect -grid lane -layers {M1 M2}
