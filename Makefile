@@ -71,46 +71,41 @@ ci-layout:
 # The views that chip integration takes, from the signed-off databases: the top's
 # layout, abstract, timing models, netlist and parasitics with its constraints, the
 # partition abstract (the lane's LEF, timing models, final netlist, parasitics and
-# layout), the memory list, and a manifest with every view's checksum, the commit and
-# each level's sign-off run. build/handoff holds release 1.1, whose top is the ECO
-# layout, and build/handoff_1_0 the release 1.0 set of the same build. The lane's views
-# of 1.1 must be those of 1.0, byte for byte.
+# layout), the memory list, the spare cell list of both levels, and a manifest with every
+# view's checksum, the commit and each level's sign-off run. build/handoff holds release
+# 1.2: the top is the release 1.1 ECO layout on the release 1.2 base top, and the lane
+# is release 1.2's. Releases 1.1 and 1.0 are built from their own commits.
 HANDOFF ?= build/handoff
-HANDOFF_1_0 ?= build/handoff_1_0
+RELEASE_1_1 ?= 2d22765
 RELEASE_1_0 ?= 14aad51
 LANE_HANDOFF_SOURCES = fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
 	fme_lane.lef=build/flow/lane/views/fme_lane.lef \
 	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=build/flow/lane/views/fme_lane_$(corner).lib) \
 	$(foreach mode,func shift,fme_top_$(mode).sdc=flow/constraints/fme_top_$(mode).sdc)
+SPARE_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-# $(call handoff_set,FOLDER,TOP RESULTS,TOP VIEWS)
-handoff_set = rm -rf $(1) && mkdir -p $(1) && \
-	cp $(2)/6_final.gds $(1)/fme_top.gds && \
-	cp $(3)/fme_top.lef $(3)/fme_top.v $(3)/fme_top.spef $(3)/fme_top_*.lib $(1)/ && \
-	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(1)/ && \
+.PHONY: handoff
+handoff: eco-views
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/fme_top.gds
+	cp $(ECO_VIEWS)/fme_top.lef $(ECO_VIEWS)/fme_top.v $(ECO_VIEWS)/fme_top.spef $(ECO_VIEWS)/fme_top_*.lib $(HANDOFF)/
+	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
 	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
-		$(LANE_BUILD)/views/fme_lane_*.lib $(1)/ && \
-	cp $(LANE_RESULTS)/6_final.gds $(1)/fme_lane.gds && \
-	$(PYTHON) scripts/memory_list.py --top-netlist $(3)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
-		--top-def $(2)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF)/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
+	$(PYTHON) scripts/memory_list.py --top-netlist $(ECO_VIEWS)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
+		--top-def $(ECO_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
 		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-		--out $(1)/memories.csv
-
-.PHONY: handoff handoff-1.0
-handoff-1.0: top-views
-	$(call handoff_set,$(HANDOFF_1_0),$(TOP_RESULTS),$(TOP_BUILD)/views)
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_0) --root . --release "1.0=this build" \
-		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
-		--source fme_top.gds=build/flow/top/results/asap7/fme_top/base/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
-
-handoff: handoff-1.0 eco-views
-	$(call handoff_set,$(HANDOFF),$(ECO_RESULTS),$(ECO_VIEWS))
+		--out $(HANDOFF)/memories.csv
+	$(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(SPARE_LEFS)) \
+		--level fme_lane=$(LANE_RESULTS)/6_final.def --level fme_top=$(ECO_RESULTS)/6_final.def \
+		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --out $(HANDOFF)/spares.csv
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --root . \
-		--release "1.1=this build, the top as an ECO on the release 1.0 top" \
-		--release "1.0=commit $(RELEASE_1_0), whose top layout the ECO starts from and whose lane views are kept" \
-		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
-		--same-as $(HANDOFF_1_0) --same fme_lane.lef --same fme_lane.v --same fme_lane.spef --same fme_lane.gds \
-		$(foreach corner,slow typical fast,--same fme_lane_$(corner).lib) \
+		--release "1.2=this build: new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
+		--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
+		--release "1.0=commit $(RELEASE_1_0)" \
+		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
+		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
 		--source fme_top.gds=build/flow/top/results/asap7/fme_top/eco/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
 
 # SIGN-OFF

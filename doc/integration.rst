@@ -9,8 +9,8 @@ Hand-off views
 --------------
 
 ``make signoff`` rebuilds both levels from a clean checkout, signs them off, makes and signs off the release 1.1 ECO of the top, and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
-``build/handoff`` holds release 1.1, whose top views come from the ECO layout, and ``build/handoff_1_0`` the release 1.0 set of the same build, whose top views come from the release 1.0 layout.
-The partition's views are the same files in both, and ``make handoff`` fails if any of them differs between the two sets.
+``build/handoff`` holds release 1.2: the top views come from the ECO layout on the release 1.2 base top, and the partition's views are release 1.2's, a new lane layout with spare cells.
+Releases 1.1 and 1.0 are built from their own commits (README, Releases 1.0 and 1.1 from their commits), and their sets are not written by this checkout; the manifest names their commits.
 The engine is one hard macro, so an integrator needs the top's views alone.
 The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
@@ -32,11 +32,13 @@ view                                  level     content and use
 ``fme_lane.spef``                     partition parasitics, read under each lane instance
 ``fme_lane.gds``                      partition routed layout, merged four times into ``fme_top.gds``
 ``memories.csv``                      both      the rebanked memory list, from the final netlists and DEFs
+``spares.csv``                        both      every spare cell of both levels with its group, type, place,
+                                                orientation and tie nets, from the final DEFs
 ``manifest.txt``                      both      every view's SHA-256, the commit they were built from, the
                                                 releases they belong to and each level's sign-off run
 ===================================== ========= ==============================================================
 
-The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
+The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top`` and ``fme_top_eco``) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
 Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (release run of commit 2d22765), so the chip's floorplan needs no change.
@@ -188,4 +190,24 @@ Every spare and its tie cells are named ``SPARE_g<group>_<type>_<n>``, so ``get_
 A lane group holds four each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, two each of ``BUFx4``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` and ``SDFHx1``, and four ``TIELOx1`` (all ``_ASAP7_75t_L``); a top group holds half of each.
 Every input is tied low, outputs are open, and the spare flops are on no clock and in no scan chain.
 The cells are placed FIXED and marked dont_touch; a change that uses one cuts its inputs from the tie nets and routes on M2 and above, and joins a flop's clock to the nearest leaf net of the tree.
-The hand-off list of release 1.2, with each spare's place, is not yet written.
+The hand-off's ``spares.csv`` lists every spare of release 1.2, one row a cell, after a comment line:
+
+=============== ======================================================================================
+column          content
+=============== ======================================================================================
+``level``       ``fme_lane`` or ``fme_top``
+``name``        the cell's name in its level, such as ``SPARE_g3_NAND2x1_0``
+``under_top``   its names in the flat netlist: ``u_lane0/`` to ``u_lane3/`` before a lane's spare, the
+                name alone for the top's, separated by semicolons
+``group``       the group number
+``type``        the cell type without its threshold suffix, such as ``NAND2x1``
+``master``      the library cell
+``x_um, y_um``  the cell's origin in micrometres, in the level's own coordinates (a lane's spare stands
+                in each lane as the lane's placement in the top, FN, N, S or FS, turns it)
+``orient``      its orientation in the level
+``status``      ``FIXED`` for every spare
+``inputs``      each input pin with its tie net and the tie cell that drives it, as ``A:SPARE_g3_lo0<SPARE_g3_tie0``
+=============== ======================================================================================
+
+``scripts/spare_list.py`` writes it from the final DEFs of the lane and of the ECO top, with the input and output pins from the cell LEFs, and fails instead when a level has no spare cells, a spare is not FIXED, an input is on no net or on a net that no ``SPARE_`` tie cell drives, or an output is on a net.
+Release 1.2 has 512 spares in 16 groups in each lane and 192 in 12 groups in the top (run record Release 1.2).

@@ -8,8 +8,7 @@ read itself (a GDS, a DEF, the lane's LEF and timing views, the constraints) mus
 checksum that the run's report gives for that file; the others are written from the same
 routed databases. The manifest is not written, and the script fails, when a view is
 missing, a file in the folder is not listed below, a level's sign-off report is missing or
-gives no SIGNOFF PASS, a checksum disagrees with the report, or a view named with --same
-differs from the file of that name in the --same-as folder.
+gives no SIGNOFF PASS, or a checksum disagrees with the report.
 """
 import argparse
 import hashlib
@@ -37,6 +36,7 @@ VIEWS = [
     ("fme_lane.spef", "fme_lane", "parasitics", "extracted parasitics of the partition, read under each lane instance"),
     ("fme_lane.gds", "fme_lane", "layout", "routed partition, as merged four times into fme_top.gds"),
     ("memories.csv", "both", "memory list", "the rebanked memory list, from the final netlists and DEFs"),
+    ("spares.csv", "both", "spare cell list", "every spare cell of both levels with its place and tie nets, from the final DEFs"),
 ]
 
 
@@ -76,9 +76,6 @@ def main():
                         help="a view's source, as a path from the project's root")
     parser.add_argument("--release", action="append", default=[], metavar="NAME=TEXT",
                         help="a release that the views belong to, with its commit or build")
-    parser.add_argument("--same-as", help="hand-off folder of an earlier release")
-    parser.add_argument("--same", action="append", default=[], metavar="FILE",
-                        help="a view that must equal the earlier release's, byte for byte")
     args = parser.parse_args()
 
     reports = {}
@@ -98,19 +95,6 @@ def main():
     if extra:
         fail(f"files not in the manifest's list: {' '.join(extra)}")
 
-    kept = {}
-    if args.same and not args.same_as:
-        fail("--same needs --same-as")
-    for name in args.same:
-        earlier = os.path.join(args.same_as, name)
-        if not os.path.isfile(earlier):
-            fail(f"{name} is missing from {args.same_as}")
-        if not os.path.isfile(os.path.join(args.handoff, name)):
-            fail(f"{name} is missing from {args.handoff}")
-        if sha256(earlier) != sha256(os.path.join(args.handoff, name)):
-            fail(f"{name} differs from {earlier}")
-        kept[name] = earlier
-
     commit = git(args.root, "rev-parse", "HEAD")
     changes = git(args.root, "status", "--porcelain", "--untracked-files=no")
     rows = []
@@ -129,8 +113,6 @@ def main():
                 signed = f"read by the {report_level} sign-off run"
                 judged += 1
                 break
-        if name in kept:
-            signed += f"; equal to {show(kept[name], args.root)}"
         rows.append((name, level, view, digest, signed, use))
 
     lines = ["Bideford-FME hand-off manifest (written by scripts/handoff_manifest.py)", ""]
@@ -149,7 +131,6 @@ def main():
     with open(os.path.join(args.handoff, "manifest.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"PASS hand-off manifest: {len(rows)} views, {judged} with the checksum the sign-off runs read, "
-          f"{len(kept)} equal to the earlier release's, "
           f"commit {commit[:12]}{' (uncommitted changes)' if changes else ''}")
 
 
