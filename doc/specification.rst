@@ -980,6 +980,9 @@ The lane's outline, ports and pins stay as in release 1.0, so the top's floorpla
 Global placement holds the west pair's gap to 25%, as the 1.0 data gap was held, because it is the only way between the sides on the horizontal layers. The pin channel of release 1.0 and its 40% hold are gone.
 The power grid keeps its rails and straps, and the channel straps of release 1.0 become straps half a micrometre outside the halo of each plane macro's pin edge, where the rows end and the read registers and clock buffers gather.
 
+In the new floorplan most chains of the lane end in the read region, far from the ``scan_out`` pins on the west edge, and the chain's last buffer, kept from repair, drove the whole wire to the pin: the lane's SS view of ``scan_out[3]`` then gave a 240 ps output transition at no load, and the top's wire behind the two southern lanes took it to 349 ps against the 320 ps limit (run record Release 1.2, Record run).
+A chain that ends more than 100 um from its port therefore gets a second ``BUFx4f`` at the port, kept from repair like the first, so that the port's drive is a buffer beside the pin (22 ps at no load on the trial lane).
+
 The floorplan is judged at global route, before any detailed route, on placement seeds 1, 2 and 3 at both levels (seed 1 at eight threads, as the flow runs, and seeds 2 and 3 at four).
 The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well. The first trials run without the spare cells, whose script is written alongside, and the seeds are run again with them in.
 

@@ -201,12 +201,32 @@ foreach spec $::env(SCAN_CHAINS) {
         set port_net [odb::dbNet_create $block "${name}_out"]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $port_net
-        $out_port connect $port_net
         $buffer setLocation {*}[[lindex $members end] getLocation]
         $buffer setPlacementStatus PLACED
         if {$by_leaf} {
             $buffer setDoNotTouch 1
         }
+        # A chain that ends more than 100 um from its port also gets a buffer at the port.
+        # Without it the port's own drive is the far buffer through the whole wire: a lane
+        # chain that ended 130 um from its west pin gave the lane's timing view a 240 ps
+        # output transition at no load, and the top's wire took it over the 320 ps limit.
+        if {$reach > 100.0} {
+            set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] \
+                                 "${name}_port"]
+            set far_net $port_net
+            set port_net [odb::dbNet_create $block "${name}_port_out"]
+            [$port_buffer findITerm A] connect $far_net
+            [$port_buffer findITerm Y] connect $port_net
+            set core [$block getCoreArea]
+            set port_x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+            set port_y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+            $port_buffer setLocation $port_x $port_y
+            $port_buffer setPlacementStatus PLACED
+            if {$by_leaf} {
+                $port_buffer setDoNotTouch 1
+            }
+        }
+        $out_port connect $port_net
         puts "scan: chain $number on $clock, [llength $members] flops"
     }
 
