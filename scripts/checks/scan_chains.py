@@ -9,6 +9,11 @@ CHECK = "scan chains"
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+TIE_LOW = re.compile(r"^TIELO")
+# Spare flops (specification, Release 1.2, Spare cells) stay out of the chains; their
+# clock, scan enable, scan input and data input are held on tie-low nets instead.
+SPARE = "SPARE_"
+SPARE_PINS = ("CLK", "SE", "SI", "D")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?|\d+'[bhd][0-9a-fA-FxXzZ_]+|\d+|[{}(),.;=\[\]:]|\S")
 
 
@@ -109,6 +114,8 @@ class Graph:
         self.module = module
         self.loads = defaultdict(list)
         self.scan_flops = []
+        self.spare_flops = []
+        self.tie_low_nets = set()
         self.blocks = []
         for cell, name, pins in module.instances:
             master = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", cell)
@@ -121,7 +128,9 @@ class Graph:
                         self.loads[net].append((cell, name, bit_name(pin, width - 1 - offset, width)))
                 continue
             if SCAN_FLOP.match(master):
-                self.scan_flops.append(name)
+                (self.spare_flops if name.startswith(SPARE) else self.scan_flops).append(name)
+            if TIE_LOW.match(master) and len(pins.get("L", [])) == 1:
+                self.tie_low_nets.add(pins["L"][0])
             for pin, nets in pins.items():
                 for net in nets:
                     self.loads[net].append((master, name, pin))
@@ -162,6 +171,17 @@ class Graph:
             if not pending:
                 break
         return found
+
+
+def spares_tied(graph, misses, prefix=""):
+    """Misses for every spare flop whose clock, scan enable, scan input or data input
+    is not on a tie-low net; the count of spare flops."""
+    for name in graph.spare_flops:
+        for pin in SPARE_PINS:
+            net = graph.pins.get((name, pin))
+            if net not in graph.tie_low_nets:
+                misses.append(f"{prefix}spare flop {name} has {pin} on {net or 'no net'}, not on a tie-low net")
+    return len(graph.spare_flops)
 
 
 def trace(graph, chains, block_chains, misses):
@@ -247,6 +267,9 @@ def main():
         block_chains, block_used = trace(block_graph, arguments.block_chains, {}, block_misses)
         misses += [f"{arguments.block_top}: {miss}" for miss in block_misses]
         block_flops = len(block_graph.scan_flops)
+        block_spares = spares_tied(block_graph, misses, f"{arguments.block_top}: ")
+        print(f"{CHECK} {arguments.block_top}: {block_spares} spare flops left out of the chains, "
+              f"each checked for CLK, SE, SI and D on tie-low nets")
         loose = block_flops - len(block_used)
         if loose:
             misses.append(f"{arguments.block_top}: {loose} scan flops lie in no chain")
@@ -254,6 +277,9 @@ def main():
         print(f"FAIL {CHECK}: {arguments.netlist} holds no module {arguments.top}")
         return 1
     graph = Graph(modules[arguments.top], blocks)
+    spares = spares_tied(graph, misses)
+    print(f"{CHECK} {arguments.top}: {spares} spare flops left out of the chains, "
+          f"each checked for CLK, SE, SI and D on tie-low nets")
     results, used = trace(graph, arguments.chains, block_chains, misses)
     loose = len(graph.scan_flops) - len([name for name in used if "/chain " not in name])
     if loose:
