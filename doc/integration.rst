@@ -210,4 +210,4 @@ column          content
 =============== ======================================================================================
 
 ``scripts/spare_list.py`` writes it from the final DEFs of the lane and of the ECO top, with the input and output pins from the cell LEFs, and fails instead when a level has no spare cells, a spare is not FIXED, an input is on no net or on a net that no ``SPARE_`` tie cell drives, or an output is on a net.
-Release 1.2 has 512 spares in 16 groups in each lane and 192 in 12 groups in the top (run record Release 1.2).
+Release 1.2 has 544 spares and 68 ties in 17 groups in each lane and 192 spares and 24 ties in 12 groups in the top (run record Release 1.2).

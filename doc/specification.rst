@@ -805,7 +805,7 @@ Such a change then rewires the spares on the routing layers alone and keeps ever
 Release 1.2 carries them at both levels (Release 1.2, Spare cells and Metal-only change).
 
 .. image:: fme_lane.png
-   :alt: Routed fme_lane, cells shaded by unit, plane macros at the east end
+   :alt: Routed fme_lane of release 1.2, cells shaded by unit, plane macros in two columns facing the read region
 
 Clock tree
 ----------
@@ -1027,7 +1027,8 @@ The script then samples every row every 2 um and adds a group at any sample that
 The lane had 38,293 cells in its final layout of release 1.0 (fill and taps not counted); 12 full groups are 384 spares, 1.0%, and about 48 um2, which takes the lane's planned utilization from 51.0% to about 51.3%.
 The top's standard-cell regions are the spine's hub, the reference band and the windows' pin channels, and the two 10 um channels between the lane rows. Worked over these the 30 um reach needs about 15 to 16 groups, so the top's groups take half the mix (16 spares and 2 ties, one ``SDFHx1``), about 250 spares or 1.1% of the top's 22,300 cells.
 The exact count of each level is the one the script finds on the level's rows; the CI check holds each level to at least its grid's points on rows and to the 30 um reach on every row sample.
-On the release 1.2 floorplan the script finds 16 lane groups (512 spares, 1.5% of the synthesized cells; two grid points fall on the plane macros, and the sampling adds six groups, four of them beside the west pair to reach the gap's rows, which take no group) and 12 top groups in the spine (192 spares, 1.2%), with the worst reach 27.8 and 28.8 um (run record Release 1.2 lane floorplan at global route).
+On the release 1.2 floorplan the script finds 17 lane groups (544 spares and 68 ties, 1.6% of the synthesized cells; two grid points fall on the plane macros, and the sampling adds seven groups: four beside the west pair to reach the gap's rows, which take no group, two at the north and south ends of the read region and one in the north-west corner beside the source macro) and 12 top groups in the spine (192 spares, 1.2%), with the worst reach 27.8 and 28.8 um (run record Release 1.2).
+The trial floorplan before the source macro's move (run record Release 1.2 lane floorplan at global route) had 16 lane groups and 512 spares.
 
 Spare flops stay out of the scan chains, with their clock, scan enable, scan input and data input tied low.
 A flop on a clock net that is dont_touch stops the tree builder, flops off the tree leave the tree and the chains (40 at the top, 8 in a lane) as they are, and an unclocked flop that drives nothing changes no function or test of the design.
