@@ -1,6 +1,49 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the engine of release 1.1 on new base layouts of both levels, with spare cells for later metal-only changes.
+The RTL is at its freeze, and release 1.1's change is made again as the same ECO (the patches in ``eco/``, the ECO stage and the goals of ``signoff/fme_top_eco.toml``) on the new routed top.
+The function, the ports, the pins, both outlines and the constraints are those of release 1.1.
+The README names the commit it was built and signed off from, and the run record Release 1.2 gives the runs and their figures.
+
+What changed
+~~~~~~~~~~~~
+
+* The lane's floorplan: the four plane macros stand as two columns against the north and south edges with their pins facing a 75 um read region, which holds the plane store's registers, the filter array, the residual unit and the footprint rows, so that no read word crosses a macro or funnels through one gap (specification, Release 1.2, Lane floorplan).
+  The source macro's pin edge stands a quarter of the strap pitch from the lane's M5 straps, and a scan chain that ends more than 100 um from its port has a second buffer at the port.
+  Global placement aims at 85% of the routing capacity.
+* Spare cells at both levels, placed and fixed at the floorplan stage: 17 groups of 32 spares and 4 ties in each lane (544 spares) and 12 groups of 16 spares and 2 ties at the top (192), within 30 um of every row. Every input is tied low, outputs are open, the cells are FIXED and dont_touch, and the names start with ``SPARE_``; the spare flops are on no clock and in no chain (specification, Release 1.2, Spare cells). The hand-off's ``spares.csv`` lists them.
+* A later metal-only change may alter the signal wiring on M2 and above; every cell, the M1 layer, the power grid, the macros, the ports and the clock tree's cells stay (specification, Release 1.2, Metal-only change).
+* The ECO on the new base adds and removes its own cells, not spares, and stops if any spare cell changes. Its ``except`` list names the gates that its sweep removes on this base.
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.2, in ``build/handoff``, holds the ECO top's GDS, LEF, timing models, netlist and parasitics with the constraints, the lane's views of release 1.2, the memory list and the spare cell list. Its manifest names releases 1.2, 1.1 (commit 2d22765) and 1.0 (commit 14aad51), and the sign-off runs of ``fme_lane``, the base ``fme_top`` and ``fme_top_eco``, and ``make handoff`` fails if a view differs from the file that a sign-off run read.
+The top's and the lane's LEFs have the same outlines and pins as in release 1.1; their timing models, netlists, parasitics and layouts are new.
+
+Releases 1.0 and 1.1 are built from their own commits: ``git checkout 14aad51`` (1.0) or ``git checkout 2d22765`` (1.1), then ``make -j2 signoff`` from an empty build, which writes that release's hand-off set. Commit 2d22765 was built so beside the release run of 1.2, signed off at all three levels and reproduced release 1.1's final layouts, 1.0's lane and top among them, byte for byte (run record Release 1.2).
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of releases 1.0 and 1.1 below, unchanged, with the ECO's goals of release 1.1.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's and 1.0's limitations below stand, except those that release 1.2 closes: the stored global routes now have no overflow on placement seeds 1 to 3 at both levels, and the lane's hold at FF is +10.0 ps (it was +4.4 ps). In addition:
+
+* The spare flops are not tested by scan until a change uses them, and their state is unknown in a four-state simulation.
+* The lane's spares are 1.6% of its synthesized cells, against the plan's estimate of 1.0%, since the row sampling adds groups to reach every row within 30 um.
+* The top's tightest global-route gcells lie at the hub's east mouth towards the eastern lanes' pins (99 to 104% of what detailed routing can fill on seeds 1 to 3), with no edge over capacity on the release floorplan.
+* No metal-only change has been made on the new base, so the ``[frozen]`` keeps planned for one (base layers and M1) have not been run.
+* The sign-off's drc runs on a sample of windows (41 of 204 in the lane, 208 of 1,040 at the top). The lane's own sample missed the spacing fault at the source macro's pin edge that the top's sample found (run record Release 1.2 lane floorplan at global route); two further lane samples drawn on the record run's lane found none.
+* The lane's setup slack at SS is +30.1 ps, 5 ps less than release 1.1's.
+
 Release 1.1
 -----------
 

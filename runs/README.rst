@@ -53,6 +53,16 @@ lane 1.2, try A       lane    global route       not read   not read   not read 
 lane 1.2, try B       lane    global route       not read   not read   not read   67         not routed not kept
 lane 1.2, try C       lane    final report       +36.1      0          +10.8      0          0          not kept
 top 1.2, try C        top     global route       not read   not read   not read   0          not routed not kept
+lane 1.2, D' 52ac69a  lane    sign-off, FAIL     +48.0      0          +9.0       0          0          9,528
+top 1.2, D' 52ac69a   top     sign-off, FAIL     +77.0      0          +13.2      0          20         86,438
+lane, 551b40c record  lane    sign-off, PASS     +34.9      0          +11.7      not read   0          9,498
+top, 551b40c record   top     sign-off, FAIL     +42.5      0          +13.1      not read   0          86,463
+lane, 8a50cd4 record  lane    sign-off, PASS     +30.1      0          +10.0      0          0          9,519
+top, 8a50cd4 record   top     sign-off, PASS     +115.2     0          +12.8      0          0          86,410
+ECO, bb52ba4 record   top ECO sign-off, PASS     +68.6      0          +12.8      0          0          86,458
+lane, a9509ed release lane    sign-off, PASS     +30.1      0          +10.0      0          0          9,519
+top, a9509ed release  top     sign-off, PASS     +115.2     0          +12.8      0          0          86,410
+ECO, a9509ed release  top ECO sign-off, PASS     +68.6      0          +12.8      0          0          86,458
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -62,9 +72,12 @@ incremental global route, which c4ecf20 printed as one edge a track over and d50
 stores for the own check. 8f3d2de failed on the release 1.0 bench, which the patched
 bench replaced. The row of bcd193c is the patched bench alone, run in the project's
 simulator by ``make sim`` (run record Release 1.1 bench in the project's simulator).
-The 1.2 rows are seed 1 of the floorplan tries (run record Release 1.2 lane floorplan at
-global route), without spare cells; the figures of try C are the flow's own, both corners
-loaded, not the sign-off's.
+The 1.2 rows of tries A to C are seed 1 of the floorplan tries (run record Release 1.2
+lane floorplan at global route), without spare cells; the figures of try C are the flow's
+own, both corners loaded, not the sign-off's. The D' rows are sign-off runs of the
+routed try D' with spares (same record; the top's 20 DRC markers are read there). The
+rows of 551b40c, 8a50cd4 and bb52ba4 are the record runs of release 1.2, and those of a9509ed its release run (run record
+Release 1.2); the 551b40c top failed on scan output slew and its overflow was not read.
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane

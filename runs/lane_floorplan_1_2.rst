@@ -229,3 +229,24 @@ track, now on M6 at (226.9, 142.5) um, and seed 1's tightest gcell is the same m
 the hub towards the eastern lanes' pins, (229.1, 144.8) um at 103%; seed 3's is (208.6,
 128.8) um at 102%. That mouth stays open, as above.
 
+
+Seeds on the release floorplan
+------------------------------
+
+Commit 8a50cd4 adds a second scan-out buffer at the port of every chain that ends more
+than 100 um from it (run record Release 1.2, First record run), which changes the
+placement, so the three seeds ran again at both levels (try F, experiment clones of
+8a50cd4 with the release 1.1 lane synthesis, the top on the lane's placed views):
+
+===== ============================================= ========== ========== ========== ====================
+try   level                                         seed 1     seed 2     seed 3     first route 1, 2, 3
+===== ============================================= ========== ========== ========== ====================
+F     lane                                          0          0          0          0, 0, 1
+F     top, with the F lane's placed views           0          0          0          0, 0, 0
+===== ============================================= ========== ========== ========== ====================
+
+Every stored route of try F is clean at both levels. The first incremental route inside
+the lane's repair left 50, 101 and 14 tracks over on seeds 1 to 3 (``GRT-0752``), which
+its further passes cleared. The top's tightest gcells are still at the hub's east mouth,
+(229.1, 144.8) um at 104% on seed 1 and (230.3, 144.8) um at 101% on seed 2, and
+(206.3, 120.8) um at 99% on seed 3: no edge is over, and the margin there is thin.
