@@ -983,6 +983,10 @@ The power grid keeps its rails and straps, and the channel straps of release 1.0
 In the new floorplan most chains of the lane end in the read region, far from the ``scan_out`` pins on the west edge, and the chain's last buffer, kept from repair, drove the whole wire to the pin: the lane's SS view of ``scan_out[3]`` then gave a 240 ps output transition at no load, and the top's wire behind the two southern lanes took it to 349 ps against the 320 ps limit (run record Release 1.2, Record run).
 A chain that ends more than 100 um from its port therefore gets a second ``BUFx4f`` at the port, kept from repair like the first, so that the port's drive is a buffer beside the pin (22 ps at no load on the trial lane).
 
+The scan inputs had the same fault the other way round: nothing buffered them at the port, and the hold cells that the tree's repair put on the port's own net stood up to 110 um into the lane (``scan_in[7]`` drove a hold buffer at (94.2, 98.0) um from its pin at (0.0, 113.6) um).
+The lane's timing view then lumps that wire, 23 fF, into the pin, and the top's timing model came out 10.3 ps slower than flat timing on ``scan_in[15]`` at SS, over the 10 ps limit for scan ports (run record Release 1.2, Record run, 8a50cd4 to a9509ed).
+Once the tree is built, every scan input at both levels therefore gets a ``BUFx4f`` beside its port, and the buffer and the port's net are kept from repair, so that the port meets one small pin and the wire to the chain's first flop, with its hold cells, lies inside the level's timing view.
+
 The floorplan is judged at global route, before any detailed route, on placement seeds 1, 2 and 3 at both levels (seed 1 at eight threads, as the flow runs, and seeds 2 and 3 at four).
 The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well. The first trials run without the spare cells, whose script is written alongside, and the seeds are run again with them in.
 

@@ -156,6 +156,40 @@ foreach spec $::env(SCAN_CHAINS) {
 
         set number [expr {$first + $chain}]
         set previous [port_net $block "scan_in\[$number\]"]
+
+        # SCAN INPUT
+        # Once the tree is built each scan input also gets a buffer of its own at the port,
+        # kept from repair with the port's net, so that the port meets one small pin and the
+        # wire to the chain's first flop, with any hold cells on it, lies behind a driver of
+        # the level's own. Without it the hold cells stood up to 110 um into the lane on the
+        # port's own net, and the lane's timing view lumped that wire (up to 23 fF) into the
+        # pin, which made the top's model 10.3 ps slower than flat timing on one scan input.
+        # The port's other loads, cells that repair put there after global placement, move
+        # behind the buffer.
+        if {$by_leaf} {
+            set in_name "scan_in_buffer_$number"
+            if {[$block findInst $in_name] ne "NULL"} {
+                error "scan_stitch.tcl: $in_name exists already"
+            }
+            set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $in_name]
+            set chain_net [odb::dbNet_create $block "${in_name}_out"]
+            foreach iterm [$previous getITerms] {
+                $iterm disconnect
+                $iterm connect $chain_net
+            }
+            [$in_buffer findITerm A] connect $previous
+            [$in_buffer findITerm Y] connect $chain_net
+            set in_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+            set core [$block getCoreArea]
+            set in_x [expr {min(max([$in_box xMin], [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth])}]
+            set in_y [expr {min(max([$in_box yMin], [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
+            $in_buffer setLocation $in_x $in_y
+            $in_buffer setPlacementStatus PLACED
+            $in_buffer setDoNotTouch 1
+            $previous setDoNotTouch 1
+            set previous $chain_net
+        }
+
         foreach inst $members {
             set scan_input [$inst findITerm SI]
             $scan_input disconnect
