@@ -164,29 +164,45 @@ foreach spec $::env(SCAN_CHAINS) {
         # the level's own. Without it the hold cells stood up to 110 um into the lane on the
         # port's own net, and the lane's timing view lumped that wire (up to 23 fF) into the
         # pin, which made the top's model 10.3 ps slower than flat timing on one scan input.
-        # The port's other loads, cells that repair put there after global placement, move
-        # behind the buffer.
+        # A port that already meets a buffer kept from repair (the top's input port buffers)
+        # keeps it, and the chain starts behind it. The port's other loads, cells that repair
+        # put there after global placement, move behind the buffer.
         if {$by_leaf} {
-            set in_name "scan_in_buffer_$number"
-            if {[$block findInst $in_name] ne "NULL"} {
-                error "scan_stitch.tcl: $in_name exists already"
-            }
-            set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $in_name]
-            set chain_net [odb::dbNet_create $block "${in_name}_out"]
+            set in_buffer ""
             foreach iterm [$previous getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]
+                    && [[$iterm getMTerm] getName] eq "A"} {
+                    set in_buffer $inst
+                }
+            }
+            if {$in_buffer eq ""} {
+                set in_name "scan_in_buffer_$number"
+                if {[$block findInst $in_name] ne "NULL"} {
+                    error "scan_stitch.tcl: $in_name exists already"
+                }
+                set in_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $in_name]
+                set chain_net [odb::dbNet_create $block "${in_name}_out"]
+                [$in_buffer findITerm Y] connect $chain_net
+                set in_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
+                set core [$block getCoreArea]
+                set in_x [expr {min(max([$in_box xMin], [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth])}]
+                set in_y [expr {min(max([$in_box yMin], [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
+                $in_buffer setLocation $in_x $in_y
+                $in_buffer setPlacementStatus PLACED
+                $in_buffer setDoNotTouch 1
+            }
+            set chain_net [[$in_buffer findITerm Y] getNet]
+            foreach iterm [$previous getITerms] {
+                if {[$iterm getInst] eq $in_buffer} continue
                 $iterm disconnect
                 $iterm connect $chain_net
             }
-            [$in_buffer findITerm A] connect $previous
-            [$in_buffer findITerm Y] connect $chain_net
-            set in_box [[$block findBTerm "scan_in\[$number\]"] getBBox]
-            set core [$block getCoreArea]
-            set in_x [expr {min(max([$in_box xMin], [$core xMin]), [$core xMax] - [[$in_buffer getMaster] getWidth])}]
-            set in_y [expr {min(max([$in_box yMin], [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
-            $in_buffer setLocation $in_x $in_y
-            $in_buffer setPlacementStatus PLACED
-            $in_buffer setDoNotTouch 1
+            if {[[$in_buffer findITerm A] getNet] eq "NULL"} {
+                [$in_buffer findITerm A] connect $previous
+            }
             $previous setDoNotTouch 1
+            puts "scan: chain $number enters behind [$in_buffer getName]"
             set previous $chain_net
         }
 
