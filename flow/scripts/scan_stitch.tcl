@@ -190,7 +190,6 @@ foreach spec $::env(SCAN_CHAINS) {
                 set in_y [expr {min(max([$in_box yMin], [$core yMin]), [$core yMax] - [[$in_buffer getMaster] getHeight])}]
                 $in_buffer setLocation $in_x $in_y
                 $in_buffer setPlacementStatus PLACED
-                $in_buffer setDoNotTouch 1
             }
             set chain_net [[$in_buffer findITerm Y] getNet]
             foreach iterm [$previous getITerms] {
@@ -201,6 +200,7 @@ foreach spec $::env(SCAN_CHAINS) {
             if {[[$in_buffer findITerm A] getNet] eq "NULL"} {
                 [$in_buffer findITerm A] connect $previous
             }
+            $in_buffer setDoNotTouch 1
             $previous setDoNotTouch 1
             puts "scan: chain $number enters behind [$in_buffer getName]"
             set previous $chain_net
