@@ -16,13 +16,12 @@ start = "build/flow/top/results/asap7/fme_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_cmd_decoder.reason*", "u_result_fmt.queue_reason*", "u_result_fmt.current_reason*",
-          "hold4807", "hold5048", "hold5053",
-          "u_result_fmt._0968_", "u_result_fmt._0969_", "u_result_fmt._0970_", "u_result_fmt._0971_",
-          "u_result_fmt._0972_", "u_result_fmt._0973_", "u_result_fmt._0974_", "u_result_fmt._0975_",
-          "u_result_fmt._0976_"]
+          "u_result_fmt._0999_", "u_result_fmt._1000_", "u_result_fmt._1001_", "u_result_fmt._1002_",
+          "u_result_fmt._1003_", "u_result_fmt._1004_", "u_result_fmt._1005_", "u_result_fmt._1006_",
+          "u_result_fmt._1007_"]
 reason = """the 21 registers of the reason codes join the clock tree as sinks; the gates that fed only the old \
-data inputs of res_data[34:32] are removed, since the new cones replace them: three OA22-and-inverter \
-chains and the three hold buffers behind them (names as the ECO stage's sweep prints them on the release 1.2 base)"""
+data inputs of res_data[34:32] are removed, since the new cones replace them: three OA22, OA331 and inverter \
+chains (names as the ECO stage's sweep prints them on the release 1.2 base)"""
 
 # ECO TARGETS
 # From the plan, in the specification's section on release 1.1.
