@@ -72,16 +72,17 @@ The models hold no clock uncertainty and no input driver, and they are valid for
 The integrator's drivers, loads, derates and uncertainty come on top.
 
 The specification (section Timing model accuracy) allows 5 ps between the top's model and flat timing on the functional ports and 10 ps on the scan ports.
-``make check-timing-model CHECK_SOURCE=signoff`` on the views and sign-off outputs of the layouts of commit dd0cdd0 passes at both corners, over 1,910 arcs a corner:
+The own check of the timing model (``make checks-eco``, which runs it on the ECO top's views and sign-off outputs) passes at both corners on release 1.2's layouts (commit 4ae7dc2), over 1,910 arcs a corner:
 
 ====== ============================================ ============================================
 corner largest difference on a functional port      largest difference on a scan port
 ====== ============================================ ============================================
-SS     +0.45 ps, ``cmd_ready`` clock to output       +8.30 ps, ``scan_in[11]`` setup
-FF     +0.41 ps, ``res_data[59]`` clock to output    +4.97 ps, ``scan_in[1]`` setup
+SS     +0.46 ps, ``res_data[56]`` clock to output    -2.28 ps, ``scan_out[0]`` clock to output min
+FF     +0.37 ps, ``res_data[7]`` clock to output     -3.24 ps, ``scan_out[2]`` clock to output min
 ====== ============================================ ============================================
 
 The scan ports differ more because their paths run into the lanes, where the lanes' timing views stand for them; every functional port is registered in the top.
+Every scan input enters each level through a buffer beside its port, so the scan inputs' arcs are within 0.13 ps; release 1.0's layouts, without those buffers, were up to 8.30 ps off (``scan_in[11]`` setup at SS).
 The run records Own checks (section Timing model) and Hand-off views for release 1.0 give the figures by port group, and the earlier views, written on the layout tool's own extraction, which were up to 20 ps off.
 
 Memories
@@ -151,20 +152,20 @@ Command, source and ``core_rst_n`` pins are spread along the west edge, results 
 Scan pins are on the south edge.
 The port budgets are those of the specification, section Port budgets.
 The engine meets them with the registers outside clocked at the balance point above, and the flat timing check of both levels judges every port path that way.
-The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of the layouts of commit dd0cdd0).
+The margins below are the worst over all ports in the functional mode, from the final netlists and extracted parasitics of both levels at filter width 8 (the sign-off outputs of release 1.2's layouts, commit 4ae7dc2, the ECO top with the lanes).
 
 ================================================ ============ ============
 figure                                           SS           FF
 ================================================ ============ ============
-``core_clk`` arrival, mean over the engine flops 303.6 ps     202.7 ps
-``fabric_clk`` arrival, the same                 125.3 ps     77.0 ps
-input hold margin                                +24.9 ps     +12.8 ps
-input setup margin                               +113.9 ps    +250.7 ps
-output hold margin                               +76.7 ps     +43.8 ps
-output setup margin                              +126.4 ps    +272.7 ps
+``core_clk`` arrival, mean over the engine flops 292.2 ps     196.4 ps
+``fabric_clk`` arrival, the same                 112.7 ps     67.7 ps
+input hold margin                                +38.2 ps     +17.7 ps
+input setup margin                               +82.7 ps     +223.5 ps
+output hold margin                               +81.2 ps     +39.0 ps
+output setup margin                              +183.9 ps    +306.7 ps
 ================================================ ============ ============
 
-The input hold margin is the smallest figure, on the registered ``src_data`` inputs at FF and on ``scan_in`` at SS.
+The input hold margin is the smallest figure, on ``ref_tvalid`` at FF and on ``scan_in`` at SS.
 A core tree that misses the balance point by more than that margin, early, breaks the engine's input hold.
 
 Power

@@ -14,6 +14,7 @@ What changed
 
 * The lane's floorplan: the four plane macros stand as two columns against the north and south edges with their pins facing a 75 um read region, which holds the plane store's registers, the filter array, the residual unit and the footprint rows, so that no read word crosses a macro or funnels through one gap (specification, Release 1.2, Lane floorplan).
   The source macro's pin edge stands a quarter of the strap pitch from the lane's M5 straps, and a scan chain that ends more than 100 um from its port has a second buffer at the port.
+* Every scan input at both levels enters through a buffer beside its port, kept from repair with the port's net: a new ``BUFx4f`` in the lane, and at the top the input port buffer that the port already had, behind which the chain now starts. The lane's timing views give the scan inputs the pin of one buffer, and the top's timing model is within 0.13 ps of flat timing on them (specification, Release 1.2, Lane floorplan). A first release of these layouts, from commit a9509ed, had no such buffers: its model was 10.3 ps off on ``scan_in[15]``, and its top chains started on the port's net beside a port buffer that drove no flop.
   Global placement aims at 85% of the routing capacity.
 * Spare cells at both levels, placed and fixed at the floorplan stage: 17 groups of 32 spares and 4 ties in each lane (544 spares) and 12 groups of 16 spares and 2 ties at the top (192), within 30 um of every row. Every input is tied low, outputs are open, the cells are FIXED and dont_touch, and the names start with ``SPARE_``; the spare flops are on no clock and in no chain (specification, Release 1.2, Spare cells). The hand-off's ``spares.csv`` lists them.
 * A later metal-only change may alter the signal wiring on M2 and above; every cell, the M1 layer, the power grid, the macros, the ports and the clock tree's cells stay (specification, Release 1.2, Metal-only change).
@@ -35,14 +36,15 @@ The limits of releases 1.0 and 1.1 below, unchanged, with the ECO's goals of rel
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
-Release 1.1's and 1.0's limitations below stand, except those that release 1.2 closes: the stored global routes now have no overflow on placement seeds 1 to 3 at both levels, and the lane's hold at FF is +10.0 ps (it was +4.4 ps). In addition:
+Release 1.1's and 1.0's limitations below stand, except those that release 1.2 closes: the top's stored global routes now have no overflow on placement seeds 1 to 3 and the lane's none on seeds 1 and 3, the lane's hold at FF is +10.1 ps (it was +4.4 ps), and the timing model's scan arcs are within 2.3 ps (they were within 8.3 ps). In addition:
 
 * The spare flops are not tested by scan until a change uses them, and their state is unknown in a four-state simulation.
 * The lane's spares are 1.6% of its synthesized cells, against the plan's estimate of 1.0%, since the row sampling adds groups to reach every row within 30 um.
-* The top's tightest global-route gcells lie at the hub's east mouth towards the eastern lanes' pins (99 to 104% of what detailed routing can fill on seeds 1 to 3), with no edge over capacity on the release floorplan.
+* The top's tightest global-route gcells lie at the hub's east mouth towards the eastern lanes' pins (98 to 101% of what detailed routing can fill on seeds 1 to 3 of the release, 99 to 104% before the scan input buffers), with no edge over capacity.
 * No metal-only change has been made on the new base, so the ``[frozen]`` keeps planned for one (base layers and M1) have not been run.
 * The sign-off's drc runs on a sample of windows (41 of 204 in the lane, 208 of 1,040 at the top). The lane's own sample missed the spacing fault at the source macro's pin edge that the top's sample found (run record Release 1.2 lane floorplan at global route); two further lane samples drawn on the record run's lane found none.
-* The lane's setup slack at SS is +30.1 ps, 5 ps less than release 1.1's.
+* The lane's stored global route on placement seed 2 leaves one M4 gcell one track over, at (83.2, 73.5) um on the west edge of the footprint rows; the signed-off seed 1 has none (run record Release 1.2, Release 1.1 against release 1.2).
+* The lane's setup slack at SS is +30.9 ps, 4 ps less than release 1.1's, and the ECO top's +32.7 ps on the ECO's own path into the reason code, against +51.8 ps in release 1.1.
 
 Release 1.1
 -----------

@@ -985,7 +985,8 @@ A chain that ends more than 100 um from its port therefore gets a second ``BUFx4
 
 The scan inputs had the same fault the other way round: nothing buffered them at the port, and the hold cells that the tree's repair put on the port's own net stood up to 110 um into the lane (``scan_in[7]`` drove a hold buffer at (94.2, 98.0) um from its pin at (0.0, 113.6) um).
 The lane's timing view then lumps that wire, 23 fF, into the pin, and the top's timing model came out 10.3 ps slower than flat timing on ``scan_in[15]`` at SS, over the 10 ps limit for scan ports (run record Release 1.2, Record run, 8a50cd4 to a9509ed).
-Once the tree is built, every scan input at both levels therefore gets a ``BUFx4f`` beside its port, and the buffer and the port's net are kept from repair, so that the port meets one small pin and the wire to the chain's first flop, with its hold cells, lies inside the level's timing view.
+Once the tree is built, every scan input at both levels therefore enters through a buffer beside its port, and the buffer and the port's net are kept from repair, so that the port meets one small pin and the wire to the chain's first flop, with its hold cells, lies inside the level's timing view.
+In the lane the buffer is a new ``BUFx4f``. At the top it is the port's own input buffer, kept from repair since release 1.0, and the chain starts behind it; until then the top's chains had started on the port's net beside that buffer, which drove no flop.
 
 The floorplan is judged at global route, before any detailed route, on placement seeds 1, 2 and 3 at both levels (seed 1 at eight threads, as the flow runs, and seeds 2 and 3 at four).
 The aim is no overflow in the stored routes on every seed. The first route's overflow is recorded as well. The first trials run without the spare cells, whose script is written alongside, and the seeds are run again with them in.

@@ -63,6 +63,12 @@ ECO, bb52ba4 record   top ECO sign-off, PASS     +68.6      0          +12.8    
 lane, a9509ed release lane    sign-off, PASS     +30.1      0          +10.0      0          0          9,519
 top, a9509ed release  top     sign-off, PASS     +115.2     0          +12.8      0          0          86,410
 ECO, a9509ed release  top ECO sign-off, PASS     +68.6      0          +12.8      0          0          86,458
+lane, 36c3ec6 record  lane    sign-off, PASS     +30.9      0          +10.1      0          0          9,513
+top, 36c3ec6 record   top     sign-off, PASS     +77.7      0          +12.6      0          0          86,386
+ECO, 7a5fd3b record   top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
+lane, 4ae7dc2 release lane    sign-off, PASS     +30.9      0          +10.1      0          0          9,513
+top, 4ae7dc2 release  top     sign-off, PASS     +77.7      0          +12.6      0          0          86,386
+ECO, 4ae7dc2 release  top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -76,8 +82,10 @@ The 1.2 rows of tries A to C are seed 1 of the floorplan tries (run record Relea
 lane floorplan at global route), without spare cells; the figures of try C are the flow's
 own, both corners loaded, not the sign-off's. The D' rows are sign-off runs of the
 routed try D' with spares (same record; the top's 20 DRC markers are read there). The
-rows of 551b40c, 8a50cd4 and bb52ba4 are the record runs of release 1.2, and those of a9509ed its release run (run record
-Release 1.2); the 551b40c top failed on scan output slew and its overflow was not read.
+rows of 551b40c, 8a50cd4 and bb52ba4 are the first record runs of release 1.2, and those of a9509ed its first release
+run, whose top failed one own check (the timing model on a scan input); the 551b40c top failed on scan output slew and
+its overflow was not read. The rows of 36c3ec6 and 7a5fd3b are the record run with the scan input buffers, and those of
+4ae7dc2 the release run of release 1.2 (run record Release 1.2).
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -157,3 +165,7 @@ Records
 * Release 1.1 bench in the project's simulator: the twelve runs of the patched top bench
   beside the release 1.0 benches, the lines that differ from the sign-off's bench, and the
   bad expected value that the new target failed on.
+* Release 1.2: the record runs and the release runs, the scan output and scan input
+  buffers that the record runs showed were needed, the ECO's except list on each base, the
+  rebuild of release 1.1 from its commit, and release 1.1 against release 1.2 figure by
+  figure, with the seeds, the spare cells by type and the own checks.

@@ -7,7 +7,7 @@ The engine has 28 SRAM macros (24 of 256x64 and 4 of 128x64) and no 256x128 macr
 
 ![Routed fme_top of release 1.2, 396 x 251 um, power routing hidden](doc/fme_top.png)
 
-The routed base top of release 1.2 without its power routing: the four lanes in a 2x2 array, the spine with window A, the hub and window B, and the channel between the lane rows (`make readme-picture`). The release's ECO adds 465 cells in the hub and changes nothing else in the picture.
+The routed base top of release 1.2 without its power routing: the four lanes in a 2x2 array, the spine with window A, the hub and window B, and the channel between the lane rows (`make readme-picture`). The release's ECO adds 432 cells in the hub and changes nothing else in the picture.
 
 ![Routed fme_lane of release 1.2, 162 x 119 um, cells shaded by unit](doc/fme_lane.png)
 
@@ -15,38 +15,38 @@ The routed lane of release 1.2 (`make lane-picture`): the four plane macros in t
 
 ## Release 1.2
 
-This is release 1.2, built and signed off from commit a9509ed.
+This is release 1.2, built and signed off from commit 4ae7dc2.
 It is the engine of release 1.1 on new base layouts of both levels with spare cells (specification, Release 1.2): the lane's plane macros stand as two columns facing a 75 um read region, each lane carries 544 spare cells in 17 groups and the top 192 in 12, all tied low, FIXED, dont_touch and named `SPARE_*`, and release 1.1's change is made again as the same ECO on the new base top.
-`make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build in a clean checkout gave SIGNOFF PASS for `fme_lane`, `fme_top` and the ECO top `fme_top_eco` under the release bars (run record Release 1.2).
-The project's own checks pass on both tops but one: the top's timing model is 10.3 ps off flat timing on the scan input `scan_in[15]` at SS, over the 10 ps limit for scan ports (below, Open).
-The record it compared with was written by `make -j2 signoff SIGNOFF_RECORD=--record` on a clean checkout of 8a50cd4, taken on for the ECO's sign-off and the checks to bb52ba4 and a9509ed in the same build.
+`make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build in a clean checkout gave SIGNOFF PASS for `fme_lane`, `fme_top` and the ECO top `fme_top_eco` under the release bars, and every own check passed on both tops (run record Release 1.2).
+The record it compared with was written by `make -j2 signoff SIGNOFF_RECORD=--record` on a clean checkout of 4098359, taken on in the same build to 36c3ec6 for both levels and to 7a5fd3b for the ECO's sign-off and the checks.
+A first release of these layouts, from a9509ed, had signed off at all three levels but failed the timing model check on one scan input (10.3 ps against the 10 ps limit); the scan inputs now have port buffers, which changed both levels' layouts (run record Release 1.2, Scan input buffers).
 The release notes (`doc/release_notes.rst`) give what changed, the contents, the limits and the known limitations; `make handoff` writes release 1.2 into `build/handoff`, with the spare cell list `spares.csv`.
 
-The figures come from the release run of a9509ed; the record run of 8a50cd4 and bb52ba4 gave the same ones and the same final DEFs byte for byte (run record Release 1.2). Lane rows hold for every lane; top rows are those of the ECO top unless marked base.
+The figures come from the release run of 4ae7dc2; the record run of 36c3ec6 and 7a5fd3b gave the same ones and the same final DEFs byte for byte (run record Release 1.2). Lane rows hold for every lane; top rows are those of the ECO top unless marked base.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +30.1 ps, top +68.6 ps (base top +115.2 ps) | sign-off, `slack` |
-| hold at FF | slack >= 0 | lane +10.0 ps, top +12.8 ps | sign-off, `slack` |
+| core clock, setup at SS with 5% OCV | 943 ps, slack >= 0 | lane +30.9 ps, top +32.7 ps (base top +77.7 ps) | sign-off, `slack` |
+| hold at FF | slack >= 0 | lane +10.1 ps, top +12.6 ps | sign-off, `slack` |
 | cycles per CTU reference, scaled to width 16 | 1,600 | 1,240.5 (2,481 at width 8); per lane block 1,232.5 | top and lane benches `test=workload` |
 | plane read latency; last half-pel term to first quarter-pel data | 3 and 9 cycles | 2; 6 quad, 7 merged | latency bench in CI |
 | static IR drop | lane 0.7%, top 1.8% | lane 0.30%, top 1.37% | sign-off, `ir` |
-| ECO cells added, removed, resized, moved | 800, 60, 0, 0 | 465, 12, 0, 0 | sign-off, `frozen` |
-| ECO nets rerouted | 5,000 | 774 | sign-off, `frozen` |
-| ECO frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged | unchanged, 21 added flops and 12 removed cells listed | sign-off, `frozen` |
+| ECO cells added, removed, resized, moved | 800, 60, 0, 0 | 432, 9, 0, 0 | sign-off, `frozen` |
+| ECO nets rerouted | 5,000 | 710 | sign-off, `frozen` |
+| ECO frozen ports, pins, outline, placement, clock tree, M8 and M9 | unchanged | unchanged, 21 added flops and 9 removed cells listed | sign-off, `frozen` |
 | spare cells, reach | about 1% of the cells, a group within 30 um of every row | lane 544 (1.6%), top 192 (1.2%); worst reach 27.8 and 28.8 um | floorplan stage log, CI placed-design check |
-| global route, stored routes on placement seeds 1 to 3 | no overflow | lane 0, 0, 0; top 0, 0, 0 (first routes lane 0, 0, 1 and top 0, 0, 0) | run record Release 1.2 lane floorplan at global route, try F |
-| insertion delay, lane and top | 350 and 590 ps | lane 263.4 ps, top 359.8 ps largest at SS (means 229.6 and 317.4 ps) | own check |
-| flat timing across both levels | slack >= 0 | setup +30.0 ps at SS, hold +10.0 ps at FF, port input hold +11.1 ps at FF | own check |
-| top timing model against flat timing | 5 ps, 10 ps on scan ports | functional ports 0.50 ps; scan ports 10.3 ps at SS, **over** | own check, FAIL |
-| SLVT share | 32% | lane 4.8%, top 6.4%, engine 5.0% | own check |
+| global route, stored routes on placement seeds 1 to 3 | no overflow | lane 0, **1**, 0; top 0, 0, 0 (first routes lane 0, 1, 1 and top 0, 0, 0) | run record Release 1.2, Release 1.1 against release 1.2 |
+| insertion delay, lane and top | 350 and 590 ps | lane 263.0 ps, top 350.8 ps largest at SS (means 229.8 and 315.1 ps) | own check |
+| flat timing across both levels | slack >= 0 | setup +30.8 ps at SS, hold +10.1 ps at FF, port input hold +17.7 ps at FF | own check |
+| top timing model against flat timing | 5 ps, 10 ps on scan ports | functional ports 0.46 ps; scan ports 2.28 ps at SS, 3.24 ps at FF (scan inputs 0.13 ps) | own check |
+| SLVT share | 32% | lane 5.9%, top 5.1%, engine 5.8% | own check |
 | partition utilization; plain channel | 53%; 12 um | 51.3%; 10.20 um | own checks |
 | outlines, die area | lane 19,400, top 99,800 um2 | 19,302 and 99,325 um2 (162.1 x 119.1 and 396.4 x 250.6 um) | sign-off, `placement` |
 | scan shift through every chain | every chain | 8 of 8 in the lane, 40 of 40 at the top (589 to 985 flops); spare flops out, tied | own check |
 | no unknown control output after reset | none | none, RTL and netlists | own check |
 | LEF abstracts against the final layouts | exact | lane 444 pins, top 478 pins | own check |
 | coverage, lines and branches | 90% | lane 100/100%, top 99.9/99.7% | sign-off, `coverage` |
-| cells at synthesis | lane 56,000, top 34,000 | lane 33,986, top 16,866 (patched RTL; base top 16,523) | sign-off, `size` |
+| cells at synthesis | lane 56,000, top 34,000 | lane 33,986, top 16,890 (patched RTL; base top 16,898) | sign-off, `size` |
 | 256x128 macro anywhere | none | none | `make check-withdrawn` |
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
@@ -60,15 +60,15 @@ A clean checkout of 2d22765 built so on this machine beside the 1.2 release run 
 
 ## What is closed and what is open
 
-Closed at release 1.2: both levels carry spare cells for a metal-only change, listed in the hand-off; the lane's stored global routes have no overflow on placement seeds 1 to 3, nor the top's; the lane's hold at FF is +10.0 ps (it was +4.4 ps); the ECO of release 1.1 is signed off on the new base with its goals and keeps unchanged; the hand-off set of 1.2 has its own manifest.
+Closed at release 1.2: both levels carry spare cells for a metal-only change, listed in the hand-off; the top's stored global routes have no overflow on placement seeds 1 to 3, and the lane's on seeds 1 and 3; the lane's hold at FF is +10.1 ps (it was +4.4 ps); the ECO of release 1.1 is signed off on the new base with its goals and keeps unchanged; every own check passes on both tops, the timing model's scan inputs within 0.13 ps now that they have port buffers; the hand-off set of 1.2 has its own manifest.
 
 Open (release notes, Known limitations):
 
-- The top's timing model is 10.3 ps pessimistic against flat timing on `scan_in[15]` at SS, over the 10 ps limit for scan ports (it was 8.3 ps in release 1.1). The cause is that the lane's scan inputs have no port buffer and the new floorplan starts some chains far from the west edge, so the lane's view lumps up to 23 fF of internal wire into the pin (`scan_in[7]`). A port buffer at each far scan input, as the scan outputs got in 8a50cd4, is the fix; it changes both levels and was not made in this release.
-- The lane's setup at SS is +30.1 ps, 5 ps less than in release 1.1.
+- The lane's stored global route on placement seed 2 leaves one M4 gcell one track over, at (83.2, 73.5) um on the west edge of the footprint rows, where the residual unit's, the plane store's and the footprint rows' nets cross (first route 1 track on seeds 2 and 3). Seed 1, the one signed off, has none; before the scan input buffers the same floorplan gave none on all three seeds. It was not repaired.
+- The lane's setup at SS is +30.9 ps, 4 ps less than in release 1.1, and the ECO top's +32.7 ps, on the ECO's new path into the reason code (+51.8 ps in release 1.1).
 - The spare flops are not tested by scan until a change uses them, and no metal-only change has been made on the new base yet.
 - The sign-off's drc judges a sample of windows; the lane's own sample did not reach the spacing fault at the source macro's pin edge that the top's found (run record Release 1.2 lane floorplan at global route).
-- The top's tightest global-route gcells, at the hub's east mouth, are at 99 to 104% of what detailed routing can fill.
+- The top's tightest global-route gcells, at the hub's east mouth, are at 98 to 101% of what detailed routing can fill on seeds 1 to 3.
 - The lane is 33,986 cells against the plan's 28,000, and the engine about 153,000 cells over all levels against about 129,000.
 - Six surviving mutants are proved to change no output, with three facts taken from the RTL without proof; the release 1.1 bench catches no hand-planted fault that drops the reset of a new code register, since each is written before it is read.
 - The top bench misses two lines and two branches of the top, argued unreachable and not excluded.
@@ -78,9 +78,9 @@ Open (release notes, Known limitations):
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs, in two streams side by side, the model's self-test and the committed cases, the sign-off command's function checks (design, bench, coverage and mutants) at both levels and the latency bench; and the lane's flow from an empty build through placement with its checks and equivalence, the early sign-off of both levels and of the patched top's netlist, the function checks of the ECO level on the patched RTL, and the withdrawn-macro check.
-It took 18 minutes on fifteen cores, with an empty HOME, on a clean checkout of a9509ed, while the release run's drc and a rebuild of release 1.1 shared the machine (run record Release 1.2).
+It took 11 minutes on fifteen cores, with an empty HOME, on a clean checkout of 4ae7dc2, while the release run of the same commit shared the machine (run record Release 1.2).
 
-`make -j2 signoff` rebuilds both levels from the committed files to GDS, signs them off, applies the patches in `eco/` and makes the ECO on the signed-off top, signs that off, runs the project's own checks on both tops, and writes the hand-off set of release 1.2. While an own check of the base top fails, as the timing model check does at release 1.2, make stops after those checks; `make checks-eco` and `make check-withdrawn handoff` then run the rest in the same build, as the release run did. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars; the sign-off command takes the two in separate runs only.
+`make -j2 signoff` rebuilds both levels from the committed files to GDS, signs them off, applies the patches in `eco/` and makes the ECO on the signed-off top, signs that off, runs the project's own checks on both tops, and writes the hand-off set of release 1.2. While an own check of the base top fails, make stops after those checks; `make checks-eco` and `make check-withdrawn handoff` then run the rest in the same build. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars; the sign-off command takes the two in separate runs only.
 `make mutant-formal` runs the formal proofs of the surviving mutants, `make bench` and `make sim` every bench in the open simulator and in the project's simulator.
 Build outputs go to `build/`, which can be a link to a cache folder.
 
