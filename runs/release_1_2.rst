@@ -3,7 +3,8 @@ Release 1.2
 
 Release 1.2 is the base-layer respin of both levels with spare cells (specification,
 Release 1.2), with release 1.1's ECO made again on the new base top. Every run below
-is ``make -j2 signoff`` on a clean clone of the commit named, with an empty build.
+is ``make -j2 signoff`` on a clean clone of the commit named, with an empty build, but
+where the table says that it ran on in an earlier run's build.
 
 Runs
 ----
