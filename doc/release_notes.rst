@@ -14,7 +14,7 @@ What changed
 
 * The lane's floorplan: the four plane macros stand as two columns against the north and south edges with their pins facing a 75 um read region, which holds the plane store's registers, the filter array, the residual unit and the footprint rows, so that no read word crosses a macro or funnels through one gap (specification, Release 1.2, Lane floorplan).
   The source macro's pin edge stands a quarter of the strap pitch from the lane's M5 straps, and a scan chain that ends more than 100 um from its port has a second buffer at the port.
-* Every scan input at both levels enters through a buffer beside its port, kept from repair with the port's net: a new ``BUFx4f`` in the lane, and at the top the input port buffer that the port already had, behind which the chain now starts. The lane's timing views give the scan inputs the pin of one buffer, and the top's timing model is within 0.13 ps of flat timing on them (specification, Release 1.2, Lane floorplan). A first release of these layouts, from commit a9509ed, had no such buffers: its model was 10.3 ps off on ``scan_in[15]``, and its top chains started on the port's net beside a port buffer that drove no flop. Releases 1.0 and 1.1 have that fault at the top too: in the base top of the 2d22765 rebuild, each of the top's eight scan inputs drives its port buffer and, beside it on the port's net, the chain's first cell, as far as 95 um away.
+* Every scan input at both levels enters through a buffer beside its port, kept from repair with the port's net: a new ``BUFx4f`` in the lane, and at the top the input port buffer that the port already had, behind which the chain now starts. The lane's timing views give the scan inputs the pin of one buffer, and the top's timing model is within 0.13 ps of flat timing on them (specification, Release 1.2, Lane floorplan). A first release of these layouts, from commit a9509ed, had no such buffers: its model was 10.3 ps off on ``scan_in[15]``, and its top chains started on the port's net beside a port buffer that drove no flop. Releases 1.0 and 1.1 have that fault at the top too: in the base top of the 2d22765 rebuild, each of the top's eight scan inputs drives its port buffer and, beside it on the port's net, the chain's first cell, up to 95 um north of the die edge.
   Global placement aims at 85% of the routing capacity.
 * Spare cells at both levels, placed and fixed at the floorplan stage: 17 groups of 32 spares and 4 ties in each lane (544 spares) and 12 groups of 16 spares and 2 ties at the top (192), within 30 um of every row. Every input is tied low, outputs are open, the cells are FIXED and dont_touch, and the names start with ``SPARE_``; the spare flops are on no clock and in no chain (specification, Release 1.2, Spare cells). The hand-off's ``spares.csv`` lists them.
 * A later metal-only change may alter the signal wiring on M2 and above; every cell, the M1 layer, the power grid, the macros, the ports and the clock tree's cells stay (specification, Release 1.2, Metal-only change).
