@@ -8,6 +8,7 @@ Rows 22 to 33 come from a second review, of the specification, done the same way
 Rows 34 to 41 come from a review of the change to a filter width of 8, made the same way on the changed specification before the RTL was changed.
 Rows 43 to 49 come from a review of the release 1.1 change (error reasons) and of its ECO plan, made the same way before any patch was written, with each cause alone and two at once, each reset in mid-job and the first job after each reset worked through the RTL.
 Rows 50 to 59 come from a review of the release 1.2 plan (base-layer respin with spare cells), made the same way before any layout run, with the plane read routes in each macro orientation, the west pair's gap against its tracks, the spare cells against utilization and reach, the tree, the scan chains and checks, the equivalence and design checks, the release 1.1 ECO on the new base and the metal-only rules worked through the plan and the release 1.1 layouts.
+Rows 60 to 63 come from a review of the release 1.3 plan (last-word flag as a metal-only change), made the same way before the record layout run, with each shape mode and error words, a reserved-mode job, ``res_ready`` held low across a last word, each reset in the middle of a job's words and the first word after it, the flag's polarity through the QN-only flop and through reset, the gated word clock and the scan chain, hold at FF and setup at SS on the new path, the route and the masks, the equivalence check and the counts of nets and cells worked through the RTL and the netlist and DEF of the release 1.2 ECO top. The four rows are settled in the plan and in the change's sign-off configuration. The stage's first trial on a copy of the release 1.2 build had run before the review, while the stage was written.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -316,3 +317,23 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - low
      - The plan says that the spare flops, like the scan flops, are created directly and are not subject to the dont-use list.
      - CI placed-design check (spare mix)
+   * - 60
+     - The plan keeps M1 in the ``[frozen]`` layers (Release 1.2, Metal-only change) and expects that keep to report the change's new and moved V1 cuts, since by its account the sign-off counts each V1 cut with M1. The five nets are rerouted whole, and today they carry 40 V1 cuts (20 on group 9's tie net, 17 on ``net4272``, 2 on the condition's net and 1 on the register's tie net), so ``frozen`` fails and the changed top cannot reach SIGNOFF PASS. The plan lets a project script, the GDS comparison, overrule that check. M5 to M7, where the clock trunks run, and their vias are held by that script alone.
+     - serious
+     - The change's configuration keeps M1 and lists the five nets under ``except``, by the names that the check prints, with the reason that each new V1 cut lands inside a cell pin. On the release 1.2 ECO top every one of the 64,780 V1 cuts has its 18 x 22 nm M1 enclosure inside the pin's M1 shapes and no net has an M1 wire, so the router is expected to need no M1 shape. ``layers`` also holds M5 to M9 and the cut layers V4 to V8, so the sign-off itself holds every layer that the change must not touch, and the GDS comparison only writes the hand-off's mask list.
+     - sign-off ``frozen`` on the changed top (``layer/M1`` and the other layer items, ``listed``); GDS layer comparison
+   * - 61
+     - The plan puts the register, the spare groups and the condition's drivers in the hub, west of its east mouth, and weighs the routing risk there. In the DEF the hub spans y = 87.1 to 147.5 um. The drivers (y = 169.8 and 172.8 um) and group 9 (y = 187.1 um) stand in window A's pin channel (x = 186.2 to 210.2 um), and the register at (220.8, 235.7) um stands in the reference band above macro 1 of window A. The window macros block M1 to M4 over their whole outline, so the 63 um data net runs about 49 um north in the pin channel and 14.5 um east in the band. Group 11's inputs are about 80 um, not 65 and 70 um.
+     - low
+     - The plan gives the cells' real places and judges the route where it runs. In the same DEF, 120 to 151 M3 wires cross the channel's 667 tracks at y = 195, 210 and 225 um, and 44 M2 and 79 M4 wires cross the band's 440 and 330 tracks at x = 215 um, so the route has room. Group 9 stays the choice, with 101 um of wire against 162 um for group 11.
+     - routing session report of the change (0 violations); sign-off ``routing`` on the changed top
+   * - 62
+     - The stage is to stop on any antenna violation, with a jump to M4 as the fix. The kit's technology and cell LEFs hold no antenna rule, and the sign-off's ``antenna`` check of the release 1.2 ECO top is N/A because the kit has no antenna rules. The stop can never fire.
+     - low
+     - The plan says that ASAP7 has no antenna rules, and drops the stop and the planned jump to M4.
+     - sign-off ``antenna`` on the changed top (N/A note)
+   * - 63
+     - The plan keeps the register in its chain so that the flag is tested by scan from the start. Scan runs only in ``shift``, there is no capture mode apart from ``func``, and the project's scan check is a shift simulation, which passes SI to QN and never selects D. No scan test reaches the new path through the NOR2 and the branches of ``net4272`` and ``eco_u_result_fmt._0185_``.
+     - low
+     - The plan says that the chain and its shift test are unchanged and that the new path is covered by the gate-level bench, which checks bit 62 of every word on the changed netlist, including the first word after each reset.
+     - scan shift simulation and gate-level bench on the changed top

@@ -96,6 +96,12 @@ code cause                                         job takes its window
 
 The code is the job's, the same in all its error words. With several causes, 6 comes first, then 1, then the first PU in index order with a cause (the lowest of 2, 3 and 4 in that PU), and 5 last. A job that the decoder rejects, and whose window ends within a few cycles of a fabric reset alone, may carry its own code or 6. Code 6 always means that the job took no window. Release 1.0 sends zero in bits 35:32 of every error word.
 
+From release 1.3 on, bit 62 of a word is one when the word is its job's last and zero otherwise, in good results and error words alike.
+A host can therefore close a job on the word with bit 62 set, without counting its PUs by mode: four words in ``quad`` mode, two in ``halves``, one in ``whole`` mode and one error word for a reserved mode.
+The flag stays with its word while ``res_ready`` is low and is zero out of reset.
+After a core reset a job that had given some of its words gives no more, so the host discards its open job and restarts as the specification's Host restart rule section says.
+Releases 1.0 to 1.2 send zero in bit 62, and a host that ignores it sees no change.
+
 Scan
 ~~~~
 

@@ -240,11 +240,12 @@ bits    good result                                       error word
 55:36   cost, bits 23:4                                   zero
 57:56   PU index                                          PU index
 61:58   reference tag                                     reference tag
-62      zero                                              zero
+62      last word of the job (1.3), zero (1.0 to 1.2)      last word of the job (1.3), zero (1.0 to 1.2)
 63      zero                                              one
 ======= ================================================= =================================================
 
-The good result is the same in both releases, bit for bit, and a host that reads only bit 63 of an error word sees no change.
+The good result is the same in releases 1.0 to 1.2, bit for bit, and a host that reads only bit 63 of an error word sees no change.
+From release 1.3 on, bit 62 is one on the last word of each job, good or error, and zero on every other word (Release 1.3 section). A host that ignores bit 62 sees no change.
 
 Streams
 ~~~~~~~
@@ -1081,3 +1082,89 @@ spares                                      about 1% of each level  this section
 reach                                       30 um                   this section
 ECO goals                                   as release 1.1          ``signoff/fme_top_eco.toml``
 =========================================== ======================= ====================================================
+
+Release 1.3: last-word flag as a metal-only change
+--------------------------------------------------
+
+Release 1.3 sets bit 62 of every result word on the last word of each job, so that a host can frame a job's results without counting its PUs by mode.
+It is made on the signed-off release 1.2 ECO top, which carries release 1.1's reason codes, as a change of signal wiring that uses one spare cell.
+The frozen RTL and release 1.1's patches stay as they are, and the change is a further set of patches in ``eco/last_word`` (RTL, model and benches), applied after release 1.1's to a copy of its own.
+
+Function
+~~~~~~~~
+
+* Bit 62 is one on the last word of a job and zero on every other word, for good results and error words alike.
+  A job gives four words in ``quad`` mode, two in ``halves`` and one in ``whole`` mode, and a reserved-mode job gives its single error word, which is flagged.
+* The flag is part of the output register, so it follows its word through ``res_ready`` held low and leaves reset at zero.
+* The formatter already holds the condition as ``current_final`` (the word's PU is the job's last PU), which ends the job and pops the next one. The output register takes it in bit 62 with the rest of the word.
+* A core reset in the middle of a job drops the rest of that job's words, as in every release, so such a job ends without a flagged word. The first word after the reset belongs to a new job and is flagged only if it is that job's last.
+* Every other bit stays as in release 1.2.
+
+=================================== ==== =================================================================
+register                            bits use
+=================================== ==== =================================================================
+``u_result_fmt.res_data[62]``       1    ``current_final`` when the word loads, on the formatter's word clock; synchronous reset to 0
+=================================== ==== =================================================================
+
+What the release 1.2 top holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed release 1.2 ECO top and its netlist were read before the change was planned (run record Release 1.3).
+
+* The register already exists. Synthesis keeps every register of the RTL, so bit 62 is a scan flop, ``u_result_fmt.res_data[62]`` (``SDFHx1``), at (220.8, 235.7) um with its D pin on a tie cell of its own.
+  It sits on the word clock's leaf net ``clknet_leaf_6_u_result_fmt__0157_`` behind the formatter's clock gate ``u_word_gate``, whose test enable is ``scan_en``, and it is flop 623 of 723 in the ``core_clk`` chain of ``scan_in[37]``.
+* ``SDFHx1`` has only QN. The flop's QN drives an inverter and then the port buffer ``output443`` (``BUFx4``) beside it, whose wire runs 168 um east to the ``res_data[62]`` pin on the east edge. The port therefore shows the flop's stored value, and D must carry the flag itself.
+* Two nets carry the last-word condition. ``u_result_fmt._0690_`` (``AO33x2`` at (204.5, 172.8) um, four loads) is ``current_final``, and ``eco_u_result_fmt._0185_`` (``AO221x1`` at (204.5, 169.8) um, one load, from release 1.1's patch) is its complement.
+  The core reset reaches the formatter's area on buffered copies of the reset synchronizer's output. Those high during reset include ``net4272`` and ``net4271``, which feed the synchronous resets of the other output bits near (200 to 203, 168 to 175) um.
+* The nearest spare groups are group 9 at (204.2, 187.1) um, 15 um north of the condition's drivers, and group 11 at (216.1, 235.7) um beside the register. Each top group holds two ``INVx2``, two ``BUFx2``, a ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``OAI22x1``, an ``XOR2x1``, an ``AO22x1`` and an ``SDFHx1``, all free.
+* The condition's drivers and group 9 stand in window A's pin channel (x = 186.2 to 210.2 um), north of the hub (y = 87.1 to 147.5 um), and the register stands in the reference band above window A's macro 1. None of them is near the hub's east mouth, the top's tightest area at global route.
+  The window macros close M1 to M4 over their outlines, so a wire from group 9 to the register runs about 49 um north in the channel and 14.5 um east in the band. In the release 1.2 DEF, 120 to 151 M3 wires cross the channel's 667 tracks, and 44 M2 and 79 M4 wires cross the band's 440 and 330 tracks.
+* The port's wire to the east edge already exists and does not change.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The flag needs one gate and no flop: D = ``rst_n`` and ``current_final`` = NOR2(reset, not last), where reset is high during reset and not last is ``current_final`` inverted.
+
+* A spare ``NOR2x1`` takes the reset copy on A and the inverted condition on B, and drives the register's D on a new net, ``last_word_data``. The register's tie cell keeps its place and its net, left with the tie's output alone.
+* No spare flop is used. The register that the port already shows is clocked by the word clock and sits in a scan chain, so the change adds no sink to the clock tree and leaves every chain and its shift test as they are. A spare flop would need the word clock's leaf net, a place in a chain, and a new route to the port buffer 168 um from the port, with new hold paths on all three.
+  Scan here is tested by shifting only, which never selects D, so the new path is covered by the gate-level bench on the changed netlist, not by scan.
+* The gate comes from group 9. Its wires are 15 to 20 um to the condition and to the reset copy, and 63 um to the register, 101 um in all. Group 11 would give a 3 um output, but two inputs of about 80 um, 162 um in all.
+* Five nets change their pins: the register's tie net, the new data net, group 9's tie net (which loses the NOR2's two inputs), the reset copy and the inverted condition (which gain one input each).
+
+The stage (``flow/eco/metal.tcl`` and ``flow/eco/splice_nets.py``) runs on the routed release 1.2 ECO top.
+It finds the register by its name, the condition and reset nets from the netlist by their functions (``flow/eco/metal_nets.py``), and the spares by ``SPARE_g*_NOR2x1_*``. It takes the free NOR2 with the shortest sum of its three wires, counting to the nearest pin of a reset copy.
+
+Masks
+~~~~~
+
+The change may alter V1, M2, V2, M3, V3 and M4. Every other layer is held: the base layers, M1, V4 to V8 and M5 to M9, with the power grid, the macros' and the lanes' pins, and the clock tree's wiring on M6 and M7.
+
+* The nets that change are routed on M2 to M4 alone. Only nets whose wiring already lies on M2 to M4 are taken up, so the stage chooses among the reset copies only those that reach no higher than M4 (``net4272`` is one), and stops if the condition's net or either tie net reaches higher.
+* The router can't be held off the wiring of other nets in the routed database, because it reroutes neighbours and clock trunks to mend its own violations. The stage therefore routes in a session of its own from the release DEF, in which every other net is special wiring with its shapes, which the router treats as fixed. The five nets' new routes are then spliced into the release DEF, whose every other line stays as it was, and the flow's final report and GDS merge finish the layout.
+* A new connection lands on a cell's M1 pin through a V1 cut. In the release 1.2 ECO top every one of the 64,780 V1 cuts has its 18 x 22 nm M1 enclosure inside the pin's M1 shapes, and no net has an M1 wire, so the router needs no M1 shape and the M1 mask stays as it was.
+  The sign-off's ``[frozen]`` check counts every V1 cut with M1, so the change's configuration keeps M1 and lists the nets whose V1 cuts move under ``except``, by the names that the check prints, with that reason. It also holds V4 to V8 and M5 to M9, so the sign-off itself holds every layer that the change must not touch. The layer-by-layer comparison of the two GDS streams confirms the M1 mask and writes the hand-off's list of changed masks.
+* The kit's technology and cell LEFs hold no antenna rules, so neither the router nor the sign-off's ``antenna`` check can judge antennas on ASAP7, and the stage plans no diode. The new nets are 3 to 63 um long on M2 to M4.
+* A hold miss on the new path is mended with a spare ``BUFx2`` of group 9 in series on ``last_word_data``, and a slew miss with the group's ``BUFx4`` driving that net. Either adds one net, and the nets-rerouted goal is raised by one before that run.
+
+Verification and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The twice-patched model and top bench check bit 62 on every word, the bench by its own count of each job's words. The runs cover every mode, rejected, reserved and good jobs, ``res_ready`` held low across a job's last word, and core, fabric and combined resets in the middle of a job's words. The bench runs in both simulators and mutants of the changed RTL run in CI.
+* The twice-patched RTL is synthesized as the ECO top was, for the sign-off's equivalence check of the changed netlist. The register keeps its name.
+* The gate-level bench, the scan shift simulation, the four-state reset simulation, flat timing, the timing model check and the other own checks run on the changed top. Its global routes are those of the release 1.2 ECO top, since the change's own global route covers only its five nets.
+* A script compares the GDS streams of the release 1.2 ECO top and the changed top layer by layer, on merged masks, and fails when a layer outside V1 to M4 differs. The changed-mask list goes into the hand-off.
+
+Targets
+~~~~~~~
+
+============== ===== ==================================================================
+figure         goal  derivation
+============== ===== ==================================================================
+cells added    0     a metal-only change
+cells removed  0     the register's tie keeps its place and net
+cells resized  0     a metal-only change
+cells moved    0     a metal-only change
+nets rerouted  5     the five nets whose pins change, and no other
+masks changed  V1-M4 the routes' layers and vias
+============== ===== ==================================================================
