@@ -28,10 +28,18 @@ $(POPPY_DIR)/top_eco.f: designs/fme_top_eco.json tools/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/100fs -I$(ECO_SRC)/tb -I$(ECO_SRC)/rtl $(ECO_TOP_BENCH_FILES) > $@
 
-# RUNS
-.PHONY: sim sim-lane sim-top sim-latency sim-top-eco
+# Release 1.3: the twice-patched top and bench in build/metal/src.
+METAL_TOP_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_metal.json,["files"]) \
+	$(call json_files,designs/fme_top_metal.json,["bench"]["files"])
 
-sim: sim-lane sim-top sim-latency sim-top-eco
+$(POPPY_DIR)/top_metal.f: designs/fme_top_metal.json tools/sim.mk
+	@mkdir -p $(@D)
+	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(METAL_TOP_BENCH_FILES) > $@
+
+# RUNS
+.PHONY: sim sim-lane sim-top sim-latency sim-top-eco sim-top-metal
+
+sim: sim-lane sim-top sim-latency sim-top-eco sim-top-metal
 
 sim-lane: $(POPPY_DIR)/lane.f
 	$(PYTHON) tb/run_bench.py --design designs/fme_lane.json --logs $(POPPY_DIR)/lane \
@@ -48,4 +56,9 @@ sim-latency: $(POPPY_DIR)/latency.f
 # The patched bench reads the patched model's cases from build/eco/cases/top.
 sim-top-eco: $(POPPY_DIR)/top_eco.f eco-cases
 	$(PYTHON) tb/run_bench.py --design designs/fme_top_eco.json --logs $(POPPY_DIR)/top_eco \
+	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
+
+# The release 1.3 bench reads the twice-patched model's cases from build/metal/cases/top.
+sim-top-metal: $(POPPY_DIR)/top_metal.f metal-cases
+	$(PYTHON) tb/run_bench.py --design designs/fme_top_metal.json --logs $(POPPY_DIR)/top_metal \
 	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
