@@ -71,6 +71,7 @@ check-reset-known:
 # the level's own, so that the capacity is what the flow's router was given.
 CHECK_GRT := $(CHECKS_BUILD)/global_route
 CHECK_GRT_STAGE ?= 5_1_grt
+CHECK_TOP_GRT_DATABASE ?= $(CHECK_TOP_RESULTS)/$(CHECK_GRT_STAGE).odb
 check_config = $(shell sed -n 's/^export $(2) *= *//p' $(CHECKS_ROOT)/flow/fme_$(1)/config.mk)
 
 # $(call route_session,LEVEL,DATABASE)
@@ -85,7 +86,7 @@ checks: check-global-route
 
 check-global-route:
 	@mkdir -p $(CHECK_GRT)
-	@echo "global route of $(CHECK_LANE_RESULTS)/$(CHECK_GRT_STAGE).odb and $(CHECK_TOP_RESULTS)/$(CHECK_GRT_STAGE).odb"
+	@echo "global route of $(CHECK_LANE_RESULTS)/$(CHECK_GRT_STAGE).odb and $(CHECK_TOP_GRT_DATABASE)"
 	-@$(call route_session,lane,$(CHECK_LANE_RESULTS)/$(CHECK_GRT_STAGE).odb)
-	-@$(call route_session,top,$(CHECK_TOP_RESULTS)/$(CHECK_GRT_STAGE).odb)
+	-@$(call route_session,top,$(CHECK_TOP_GRT_DATABASE))
 	@$(call check_verdict,global route,$(CHECK_GRT)/lane.log $(CHECK_GRT)/top.log)

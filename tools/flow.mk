@@ -203,6 +203,71 @@ $(ECO_VIEWS)/fme_top_%.lib: $(ECO_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/scripts
 		VIEW_CORNER=$* VIEW_STAGE=6_final VIEWS_DIR=$(ECO_VIEWS) "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
 		VIEW_SPEF=$(call view_spef,fme_top_eco,6_final,$*) > /dev/null
 
+# RELEASE 1.3 METAL-ONLY CHANGE
+# The twice-patched top is synthesized for the sign-off's equivalence check only. The
+# change itself is made on the release 1.2 ECO top: its netlist gives the nets that the
+# flag joins, a routing session on its DEF routes the nets whose pins change, and those
+# routes are spliced into that DEF, which the flow's final report and GDS merge finish
+# in the layout variant metal.
+METAL_BUILD ?= $(FLOW_ROOT)/build/metal
+METAL_RTL = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/fme_top_metal.json'))['files']))"))
+METAL_RESULTS := $(TOP_BUILD)/results/asap7/fme_top/metal
+METAL_LAYOUT = $(TOP_LAYOUT) FLOW_VARIANT=metal
+
+.PHONY: metal-synth metal-nets metal-layout metal-final metal-views
+$(METAL_BUILD)/synth.inputs: STAMP_FILES = $(METAL_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
+	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
+$(METAL_BUILD)/synth.inputs: flow-always $(METAL_BUILD)/src/applied
+	mkdir -p $(dir $@)
+	sha256sum $(STAMP_FILES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+metal-synth: $(METAL_BUILD)/synth/fme_top.v
+$(METAL_BUILD)/synth/fme_top.v: $(METAL_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
+	mkdir -p $(dir $@)
+	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_top out=$(dir $@) platform=$(FLOW_PLATFORM) \
+		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_top_func.sdc "files=$(METAL_RTL)" \
+		blocks=fme_lane block_libs=$(LANE_BUILD)/views/fme_lane_slow.lib \
+		block_lefs=$(LANE_BUILD)/views/fme_lane.lef > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
+
+metal-nets: $(METAL_BUILD)/nets.txt
+$(METAL_BUILD)/nets.txt: $(ECO_RESULTS)/6_final.v $(FLOW_ROOT)/flow/eco/metal_nets.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/eco/metal_nets.py --netlist $< --liberty $(ECO_LIBERTY) --out $@
+
+metal-layout: $(METAL_RESULTS)/6_1_fill.odb
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_BUILD)/nets.txt $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_fill.sdc \
+		$(FLOW_ROOT)/flow/eco/metal.tcl $(FLOW_ROOT)/flow/eco/splice_nets.py $(FLOW_ROOT)/flow/eco/metal_load.tcl
+	rm -rf $(METAL_RESULTS) $(TOP_BUILD)/logs/asap7/fme_top/metal $(TOP_BUILD)/reports/asap7/fme_top/metal \
+		$(TOP_BUILD)/objects/asap7/fme_top/metal $(METAL_BUILD)/route
+	mkdir -p $(METAL_RESULTS) $(METAL_BUILD)/route
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/metal.tcl RUN_LOG_NAME_STEM=metal \
+		METAL_START_DEF=$(ECO_RESULTS)/6_final.def METAL_NETS=$< METAL_REPORTS=$(METAL_BUILD)/route \
+		METAL_SPLICE=$(METAL_BUILD)/route/splice.txt METAL_ROUTED_DEF=$(METAL_BUILD)/route/routed.def \
+		> $(METAL_BUILD)/metal.log 2>&1 || (grep -E "^metal:|Error|ERROR" $(METAL_BUILD)/metal.log | tail -20; exit 1)
+	grep -E "^metal:" $(METAL_BUILD)/metal.log | cut -c1-240
+	$(PYTHON_EXE) $(FLOW_ROOT)/flow/eco/splice_nets.py --start $(ECO_RESULTS)/6_final.def \
+		--routed $(METAL_BUILD)/route/routed.def --splice $(METAL_BUILD)/route/splice.txt --port 'res_data[62]' \
+		--out $(METAL_BUILD)/route/spliced.def | tee $(METAL_BUILD)/splice.log
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco/metal_load.tcl RUN_LOG_NAME_STEM=metal_load \
+		METAL_DEF=$(METAL_BUILD)/route/spliced.def > $(METAL_BUILD)/load.log 2>&1 \
+		|| (grep -E "^metal:|Error|ERROR" $(METAL_BUILD)/load.log | tail -20; exit 1)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_1_fill.sdc
+
+metal-final: $(METAL_RESULTS)/6_final.gds
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb
+	$(METAL_LAYOUT) do-6_report do-gds > $(METAL_BUILD)/final.log 2>&1 || (tail -20 $(METAL_BUILD)/final.log; exit 1)
+
+# The changed top's views, one corner a session, on its own sign-off extraction.
+METAL_VIEWS := $(TOP_BUILD)/metal_views
+metal-views: $(foreach corner,slow typical fast,$(METAL_VIEWS)/fme_top_$(corner).lib)
+$(METAL_VIEWS)/fme_top_%.lib: $(METAL_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+		$$(call view_spef,fme_top_metal,6_final,$$*)
+	$(METAL_LAYOUT) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEW_CORNER=$* VIEW_STAGE=6_final VIEWS_DIR=$(METAL_VIEWS) "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
+		VIEW_SPEF=$(call view_spef,fme_top_metal,6_final,$*) > /dev/null
+
 # PICTURES
 # The routed layout as a PNG, drawn by OpenROAD from the final DEF.
 FLOW_TECH_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -352,4 +417,5 @@ check-withdrawn: $(FLOW_PLATFORM)/config.mk
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_no_256x128.py $(FLOW_PLATFORM)/lef $(FLOW_PLATFORM)/gds \
 		$(wildcard $(LANE_BUILD)/synth/*.v $(TOP_BUILD)/synth/*.v $(LANE_BUILD)/views/*.lef \
 		$(LANE_RESULTS)/*.def $(TOP_RESULTS)/*.def $(LANE_RESULTS)/*.gds $(TOP_RESULTS)/*.gds \
-		$(ECO_BUILD)/synth/*.v $(ECO_RESULTS)/*.def $(ECO_RESULTS)/*.gds $(ECO_VIEWS)/*.lef)
+		$(ECO_BUILD)/synth/*.v $(ECO_RESULTS)/*.def $(ECO_RESULTS)/*.gds $(ECO_VIEWS)/*.lef \
+		$(METAL_BUILD)/synth/*.v $(METAL_RESULTS)/*.def $(METAL_RESULTS)/*.gds $(METAL_VIEWS)/*.lef)
