@@ -82,3 +82,7 @@ export HOLD_SLACK_MARGIN = 10
 # Hold is repaired once more on the routed and extracted top, with the port budgets
 # taken from the routed tree.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/../tools/post_route.tcl
+
+# Release 1.3's metal-only change routes on these layers and their vias alone.
+export METAL_BOTTOM_LAYER = M2
+export METAL_TOP_LAYER = M4
