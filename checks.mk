@@ -283,4 +283,25 @@ check-lef-abstract-planted: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 		tail -n 1 $(CHECK_PLANTED)/$(level)_$(plant).log | grep -q '^FAIL' || passed=$$((passed + 1));)) \
 	if [ $$passed -eq 0 ]; then echo "PASS LEF abstract planted: every copy fails"; \
 	else echo "FAIL LEF abstract planted: $$passed copies pass"; exit 1; fi
+
+# MASKS
+# The layer/datatype pairs on which two streams of the top differ, against the layers
+# that a metal-only change may alter. Layer names are read from the kit's technology
+# file at run time.
+.PHONY: check-masks
+
+MASKS_BEFORE ?= $(CHECK_FLOW_BUILD)/top/results/asap7/fme_top/eco/6_final.gds
+MASKS_AFTER ?= $(CHECK_FLOW_BUILD)/top/results/asap7/fme_top/metal/6_final.gds
+MASKS_ALLOW ?= V1 M2 V2 M3 V3 M4
+MASKS_PLATFORM ?= $(CHECK_PLATFORM)
+MASKS_LAYER_MAP ?= $(MASKS_PLATFORM)/KLayout/asap7.lyt
+MASKS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+check-masks:
+	@mkdir -p $(CHECKS_BUILD)
+	@echo "masks of $(MASKS_AFTER) against $(MASKS_BEFORE)"
+	-@$(MASKS_PYTHON) $(CHECKS_ROOT)/scripts/gds_layer_diff.py --before $(MASKS_BEFORE) --after $(MASKS_AFTER) \
+		--allow $(MASKS_ALLOW) --layer-map $(MASKS_LAYER_MAP) --out $(CHECKS_BUILD)/masks.csv \
+		--threads $(CHECK_THREADS) > $(CHECKS_BUILD)/masks.log 2>&1
+	@$(call check_verdict,masks|differs,$(CHECKS_BUILD)/masks.log)
 endif
