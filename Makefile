@@ -11,7 +11,8 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 CI_OUT ?= build/ci
 
-.PHONY: help cases-check function-lane function-top function-top-eco early-lane early-top early-top-eco ci
+.PHONY: help cases-check function-lane function-top function-top-eco function-top-metal early-lane early-top \
+	early-top-eco early-top-metal ci
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -21,11 +22,12 @@ help:
 	@echo "make mutant-formal  prove the surviving mutants equal to the RTL"
 
 # MODEL AND CASES
-# The committed cases must be what the generator writes now.
+# The committed cases must be what the generator writes now. The last-word case comes
+# from release 1.3's generator and is held to it by metal-cases-check.
 cases-check: model-test
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
-	diff -r tests/cases $(CI_OUT)/cases
+	diff -r -x last_word tests/cases $(CI_OUT)/cases
 
 # FUNCTION
 function-lane:
@@ -37,6 +39,11 @@ function-top:
 # Release 1.1: the patched RTL with the patched bench and the patched model's cases.
 function-top-eco: eco-cases
 	$(SIGNOFF) run signoff/fme_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_eco
+
+# Release 1.3: release 1.1's patches and the last-word patches, with the twice-patched
+# bench and model.
+function-top-metal: metal-cases-check
+	$(SIGNOFF) run signoff/fme_top_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_metal
 
 # EARLY SIGN-OFF
 # The lane is judged on its placed DEF, the top on its netlist synthesized against the
@@ -53,19 +60,23 @@ early-top-eco: early-top
 	$(MAKE) eco-synth LANE_VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/fme_top_eco.toml --early $(ECO_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top_eco
 
+early-top-metal: early-top-eco
+	$(MAKE) metal-synth LANE_VIEW_STAGE=3_place
+	$(SIGNOFF) run signoff/fme_top_metal.toml --early $(METAL_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top_metal
+
 # CI
-# Two streams side by side: the function checks, and the lane's flow with the early
-# sign-off runs that need its placed views, then the ECO level's function checks. Each
-# stream runs its targets in order.
+# Two streams side by side: the function checks, release 1.3's among them, and the lane's
+# flow with the early sign-off runs that need its placed views, then the ECO level's
+# function checks. Each stream runs its targets in order.
 .PHONY: ci-function ci-layout
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 cases-check function-lane function-top bench-latency
+	$(MAKE) -j1 cases-check function-lane function-top bench-latency function-top-metal
 
 ci-layout:
-	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco function-top-eco check-withdrawn
+	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco early-top-metal function-top-eco check-withdrawn
 
 # HAND-OFF
 # The views that chip integration takes, from the signed-off databases: the top's
@@ -76,6 +87,7 @@ ci-layout:
 # 1.2: the top is the release 1.1 ECO layout on the release 1.2 base top, and the lane
 # is release 1.2's. Releases 1.1 and 1.0 are built from their own commits.
 HANDOFF ?= build/handoff
+RELEASE_1_2 ?= 4ae7dc2
 RELEASE_1_1 ?= 2d22765
 RELEASE_1_0 ?= 14aad51
 LANE_HANDOFF_SOURCES = fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
@@ -107,6 +119,42 @@ handoff: eco-views
 		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
 		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
 		--source fme_top.gds=build/flow/top/results/asap7/fme_top/eco/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
+
+# build/handoff_1_3 holds release 1.3: the metal-only change on the release 1.2 ECO top,
+# with release 1.2's lane. Its spare list marks the spares that the change joined to
+# design nets, and the layer comparison's list gives the masks that differ from the ECO
+# top's. That list is written by the top's own checks, so it must be there beforehand.
+HANDOFF_1_3 ?= build/handoff_1_3
+MASKS_CSV ?= $(METAL_CHECKS_BUILD)/masks.csv
+
+.PHONY: handoff-1-3
+handoff-1-3: metal-views
+	@test -f $(MASKS_CSV) || (echo "FAIL hand-off 1.3: no changed-mask list at $(MASKS_CSV) (make check-masks)"; exit 1)
+	rm -rf $(HANDOFF_1_3) && mkdir -p $(HANDOFF_1_3)
+	cp $(METAL_RESULTS)/6_final.gds $(HANDOFF_1_3)/fme_top.gds
+	cp $(METAL_VIEWS)/fme_top.lef $(METAL_VIEWS)/fme_top.v $(METAL_VIEWS)/fme_top.spef $(METAL_VIEWS)/fme_top_*.lib \
+		$(HANDOFF_1_3)/
+	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF_1_3)/
+	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
+		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF_1_3)/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_1_3)/fme_lane.gds
+	cp $(MASKS_CSV) $(HANDOFF_1_3)/masks.csv
+	$(PYTHON) scripts/memory_list.py --top-netlist $(METAL_VIEWS)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
+		--top-def $(METAL_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
+		--out $(HANDOFF_1_3)/memories.csv
+	$(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(SPARE_LEFS)) \
+		--level fme_lane=$(LANE_RESULTS)/6_final.def --level fme_top=$(METAL_RESULTS)/6_final.def \
+		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --used fme_top --out $(HANDOFF_1_3)/spares.csv
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_3) --root . --view masks.csv \
+		--release "1.3=this build: release 1.2's ECO top with the last-word flag, a metal-only change" \
+		--release "1.2=commit $(RELEASE_1_2), new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
+		--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
+		--release "1.0=commit $(RELEASE_1_0)" \
+		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
+		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
+		--report fme_top_metal=$(SIGNOFF_OUT)/fme_top_metal/report.json \
+		--source fme_top.gds=build/flow/top/results/asap7/fme_top/metal/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
@@ -148,11 +196,33 @@ checks-eco:
 		CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_VIEWS=$(ECO_VIEWS) CHECK_TOP_VIEW_LEF=$(ECO_VIEWS)/fme_top.lef \
 		CHECK_TOP_SYNTH=$(abspath $(SIGNOFF_OUT))/fme_top_eco/layout/final.v
 
-signoff: signoff-eco
+# Release 1.3 starts from the signed-off ECO top. Its global routes are the ECO top's,
+# since the change routes its five nets in a session of its own.
+METAL_CHECKS_BUILD ?= $(abspath build/checks/metal)
+.PHONY: signoff-metal-build checks-metal
+signoff-metal-build: signoff-eco
+	$(MAKE) -j1 metal-final metal-synth metal-cases
+
+checks-metal:
+	$(MAKE) -k checks CHECK_SOURCE=signoff CHECK_TOP_SIGNOFF=fme_top_metal CHECKS_BUILD=$(METAL_CHECKS_BUILD) \
+		CHECK_TOP_RESULTS=$(METAL_RESULTS) CHECK_TOP_VIEWS=$(METAL_VIEWS) CHECK_TOP_VIEW_LEF=$(METAL_VIEWS)/fme_top.lef \
+		CHECK_TOP_SYNTH=$(abspath $(SIGNOFF_OUT))/fme_top_metal/layout/final.v \
+		CHECK_TOP_GRT_DATABASE=$(ECO_RESULTS)/5_1_grt.odb
+	$(MAKE) check-masks CHECKS_BUILD=$(METAL_CHECKS_BUILD)
+
+# The release 1.3 level's verdict is kept until its own checks and hand-off are made, and
+# then decides make's exit status.
+signoff: signoff-metal-build
 	$(MAKE) -j1 top-views eco-views
 	$(MAKE) -k checks CHECK_SOURCE=signoff
 	$(MAKE) checks-eco
 	$(MAKE) check-withdrawn handoff
+	$(SIGNOFF) run signoff/fme_top_metal.toml --out $(SIGNOFF_OUT)/fme_top_metal $(SIGNOFF_RECORD) \
+		$(SIGNOFF_RELEASE); echo $$? > $(SIGNOFF_OUT)/fme_top_metal.status
+	$(MAKE) -j1 metal-views
+	$(MAKE) checks-metal
+	$(MAKE) handoff-1-3
+	exit $$(cat $(SIGNOFF_OUT)/fme_top_metal.status)
 
 # README PICTURE
 # The routed top and lane from their final DEFs. The power routing is left out, and the
@@ -161,7 +231,7 @@ signoff: signoff-eco
 PICTURE_LEFS = $(addprefix --lef ,$(FLOW_TECH_LEFS) $(FLOW_PLATFORM)/lef/fakeram_256x64.lef \
 	$(FLOW_PLATFORM)/lef/fakeram7_128x64.lef)
 
-.PHONY: readme-picture lane-picture
+.PHONY: readme-picture lane-picture metal-picture
 readme-picture:
 	$(PYTHON) flow/scripts/layout_picture.py --def $(TOP_RESULTS)/6_final.def $(PICTURE_LEFS) \
 		--lef $(LANE_BUILD)/views/fme_lane.lef --routing M6 M7 --width 1000 --png doc/fme_top.png
@@ -171,3 +241,14 @@ lane-picture:
 		--unit u_interp_array="filter array" --unit u_satd=SATD --unit u_footprint_rows="footprint rows" \
 		--unit u_rate_cost="rate cost" --unit u_sequencer=sequencer --unit u_source_store="source store" \
 		--width 900 --png doc/fme_lane.png
+
+# Release 1.3's change on the routed top: the nets of the splice list, the used spare
+# and the register it feeds, with the free spares of the groups around them. The spare
+# and the register are named by the metal stage's log.
+metal-picture:
+	spare=$$(grep -m1 '^metal: spare ' $(METAL_BUILD)/metal.log | cut -d' ' -f3); \
+	register=$$(grep -m1 '^metal: spare ' $(METAL_BUILD)/metal.log | sed -n 's/.*, register \([^ ,]*\),.*/\1/p'); \
+	test -n "$$spare" -a -n "$$register" || { echo "no spare line in $(METAL_BUILD)/metal.log"; exit 1; }; \
+	$(PYTHON) flow/scripts/change_picture.py --def $(METAL_RESULTS)/6_final.def $(PICTURE_LEFS) \
+		--lef $(LANE_BUILD)/views/fme_lane.lef --splice $(METAL_BUILD)/route/splice.txt \
+		--mark "$$spare" --mark "$$register" --spares --width 900 --png doc/fme_top_metal.png

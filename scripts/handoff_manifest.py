@@ -6,9 +6,10 @@ views were built from, the releases they belong to and the sign-off run of each 
 A view that the sign-off run
 read itself (a GDS, a DEF, the lane's LEF and timing views, the constraints) must have the
 checksum that the run's report gives for that file; the others are written from the same
-routed databases. The manifest is not written, and the script fails, when a view is
-missing, a file in the folder is not listed below, a level's sign-off report is missing or
-gives no SIGNOFF PASS, or a checksum disagrees with the report.
+routed databases. A release can add views from a second list, each named by --view. The
+manifest is not written, and the script fails, when a view is missing, a file in the
+folder is not listed below, a level's sign-off report is missing or gives no SIGNOFF PASS,
+or a checksum disagrees with the report.
 """
 import argparse
 import hashlib
@@ -37,6 +38,11 @@ VIEWS = [
     ("fme_lane.gds", "fme_lane", "layout", "routed partition, as merged four times into fme_top.gds"),
     ("memories.csv", "both", "memory list", "the rebanked memory list, from the final netlists and DEFs"),
     ("spares.csv", "both", "spare cell list", "every spare cell of both levels with its place and tie nets, from the final DEFs"),
+]
+
+# Added views
+ADDED_VIEWS = [
+    ("masks.csv", "fme_top", "changed-mask list", "every GDS layer of the top and whether it differs from the previous release's top"),
 ]
 
 
@@ -76,7 +82,15 @@ def main():
                         help="a view's source, as a path from the project's root")
     parser.add_argument("--release", action="append", default=[], metavar="NAME=TEXT",
                         help="a release that the views belong to, with its commit or build")
+    parser.add_argument("--view", action="append", default=[], metavar="FILE",
+                        help="an added view that the folder must hold")
     args = parser.parse_args()
+
+    added = {name for name, *_ in ADDED_VIEWS}
+    unknown = sorted(set(args.view) - added)
+    if unknown:
+        fail(f"--view names {' '.join(unknown)}, which is not an added view ({' '.join(sorted(added))})")
+    views = VIEWS + [entry for entry in ADDED_VIEWS if entry[0] in args.view]
 
     reports = {}
     for entry in args.report:
@@ -90,7 +104,7 @@ def main():
         reports[level] = (path, report, sha256(path))
 
     sources = dict(entry.split("=", 1) for entry in args.source)
-    listed = {name for name, *_ in VIEWS} | {"manifest.txt"}
+    listed = {name for name, *_ in views} | {"manifest.txt"}
     extra = sorted(set(os.listdir(args.handoff)) - listed)
     if extra:
         fail(f"files not in the manifest's list: {' '.join(extra)}")
@@ -99,7 +113,7 @@ def main():
     changes = git(args.root, "status", "--porcelain", "--untracked-files=no")
     rows = []
     judged = 0
-    for name, level, view, use in VIEWS:
+    for name, level, view, use in views:
         path = os.path.join(args.handoff, name)
         if not os.path.isfile(path):
             fail(f"{name} is missing from {args.handoff}")

@@ -12,6 +12,15 @@ The list is not written, and the script fails, when a level's DEF has no spare c
 a spare is not FIXED, an input pin of its master (from the cell LEFs) is on no net or on
 a net that no SPARE_ tie cell drives, an output is on a net, its master is in no LEF, or
 a line of a component or net entry that names a spare cannot be read.
+
+In a level named by --used, a metal-only change may have joined spares to design nets.
+A spare whose output is on a net is then listed as used, with the net of every pin, and
+its inputs may be on design nets or still on their tie net (a NOR2 with one input left
+tied low is an inverter). Such a level still fails on a floating input, on a spare whose
+inputs reach design nets while its output is on no net (a load that does nothing), on an
+output that shares its net with a tie cell or another spare's output, or that drives a
+net with no other pin, and on a level that has no used spare at all, since that is not
+the changed layout. The lists gain the columns used and outputs only with --used.
 """
 import argparse
 import csv
@@ -122,7 +131,7 @@ def read_def(path):
     return units, components, nets
 
 
-def spare_rows(level, path, instances, masters):
+def spare_rows(level, path, instances, masters, may_use):
     units, components, nets = read_def(path)
     spares = {name: value for name, value in components.items() if not TIE_NAME.match(name)}
     ties = {name for name in components if TIE_NAME.match(name)}
@@ -145,18 +154,40 @@ def spare_rows(level, path, instances, masters):
         if master not in masters:
             fail(f"{path}: the master {master} of spare {name} is in no LEF given")
         inputs = []
+        joined = []
         for pin in sorted(masters[master]["INPUT"]):
             if (name, pin) not in pin_net:
                 fail(f"{path}: input {pin} of spare {name} is on no net")
             net, drivers = pin_net[(name, pin)]
-            if len(drivers) != 1:
+            if len(drivers) == 1:
+                inputs.append(f"{pin}:{net}<{drivers[0]}")
+            elif may_use and not drivers:
+                inputs.append(f"{pin}:{net}")
+                joined.append(pin)
+            else:
                 fail(f"{path}: input {pin} of spare {name} is on net {net}, which no single SPARE_ tie cell drives")
-            inputs.append(f"{pin}:{net}<{drivers[0]}")
+
+        outputs = []
         for pin in sorted(masters[master]["OUTPUT"]):
-            if (name, pin) in pin_net:
-                fail(f"{path}: the output {pin} of spare {name} is on net {pin_net[(name, pin)][0]}")
+            if (name, pin) not in pin_net:
+                continue
+            net, drivers = pin_net[(name, pin)]
+            if not may_use:
+                fail(f"{path}: the output {pin} of spare {name} is on net {net}")
+            if drivers:
+                fail(f"{path}: the output {pin} of spare {name} is on net {net}, which the tie cell {drivers[0]} drives")
+            others = [(inst, other) for inst, other in nets[net] if (inst, other) != (name, pin)]
+            if not others:
+                fail(f"{path}: the output {pin} of spare {name} drives net {net}, which has no other pin")
+            rivals = [f"{inst} {other}" for inst, other in others
+                      if inst in spares and other in masters.get(spares[inst][0], {}).get("OUTPUT", ())]
+            if rivals:
+                fail(f"{path}: the output {pin} of spare {name} shares net {net} with the output {rivals[0]}")
+            outputs.append(f"{pin}:{net}")
         if not inputs:
             fail(f"{path}: spare {name} has no input pins in its LEF")
+        if joined and not outputs:
+            fail(f"{path}: spare {name} has {' '.join(joined)} on design nets but its output on no net")
         under = ";".join(f"{instance}/{name}" for instance in instances) if instances else name
         rows.append({
             "level": level,
@@ -170,6 +201,8 @@ def spare_rows(level, path, instances, masters):
             "orient": orient,
             "status": status,
             "inputs": " ".join(inputs),
+            "used": "yes" if outputs else "no",
+            "outputs": " ".join(outputs),
         })
     return rows
 
@@ -181,6 +214,8 @@ def main():
     parser.add_argument("--under", action="append", default=[], metavar="LEVEL=INSTANCE",
                         help="an instance of the level under the top, once for each")
     parser.add_argument("--lef", action="append", required=True, help="a cell LEF")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL",
+                        help="a level whose spares a metal-only change may have joined to design nets")
     parser.add_argument("--out", required=True, help="the CSV to write")
     args = parser.parse_args()
 
@@ -190,23 +225,36 @@ def main():
     for entry in args.under:
         level, _, instance = entry.partition("=")
         instances.setdefault(level, []).append(instance)
+    levels = [entry.partition("=")[0] for entry in args.level]
+    for level in args.used:
+        if level not in levels:
+            fail(f"--used names {level}, which no --level gives")
+
     rows = []
     counts = []
+    used = []
     for entry in args.level:
         level, _, path = entry.partition("=")
-        level_rows = spare_rows(level, path, instances.get(level, []), masters)
+        level_rows = spare_rows(level, path, instances.get(level, []), masters, level in args.used)
         rows += level_rows
         groups = {row["group"] for row in level_rows}
         counts.append(f"{level} {len(level_rows)} spares in {len(groups)} groups")
+        level_used = [row["name"] for row in level_rows if row["used"] == "yes"]
+        if level in args.used and not level_used:
+            fail(f"{path}: no spare of {level} is joined to a design net")
+        used += [f"{level} {name}" for name in level_used]
+
     fields = ["level", "name", "under_top", "group", "type", "master", "x_um", "y_um", "orient", "status",
               "inputs"]
+    if args.used:
+        fields = fields[:-1] + ["used", "inputs", "outputs"]
     with open(args.out, "w", newline="") as handle:
         handle.write("# Spare cells of the hand-off (written by scripts/spare_list.py from the final DEFs);"
                      " places in each level's own coordinates\n")
-        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer = csv.DictWriter(handle, fieldnames=fields, extrasaction="ignore")
         writer.writeheader()
         writer.writerows(rows)
-    print(f"PASS spare list: {', '.join(counts)}, in {args.out}")
+    print(f"PASS spare list: {', '.join(counts)}{', used ' + ', '.join(used) if args.used else ''}, in {args.out}")
 
 
 if __name__ == "__main__":
