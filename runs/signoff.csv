@@ -49,3 +49,20 @@ fme_top_eco,setup_slack_ns,0.032739
 fme_top_eco,synth_cells,16890
 fme_top_eco,timed_endpoints,25832
 fme_top_eco,wire_length_um,387714
+fme_top_metal,bench_bursty_ctu_cycles,3057
+fme_top_metal,bench_ctu_cycles,2481
+fme_top_metal,bench_filter_width,8
+fme_top_metal,cell_area_um2,3605.18
+fme_top_metal,core_area_um2,17384
+fme_top_metal,ctu_cycles_at_width_16,1240.5
+fme_top_metal,die_area_um2,99325.5
+fme_top_metal,excepted_endpoints,676
+fme_top_metal,exceptions,18
+fme_top_metal,hold_slack_ns,0.012615
+fme_top_metal,max_delays_ns,12.193
+fme_top_metal,period_ns,0.943
+fme_top_metal,power_mw,224.954
+fme_top_metal,setup_slack_ns,0.032739
+fme_top_metal,synth_cells,16914
+fme_top_metal,timed_endpoints,25834
+fme_top_metal,wire_length_um,387807
