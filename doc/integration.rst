@@ -45,6 +45,18 @@ Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is
 Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
 The lane's views are unchanged.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's ECO top with one metal-only change: bit 62 of every result word is one on the last word of each job (interface notes, Results).
+``make signoff`` makes it after release 1.2's hand-off and writes its set into ``build/handoff_1_3`` (``make handoff-1-3`` writes it again), with the views of the table above for the changed top and release 1.2's lane views unchanged.
+
+* A host can close a job on the word with bit 62 set, good or error word, without counting PUs by mode. The flag stays with its word while ``res_ready`` is low and is zero out of reset. A job cut short by a core reset gives no flagged word, and the host discards it as the specification's Host restart rule section says. A host that ignores bit 62 sees no change.
+* The change alters the masks V1, M2, V2, M3, V3 and M4 only, within (203.3, 161.6) to (227.3, 237.4) um of the top. Every other mask, the base layers and M1 among them, is that of release 1.2. The set's ``masks.csv`` lists every GDS layer with whether it differs, from the layer-by-layer comparison of the two streams (``make check-masks``).
+* The top's LEF has release 1.2's pins, shapes and obstructions; only the order of the supply pins in the file differs, since the changed database was read from DEF. Its timing models, netlist and parasitics are new: a chip that moves from 1.2 to 1.3 takes the new top views and times again. Port timing is unchanged, since the flag's register and its port buffer are those of release 1.2.
+* ``spares.csv`` marks the spare that the change uses (``used`` and ``outputs`` columns), ``SPARE_g9_NOR2x1_0`` at the top, and lists the rest as free.
+* The manifest names releases 1.3, 1.2 (commit 4ae7dc2), 1.1 (2d22765) and 1.0 (14aad51), and the four sign-off runs, ``fme_top_metal`` among them.
+
 LEF abstracts
 -------------
 
@@ -212,3 +224,4 @@ column          content
 
 ``scripts/spare_list.py`` writes it from the final DEFs of the lane and of the ECO top, with the input and output pins from the cell LEFs, and fails instead when a level has no spare cells, a spare is not FIXED, an input is on no net or on a net that no ``SPARE_`` tie cell drives, or an output is on a net.
 Release 1.2 has 544 spares and 68 ties in 17 groups in each lane and 192 spares and 24 ties in 12 groups in the top (run record Release 1.2).
+In release 1.3's set the list is written with ``--used fme_top``: two more columns, ``used`` (``yes`` or ``no``) and ``outputs`` (each output pin with its net), and an input of a used spare is given as its design net, such as ``A:net4272``. It then fails instead when a used spare has an input on no net or its output on no net, on a tie net, beside another spare's output or alone on its net, or when the named level has no used spare.

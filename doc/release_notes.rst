@@ -1,6 +1,43 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 sets bit 62 of every result word on the last word of each job, so that a host can frame a job's results without counting its PUs by mode.
+It is a metal-only change on the signed-off release 1.2 ECO top: one spare ``NOR2x1`` drives the data input of the existing register of ``res_data[62]``, and the five nets whose pins change are rerouted on M2 to M4 (specification, Release 1.3).
+The frozen RTL and release 1.1's patches are unchanged, and the change's RTL, model and bench patches are in ``eco/last_word``.
+The README names the commit it was built and signed off from, and the run record Release 1.3 gives the runs and their figures.
+
+What changed
+~~~~~~~~~~~~
+
+* Bit 62 is one on a job's last word, good or error, the single error word of a reserved-mode job included, and zero on every other word. It stays with its word while ``res_ready`` is low and is zero out of reset. Every other bit is as in release 1.2.
+* The layout keeps every cell, its place and master, the clock tree and every scan chain. The masks V1 to M4 change in one window of the top; the lane is release 1.2's.
+* Sign-off has a fourth level, ``fme_top_metal``, whose ``[frozen]`` table starts from the release 1.2 ECO top's final DEF and keeps ports, pins, pin order, outline, base layers, clock tree, M1 and V4 to M9, with goals of no cell added, removed, resized or moved and five nets rerouted.
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.3, in ``build/handoff_1_3``, holds the changed top's GDS, LEF, timing models, netlist and parasitics with the constraints, the lane's release 1.2 views, the memory list, the spare cell list with the used spare marked, and the changed-mask list ``masks.csv``. Its manifest names releases 1.3, 1.2 (commit 4ae7dc2), 1.1 (2d22765) and 1.0 (14aad51) and the four sign-off runs.
+``make signoff`` still writes release 1.2's set into ``build/handoff`` first.
+Release 1.2 is built from its own commit: ``git checkout 4ae7dc2``, then ``make -j2 signoff`` from an empty build.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.2 below, unchanged, with the change's own goals.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's limitations below stand, except that a metal-only change has now been made and its ``[frozen]`` keeps have run. In addition:
+
+* The sign-off's ``frozen`` check counts every V1 cut with M1. The four nets whose V1 cuts changed are listed under ``except`` with the reason that each cut's M1 enclosure lies inside a cell pin, and the mask comparison found M1 unchanged (run record Release 1.3).
+* The new path into bit 62 is tested by the benches and the gate-level simulation, not by scan, since scan is tested by shifting alone.
+* Antennas are not judged: ASAP7's LEFs hold no antenna rules.
+* A core reset in the middle of a job drops the rest of its words, as in every release, so such a job has no flagged word.
+
 Release 1.2
 -----------
 

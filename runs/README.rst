@@ -69,6 +69,8 @@ ECO, 7a5fd3b record   top ECO sign-off, PASS     +32.7      0          +12.6    
 lane, 4ae7dc2 release lane    sign-off, PASS     +30.9      0          +10.1      0          0          9,513
 top, 4ae7dc2 release  top     sign-off, PASS     +77.7      0          +12.6      0          0          86,386
 ECO, 4ae7dc2 release  top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
+metal, b5d4c94 trial  top 1.3 sign-off, FAIL     +32.7      0          +12.6      0          0          86,431
+metal, 4fdd5b1 record top 1.3 sign-off, PASS     +32.7      0          +12.6      0          0          86,431
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -78,6 +80,9 @@ incremental global route, which c4ecf20 printed as one edge a track over and d50
 stores for the own check. 8f3d2de failed on the release 1.0 bench, which the patched
 bench replaced. The row of bcd193c is the patched bench alone, run in the project's
 simulator by ``make sim`` (run record Release 1.1 bench in the project's simulator).
+The metal rows are release 1.3's change on the release 1.2 ECO top (run record Release
+1.3); their overflow is that of the ECO top's stored routes, which the change keeps, and
+its own routing session of five nets.
 The 1.2 rows of tries A to C are seed 1 of the floorplan tries (run record Release 1.2
 lane floorplan at global route), without spare cells; the figures of try C are the flow's
 own, both corners loaded, not the sign-off's. The D' rows are sign-off runs of the
@@ -169,3 +174,6 @@ Records
   buffers that the record runs showed were needed, the ECO's except list on each base, the
   rebuild of release 1.1 from its commit, and release 1.1 against release 1.2 figure by
   figure, with the seeds, the spare cells by type and the own checks.
+* Release 1.3: the metal-only change of the last-word flag, the routing session that holds
+  every other net, how the sign-off's frozen check reads M1, release 1.2 against release
+  1.3 on the new path and overall, the spare used, the masks changed and the own checks.
