@@ -320,7 +320,7 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
    * - 60
      - The plan keeps M1 in the ``[frozen]`` layers (Release 1.2, Metal-only change) and expects that keep to report the change's new and moved V1 cuts, since by its account the sign-off counts each V1 cut with M1. The five nets are rerouted whole, and today they carry 40 V1 cuts (20 on group 9's tie net, 17 on ``net4272``, 2 on the condition's net and 1 on the register's tie net), so ``frozen`` fails and the changed top cannot reach SIGNOFF PASS. The plan lets a project script, the GDS comparison, overrule that check. M5 to M7, where the clock trunks run, and their vias are held by that script alone.
      - serious
-     - The change's configuration keeps M1 and lists the five nets under ``except``, by the names that the check prints, with the reason that each new V1 cut lands inside a cell pin. On the release 1.2 ECO top every one of the 64,780 V1 cuts has its 18 x 22 nm M1 enclosure inside the pin's M1 shapes and no net has an M1 wire, so the router is expected to need no M1 shape. ``layers`` also holds M5 to M9 and the cut layers V4 to V8, so the sign-off itself holds every layer that the change must not touch, and the GDS comparison only writes the hand-off's mask list.
+     - The change's configuration keeps M1 and lists under ``except`` the nets whose V1 cuts change, by the names that the check prints (four of the five in the record run, since the sign-off fails an ``except`` name that matches no change), with the reason that each new V1 cut lands inside a cell pin. On the release 1.2 ECO top every one of the 64,780 V1 cuts has its 18 x 22 nm M1 enclosure inside the pin's M1 shapes and no net has an M1 wire, so the router is expected to need no M1 shape. ``layers`` also holds M5 to M9 and the cut layers V4 to V8, so the sign-off itself holds every layer that the change must not touch, and the GDS comparison only writes the hand-off's mask list.
      - sign-off ``frozen`` on the changed top (``layer/M1`` and the other layer items, ``listed``); GDS layer comparison
    * - 61
      - The plan puts the register, the spare groups and the condition's drivers in the hub, west of its east mouth, and weighs the routing risk there. In the DEF the hub spans y = 87.1 to 147.5 um. The drivers (y = 169.8 and 172.8 um) and group 9 (y = 187.1 um) stand in window A's pin channel (x = 186.2 to 210.2 um), and the register at (220.8, 235.7) um stands in the reference band above macro 1 of window A. The window macros block M1 to M4 over their whole outline, so the 63 um data net runs about 49 um north in the pin channel and 14.5 um east in the band. Group 11's inputs are about 80 um, not 65 and 70 um.
