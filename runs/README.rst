@@ -71,6 +71,10 @@ top, 4ae7dc2 release  top     sign-off, PASS     +77.7      0          +12.6    
 ECO, 4ae7dc2 release  top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
 metal, b5d4c94 trial  top 1.3 sign-off, FAIL     +32.7      0          +12.6      0          0          86,431
 metal, 4fdd5b1 record top 1.3 sign-off, PASS     +32.7      0          +12.6      0          0          86,431
+lane, 53f2722 release lane    sign-off, PASS     +30.9      0          +10.1      0          0          9,513
+top, 53f2722 release  top     sign-off, PASS     +77.7      0          +12.6      0          0          86,386
+ECO, 53f2722 release  top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
+metal, 53f2722 rel.   top 1.3 sign-off, PASS     +32.7      0          +12.6      0          0          86,431
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.

@@ -25,9 +25,19 @@ Runs
      - the same final DEF byte for byte; SIGNOFF PASS (30 passed, antenna, rebuilt, faults and record not applicable); every own check passed, the mask check among them
      - 1, 21, 3 and 13 min
 
-Both ran in a copy of the repository without its history, beside a hard-linked copy of the release 1.2 release build, and the second one on the files of 4fdd5b1.
+   * - 53f2722
+     - ``make -j2 signoff SIGNOFF_RELEASE=--release`` on a clean clone with an empty build
+     - SIGNOFF PASS for ``fme_lane`` (29 passed), ``fme_top`` (30), ``fme_top_eco`` (31) and ``fme_top_metal`` (31) under the release bars; every own check on the three tops passes, the mask check among them; both hand-off sets and the withdrawn-macro check pass; ``make`` exited 0
+     - 90 min
+   * - 53f2722
+     - ``.ci/run`` on a clean clone with an empty HOME, beside the release run
+     - passed
+     - 17 min 25 s
+
+The first two ran in a copy of the repository without its history, beside a hard-linked copy of the release 1.2 release build, and the second one on the files of 4fdd5b1.
 The record rows of ``fme_top_metal`` in ``runs/signoff.csv`` come from the second run.
-The release run of ``make -j2 signoff SIGNOFF_RELEASE=--release`` is recorded below once it has ended.
+The release run's final DEF of the changed top is byte for byte that of the record run, and its ECO top's that of release 1.2's release run, so every figure below holds for it. Its record comparison passed 19 of 19 items at the new level, and ``frozen`` 18 of 18 (``note: layer/M1: frozen.except allows 4 changes``).
+Later commits change only documents.
 
 What the release 1.2 top holds
 ------------------------------

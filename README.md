@@ -23,8 +23,9 @@ The routed lane of release 1.2 (`make lane-picture`): the four plane macros in t
 Release 1.3 is release 1.2's ECO top with bit 62 of every result word set on the job's last word (specification, Release 1.3; interface notes, Results).
 It is made as a metal-only change on the routed database: the stage in `flow/eco/` finds the nets by function and the spare by query (`SPARE_*`), joins one spare `NOR2x1` to the existing register of `res_data[62]`, and routes the five nets whose pins change on M2 to M4 in a session that holds every other net, then splices their routes into the release 1.2 DEF.
 The RTL, model and bench patches are in `eco/last_word`, applied after release 1.1's.
-Its record run (the stage and the sign-off of `fme_top_metal` on a copy of the release 1.2 release build, at 4fdd5b1) gave SIGNOFF PASS with every own check passing on the changed top (run record Release 1.3).
-The release run of `make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build is in that run record.
+This is release 1.3, built and signed off from commit 53f2722.
+`make -j2 signoff SIGNOFF_RELEASE=--release` from an empty build in a clean checkout gave SIGNOFF PASS for `fme_lane`, `fme_top`, `fme_top_eco` and the changed top `fme_top_metal` under the release bars, every own check passed on all three tops, and both hand-off sets were written; it took 90 minutes and `make` exited 0 (run record Release 1.3).
+The record it compared with was written by the stage and the sign-off of `fme_top_metal` with `--record`, at 4fdd5b1, on a copy of the release 1.2 release build; the release run's final DEF of the changed top is that record run's byte for byte, and the figures below come from both.
 `make handoff-1-3` writes release 1.3 into `build/handoff_1_3`, with the changed-mask list `masks.csv` and the used spare marked in `spares.csv`.
 
 | target | limit | measured | run |
@@ -111,7 +112,7 @@ Open (release notes, Known limitations):
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs, in two streams side by side, the model's self-test and the committed cases, the sign-off command's function checks (design, bench, coverage and mutants) at both levels and the latency bench; and the lane's flow from an empty build through placement with its checks and equivalence, the early sign-off of both levels and of the patched top's netlist, the function checks of the ECO level on the patched RTL, those of release 1.3 on the twice-patched RTL with its committed last-word case, the early sign-off of release 1.3's netlist, and the withdrawn-macro check.
-It took 11 minutes on fifteen cores, with an empty HOME, on a clean checkout of 4ae7dc2, while the release run of the same commit shared the machine (run record Release 1.2).
+It took 17 min 25 s on fifteen cores, with an empty HOME, on a clean checkout of 53f2722, while the release run of the same commit shared the machine (run record Release 1.3); on 4ae7dc2, before release 1.3's checks, it took 11 minutes.
 
 `make -j2 signoff` rebuilds both levels from the committed files to GDS, signs them off, applies the patches in `eco/` and makes the ECO on the signed-off top, signs that off, runs the project's own checks on both tops, and writes the hand-off set of release 1.2; it then makes release 1.3's metal-only change on the ECO top, signs it off, runs the own checks and the mask check on the changed top, writes the hand-off set of release 1.3, and exits with the status of that last sign-off. While an own check of the base top fails, make stops after those checks; `make checks-eco` and `make check-withdrawn handoff` then run the rest in the same build. `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars; the sign-off command takes the two in separate runs only.
 `make mutant-formal` runs the formal proofs of the surviving mutants, `make bench` and `make sim` every bench in the open simulator and in the project's simulator.
