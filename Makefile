@@ -82,72 +82,46 @@ ci-layout:
 # The views that chip integration takes, from the signed-off databases: the top's
 # layout, abstract, timing models, netlist and parasitics with its constraints, the
 # partition abstract (the lane's LEF, timing models, final netlist, parasitics and
-# layout), the memory list, the spare cell list of both levels, and a manifest with every
-# view's checksum, the commit and each level's sign-off run. build/handoff holds release
-# 1.2: the top is the release 1.1 ECO layout on the release 1.2 base top, and the lane
-# is release 1.2's. Releases 1.1 and 1.0 are built from their own commits.
-HANDOFF ?= build/handoff
+# layout), the memory list, the spare cell list of both levels, the list of masks that
+# release 1.3's metal-only change alters, and a manifest with every view's checksum, the
+# commit and each level's sign-off run. build/handoff_1_4 holds release 1.4: the new base
+# of both levels, with release 1.1's ECO and release 1.3's metal-only change made again
+# on the new base top. Releases 1.0 to 1.3 are built from their own commits. The mask
+# list is written by the changed top's own checks, so it must be there beforehand.
+HANDOFF_1_4 ?= build/handoff_1_4
+RELEASE_1_3 ?= 53f2722
 RELEASE_1_2 ?= 4ae7dc2
 RELEASE_1_1 ?= 2d22765
 RELEASE_1_0 ?= 14aad51
+MASKS_CSV ?= $(METAL_CHECKS_BUILD)/masks.csv
 LANE_HANDOFF_SOURCES = fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
 	fme_lane.lef=build/flow/lane/views/fme_lane.lef \
 	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=build/flow/lane/views/fme_lane_$(corner).lib) \
 	$(foreach mode,func shift,fme_top_$(mode).sdc=flow/constraints/fme_top_$(mode).sdc)
 SPARE_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-.PHONY: handoff
-handoff: eco-views
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/fme_top.gds
-	cp $(ECO_VIEWS)/fme_top.lef $(ECO_VIEWS)/fme_top.v $(ECO_VIEWS)/fme_top.spef $(ECO_VIEWS)/fme_top_*.lib $(HANDOFF)/
-	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF)/
-	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
-		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF)/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/fme_lane.gds
-	$(PYTHON) scripts/memory_list.py --top-netlist $(ECO_VIEWS)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
-		--top-def $(ECO_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
-		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-		--out $(HANDOFF)/memories.csv
-	$(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(SPARE_LEFS)) \
-		--level fme_lane=$(LANE_RESULTS)/6_final.def --level fme_top=$(ECO_RESULTS)/6_final.def \
-		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --out $(HANDOFF)/spares.csv
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --root . \
-		--release "1.2=this build: new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
-		--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
-		--release "1.0=commit $(RELEASE_1_0)" \
-		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
-		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
-		--source fme_top.gds=build/flow/top/results/asap7/fme_top/eco/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
-
-# build/handoff_1_3 holds release 1.3: the metal-only change on the release 1.2 ECO top,
-# with release 1.2's lane. Its spare list marks the spares that the change joined to
-# design nets, and the layer comparison's list gives the masks that differ from the ECO
-# top's. That list is written by the top's own checks, so it must be there beforehand.
-HANDOFF_1_3 ?= build/handoff_1_3
-MASKS_CSV ?= $(METAL_CHECKS_BUILD)/masks.csv
-
-.PHONY: handoff-1-3
-handoff-1-3: metal-views
-	@test -f $(MASKS_CSV) || (echo "FAIL hand-off 1.3: no changed-mask list at $(MASKS_CSV) (make check-masks)"; exit 1)
-	rm -rf $(HANDOFF_1_3) && mkdir -p $(HANDOFF_1_3)
-	cp $(METAL_RESULTS)/6_final.gds $(HANDOFF_1_3)/fme_top.gds
+.PHONY: handoff-1-4
+handoff-1-4: metal-views
+	@test -f $(MASKS_CSV) || (echo "FAIL hand-off 1.4: no changed-mask list at $(MASKS_CSV) (make check-masks)"; exit 1)
+	rm -rf $(HANDOFF_1_4) && mkdir -p $(HANDOFF_1_4)
+	cp $(METAL_RESULTS)/6_final.gds $(HANDOFF_1_4)/fme_top.gds
 	cp $(METAL_VIEWS)/fme_top.lef $(METAL_VIEWS)/fme_top.v $(METAL_VIEWS)/fme_top.spef $(METAL_VIEWS)/fme_top_*.lib \
-		$(HANDOFF_1_3)/
-	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF_1_3)/
+		$(HANDOFF_1_4)/
+	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF_1_4)/
 	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
-		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF_1_3)/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_1_3)/fme_lane.gds
-	cp $(MASKS_CSV) $(HANDOFF_1_3)/masks.csv
+		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF_1_4)/
+	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_1_4)/fme_lane.gds
+	cp $(MASKS_CSV) $(HANDOFF_1_4)/masks.csv
 	$(PYTHON) scripts/memory_list.py --top-netlist $(METAL_VIEWS)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
 		--top-def $(METAL_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
 		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-		--out $(HANDOFF_1_3)/memories.csv
+		--out $(HANDOFF_1_4)/memories.csv
 	$(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(SPARE_LEFS)) \
 		--level fme_lane=$(LANE_RESULTS)/6_final.def --level fme_top=$(METAL_RESULTS)/6_final.def \
-		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --used fme_top --out $(HANDOFF_1_3)/spares.csv
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_3) --root . --view masks.csv \
-		--release "1.3=this build: release 1.2's ECO top with the last-word flag, a metal-only change" \
+		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --used fme_top --out $(HANDOFF_1_4)/spares.csv
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_4) --root . --view masks.csv \
+		--release "1.4=this build: power recovery on a new base of both levels, with release 1.1's ECO and release 1.3's metal-only change made again on it" \
+		--release "1.3=commit $(RELEASE_1_3), release 1.2's ECO top with the last-word flag, a metal-only change" \
 		--release "1.2=commit $(RELEASE_1_2), new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
 		--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
 		--release "1.0=commit $(RELEASE_1_0)" \
@@ -155,6 +129,28 @@ handoff-1-3: metal-views
 		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
 		--report fme_top_metal=$(SIGNOFF_OUT)/fme_top_metal/report.json \
 		--source fme_top.gds=build/flow/top/results/asap7/fme_top/metal/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
+
+# POWER BREAKDOWN
+# Each level's sign-off power grouped by unit and cell class, with the share of each
+# unit's flops behind a clock gate and each gate's enable duty on the workload. The tops
+# count each lane at the lane's own run's figure.
+POWER_OUT ?= build/power
+POWER_MACROS := --macro-mw fakeram_256x64=2.6 --macro-mw fakeram7_128x64=1.4
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) scripts/power_breakdown.py --level fme_lane --instances $(SIGNOFF_OUT)/fme_lane/power/instances.tsv \
+		--def $(LANE_RESULTS)/6_final.def --activity $(SIGNOFF_OUT)/fme_lane/activity/activity.tcl \
+		--report $(SIGNOFF_OUT)/fme_lane/report.json --clock core_clk $(POWER_MACROS) > $(POWER_OUT)/fme_lane.txt
+	$(foreach level,fme_top:$(TOP_RESULTS) fme_top_eco:$(ECO_RESULTS) fme_top_metal:$(METAL_RESULTS),\
+		$(PYTHON) scripts/power_breakdown.py --level $(word 1,$(subst :, ,$(level))) \
+		--instances $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(level)))/power/instances.tsv \
+		--def $(word 2,$(subst :, ,$(level)))/6_final.def \
+		--activity $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(level)))/activity/activity.tcl \
+		--report $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(level)))/report.json --clock core_clk --clock fabric_clk \
+		$(POWER_MACROS) --block-report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json \
+		> $(POWER_OUT)/$(word 1,$(subst :, ,$(level))).txt &&) true
+	@echo "power breakdown in $(POWER_OUT)"
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off of each, the project's own
@@ -216,12 +212,12 @@ signoff: signoff-metal-build
 	$(MAKE) -j1 top-views eco-views
 	$(MAKE) -k checks CHECK_SOURCE=signoff
 	$(MAKE) checks-eco
-	$(MAKE) check-withdrawn handoff
+	$(MAKE) check-withdrawn
 	$(SIGNOFF) run signoff/fme_top_metal.toml --out $(SIGNOFF_OUT)/fme_top_metal $(SIGNOFF_RECORD) \
 		$(SIGNOFF_RELEASE); echo $$? > $(SIGNOFF_OUT)/fme_top_metal.status
 	$(MAKE) -j1 metal-views
 	$(MAKE) checks-metal
-	$(MAKE) handoff-1-3
+	$(MAKE) handoff-1-4 power-breakdown
 	exit $$(cat $(SIGNOFF_OUT)/fme_top_metal.status)
 
 # README PICTURE

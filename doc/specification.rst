@@ -1168,3 +1168,94 @@ cells moved    0     a metal-only change
 nets rerouted  5     the five nets whose pins change, and no other
 masks changed  V1-M4 the routes' layers and vias
 ============== ===== ==================================================================
+
+Release 1.4: power recovery
+---------------------------
+
+Release 1.4 is the same engine as release 1.3, with the same function, ports and cycle counts, at the same clock, on a new base of both levels that draws at least 10% less power on the workload.
+Release 1.1's ECO and release 1.3's metal-only change are made again by their own stages on the new base top.
+The testbench of release 1.3 stands as it is: every file of ``tb/`` and of the lane and top cases is part of the lock, and the power figure is the sign-off's, on the same workload run at the same period and corner (the typical corner, functional mode).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is of the release 1.3 release run's sign-off power (run record Release 1.3, release run), grouped by ``scripts/power_breakdown.py`` (``make power-breakdown``) from the per-instance file, the routed DEF and the workload's activity.
+A clock buffer is a buffer or inverter on the clock network from the clock ports; a gated flop is one whose clock comes through a clock gate.
+The figures are in mW; each SRAM counts its Liberty power here, and its fixed figure of this specification (2.6 mW for each 256x64, 1.4 mW for each 128x64) comes on top.
+
+=================== ====== ====== ====================================================
+class               lane   top    what it is
+=================== ====== ====== ====================================================
+SRAM (Liberty)      14.97  23.93  5 macros in the lane, 8 window macros at the top
+SRAM (fixed)        11.80  20.80  the specification's figures, at full access
+clock buffers       3.16   1.27   the clock trees
+gated flops         4.91   0.34   5,882 in the lane, 4,308 at the top
+ungated flops       3.09   1.40   1,997 in the lane, 1,108 at the top
+clock gates         0.02   0.01   22 in the lane, 33 at the top
+combinational       6.17   0.73   logic, repair and hold buffers, ties
+lanes               --     176.48 four copies at the lane's own figure
+total               44.12  224.95 ``power_mw``
+=================== ====== ====== ====================================================
+
+The sign-off's own split of the lane is 24.96 internal, 6.64 switching and 0.72 leakage; 3.19 of clock network, 8.00 sequential, 6.17 combinational and 26.76 macro (Liberty and fixed).
+
+* **The SRAMs' clock pins are the largest share that depends on the design.** The macros' Liberty models charge 1.345 pJ on each clock edge whatever ``ce_in`` is, 2.85 mW for each macro at 1.06 GHz, and every macro is clocked in every cycle.
+  On the workload the lane's macros are enabled in 65 to 77% of cycles (``ce_in`` duty: plane macros 77.1, 74.5, 74.5 and 64.5%, source macro 77.3%), and the top's window macros in 8.4 to 8.6%.
+  The clock edges of the idle cycles cost 3.96 mW in each lane and 21.8 mW at the top, 37.6 mW over the engine.
+* **The lane is already gated where its schedule holds registers.** 75% of its flops (5,882 of 7,879) and 80% of the top's (4,308 of 5,416) stand behind a clock gate. The gates of the footprint rows, the line buffer, the source buffer and the SATD accumulators are open in 1 to 5% of cycles; those of the filter array in 58 to 82%.
+* **The SATD tree's data registers are the largest ungated group.** Of the SATD unit's 636 ungated flops, the block (144), row (176) and coefficient (208) registers draw 1.05 mW and take a block in 18% of cycles (the drain gate's duty). The rest of the ungated flops are control, the lane's port registers and the rate cost's state, each group under 0.45 mW.
+* **Leakage is small:** 0.72 mW in the lane at the typical corner, so threshold choice on paths with slack can give at most a few tenths of a milliwatt.
+
+Changes
+~~~~~~~
+
+================================== ============================ ====================================================================
+change                             expected saving              cost
+================================== ============================ ====================================================================
+SRAM clock gates                   3.96 mW a lane, 21.8 mW at   13 clock gates; each macro's clock arrives through a gate in place
+                                   the top, 37.6 mW in all      of the copy of a leaf buffer; the enable's setup at the gate
+SATD block, row and coefficient    about 0.7 mW a lane          3 clock gates and a clock level for 528 flops; no logic
+gates
+================================== ============================ ====================================================================
+
+* **SRAM clock gates.** Each SRAM wrapper puts a clock gate (``fme_clock_gate``) in front of its macro, with the macro's own ``ce`` as the enable and ``scan_en`` as the test enable, so the macro is clocked in exactly the cycles that access it and in every cycle of scan shift.
+  An edge with ``ce_in`` low reads and writes nothing, so the macro's contents and its function at the pins that the design uses are unchanged. The macro's simulation model sets its read data unknown after an edge with ``ce_in`` low; with the gate there is no such edge, and the read data keep the last read. The read data registers take the macro's output only in the cycle after a read, through gates of their own, so no register takes a different value; the model's unknown after an idle edge no longer shows in simulation, which is listed under Limits.
+  The saving is the macro model's clock-pin charge on idle cycles. The specification's fixed figures stay as they are, and an SRAM whose enable gates its own clock inside would show part of this saving by itself, so the figure is an estimate that rests on the kit's model.
+* **Tree.** The flow takes each macro's clock gate off the clock net before the tree, as it took the macro clock pins, and after the tree it moves the gate beside the nearest leaf buffer of the ungated tree, onto that buffer's input net, at a drive of four (eight beside a top leaf buffer of sixteen) in the tree's threshold voltage. The gate takes the place of the copy of the leaf buffer that drove the macro in release 1.3, so the macro's clock arrives one gate delay after the leaf net's input, as it arrived one buffer delay after it before.
+  Gate timing: the enables come from registers (``enable_q`` in the plane and source stores) or from the window store's request logic, whose paths to ``ce_in`` had 609 to 667 ps of setup slack at SS in the lane and 373 to 479 ps at the top in release 1.3 (SS, functional mode, on the release layouts), against a gate setup of some tens of picoseconds and a gate clock one leaf buffer earlier than the macro's.
+* **SATD gates.** The block, row and coefficient registers of the SATD tree take their clocks through three new gates, each open while a block enters that stage or in the one cycle after it (``head_valid | block_valid``, ``block_valid | rows_valid``, ``rows_valid | coefficient_valid``), and during reset (``| ~rst_n``, so the synchronous reset reaches them, as at every other gate).
+  Between groups the drain, its position and therefore the head block stand still, and each stage is a function of the stage before it, so a register whose gate is closed already holds the value that it would take: every register holds what it held in release 1.3, in every cycle. ``make mutant-formal`` proves this against release 1.3's SATD unit (``formal/satd_gates_check.sv``, every register and output equal from the first reset, for groups of one to three candidates), and a control whose block gate drops the cycle after a block must end in a counterexample.
+  The 528 flops join the tree behind their gates, one clock level deeper. The lane's insertion delay was 263 ps against its 350 ps cap in release 1.3.
+* **Not changed.** The floorplan, the power grid, the spare groups, scan insertion, the routing settings and every other script stay as in release 1.3 at both levels. The levers that the breakdown gives less for are left for a later release: holding the plane store's write data register between writes (about 0.3 mW a lane), the lane's port registers (about 0.4 mW), the filter array's gates (open 58 to 82% of cycles), the clock tree's buffer sizes and levels, and threshold choice on paths with slack (leakage 0.72 mW a lane).
+
+Targets
+~~~~~~~
+
+=============================== ============ ============================================================================
+figure                          goal         derivation
+=============================== ============ ============================================================================
+``power_mw``, each top level    202.4 mW     10% below release 1.3's 224.95 mW
+``power_mw``, lane              39.9 mW      44.12 mW less the SRAM gates (3.96) and the SATD gates (about 0.7), with 0.5 of margin
+top's own share                 42.8 mW      202.4 less four lanes at 39.9; release 1.3 gave 48.5, and the window macros' gates save 21.8
+every locked limit and goal     as 1.3       setup at SS and hold at FF in both modes with 5% OCV, port budgets, insertion delay, SLVT share, utilization and channel, outlines, IR drop, cell ceilings, throughput
+cycle counts                    as 1.3       2,465 (lane) and 2,481 (top) at width 8
+release 1.1's ECO goals         as 1.1       800 added, 60 removed, 0 resized, 0 moved, 5,000 nets
+release 1.3's goals             as 1.3       0 added, removed, resized and moved, 5 nets, masks V1 to M4
+=============================== ============ ============================================================================
+
+The split gives the lane 39.9 mW, above the 39.7 mW that an even split would give, because the top's own window macros save more than ten times what the top would need: the goal on each top level is the engine's target itself.
+Both power goals stand in the project's sign-off configurations, written before the first layout run of this release.
+
+Verification and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The locked benches run unchanged on the new RTL, in both simulators, at the gate level on the new netlists, and on release 1.1's and 1.3's patched copies.
+* ``make mutant-formal`` runs the SATD gate proof with the other guarantees, and ``make mutant-formal-controls`` its control.
+* The project's own checks run on the three tops as in release 1.3; the scan shift simulation takes models of the larger clock gates that the layout places in front of the macros.
+* ``make power-breakdown`` groups each level's sign-off power as above. It stops on an unread line, an empty class, a clock pin that it can't trace, a gate without activity, and a table that does not add up to ``power_mw``; it was seen to stop on a cut line and on a table without clock gates.
+
+Limits
+~~~~~~
+
+* The SRAM saving rests on the kit's macro model, which charges its clock pin whatever the enable.
+* The macro model's unknown read data after an idle edge no longer shows in simulation, since the macro sees no idle edge.

@@ -42,6 +42,7 @@ module fme_plane_store (
   for (genvar m = 0; m < 4; m++) begin : g_macro
     fme_sram_256x64 u_sram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (enable_q[m]),
       .we    (write_q[m]),
       .addr  (address_q[m]),

@@ -152,16 +152,37 @@ module fme_satd (
   logic       block_last;
   logic [4:0] block_index;
 
-  always_ff @(posedge clk) begin
+  // The block, row and coefficient registers take a new value only while a block
+  // passes or in the one cycle after it, so their clocks stop between groups. Between
+  // groups the drain, its position and so the head block stand still, and each stage
+  // is a function of the stage before it, so a register that holds there already
+  // holds what it would have taken: every register keeps the value of the ungated
+  // pipeline in every cycle.
+  logic block_clk;
+
+  fme_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (head_valid | block_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
     if (!rst_n) begin
       block <= '0;
+    end else begin
+      block <= head_block;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       block_valid <= 1'b0;
       block_slot <= '0;
       block_first <= 1'b0;
       block_last <= 1'b0;
       block_index <= '0;
     end else begin
-      block <= head_block;
       block_valid <= head_valid;
       block_slot <= head_slot;
       block_first <= head_valid & group_first & ~head_right;
@@ -196,16 +217,31 @@ module fme_satd (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rows_clk;
+
+  fme_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (block_valid | rows_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rows_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
     if (!rst_n) begin
       rows <= '0;
+    end else begin
+      rows <= rows_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       rows_valid <= 1'b0;
       rows_slot <= '0;
       rows_first <= 1'b0;
       rows_last <= 1'b0;
       rows_index <= '0;
     end else begin
-      rows <= rows_next;
       rows_valid <= block_valid;
       rows_slot <= block_slot;
       rows_first <= block_first;
@@ -241,16 +277,31 @@ module fme_satd (
   logic                  coefficient_last;
   logic [4:0]            coefficient_index;
 
-  always_ff @(posedge clk) begin
+  logic coefficient_clk;
+
+  fme_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (rows_valid | coefficient_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
     if (!rst_n) begin
       coefficient <= '0;
+    end else begin
+      coefficient <= transform;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       coefficient_valid <= 1'b0;
       coefficient_slot <= '0;
       coefficient_first <= 1'b0;
       coefficient_last <= 1'b0;
       coefficient_index <= '0;
     end else begin
-      coefficient <= transform;
       coefficient_valid <= rows_valid;
       coefficient_slot <= rows_slot;
       coefficient_first <= rows_first;

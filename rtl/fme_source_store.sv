@@ -140,6 +140,7 @@ module fme_source_store (
 
   fme_sram_128x64 u_sram (
     .clk   (clk),
+    .test_enable (scan_en),
     .ce    (enable_q),
     .we    (write_q),
     .addr  (address_q),

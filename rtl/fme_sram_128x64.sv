@@ -1,6 +1,10 @@
-// Wrapper for the 128x64 single-port SRAM macro.
+// Wrapper for the 128x64 single-port SRAM macro, clocked only in cycles that access it.
+// The macro model charges its clock pin on every edge, whatever its enable, so a clock
+// gate on the enable stops that charge in idle cycles. The gate opens for the whole
+// of scan shift, as the lane's other gates do.
 module fme_sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -8,8 +12,17 @@ module fme_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  fme_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -63,6 +63,7 @@ module fme_window_store (
 
     fme_sram_256x64 u_sram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (write_hit | read_hit),
       .we    (write_hit),
       .addr  (addr),

@@ -43,3 +43,10 @@ model = ["sim/fakeram7_128x64.sv"]
 module = "fme_sequencer"
 text = ["pass.count = pass.delay ? 6'd40 : 6'd39;", "pass.fill = pass.delay ? 6'd8 : 6'd7;"]
 reason = "the 40-row pass of two filter groups with different iy cannot occur at FILTER_WIDTH = 8"
+
+# POWER
+# Release 1.4's power recovery (specification, Release 1.4: power recovery): the lane at
+# most 39.9 mW on the workload at the typical corner, of the engine's 202.4 mW.
+[[goal]]
+figure = "power_mw"
+max = 39.9

@@ -123,3 +123,11 @@ model = ["sim/fakeram7_128x64.sv"]
 module = "fme_sequencer"
 text = ["pass.count = pass.delay ? 6'd40 : 6'd39;", "pass.fill = pass.delay ? 6'd8 : 6'd7;"]
 reason = "the 40-row pass of two filter groups with different iy cannot occur at FILTER_WIDTH = 8"
+
+# POWER
+# Release 1.4's power recovery (specification, Release 1.4: power recovery): the engine,
+# with each lane at the lane's own run's figure, at most 202.4 mW on the workload at the
+# typical corner, 10% below release 1.3.
+[[goal]]
+figure = "power_mw"
+max = 202.4

@@ -3,7 +3,9 @@
 # its own clock that feeds flops alone and lies behind no clock gate. The copy sits
 # beside that buffer on the same input net and drives the macro alone, so the macro is
 # clocked with its registers. Hung straight on a leaf net, two macros 38 um away came
-# 37 ps after the registers.
+# 37 ps after the registers. An SRAM with its own clock gate takes the gate in the
+# copy's place: the gate moves beside that buffer onto its input net, at a drive of four
+# (eight beside a leaf buffer of eight or more) in the buffer's threshold voltage.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -47,6 +49,50 @@ foreach net [$block getNets] {
     if {!$flops || $others || $root eq ""} continue
     lassign [[$driver getInst] getLocation] x y
     dict lappend leaves $root [list [$driver getInst] $x $y]
+}
+
+# The leaf buffer nearest a macro's clock pin on the ungated tree of the same port.
+proc nearest_leaf {leaves root pin} {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $root] {
+        lassign $leaf buffer x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $buffer
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+foreach entry $::macro_clock_gates {
+    lassign $entry name gate_name old_net
+    set root [ungated_root [$block findNet $old_net]]
+    if {![dict exists $leaves $root]} {
+        error "post_cts.tcl: no ungated leaf buffer on the tree of $name/clk"
+    }
+    lassign [nearest_leaf $leaves $root [[$block findInst $name] findITerm clk]] best best_distance
+    set gate [$block findInst $gate_name]
+    set leaf_master [[$best getMaster] getName]
+    if {![regexp {^BUFx(\d+)\w*_ASAP7_75t_(\w+)$} $leaf_master -> drive flavour]} {
+        error "post_cts.tcl: leaf buffer $leaf_master has no drive and threshold in its name"
+    }
+    set gate_master [expr {$drive >= 8 ? "ICGx8DC" : "ICGx4"}]_ASAP7_75t_$flavour
+    set master [[ord::get_db] findMaster $gate_master]
+    if {$master eq "NULL"} {
+        error "post_cts.tcl: no master $gate_master"
+    }
+    $gate swapMaster $master
+    [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+    $gate setLocation {*}[$best getLocation]
+    $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts [format "clock: %s/clk through %s (%s) beside %s, %.1f um away" $name $gate_name \
+              $gate_master [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
 set number 0
