@@ -9,6 +9,7 @@ Rows 34 to 41 come from a review of the change to a filter width of 8, made the 
 Rows 43 to 49 come from a review of the release 1.1 change (error reasons) and of its ECO plan, made the same way before any patch was written, with each cause alone and two at once, each reset in mid-job and the first job after each reset worked through the RTL.
 Rows 50 to 59 come from a review of the release 1.2 plan (base-layer respin with spare cells), made the same way before any layout run, with the plane read routes in each macro orientation, the west pair's gap against its tracks, the spare cells against utilization and reach, the tree, the scan chains and checks, the equivalence and design checks, the release 1.1 ECO on the new base and the metal-only rules worked through the plan and the release 1.1 layouts.
 Rows 60 to 63 come from a review of the release 1.3 plan (last-word flag as a metal-only change), made the same way before the record layout run, with each shape mode and error words, a reserved-mode job, ``res_ready`` held low across a last word, each reset in the middle of a job's words and the first word after it, the flag's polarity through the QN-only flop and through reset, the gated word clock and the scan chain, hold at FF and setup at SS on the new path, the route and the masks, the equivalence check and the counts of nets and cells worked through the RTL and the netlist and DEF of the release 1.2 ECO top. The four rows are settled in the plan and in the change's sign-off configuration. The stage's first trial on a copy of the release 1.2 build had run before the review, while the stage was written.
+Rows 64 to 71 come from a review of the release 1.4 plan (power recovery), made the same way on the specification and the plan alone, without the RTL, the flow scripts or the proofs. Each gated register was worked through reset and the first cycle after it, scan shift, the enable's setup against the gate's earlier clock, the insertion-delay caps, hold at FF at the registers and the macro inputs, the reference FIFO's crossing, release 1.1's flops and release 1.3's register on the new base, and the workload's activity for the power check, and the savings, the goal split and the proof's scope were recomputed from the plan's own figures. The eight rows are settled in the plan before the first layout run: the savings are derived again, the lane's goal is 40.5 mW, the proof's environment and the rewriting of both ``except`` lists are stated, and the breakdown prints the macro clock pins' toggle rates. Row 69's second control was not written, which the plan lists under Limits.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -337,3 +338,43 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - low
      - The plan says that the chain and its shift test are unchanged and that the new path is covered by the gate-level bench, which checks bit 62 of every word on the changed netlist, including the first word after each reset.
      - scan shift simulation and gate-level bench on the changed top
+   * - 64
+     - The plan prices each macro's clock pin at 2.85 mW (1.345 pJ on each edge at 1.06 GHz) and gives the idle share of each macro, so the idle edges cost 2.85 x (0.229 + 0.255 + 0.255 + 0.355 + 0.227) = 3.77 mW in a lane and 8 x 2.85 x 0.915 = 20.9 mW at the top, 35.9 mW over the engine. The plan's 3.96 and 21.8 mW are the whole Liberty SRAM figure (14.97 and 23.93 mW) scaled by the idle share, which also scales the data-pin power and leakage (0.71 mW in the lane, 1.13 mW at the top) that a clock gate does not remove.
+     - medium
+     - The plan derives the SRAM saving from the clock-pin charge alone, 3.77 mW a lane and 20.9 mW at the top, and carries these figures into the goals (row 66).
+     - ``make power-breakdown`` on each level's first sign-off power (SRAM Liberty class against release 1.3's)
+   * - 65
+     - The SATD saving rests on the block, row and coefficient registers taking a block in 18% of cycles. Every candidate is 64 4x4 blocks, so a job passes 17 x 64 = 1,088 blocks through these registers in its 2,465-cycle interval, a block in 44% of cycles. The 18% is the share of cycles that load a group (448 groups a job). The gates also stay open in the cycle after each run of blocks, and in the hv and quarter passes a group of two blocks comes every four cycles, so the gates are open in three of those four cycles and in about 60% of all cycles (about 1,480 of 2,465). Closed in 40% of cycles, the three gates save at most 0.42 mW of the 1.05 mW, and less, because the data toggles of the 1,088 blocks remain. The plan expects about 0.7 mW.
+     - medium
+     - The plan derives the saving from the lane schedule's block count and the gates' open cycles, using the clock pins' share of the 1.05 mW in the per-instance file, and gives the figure with its derivation.
+     - ``make power-breakdown`` on the lane (the SATD registers' share against release 1.3's), lane sign-off power
+   * - 66
+     - With the savings of rows 64 and 65, the lane comes to at least 44.12 - 3.77 - 0.42 = 39.93 mW, above its 39.9 mW goal, before any hold or tree buffer that the deeper SATD branch adds and before the spread between two layouts of one netlist. Even with the plan's 3.96 mW the margin is 0.16 mW, not 0.5. The engine's target is not at risk. The top's own share comes to about 48.47 - 20.9 = 27.6 mW, and four lanes at 39.93 mW give about 187 mW against 202.4 mW, so the lane's goal can fail while the engine has some 15 mW to spare.
+     - serious
+     - Before the first layout run the plan either derives the lane's goal from the engine's target with the recomputed savings and a stated margin (202.4 mW less the top's expected 27.6 mW leaves up to 43.7 mW a lane), or adds one of the levers that it leaves for later (the plane store's write data register, about 0.3 mW) with its own review. The plan says which, and the split's text is rewritten to match.
+     - lane sign-off ``power_mw`` against its goal, sign-off ``power_mw`` of each top level
+   * - 67
+     - The release's 10% (22.5 of 224.95 mW) comes almost whole from idle clock edges that the kit's Liberty model charges whatever ``ce_in`` is. An SRAM that gates its own clock with its enable, as a compiled macro does, already spends little on those edges, so in silicon the release would save the SATD gates (at most about 4 x 0.42 = 1.7 mW, under 1% of the engine) and the switching of the macro clock wires. The specification's fixed figures (2.6 and 1.4 mW at full access) stay in ``power_mw`` at full access whatever the duty. The plan marks the SRAM figure as an estimate in its text and Limits, but its targets and the release's claim of 10% less power do not say so.
+     - medium
+     - The plan, the README's target table and the release notes give the saving in two parts, the macro model's idle-edge charge (an estimate resting on the typical-only macro model) and the rest, and state that the 10% is met on the kit's model. The release's ``power_mw`` figures are marked as estimates.
+     - ``make power-breakdown`` on each level (SRAM Liberty class apart from the other classes), release notes
+   * - 68
+     - For ``c0`` = 40 the last beat of each footprint row reads only macro 1 of its pair, while the crossbar's read register takes both macros' outputs in the cycle after the read. In release 1.3 macro 0's half was unknown in simulation after its idle edge, so a lane that used those eight samples would have carried X into its results and failed the benches. In release 1.4 macro 0 gets no edge and its half holds the samples of its last read. The register therefore takes a different value than in release 1.3, contrary to the plan, and a lane that used the samples would show only where the stale samples change a result.
+     - low
+     - The plan names this exception under Limits. It states whether the lane bench drives its own unknown or differing data into the ignored half of the ``c0`` = 40 beats, which then still checks row 27 at the lane, and if it does not, lists the lost check with row 27.
+     - ``lane test=align`` and ``top test=range`` (quad PUs at ``c0`` = 40) on the release 1.4 RTL and netlists
+   * - 69
+     - The SATD proof covers "groups of one to three candidates" but the plan does not say whether the group size is free for each group of a trace, whether groups may follow back to back and change size (the h triple's last three-slot group meets the v pair's first two-slot group, and the v pair's last meets the first hv group), whether reset may fall in mid-group and how short it may be, or whether the proof is unbounded. A block gate that closes a cycle early only where a two-slot group follows a three-slot group back to back passes an environment that fixes the size for a trace or spaces the groups. The three enables' ``~rst_n`` must also be the copy of the reset that the registers reset on. With the lane's port copy and a reset of one cycle, the gate opens a cycle before the registers see reset and they never clear.
+     - low
+     - The plan states the proof's environment (group size free from one to three for every group, groups back to back or spaced by any gap, reset at any cycle with the length the proof assumes, data free) and its kind (induction, or a bound longer than two three-slot groups and the five pipeline stages). It names the reset copy used in the enables, and adds a second control that closes the block gate early at a change of group size.
+     - ``make mutant-formal``, ``make mutant-formal-controls`` (both controls must end in a counterexample)
+   * - 70
+     - Both ECO configurations name objects by generated names. The ``except`` list of ``signoff/fme_top_eco.toml`` names the nine gates that the sweep removed on the release 1.2 base top, numbered by that synthesis, which numbers them afresh on each lane view. Release 1.4 gives the top a new lane view and new SRAM wrappers, so those names match nothing or other cells. Release 1.3's configuration lists four nets by the names that the check printed on the release 1.2 ECO top (``net4272`` and ``eco_u_result_fmt._0185_`` among them), and the sign-off fails an ``except`` name that matches no change. The plan says only that both stages are made again with their goals. The release 1.3 stage also stops if the condition's net or a tie net reaches above M4, and it needs a net that carries the condition's complement, and neither is known on the new base.
+     - medium
+     - The plan states that both ``except`` lists are rewritten from their stages' reports on the new base with the same reasons: the sweep's removed gates, each read against the old ``res_data[34:32]`` cones and the hold buffers, and the nets whose V1 cuts change as the ``frozen`` check prints them, read against the stage's five nets. It says that if the release 1.3 stage stops on the new base, the change is planned again and reviewed, and its goals are not raised to fit.
+     - ECO stage log (``gates removed`` line), metal-only stage log, sign-off ``frozen`` and goals on ``fme_top_eco`` and on the changed top
+   * - 71
+     - The savings reach ``power_mw`` only if the 13 macro clock pins and the 528 SATD flops' clock pins carry their gated toggle rates in the workload's activity. The plan does not say where those rates come from. The flow takes the macros' gates off the clock net before the tree and moves and resizes them after it, so the gates' input nets are tree nets. A clock pin on a net that the activity file does not name can be given the clock's full rate by the power tool, and the 95% pin coverage still passes with so few pins. The savings could then vanish with no check failing, and show only as a missed goal after the full layout.
+     - low
+     - The plan names the activity source for the gated clock nets at both levels (the gate-level workload on the final netlist, or the RTL run with the gate outputs' names kept through layout). The power breakdown prints the toggle rate of each macro clock pin beside its ``ce_in`` duty and that of the SATD gates' clock pins beside the gates' open share.
+     - ``make power-breakdown`` on the first lane layout of the release, before the top is built; lane sign-off power

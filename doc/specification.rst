@@ -1201,9 +1201,9 @@ The sign-off's own split of the lane is 24.96 internal, 6.64 switching and 0.72 
 
 * **The SRAMs' clock pins are the largest share that depends on the design.** The macros' Liberty models charge 1.345 pJ on each clock edge whatever ``ce_in`` is, 2.85 mW for each macro at 1.06 GHz, and every macro is clocked in every cycle.
   On the workload the lane's macros are enabled in 65 to 77% of cycles (``ce_in`` duty: plane macros 77.1, 74.5, 74.5 and 64.5%, source macro 77.3%), and the top's window macros in 8.4 to 8.6%.
-  The clock edges of the idle cycles cost 3.96 mW in each lane and 21.8 mW at the top, 37.6 mW over the engine.
+  The clock edges of the idle cycles cost 2.85 x (0.229 + 0.255 + 0.255 + 0.355 + 0.227) = 3.77 mW in each lane and 8 x 2.85 x 0.915 = 20.9 mW at the top, 35.9 mW over the engine. The rest of the macros' Liberty figure (0.71 mW in the lane, 1.13 mW at the top) is their data pins and leakage, which a clock gate does not remove.
 * **The lane is already gated where its schedule holds registers.** 75% of its flops (5,882 of 7,879) and 80% of the top's (4,308 of 5,416) stand behind a clock gate. The gates of the footprint rows, the line buffer, the source buffer and the SATD accumulators are open in 1 to 5% of cycles; those of the filter array in 58 to 82%.
-* **The SATD tree's data registers are the largest ungated group.** Of the SATD unit's 636 ungated flops, the block (144), row (176) and coefficient (208) registers draw 1.05 mW and take a block in 18% of cycles (the drain gate's duty). The rest of the ungated flops are control, the lane's port registers and the rate cost's state, each group under 0.45 mW.
+* **The SATD tree's data registers are the largest ungated group.** Of the SATD unit's 636 ungated flops, the block (144), row (176) and coefficient (208) registers draw 1.05 mW. Every candidate is 64 blocks of 4x4, so a job passes 17 x 64 = 1,088 blocks through them in its 2,465 cycles, a block in 44% of cycles (the drain gate's 18% is the share of cycles that load a group). The rest of the ungated flops are control, the lane's port registers and the rate cost's state, each group under 0.45 mW.
 * **Leakage is small:** 0.72 mW in the lane at the typical corner, so threshold choice on paths with slack can give at most a few tenths of a milliwatt.
 
 Changes
@@ -1212,19 +1212,20 @@ Changes
 ================================== ============================ ====================================================================
 change                             expected saving              cost
 ================================== ============================ ====================================================================
-SRAM clock gates                   3.96 mW a lane, 21.8 mW at   13 clock gates; each macro's clock arrives through a gate in place
-                                   the top, 37.6 mW in all      of the copy of a leaf buffer; the enable's setup at the gate
-SATD block, row and coefficient    about 0.7 mW a lane          3 clock gates and a clock level for 528 flops; no logic
+SRAM clock gates                   3.77 mW a lane, 20.9 mW at   13 clock gates; each macro's clock arrives through a gate in place
+                                   the top, 35.9 mW in all      of the copy of a leaf buffer; the enable's setup at the gate
+SATD block, row and coefficient    at most 0.42 mW a lane       3 clock gates and a clock level for 528 flops; no logic
 gates
 ================================== ============================ ====================================================================
 
 * **SRAM clock gates.** Each SRAM wrapper puts a clock gate (``fme_clock_gate``) in front of its macro, with the macro's own ``ce`` as the enable and ``scan_en`` as the test enable, so the macro is clocked in exactly the cycles that access it and in every cycle of scan shift.
-  An edge with ``ce_in`` low reads and writes nothing, so the macro's contents and its function at the pins that the design uses are unchanged. The macro's simulation model sets its read data unknown after an edge with ``ce_in`` low; with the gate there is no such edge, and the read data keep the last read. The read data registers take the macro's output only in the cycle after a read, through gates of their own, so no register takes a different value; the model's unknown after an idle edge no longer shows in simulation, which is listed under Limits.
-  The saving is the macro model's clock-pin charge on idle cycles. The specification's fixed figures stay as they are, and an SRAM whose enable gates its own clock inside would show part of this saving by itself, so the figure is an estimate that rests on the kit's model.
+  An edge with ``ce_in`` low reads and writes nothing, so the macro's contents and its function at the pins that the design uses are unchanged. The macro's simulation model sets its read data unknown after an edge with ``ce_in`` low; with the gate there is no such edge, and the read data keep the last read. The read data registers take the macro's output in the cycle after a read, through gates of their own. The one exception is the last beat of each footprint row at ``c0`` = 40, which reads only macro 1 of its pair while the read register takes both halves: macro 0's half now holds the samples of its last read where it was unknown, and the lane never uses it (design review row 27). That register therefore holds other values than in release 1.3 in those cycles, which is listed under Limits.
+  The saving is the macro model's clock-pin charge on idle cycles. The specification's fixed figures stay as they are, at full access whatever the duty, and a compiled SRAM that gates its own clock with its enable spends little on idle edges already, so this figure is an estimate that rests on the kit's typical-only model. In silicon the release would save the SATD gates (at most 4 x 0.42 = 1.7 mW) and the switching of the macro clock wires.
 * **Tree.** The flow takes each macro's clock gate off the clock net before the tree, as it took the macro clock pins, and after the tree it moves the gate beside the nearest leaf buffer of the ungated tree, onto that buffer's input net, at a drive of four (eight beside a top leaf buffer of sixteen) in the tree's threshold voltage. The gate takes the place of the copy of the leaf buffer that drove the macro in release 1.3, so the macro's clock arrives one gate delay after the leaf net's input, as it arrived one buffer delay after it before.
   Gate timing: the enables come from registers (``enable_q`` in the plane and source stores) or from the window store's request logic, whose paths to ``ce_in`` had 609 to 667 ps of setup slack at SS in the lane and 373 to 479 ps at the top in release 1.3 (SS, functional mode, on the release layouts), against a gate setup of some tens of picoseconds and a gate clock one leaf buffer earlier than the macro's.
 * **SATD gates.** The block, row and coefficient registers of the SATD tree take their clocks through three new gates, each open while a block enters that stage or in the one cycle after it (``head_valid | block_valid``, ``block_valid | rows_valid``, ``rows_valid | coefficient_valid``), and during reset (``| ~rst_n``, so the synchronous reset reaches them, as at every other gate).
-  Between groups the drain, its position and therefore the head block stand still, and each stage is a function of the stage before it, so a register whose gate is closed already holds the value that it would take: every register holds what it held in release 1.3, in every cycle. ``make mutant-formal`` proves this against release 1.3's SATD unit (``formal/satd_gates_check.sv``, every register and output equal from the first reset, for groups of one to three candidates), and a control whose block gate drops the cycle after a block must end in a counterexample.
+  Between groups the drain, its position and therefore the head block stand still, and each stage is a function of the stage before it, so a register whose gate is closed already holds the value that it would take: every register holds what it held in release 1.3, in every cycle. The enables use the unit's own ``rst_n``, on which its registers reset, so a reset of one cycle reaches them.
+  ``make mutant-formal`` proves this against release 1.3's SATD unit (``formal/satd_gates_check.sv``) by k-induction, unbounded: every register and output of the two units is equal in every cycle from the first reset on. The environment is free but for the group size: rows, positions and data free in every cycle, every group of one to three candidates with its size free for each group, groups back to back or spaced by any gap, and reset at any cycle for any length. A control whose block gate drops the cycle after a block must end in a counterexample (``make mutant-formal-controls``).
   The 528 flops join the tree behind their gates, one clock level deeper. The lane's insertion delay was 263 ps against its 350 ps cap in release 1.3.
 * **Not changed.** The floorplan, the power grid, the spare groups, scan insertion, the routing settings and every other script stay as in release 1.3 at both levels. The levers that the breakdown gives less for are left for a later release: holding the plane store's write data register between writes (about 0.3 mW a lane), the lane's port registers (about 0.4 mW), the filter array's gates (open 58 to 82% of cycles), the clock tree's buffer sizes and levels, and threshold choice on paths with slack (leakage 0.72 mW a lane).
 
@@ -1235,15 +1236,16 @@ Targets
 figure                          goal         derivation
 =============================== ============ ============================================================================
 ``power_mw``, each top level    202.4 mW     10% below release 1.3's 224.95 mW
-``power_mw``, lane              39.9 mW      44.12 mW less the SRAM gates (3.96) and the SATD gates (about 0.7), with 0.5 of margin
-top's own share                 42.8 mW      202.4 less four lanes at 39.9; release 1.3 gave 48.5, and the window macros' gates save 21.8
+``power_mw``, lane              40.5 mW      44.12 mW less the SRAM gates (3.77) and at most the SATD gates (0.42), with 0.5 of margin
+top's own share                 40.4 mW      202.4 less four lanes at 40.5; release 1.3 gave 48.5, and the window macros' gates save 20.9
 every locked limit and goal     as 1.3       setup at SS and hold at FF in both modes with 5% OCV, port budgets, insertion delay, SLVT share, utilization and channel, outlines, IR drop, cell ceilings, throughput
 cycle counts                    as 1.3       2,465 (lane) and 2,481 (top) at width 8
 release 1.1's ECO goals         as 1.1       800 added, 60 removed, 0 resized, 0 moved, 5,000 nets
 release 1.3's goals             as 1.3       0 added, removed, resized and moved, 5 nets, masks V1 to M4
 =============================== ============ ============================================================================
 
-The split gives the lane 39.9 mW, above the 39.7 mW that an even split would give, because the top's own window macros save more than ten times what the top would need: the goal on each top level is the engine's target itself.
+The lane is expected at 44.12 - 3.77 - 0.42 = 39.93 mW or a little above, with the hold and tree buffers of the deeper SATD branch, so its goal of 40.5 mW leaves about 0.5 mW for the spread between layouts. The top's own share is expected at 48.47 - 20.9 = 27.6 mW, so four lanes at their goal and the top give about 189.6 mW against the engine's 202.4 mW: the goal on each top level is the engine's target itself, and the lane's split lies above the 39.7 mW of an even split because the top's window macros save far more than the top's share.
+The 10% is met on the kit's models. Nearly all of it (35.9 of the expected 37.6 mW) is the macro model's charge on idle clock edges, an estimate as above; the rest is the SATD gates.
 Both power goals stand in the project's sign-off configurations, written before the first layout run of this release.
 
 Verification and checks
@@ -1252,10 +1254,13 @@ Verification and checks
 * The locked benches run unchanged on the new RTL, in both simulators, at the gate level on the new netlists, and on release 1.1's and 1.3's patched copies.
 * ``make mutant-formal`` runs the SATD gate proof with the other guarantees, and ``make mutant-formal-controls`` its control.
 * The project's own checks run on the three tops as in release 1.3; the scan shift simulation takes models of the larger clock gates that the layout places in front of the macros.
+* The gated clock pins take their activity from the sign-off's own workload run on the final netlist, which runs the clock tree and the gates, so a gate's closed cycles count. ``make power-breakdown`` prints each macro's clock pin toggle rate beside its ``ce_in`` duty to show it.
+* Release 1.1's ECO configuration names the gates that its sweep removes, and release 1.3's the nets whose V1 cuts move, by generated names. Both lists are rewritten from their stages' reports on the new base, with the same reasons, and read against the old ``res_data[34:32]`` cones and the five nets of the change. If release 1.3's stage stops on the new base (a net above M4, or no complement of the condition), the change is planned and reviewed again, and its goals are not raised to fit.
 * ``make power-breakdown`` groups each level's sign-off power as above. It stops on an unread line, an empty class, a clock pin that it can't trace, a gate without activity, and a table that does not add up to ``power_mw``; it was seen to stop on a cut line and on a table without clock gates.
 
 Limits
 ~~~~~~
 
 * The SRAM saving rests on the kit's macro model, which charges its clock pin whatever the enable.
-* The macro model's unknown read data after an idle edge no longer shows in simulation, since the macro sees no idle edge.
+* The macro model's unknown read data after an idle edge no longer shows in simulation, since the macro sees no idle edge. The one place where a register takes those data, macro 0's half of the last beat of each footprint row at ``c0`` = 40, now takes the samples of the macro's last read, and the check that the lane never uses that half (design review row 27) now rests on the benches' results alone.
+* The SATD proof has one control. A second one, closing the block gate a cycle early where a group of two follows a group of three, was not written.

@@ -176,6 +176,7 @@ def main():
     count = collections.Counter()
     flops = collections.defaultdict(lambda: [0, 0])
     gates = []
+    srams = []
     fixed_mw = 0.0
     with open(args.instances) as handle:
         rows = csv.reader(handle, delimiter="\t")
@@ -196,6 +197,11 @@ def main():
                 fail(f"{args.instances}:{number}: {instance} ({cell}) is not so in the DEF")
             if cell.startswith("fakeram"):
                 kind = "sram"
+                clock = activity.get(f"{instance}.clk")
+                enable = activity.get(f"{instance}.ce_in")
+                if clock is None or enable is None:
+                    fail(f"no activity on {instance}.clk or .ce_in")
+                srams.append((instance, clock[0], enable[1]))
                 if cell not in fixed:
                     fail(f"no fixed figure for {cell}")
                 fixed_mw += fixed[cell]
@@ -259,6 +265,10 @@ def main():
     for unit in sorted(flops):
         total_flops, gated = flops[unit]
         print(f"{unit:34s} {total_flops:7d} {gated:7d} {100.0 * gated / total_flops:6.1f}%")
+    print()
+    print(f"{'SRAM':60s} {'clk toggles/s':>14s} {'ce_in duty':>10s}")
+    for name, rate, duty in sorted(srams):
+        print(f"{name:60s} {rate:14.4g} {100 * duty:9.1f}%")
     print()
     print(f"{'clock gate':60s} {'flops':>6s} {'duty':>7s} {'toggles/s':>10s} {'mW':>7s}")
     for name, duty, rate, mw in sorted(gates):

@@ -46,7 +46,7 @@ reason = "the 40-row pass of two filter groups with different iy cannot occur at
 
 # POWER
 # Release 1.4's power recovery (specification, Release 1.4: power recovery): the lane at
-# most 39.9 mW on the workload at the typical corner, of the engine's 202.4 mW.
+# most 40.5 mW on the workload at the typical corner, of the engine's 202.4 mW.
 [[goal]]
 figure = "power_mw"
-max = 39.9
+max = 40.5
