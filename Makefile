@@ -130,6 +130,12 @@ handoff-1-4: metal-views
 		--report fme_top_metal=$(SIGNOFF_OUT)/fme_top_metal/report.json \
 		--source fme_top.gds=build/flow/top/results/asap7/fme_top/metal/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
 
+# RELEASE 1.3 FAULTS
+# The top bench of release 1.3 against four faulty copies of its last-word flag.
+.PHONY: last-word-faults
+last-word-faults: metal-cases
+	$(PYTHON) scripts/last_word_faults.py
+
 # POWER BREAKDOWN
 # Each level's sign-off power grouped by unit and cell class, with the share of each
 # unit's flops behind a clock gate and each gate's enable duty on the workload. The tops

@@ -159,7 +159,7 @@ Function
 
 * The sign-off's bench passed 16 of 16 items on the twice-patched RTL and 24 of 24 in ``gatesim`` on the changed netlist; ``make sim-top-metal`` passed 12 of 12 runs in the project's simulator.
 * Mutants: 30 of 30 caught and control 19 of 20, the survivor release 1.1's mutant 101 in the sequencer, proved by ``make mutant-formal``. No mutant was drawn in ``current_final`` or bit 62. Coverage: lines 99.9% and branches 99.7%, the same points missed as in release 1.1.
-* The bench's own bit-62 check failed on copies of the RTL with bit 62 held at 0, set on every word, cleared on error words and reset to 1 (0 of 12, 0 of 12, 7 of 12 and 12 of 12 runs failing as expected).
+* The bench's own bit-62 check failed on copies of the RTL with bit 62 held at 0, set on every word, cleared on error words and reset to 1. The counts first written here, "0 of 12, 0 of 12, 7 of 12 and 12 of 12", were not counts of failing runs. The four faults were run again for release 1.4 (``make last-word-faults``, patches in ``tests/cases/faults/last_word``): 12, 12, 7 and 12 of 12 runs fail. Every run takes a last word and a word that is not last, and starts in a core reset, so the first, second and fourth faults fail every run; the third fails the seven runs that take the last word of an error job (``range``, ``reject``, ``window_errors``, ``fabric_reset``, ``mv_limits``, ``reasons`` and ``random``), and the five others take none. No fault escaped, so the bench patch was not changed (run record Release 1.4).
 
 Not run
 -------
