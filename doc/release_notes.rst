@@ -1,6 +1,41 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's engine, with the same function, ports, cycle counts and clock, on a new base of both levels that draws 16% less power on the workload (specification, Release 1.4: power recovery).
+Release 1.1's ECO and release 1.3's metal-only change are made again by their own stages on the new base top.
+The README names the commit it was built and signed off from, and the run record Release 1.4 gives the runs and their figures.
+
+What changed
+~~~~~~~~~~~~
+
+* Every SRAM macro is clocked through a clock gate on its own enable, so it gets a clock edge only in the cycles that read or write it and in every cycle of scan shift. The flow hangs each gate on a leaf buffer's input net of the register tree after the tree is built, where release 1.3 hung a copy of the leaf buffer.
+* The SATD tree's block, row and coefficient registers (528 flops a lane) take their clock through three new gates, open while a block enters the stage and in the cycle after it. Every register holds the value of release 1.3's ungated unit in every cycle, which ``make mutant-formal`` proves.
+* The lane's outline is held at release 1.3's, so the top's outline and pins, and both levels' abstracts, keep release 1.3's sizes and pins; the new netlist alone would have given a lane 0.2 um narrower and 0.3 um lower. No other RTL, constraint, floorplan, grid, spare-cell, scan or routing script changed.
+* Power goals stand in the project's sign-off configurations: 40.5 mW for the lane and 202.4 mW for each top level.
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.4, in ``build/handoff_1_4``, holds the top's GDS, LEF, timing models, netlist and parasitics with the constraints (the changed top of release 1.3's stage, on the new base), the lane's views, the memory list, the spare cell list with the used spare marked, and the list of masks that the metal-only change alters. Its manifest names releases 1.4, 1.3 (commit 53f2722), 1.2 (4ae7dc2), 1.1 (2d22765) and 1.0 (14aad51) and the four sign-off runs.
+``make signoff`` no longer writes the 1.2 and 1.3 sets; those releases are built from their own commits.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The limits of release 1.2 below, unchanged, with release 1.1's and 1.3's goals and the two power goals.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.3's limitations stand, except where noted in the run record Release 1.4. In addition:
+
+* Nearly all of the saving is the SRAM models' charge on idle clock edges, which the kit's typical-only Liberty models make whatever ``ce_in`` is. A compiled SRAM that gates its own clock spends little on those edges, so the power figures are estimates that rest on those models, and in silicon the release would save much less (the SATD gates, at most about 1.7 mW over the engine, and the macro clock wires). The specification's fixed figures (2.6 and 1.4 mW for each macro at full access) are counted at full access as before.
+* The macros' simulation model no longer shows unknown read data after an idle edge, since a gated macro gets none. The last beat of each footprint row at ``c0`` = 40 takes macro 0's half, which the lane never uses, as the samples of its last read.
+* The SATD gate proof has one control; a second one, closing the block gate a cycle early where a group of two follows a group of three, was not written.
+
 Release 1.3
 -----------
 

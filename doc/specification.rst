@@ -1227,6 +1227,7 @@ gates
   Between groups the drain, its position and therefore the head block stand still, and each stage is a function of the stage before it, so a register whose gate is closed already holds the value that it would take: every register holds what it held in release 1.3, in every cycle. The enables use the unit's own ``rst_n``, on which its registers reset, so a reset of one cycle reaches them.
   ``make mutant-formal`` proves this against release 1.3's SATD unit (``formal/satd_gates_check.sv``) by k-induction, unbounded: every register and output of the two units is equal in every cycle from the first reset on. The environment is free but for the group size: rows, positions and data free in every cycle, every group of one to three candidates with its size free for each group, groups back to back or spaced by any gap, and reset at any cycle for any length. A control whose block gate drops the cycle after a block must end in a counterexample (``make mutant-formal-controls``).
   The 528 flops join the tree behind their gates, one clock level deeper. The lane's insertion delay was 263 ps against its 350 ps cap in release 1.3.
+* **Outline.** The lane's outline is sized from its netlist, which now gives a core of 159.732 x 116.640 um, 0.2 um narrower and 0.3 um lower than release 1.3's, and the top's outline follows the lane's. The first record run of release 1.4 showed the top 0.43 um narrower and 0.54 um lower (395.982 x 250.020 um), which would move the chip's floorplan for a power respin. The lane's core is therefore held at release 1.3's 159.948 x 116.910 um, which the new netlist fills to about the same utilization, so the top's outline, its pins and both abstracts keep release 1.3's.
 * **Not changed.** The floorplan, the power grid, the spare groups, scan insertion, the routing settings and every other script stay as in release 1.3 at both levels. The levers that the breakdown gives less for are left for a later release: holding the plane store's write data register between writes (about 0.3 mW a lane), the lane's port registers (about 0.4 mW), the filter array's gates (open 58 to 82% of cycles), the clock tree's buffer sizes and levels, and threshold choice on paths with slack (leakage 0.72 mW a lane).
 
 Targets

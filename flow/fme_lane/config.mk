@@ -40,6 +40,9 @@ export PLANNED_UTILIZATION = 53
 export PLANNED_GROWTH = 1.15
 export PLANNED_ASPECT = 0.73
 export PRE_FLOORPLAN_TCL = $(LANE_DIR)/outline.tcl
+# Release 1.4 holds release 1.3's core, so that the top's outline, its pins and the chip's
+# floorplan stay as they were; its netlist alone gives 159.732 x 116.640 um.
+export HELD_CORE_SIZE = 159.948 116.910
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2

@@ -46,6 +46,19 @@ set width [expr {sqrt($core_area / $::env(PLANNED_ASPECT))}]
 set width [expr {ceil($width / $site_width) * $site_width}]
 set height [expr {ceil($core_area / $width / $row_height) * $row_height}]
 
+# A held core size keeps an earlier release's outline, so that the top's floorplan and
+# the chip's abstract of the top stay as they were. The netlist's own size must fit it.
+if {[info exists ::env(HELD_CORE_SIZE)] && $::env(HELD_CORE_SIZE) ne ""} {
+    lassign $::env(HELD_CORE_SIZE) held_width held_height
+    puts [format "outline: the netlist gives %.3f x %.3f um, held at %.3f x %.3f um" \
+              $width $height $held_width $held_height]
+    if {$held_width * $held_height < $core_area} {
+        error "outline.tcl: the held core of $held_width x $held_height um is below the planned [format %.0f $core_area] um2"
+    }
+    set width $held_width
+    set height $held_height
+}
+
 # The core sits four rows inside the die on every side.
 set margin [expr {4 * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
