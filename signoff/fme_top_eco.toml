@@ -16,13 +16,13 @@ start = "build/flow/top/results/asap7/fme_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_cmd_decoder.reason*", "u_result_fmt.queue_reason*", "u_result_fmt.current_reason*",
-          "u_result_fmt._0984_", "u_result_fmt._0985_", "u_result_fmt._0986_", "u_result_fmt._0987_",
-          "u_result_fmt._0988_", "u_result_fmt._0989_", "u_result_fmt._0990_", "u_result_fmt._0991_",
-          "u_result_fmt._0992_", "hold5597"]
+          "u_result_fmt._0989_", "u_result_fmt._0990_", "u_result_fmt._0991_", "u_result_fmt._0992_",
+          "u_result_fmt._0993_", "u_result_fmt._0994_", "u_result_fmt._0995_", "u_result_fmt._0996_",
+          "u_result_fmt._0997_", "hold5052", "hold5085"]
 reason = """the 21 registers of the reason codes join the clock tree as sinks; the gates that fed only the old \
 data inputs of res_data[34:32] are removed, since the new cones replace them: three OA22, OA331 and inverter \
-chains, and the hold buffer between the first chain and res_data[32] (names as the ECO stage's sweep prints \
-them on the release 1.4 base)"""
+chains, and the hold buffers between the last two chains and res_data[33] and res_data[34] (names as the ECO \
+stage's sweep prints them on the release 1.4 base)"""
 
 # ECO TARGETS
 # From the plan, in the specification's section on release 1.1.
