@@ -16,11 +16,11 @@ gds = "build/flow/top/results/asap7/fme_top/metal/6_final.gds"
 start = "build/flow/top/results/asap7/fme_top/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["net1", "SPARE_g9_lo0", "last_word_data", "net4272"]
-reason = """four of the five nets whose pins change gain, move or lose a V1 cut at a cell pin, and this check \
-counts each V1 cut with M1; every such cut's M1 enclosure lies inside the cell's M1 pin, and no net has an M1 \
-wire, so the M1 mask stays as it was, which the layer-by-layer comparison of the two GDS streams shows (names \
-as the check prints them; the nets are rerouted on M2 to M4)"""
+except = ["net1", "SPARE_g7_lo0", "last_word_data", "net3444", "u_result_fmt._0690_"]
+reason = """the five nets whose pins change gain, move or lose a V1 cut at a cell pin, and this check counts \
+each V1 cut with M1; every such cut's M1 enclosure lies inside the cell's M1 pin, and no net has an M1 wire, so \
+the M1 mask stays as it was, which the layer-by-layer comparison of the two GDS streams shows (names as the \
+check prints them on the release 1.4 base; the nets are rerouted on M2 to M4)"""
 
 # METAL-ONLY TARGETS
 # From the plan, in the specification's section on release 1.3: the five nets whose pins
