@@ -8,9 +8,9 @@ The reference stream comes from the fabric on ``fabric_clk``, asynchronous to th
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout, signs them off, makes and signs off the release 1.1 ECO of the top, and ends by writing every view below into ``build/handoff`` (``make handoff`` writes them again from the existing databases).
-``build/handoff`` holds release 1.2: the top views come from the ECO layout on the release 1.2 base top, and the partition's views are release 1.2's, a new lane layout with spare cells.
-Releases 1.1 and 1.0 are built from their own commits (README, Releases 1.0 and 1.1 from their commits), and their sets are not written by this checkout; the manifest names their commits.
+``make signoff`` rebuilds both levels from a clean checkout, signs them off, makes and signs off release 1.1's ECO and release 1.3's metal-only change on the top, and ends by writing every view below into ``build/handoff_1_4`` (``make handoff-1-4`` writes them again from the existing databases).
+``build/handoff_1_4`` holds release 1.4: the top views come from release 1.3's change on release 1.1's ECO on the release 1.4 base top, and the partition's views are release 1.4's lane.
+Releases 1.0 to 1.3 are built from their own commits (README, Releases), and their sets are not written by this checkout; the manifest names their commits.
 The engine is one hard macro, so an integrator needs the top's views alone.
 The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
@@ -33,23 +33,37 @@ view                                  level     content and use
 ``fme_lane.gds``                      partition routed layout, merged four times into ``fme_top.gds``
 ``memories.csv``                      both      the rebanked memory list, from the final netlists and DEFs
 ``spares.csv``                        both      every spare cell of both levels with its group, type, place,
-                                                orientation and tie nets, from the final DEFs
+                                                orientation and tie nets, from the final DEFs, with the spare
+                                                that release 1.3's change uses marked
+``masks.csv``                         top       every GDS layer with whether release 1.3's change alters it
 ``manifest.txt``                      both      every view's SHA-256, the commit they were built from, the
                                                 releases they belong to and each level's sign-off run
 ===================================== ========= ==============================================================
 
-The manifest is written last, and ``make handoff`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top`` and ``fme_top_eco``) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
+The manifest is written last, and ``make handoff-1-4`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top``, ``fme_top_eco`` and ``fme_top_metal``) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
 Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (release run of commit 2d22765), so the chip's floorplan needs no change.
 Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
 The lane's views are unchanged.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3's engine at lower power, with the same function, ports, pins, outline and cycle counts (specification, Release 1.4: power recovery).
+Both levels are new layouts, so a chip that moves from 1.3 to 1.4 takes every view of the set and times again; the LEF abstracts keep release 1.3's size and pins, so the chip's floorplan needs no change.
+
+* Every SRAM is clocked through a clock gate on its own enable, and the SATD tree's data registers through three new gates. Scan shift opens every gate, as before.
+* The engine draws an estimated 187.1 mW on the sign-off's workload at the typical corner (release 1.3: 224.95 mW): each lane 39.87 mW (44.12 mW) and the top's own cells and macros 27.6 mW (48.5 mW), the specification's fixed macro figures of 68.0 mW included. The static IR drop is 1.23% at the top and 0.36% in a lane.
+* Release 1.3's change is made again on the new base with ``SPARE_g7_NOR2x1_1`` of the top, which ``spares.csv`` marks; release 1.3 used ``SPARE_g9_NOR2x1_0``.
+* The power figures rest on the SRAMs' typical-only Liberty models, which charge the clock pin on every edge whatever the enable; nearly all of the saving is that charge on idle edges, so they are estimates, and a chip's own power analysis with its compiled macros' models will show a smaller saving. The specification's fixed figures for the drop analysis (below) are unchanged.
+* Release 1.3's bit 62 and release 1.1's reason codes are as before. The metal-only change alters the masks V1 to M4 of the new base top only against that top's ECO layout; ``masks.csv`` lists them.
+
 Release 1.3
 -----------
 
 Release 1.3 is release 1.2's ECO top with one metal-only change: bit 62 of every result word is one on the last word of each job (interface notes, Results).
-``make signoff`` makes it after release 1.2's hand-off and writes its set into ``build/handoff_1_3`` (``make handoff-1-3`` writes it again), with the views of the table above for the changed top and release 1.2's lane views unchanged.
+At its commit (53f2722), ``make signoff`` makes it after release 1.2's hand-off and writes its set into ``build/handoff_1_3``, with the views of the table above for the changed top and release 1.2's lane views unchanged.
 
 * A host can close a job on the word with bit 62 set, good or error word, without counting PUs by mode. The flag stays with its word while ``res_ready`` is low and is zero out of reset. A job cut short by a core reset gives no flagged word, and the host discards it as the specification's Host restart rule section says. A host that ignores bit 62 sees no change.
 * The change alters the masks V1, M2, V2, M3, V3 and M4 only, within (203.3, 161.6) to (227.3, 237.4) um of the top. Every other mask, the base layers and M1 among them, is that of release 1.2. The set's ``masks.csv`` lists every GDS layer with whether it differs, from the layer-by-layer comparison of the two streams (``make check-masks``).
@@ -114,7 +128,7 @@ macro          instances    level    use
 The SRAM timing views are typical-only, so the engine's timing figures through the macros are estimates.
 The constraints derate the macros by 10% to allow for it.
 
-``make handoff`` writes the memory list from the final netlists of both levels and their final DEFs.
+``make handoff-1-4`` writes the memory list from the final netlists of both levels and their final DEFs.
 It has one row per macro, the lanes' macros once for each lane, and stops on a macro that is missing from a netlist or a DEF, on an instance it does not know and on a line it cannot read.
 
 ============================================ =====================================================================

@@ -4,7 +4,7 @@ Bideford-FME release notes
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3's engine, with the same function, ports, cycle counts and clock, on a new base of both levels that draws 16% less power on the workload (specification, Release 1.4: power recovery).
+Release 1.4 is release 1.3's engine, with the same function, ports, cycle counts and clock, on a new base of both levels that draws less power on the workload: 187.08 mW for the engine against release 1.3's 224.95 mW (17% less), and 39.87 mW for each lane against 44.12 mW (specification, Release 1.4: power recovery).
 Release 1.1's ECO and release 1.3's metal-only change are made again by their own stages on the new base top.
 The README names the commit it was built and signed off from, and the run record Release 1.4 gives the runs and their figures.
 
@@ -35,6 +35,9 @@ Release 1.3's limitations stand, except where noted in the run record Release 1.
 * Nearly all of the saving is the SRAM models' charge on idle clock edges, which the kit's typical-only Liberty models make whatever ``ce_in`` is. A compiled SRAM that gates its own clock spends little on those edges, so the power figures are estimates that rest on those models, and in silicon the release would save much less (the SATD gates, at most about 1.7 mW over the engine, and the macro clock wires). The specification's fixed figures (2.6 and 1.4 mW for each macro at full access) are counted at full access as before.
 * The macros' simulation model no longer shows unknown read data after an idle edge, since a gated macro gets none. The last beat of each footprint row at ``c0`` = 40 takes macro 0's half, which the lane never uses, as the samples of its last read.
 * The SATD gate proof has one control; a second one, closing the block gate a cycle early where a group of two follows a group of three, was not written.
+* The lane's stored global route on placement seed 2 leaves one M4 gcell a track over, at (52.2, 76.1) um, as release 1.2's seed 2 did elsewhere; seed 1, the one signed off, has none. The top's tightest gcells, at the north end of the hub's east mouth, reach 103% of what detailed routing can fill on seed 1 (release 1.2: 98%), and the top routed clean.
+* The base top's setup at SS is +31.8 ps (release 1.3: +77.7 ps), on a path that the change does not touch; it was not compared path by path. The lane's IR drop rose from 0.30 to 0.36% at lower power, within its 0.7%, and was not traced.
+* Release 1.3's change uses spare group 7 on the new base, and its data net runs 108 um (release 1.3: 63 um); the new path keeps +446.2 ps of setup at SS and +96.9 ps of hold at FF.
 
 Release 1.3
 -----------

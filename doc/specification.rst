@@ -1221,14 +1221,14 @@ gates
 * **SRAM clock gates.** Each SRAM wrapper puts a clock gate (``fme_clock_gate``) in front of its macro, with the macro's own ``ce`` as the enable and ``scan_en`` as the test enable, so the macro is clocked in exactly the cycles that access it and in every cycle of scan shift.
   An edge with ``ce_in`` low reads and writes nothing, so the macro's contents and its function at the pins that the design uses are unchanged. The macro's simulation model sets its read data unknown after an edge with ``ce_in`` low; with the gate there is no such edge, and the read data keep the last read. The read data registers take the macro's output in the cycle after a read, through gates of their own. The one exception is the last beat of each footprint row at ``c0`` = 40, which reads only macro 1 of its pair while the read register takes both halves: macro 0's half now holds the samples of its last read where it was unknown, and the lane never uses it (design review row 27). That register therefore holds other values than in release 1.3 in those cycles, which is listed under Limits.
   The saving is the macro model's clock-pin charge on idle cycles. The specification's fixed figures stay as they are, at full access whatever the duty, and a compiled SRAM that gates its own clock with its enable spends little on idle edges already, so this figure is an estimate that rests on the kit's typical-only model. In silicon the release would save the SATD gates (at most 4 x 0.42 = 1.7 mW) and the switching of the macro clock wires.
-* **Tree.** The flow takes each macro's clock gate off the clock net before the tree, as it took the macro clock pins, and after the tree it moves the gate beside the nearest leaf buffer of the ungated tree, onto that buffer's input net, at a drive of four (eight beside a top leaf buffer of sixteen) in the tree's threshold voltage. The gate takes the place of the copy of the leaf buffer that drove the macro in release 1.3, so the macro's clock arrives one gate delay after the leaf net's input, as it arrived one buffer delay after it before.
+* **Tree.** The flow takes each macro's clock gate off the clock net before the tree, as it took the macro clock pins, and after the tree it moves the gate beside the nearest leaf buffer of the ungated tree, onto that buffer's input net, at a drive of eight beside a leaf buffer of eight or more and of four otherwise, in the tree's threshold voltage. The gate takes the place of the copy of the leaf buffer that drove the macro in release 1.3, so the macro's clock arrives one gate delay after the leaf net's input, as it arrived one buffer delay after it before.
   Gate timing: the enables come from registers (``enable_q`` in the plane and source stores) or from the window store's request logic, whose paths to ``ce_in`` had 609 to 667 ps of setup slack at SS in the lane and 373 to 479 ps at the top in release 1.3 (SS, functional mode, on the release layouts), against a gate setup of some tens of picoseconds and a gate clock one leaf buffer earlier than the macro's.
 * **SATD gates.** The block, row and coefficient registers of the SATD tree take their clocks through three new gates, each open while a block enters that stage or in the one cycle after it (``head_valid | block_valid``, ``block_valid | rows_valid``, ``rows_valid | coefficient_valid``), and during reset (``| ~rst_n``, so the synchronous reset reaches them, as at every other gate).
   Between groups the drain, its position and therefore the head block stand still, and each stage is a function of the stage before it, so a register whose gate is closed already holds the value that it would take: every register holds what it held in release 1.3, in every cycle. The enables use the unit's own ``rst_n``, on which its registers reset, so a reset of one cycle reaches them.
   ``make mutant-formal`` proves this against release 1.3's SATD unit (``formal/satd_gates_check.sv``) by k-induction, unbounded: every register and output of the two units is equal in every cycle from the first reset on. The environment is free but for the group size: rows, positions and data free in every cycle, every group of one to three candidates with its size free for each group, groups back to back or spaced by any gap, and reset at any cycle for any length. A control whose block gate drops the cycle after a block must end in a counterexample (``make mutant-formal-controls``).
   The 528 flops join the tree behind their gates, one clock level deeper. The lane's insertion delay was 263 ps against its 350 ps cap in release 1.3.
 * **Outline.** The lane's outline is sized from its netlist, which now gives a core of 159.732 x 116.640 um, 0.2 um narrower and 0.3 um lower than release 1.3's, and the top's outline follows the lane's. The first record run of release 1.4 showed the top 0.43 um narrower and 0.54 um lower (395.982 x 250.020 um), which would move the chip's floorplan for a power respin. The lane's core is therefore held at release 1.3's 159.948 x 116.910 um, which the new netlist fills to about the same utilization, so the top's outline, its pins and both abstracts keep release 1.3's.
-* **Not changed.** The floorplan, the power grid, the spare groups, scan insertion, the routing settings and every other script stay as in release 1.3 at both levels. The levers that the breakdown gives less for are left for a later release: holding the plane store's write data register between writes (about 0.3 mW a lane), the lane's port registers (about 0.4 mW), the filter array's gates (open 58 to 82% of cycles), the clock tree's buffer sizes and levels, and threshold choice on paths with slack (leakage 0.72 mW a lane).
+* **Not changed.** Apart from the held outline, the floorplan, the power grid, the spare groups, scan insertion, the routing settings and every other script stay as in release 1.3 at both levels. The levers that the breakdown gives less for are left for a later release: holding the plane store's write data register between writes (about 0.3 mW a lane), the lane's port registers (about 0.4 mW), the filter array's gates (open 58 to 82% of cycles), the clock tree's buffer sizes and levels, and threshold choice on paths with slack (leakage 0.72 mW a lane).
 
 Targets
 ~~~~~~~

@@ -95,32 +95,32 @@ Release 1.2 against release 1.3
 
 Sign-off figures of ``fme_top_eco`` (release build of 4ae7dc2) and ``fme_top_metal`` (record run):
 
-=================================== ================ ================
-figure                              release 1.2      release 1.3
-=================================== ================ ================
-setup at SS, func                   +32.7 ps         +32.7 ps
-hold at FF, func                    +12.6 ps         +12.6 ps
-setup at SS, shift                  +3,527.5 ps      +3,527.5 ps
-static IR drop                      1.37%            1.37%
-power on the workload               224.95 mW        224.95 mW
-wire length                         387,713.6 um     387,806.9 um
-vias                                249,508          249,549
-cells placed, cell area             22,016, 3,605.2  22,016, 3,605.2
-DRC (judged), router violations     0, 0             0, 0
-cells added, removed, resized, moved –               0, 0, 0, 0
-nets rerouted                       –                5
-=================================== ================ ================
+==================================== ================ ================
+figure                               release 1.2      release 1.3
+==================================== ================ ================
+setup at SS, func                    +32.7 ps         +32.7 ps
+hold at FF, func                     +12.6 ps         +12.6 ps
+setup at SS, shift                   +3,527.5 ps      +3,527.5 ps
+static IR drop                       1.37%            1.37%
+power on the workload                224.95 mW        224.95 mW
+wire length                          387,713.6 um     387,806.9 um
+vias                                 249,508          249,549
+cells placed, cell area              22,016, 3,605.2  22,016, 3,605.2
+DRC (judged), router violations      0, 0             0, 0
+cells added, removed, resized, moved –                0, 0, 0, 0
+nets rerouted                        –                5
+==================================== ================ ================
 
 The worst paths of the top are elsewhere and unchanged. The new path and the nets that gained a pin were timed on the sign-off's extraction, with both lanes' netlists linked in (the own flat timing set-up and ``report_checks -to`` the register's D):
 
-===================================================== ============ ============
-path                                                  release 1.2  release 1.3
-===================================================== ============ ============
+====================================================== ============ ============
+path                                                   release 1.2  release 1.3
+====================================================== ============ ============
 setup at SS into the register's D (reset synchronizer) –            +445.8 ps
 hold at FF into the register's D (``current_last[0]``) –            +66.8 ps
-worst setup at SS through ``net4272``                 +189.4 ps    +181.1 ps
-worst hold at FF through ``eco_u_result_fmt._0185_``  +83.1 ps     +66.8 ps
-===================================================== ============ ============
+worst setup at SS through ``net4272``                  +189.4 ps    +181.1 ps
+worst hold at FF through ``eco_u_result_fmt._0185_``   +83.1 ps     +66.8 ps
+====================================================== ============ ============
 
 ::
 
