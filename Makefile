@@ -23,11 +23,12 @@ help:
 
 # MODEL AND CASES
 # The committed cases must be what the generator writes now. The last-word case comes
-# from release 1.3's generator and is held to it by metal-cases-check.
+# from release 1.3's generator and is held to it by metal-cases-check. The fault patches
+# in tests/cases/faults are written by hand.
 cases-check: model-test
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
-	diff -r -x last_word tests/cases $(CI_OUT)/cases
+	diff -r -x last_word -x faults tests/cases $(CI_OUT)/cases
 
 # FUNCTION
 function-lane:
