@@ -75,6 +75,19 @@ lane, 53f2722 release lane    sign-off, PASS     +30.9      0          +10.1    
 top, 53f2722 release  top     sign-off, PASS     +77.7      0          +12.6      0          0          86,386
 ECO, 53f2722 release  top ECO sign-off, PASS     +32.7      0          +12.6      0          0          86,431
 metal, 53f2722 rel.   top 1.3 sign-off, PASS     +32.7      0          +12.6      0          0          86,431
+lane, 8ec3911 record  lane    sign-off, PASS     +16.5      0          +11.0      0          0          9,491
+top, 8ec3911 record   top     sign-off, PASS     +56.5      0          +13.1      0          0          86,160
+ECO, 8ec3911 record   top ECO sign-off, FAIL     +43.3      0          +13.1      not read   0          86,204
+ECO, 301153c list     top ECO sign-off, PASS     +43.3      0          +13.1      not read   0          86,204
+lane, 3326d80 record  lane    sign-off, PASS     +40.1      0          +10.8      0          0          9,484
+top, 3326d80 record   top     sign-off, PASS     +31.8      0          +13.0      0          0          86,396
+ECO, 3326d80 record   top ECO sign-off, PASS     +31.0      0          +13.0      0          0          86,441
+metal, 3326d80 record top 1.4 sign-off, PASS     +31.0      0          +13.0      0          0          86,441
+lane, 86a0f5a halted  lane    sign-off, PASS     +40.1      0          +10.8      0          0          9,484
+lane, 43a675c release lane    sign-off, PASS     +40.1      0          +10.8      0          0          9,484
+top, 43a675c release  top     sign-off, PASS     +31.8      0          +13.0      0          0          86,396
+ECO, 43a675c release  top ECO sign-off, PASS     +31.0      0          +13.0      0          0          86,441
+metal, 43a675c rel.   top 1.4 sign-off, PASS     +31.0      0          +13.0      0          0          86,441
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -95,6 +108,10 @@ rows of 551b40c, 8a50cd4 and bb52ba4 are the first record runs of release 1.2, a
 run, whose top failed one own check (the timing model on a scan input); the 551b40c top failed on scan output slew and
 its overflow was not read. The rows of 36c3ec6 and 7a5fd3b are the record run with the scan input buffers, and those of
 4ae7dc2 the release run of release 1.2 (run record Release 1.2).
+The rows of 8ec3911 are the first record run of release 1.4, whose lane was sized from its new netlist; its ECO top failed
+``frozen`` on the except list of the release 1.2 base and passed with the list of 301153c in the same build. The rows of
+3326d80 are the record run with the lane's core held at release 1.3's size, and 43a675c the release run; the 86a0f5a run was halted after the lane when CI failed on that commit (run record
+Release 1.4). Their overflow is that of the stored routes of seed 1.
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -181,3 +198,7 @@ Records
 * Release 1.3: the metal-only change of the last-word flag, the routing session that holds
   every other net, how the sign-off's frozen check reads M1, release 1.2 against release
   1.3 on the new path and overall, the spare used, the masks changed and the own checks.
+* Release 1.4: the power breakdown of release 1.3 and release 1.4 per level, class and unit,
+  the two record runs and the outline held at release 1.3's, the ECO except lists on the new
+  base, the seeds and the hub's east mouth, the SATD gate proof, the rerun of release 1.3's
+  four last-word faults, and release 1.3 against release 1.4 figure by figure.
