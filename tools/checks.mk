@@ -32,8 +32,8 @@ endif
 # either level may be unknown. Each level runs as RTL and as its synthesized netlist,
 # the top with the lane's netlist linked in.
 CHECK_RESET := $(CHECKS_BUILD)/reset_known
-CHECK_LANE_SYNTH ?= $(CHECK_FLOW_BUILD)/lane/synth/fme_lane.v
-CHECK_TOP_SYNTH ?= $(CHECK_FLOW_BUILD)/top/synth/fme_top.v
+CHECK_LANE_SYNTH ?= $(CHECK_LANE_BUILD)/synth/fme_lane.v
+CHECK_TOP_SYNTH ?= $(CHECK_TOP_BUILD)/synth/fme_top.v
 CHECK_RTL_ROOT ?= $(CHECKS_ROOT)
 CHECK_POPPY_FLAGS := --seed 1 --threads 1 --build-threads $(CHECK_THREADS) --timescale 1ns/100fs
 CHECK_RESET_RTL_MODELS := $(addprefix $(CHECKS_ROOT)/sim/,fakeram_256x64.sv fakeram7_128x64.sv icg_asap7.sv)
@@ -57,7 +57,7 @@ check-reset-known:
 	$(call rvt_copy,$(CHECK_LANE_SYNTH),$(CHECK_RESET)/fme_lane_synth.v)
 	$(call rvt_copy,$(CHECK_TOP_SYNTH),$(CHECK_RESET)/fme_top_synth.v)
 	@echo "four-state reset runs on the RTL in $(CHECK_RTL_ROOT) and on $(CHECK_LANE_SYNTH) and $(CHECK_TOP_SYNTH)"
-	-@$(call reset_run,lane,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,fme_lane))
+	-@$(call reset_run,lane,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,$(CHECK_LANE_DESIGN)))
 	-@$(call reset_run,top,rtl,$(CHECK_RESET_RTL_MODELS) $(call check_rtl,$(CHECK_TOP_DESIGN)))
 	-@$(call reset_run,lane,netlist,$(CHECK_RESET_CELL_MODELS) $(CHECK_RESET)/fme_lane_synth.v,-nospecify)
 	-@$(call reset_run,top,netlist,$(CHECK_RESET_CELL_MODELS) $(CHECK_RESET)/fme_top_synth.v \

@@ -9,13 +9,35 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 
+# SPEED GRADE
+# GRADE = 1200 builds the 1.2 GHz grade in folders of its own, from its design files,
+# with constraints that set the grade's period and port budgets ahead of the common
+# ones. The 1.2 GHz top is the twice-patched RTL of release 1.3's sources.
+GRADE ?= 1060
+ifeq ($(GRADE),1060)
+GRADE_SUFFIX :=
+FLOW_SDC_DIR := $(FLOW_ROOT)/flow/constraints
+else ifeq ($(GRADE),1200)
+GRADE_SUFFIX := _1200
+FLOW_SDC_DIR := $(FLOW_BUILD)/constraints_1200
+else
+$(error GRADE is 1060 or 1200, not $(GRADE))
+endif
+design_files = $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/$(1).json'))['files']))"))
+LANE_SDC := $(FLOW_SDC_DIR)/fme_lane_func.sdc
+TOP_SDC := $(FLOW_SDC_DIR)/fme_top_func.sdc
+
 # The lane's sources are those of its design file, so that a change to the top's RTL
 # leaves the lane as it is.
-LANE_RTL ?= $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/designs/fme_lane.json'))['files']))"))
+LANE_RTL ?= $(call design_files,fme_lane$(GRADE_SUFFIX))
+ifeq ($(GRADE),1060)
 TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
+else
+TOP_RTL ?= $(call design_files,fme_top$(GRADE_SUFFIX))
+endif
 
-LANE_BUILD := $(FLOW_BUILD)/lane
-TOP_BUILD := $(FLOW_BUILD)/top
+LANE_BUILD := $(FLOW_BUILD)/lane$(GRADE_SUFFIX)
+TOP_BUILD := $(FLOW_BUILD)/top$(GRADE_SUFFIX)
 LANE_RESULTS := $(LANE_BUILD)/results/asap7/fme_lane/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/fme_top/base
 
@@ -26,9 +48,10 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PLATFORM_DIR=$(FLOW_PLATFORM) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 LANE_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fme_lane/config.mk WORK_HOME=$(LANE_BUILD) \
-	SYNTH_NETLIST_FILES=$(LANE_BUILD)/synth/fme_lane.v
+	SYNTH_NETLIST_FILES=$(LANE_BUILD)/synth/fme_lane.v $(if $(GRADE_SUFFIX),SDC_FILE=$(LANE_SDC))
 TOP_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(FLOW_ROOT)/flow/fme_top/config.mk WORK_HOME=$(TOP_BUILD) \
-	SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth/fme_top.v LANE_VIEWS=$(LANE_BUILD)/views LANE_RESULTS=$(LANE_RESULTS)
+	SYNTH_NETLIST_FILES=$(TOP_BUILD)/synth/fme_top.v LANE_VIEWS=$(LANE_BUILD)/views LANE_RESULTS=$(LANE_RESULTS) \
+	$(if $(GRADE_SUFFIX),SDC_FILE=$(TOP_SDC))
 
 # The layout flow copies the netlist afresh at every call, which would redo every stage.
 # A new netlist therefore starts the level's layout from an empty folder, and later
@@ -46,6 +69,26 @@ $(FLOW_PLATFORM)/config.mk: $(FLOW_ROOT)/scripts/setup_platform.tcl
 	tclsh $< $(FLOW_PLATFORM)
 	touch $@
 
+# GRADE CONSTRAINTS
+# The 1.2 GHz grade's functional constraints are its grade file followed by the common
+# file, and its shift constraints are the common ones. Both are written anew only when
+# their content changes.
+ifeq ($(GRADE),1200)
+$(FLOW_SDC_DIR)/%_func.sdc: flow-always
+	mkdir -p $(@D)
+	cat $(FLOW_ROOT)/flow/constraints/grade_1200.sdc $(FLOW_ROOT)/flow/constraints/$*_func.sdc > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_SDC_DIR)/%_shift.sdc: flow-always
+	mkdir -p $(@D)
+	cp $(FLOW_ROOT)/flow/constraints/$*_shift.sdc $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: grade-constraints
+grade-constraints: $(foreach level,lane top,$(foreach mode,func shift,$(FLOW_SDC_DIR)/fme_$(level)_$(mode).sdc))
+$(LANE_BUILD)/synth.inputs $(TOP_BUILD)/synth.inputs: grade-constraints
+endif
+
 # CONTENT STAMPS
 # Synthesis is redone when the content of its inputs changes, not their dates. Each
 # stamp holds the inputs' checksums and is rewritten only when one of them differs.
@@ -55,9 +98,8 @@ $(FLOW_BUILD)/%.inputs: flow-always
 	sha256sum $(STAMP_FILES) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LANE_BUILD)/synth.inputs: STAMP_FILES = $(LANE_RTL) $(FLOW_ROOT)/flow/constraints/fme_lane_func.sdc \
-	$(FLOW_ROOT)/tools/synth.tcl
-$(TOP_BUILD)/synth.inputs: STAMP_FILES = $(TOP_RTL) $(FLOW_ROOT)/flow/constraints/fme_top_func.sdc \
+$(LANE_BUILD)/synth.inputs: STAMP_FILES = $(LANE_RTL) $(LANE_SDC) $(FLOW_ROOT)/tools/synth.tcl
+$(TOP_BUILD)/synth.inputs: STAMP_FILES = $(TOP_RTL) $(TOP_SDC) \
 	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
 
 # LANE
@@ -65,7 +107,7 @@ lane-synth: $(LANE_BUILD)/synth/fme_lane.v
 $(LANE_BUILD)/synth/fme_lane.v: $(LANE_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_lane out=$(dir $@) platform=$(FLOW_PLATFORM) \
-		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_lane_func.sdc \
+		threads=$(FLOW_THREADS) sdc=$(LANE_SDC) \
 		"files=$(LANE_RTL)" > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
 
@@ -77,8 +119,8 @@ lane-gp: $(LANE_RESULTS)/1_synth.odb
 	$(LANE_LAYOUT) $(LANE_KEEP) $(LANE_RESULTS)/3_3_place_gp.odb
 
 LANE_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_lane/config.mk \
-	$(foreach hook,outline pins macros pdn,$(FLOW_ROOT)/flow/fme_lane/$(hook).tcl) \
-	$(foreach hook,macro_util scan_swap spare_cells scan_stitch release_density dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(foreach hook,outline pins macros pdn pre_resize,$(FLOW_ROOT)/flow/fme_lane/$(hook).tcl) \
+	$(foreach hook,macro_util scan_swap spare_cells scan_stitch port_buffers release_density dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(LANE_BUILD)/place.inputs: STAMP_FILES = $(LANE_PLACE_INPUTS)
 
 lane-place: $(LANE_RESULTS)/1_synth.odb $(LANE_BUILD)/place.inputs
@@ -120,10 +162,10 @@ view_spef = $(if $(filter 6_final,$(2)),$(abspath $(SIGNOFF_OUT))/$(1)/parasitic
 .SECONDEXPANSION:
 lane-views: $(foreach corner,slow typical fast,$(LANE_BUILD)/views/fme_lane_$(corner).lib)
 $(LANE_BUILD)/views/fme_lane_%.lib: $(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
-		$$(call view_spef,fme_lane,$(LANE_VIEW_STAGE),$$*)
+		$$(call view_spef,fme_lane$(GRADE_SUFFIX),$(LANE_VIEW_STAGE),$$*)
 	$(LANE_LAYOUT) $(LANE_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEW_CORNER=$* VIEW_STAGE=$(LANE_VIEW_STAGE) VIEWS_DIR=$(LANE_BUILD)/views \
-		VIEW_SPEF=$(call view_spef,fme_lane,$(LANE_VIEW_STAGE),$*) > /dev/null
+		VIEW_SPEF=$(call view_spef,fme_lane$(GRADE_SUFFIX),$(LANE_VIEW_STAGE),$*) > /dev/null
 
 # The top's views for chip integration, likewise one corner a session, on the top's
 # sign-off extraction.
@@ -135,10 +177,10 @@ TOP_TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_TT_nldm_211120
 	$(LANE_BUILD)/views/fme_lane_typical.lib
 top-views: $(foreach corner,slow typical fast,$(TOP_BUILD)/views/fme_top_$(corner).lib)
 $(TOP_BUILD)/views/fme_top_%.lib: $(TOP_RESULTS)/$(TOP_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
-		$$(call view_spef,fme_top,$(TOP_VIEW_STAGE),$$*)
+		$$(call view_spef,fme_top$(GRADE_SUFFIX),$(TOP_VIEW_STAGE),$$*)
 	$(TOP_LAYOUT) $(TOP_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEW_CORNER=$* VIEW_STAGE=$(TOP_VIEW_STAGE) VIEWS_DIR=$(TOP_BUILD)/views "TYPICAL_LIB_FILES=$(TOP_TYPICAL_LIBS)" \
-		VIEW_SPEF=$(call view_spef,fme_top,$(TOP_VIEW_STAGE),$*) > /dev/null
+		VIEW_SPEF=$(call view_spef,fme_top$(GRADE_SUFFIX),$(TOP_VIEW_STAGE),$*) > /dev/null
 
 # RELEASE 1.1 ECO
 # The patched top is synthesized as the release top was, against the lane's views. The
@@ -288,7 +330,7 @@ top-synth: $(TOP_BUILD)/synth/fme_top.v
 $(TOP_BUILD)/synth/fme_top.v: $(TOP_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_top out=$(dir $@) platform=$(FLOW_PLATFORM) \
-		threads=$(FLOW_THREADS) sdc=$(FLOW_ROOT)/flow/constraints/fme_top_func.sdc "files=$(TOP_RTL)" \
+		threads=$(FLOW_THREADS) sdc=$(TOP_SDC) "files=$(TOP_RTL)" \
 		blocks=fme_lane block_libs=$(LANE_BUILD)/views/fme_lane_slow.lib \
 		block_lefs=$(LANE_BUILD)/views/fme_lane.lef > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
@@ -299,8 +341,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/fme_top.v
 
 TOP_PLACE_INPUTS = $(FLOW_ROOT)/flow/fme_top/config.mk \
 	$(foreach hook,outline pins macros pdn layer_rc,$(FLOW_ROOT)/flow/fme_top/$(hook).tcl) \
-	$(foreach hook,pre_repair port_buffers,$(FLOW_ROOT)/flow/fme_top/$(hook).tcl) \
-	$(foreach hook,macro_util scan_swap spare_cells scan_stitch dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
+	$(FLOW_ROOT)/flow/fme_top/pre_repair.tcl \
+	$(foreach hook,macro_util scan_swap spare_cells scan_stitch port_buffers dont_use,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
 $(TOP_BUILD)/place.inputs: STAMP_FILES = $(TOP_PLACE_INPUTS)
 $(TOP_BUILD)/cts.inputs: STAMP_FILES = $(FLOW_ROOT)/flow/fme_top/config.mk $(FLOW_ROOT)/flow/fme_top/layer_rc.tcl \
 	$(foreach hook,pre_cts post_cts scan_stitch,$(FLOW_ROOT)/flow/scripts/$(hook).tcl)
@@ -330,7 +372,7 @@ top-final: top-route
 # in the real build folder with its inputs one folder below. Scan is held off and the
 # scan outputs are taken off both designs.
 LANE_EQ_STAGE ?= 3_place
-LANE_EQ := $(realpath $(FLOW_BUILD))/lane/eqcheck
+LANE_EQ := $(realpath $(FLOW_BUILD))/lane$(GRADE_SUFFIX)/eqcheck
 FLOW_SLOW_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
 	$(realpath $(FLOW_PLATFORM))/lib/NLDM/asap7sc7p5t_$(group))) \
@@ -415,7 +457,7 @@ flow-ci:
 .PHONY: check-withdrawn
 check-withdrawn: $(FLOW_PLATFORM)/config.mk
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_no_256x128.py $(FLOW_PLATFORM)/lef $(FLOW_PLATFORM)/gds \
-		$(wildcard $(LANE_BUILD)/synth/*.v $(TOP_BUILD)/synth/*.v $(LANE_BUILD)/views/*.lef \
+		$(wildcard $(LANE_BUILD)/synth/*.v $(TOP_BUILD)/synth/*.v $(LANE_BUILD)/views/*.lef $(TOP_BUILD)/views/*.lef \
 		$(LANE_RESULTS)/*.def $(TOP_RESULTS)/*.def $(LANE_RESULTS)/*.gds $(TOP_RESULTS)/*.gds \
 		$(ECO_BUILD)/synth/*.v $(ECO_RESULTS)/*.def $(ECO_RESULTS)/*.gds $(ECO_VIEWS)/*.lef \
 		$(METAL_BUILD)/synth/*.v $(METAL_RESULTS)/*.def $(METAL_RESULTS)/*.gds $(METAL_VIEWS)/*.lef)
