@@ -12,7 +12,7 @@ SIGNOFF_OUT ?= build/signoff
 CI_OUT ?= build/ci
 
 .PHONY: help cases-check function-lane function-top function-top-eco function-top-metal early-lane early-top \
-	early-top-eco early-top-metal ci
+	early-top-eco early-top-metal function-lane-1200 function-top-1200 early-lane-1200 early-top-1200 ci
 
 help:
 	@echo "make ci         the checks that CI runs on every landing"
@@ -46,6 +46,14 @@ function-top-eco: eco-cases
 function-top-metal: metal-cases-check
 	$(SIGNOFF) run signoff/fme_top_metal.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_metal
 
+# The 1.2 GHz grade: the lane's RTL with the grade's clock, and the twice-patched top with
+# the grade's package.
+function-lane-1200:
+	$(SIGNOFF) run signoff/fme_lane_1200.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_lane_1200
+
+function-top-1200: metal-cases
+	$(SIGNOFF) run signoff/fme_top_1200.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_1200
+
 # EARLY SIGN-OFF
 # The lane is judged on its placed DEF, the top on its netlist synthesized against the
 # lane's placed views.
@@ -65,6 +73,18 @@ early-top-metal: early-top-eco
 	$(MAKE) metal-synth LANE_VIEW_STAGE=3_place
 	$(SIGNOFF) run signoff/fme_top_metal.toml --early $(METAL_BUILD)/synth/fme_top.v --out $(CI_OUT)/early_top_metal
 
+# The 1.2 GHz grade's lane through placement in its own folders, and its top synthesized
+# against that lane's placed views.
+early-lane-1200:
+	$(MAKE) GRADE=1200 flow-ci
+	$(MAKE) GRADE=1200 lane-def LANE_CHECK_STAGE=3_place
+	$(SIGNOFF) run signoff/fme_lane_1200.toml --early build/flow/lane_1200/results/asap7/fme_lane/base/3_place.def \
+		--out $(CI_OUT)/early_lane_1200
+
+early-top-1200: early-lane-1200 metal-sources
+	$(MAKE) GRADE=1200 lane-views top-synth LANE_VIEW_STAGE=3_place
+	$(SIGNOFF) run signoff/fme_top_1200.toml --early build/flow/top_1200/synth/fme_top.v --out $(CI_OUT)/early_top_1200
+
 # CI
 # Two streams side by side: the function checks, release 1.3's among them, and the lane's
 # flow with the early sign-off runs that need its placed views, then the ECO level's
@@ -74,10 +94,12 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) -j1 cases-check function-lane function-top bench-latency function-top-metal
+	$(MAKE) -j1 cases-check function-lane function-top bench-latency function-top-metal function-lane-1200 \
+		function-top-1200
 
 ci-layout:
-	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco early-top-metal function-top-eco check-withdrawn
+	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco early-top-metal function-top-eco early-top-1200 \
+		check-withdrawn check-withdrawn-1200
 
 # HAND-OFF
 # The views that chip integration takes, from the signed-off databases: the top's
@@ -213,9 +235,9 @@ checks-metal:
 		CHECK_TOP_GRT_DATABASE=$(ECO_RESULTS)/5_1_grt.odb
 	$(MAKE) check-masks CHECKS_BUILD=$(METAL_CHECKS_BUILD)
 
-# The release 1.3 level's verdict is kept until its own checks and hand-off are made, and
-# then decides make's exit status.
-signoff: signoff-metal-build
+# The release 1.3 level's verdict is kept until its own checks are made.
+.PHONY: signoff-1060
+signoff-1060: signoff-metal-build
 	$(MAKE) -j1 top-views eco-views
 	$(MAKE) -k checks CHECK_SOURCE=signoff
 	$(MAKE) checks-eco
@@ -224,8 +246,59 @@ signoff: signoff-metal-build
 		$(SIGNOFF_RELEASE); echo $$? > $(SIGNOFF_OUT)/fme_top_metal.status
 	$(MAKE) -j1 metal-views
 	$(MAKE) checks-metal
-	$(MAKE) handoff-1-4 power-breakdown
 	exit $$(cat $(SIGNOFF_OUT)/fme_top_metal.status)
+
+# THE 1.2 GHZ GRADE
+# The same chain as the 1.06 GHz grade's base levels, in the grade's own folders: the
+# lane's views wait for its sign-off run, the top's layout for the lane's views, and the
+# top's own checks for its views. The twice-patched sources come from release 1.3's
+# patches, made once before both grades start.
+GRADE_1200 = $(MAKE) GRADE=1200
+GRADE_1200_CHECKS_BUILD ?= $(abspath build/checks/grade_1200)
+.PHONY: signoff-1200-lane signoff-1200 checks-1200 check-withdrawn-1200
+signoff-1200-lane:
+	$(GRADE_1200) -j1 lane-final
+	$(SIGNOFF) run signoff/fme_lane_1200.toml --out $(SIGNOFF_OUT)/fme_lane_1200 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	$(GRADE_1200) -j1 lane-views
+
+signoff-1200: signoff-1200-lane
+	$(GRADE_1200) -j1 top-final
+	$(SIGNOFF) run signoff/fme_top_1200.toml --out $(SIGNOFF_OUT)/fme_top_1200 $(SIGNOFF_RECORD) \
+		$(SIGNOFF_RELEASE); echo $$? > $(SIGNOFF_OUT)/fme_top_1200.status
+	$(GRADE_1200) -j1 top-views
+	$(MAKE) checks-1200
+	$(MAKE) check-withdrawn-1200
+	exit $$(cat $(SIGNOFF_OUT)/fme_top_1200.status)
+
+checks-1200:
+	$(GRADE_1200) -k checks CHECK_SOURCE=signoff CHECKS_BUILD=$(GRADE_1200_CHECKS_BUILD) \
+		CHECK_LANE_SIGNOFF=fme_lane_1200 CHECK_TOP_SIGNOFF=fme_top_1200 \
+		CHECK_LANE_BUILD=$(abspath build/flow/lane_1200) CHECK_TOP_BUILD=$(abspath build/flow/top_1200) \
+		CHECK_SDC_DIR=$(abspath build/flow/constraints_1200) \
+		CHECK_TOP_SYNTH=$(abspath $(SIGNOFF_OUT))/fme_top_1200/layout/final.v
+
+check-withdrawn-1200:
+	$(GRADE_1200) check-withdrawn
+
+# The 1.2 GHz grade's abstracts against the 1.06 GHz grade's, once both are written.
+.PHONY: check-dropin
+check-dropin:
+	$(MAKE) check-lef-dropin-planted check-lef-dropin CHECKS_BUILD=$(GRADE_1200_CHECKS_BUILD) CHECK_SOURCE=signoff \
+		CHECK_LANE_VIEW_LEF=$(abspath build/flow/lane_1200/views/fme_lane.lef) \
+		CHECK_TOP_VIEW_LEF=$(abspath build/flow/top_1200/views/fme_top.lef) \
+		CHECK_DROPIN_LANE_REFERENCE=$(abspath build/flow/lane/views/fme_lane.lef) \
+		CHECK_DROPIN_TOP_REFERENCE=$(abspath build/flow/top/metal_views/fme_top.lef)
+
+# Both grades side by side, once the platform and release 1.3's sources and cases are
+# made. Each grade's verdict waits for its own checks; with the drop-in comparison they
+# decide make's exit status after the hand-off.
+signoff:
+	$(MAKE) flow-platform metal-cases eco-cases
+	-$(MAKE) -k -j2 signoff-1060 signoff-1200
+	$(MAKE) check-dropin; echo $$? > $(SIGNOFF_OUT)/dropin.status
+	$(MAKE) handoff-1-5 power-breakdown
+	exit $$(( $$(cat $(SIGNOFF_OUT)/fme_top_metal.status) | $$(cat $(SIGNOFF_OUT)/fme_top_1200.status) \
+		| $$(cat $(SIGNOFF_OUT)/dropin.status) ))
 
 # README PICTURE
 # The routed top and lane from their final DEFs. The power routing is left out, and the

@@ -26,24 +26,29 @@ checks: check-flat-timing check-insertion-delay check-scan-shift check-slvt chec
 CHECK_SOURCE ?= flow
 CHECK_STAGE ?= 6_final
 CHECK_FLOW_BUILD ?= $(CHECKS_ROOT)/build/flow
-CHECK_LANE_RESULTS ?= $(CHECK_FLOW_BUILD)/lane/results/asap7/fme_lane/base
-CHECK_TOP_RESULTS ?= $(CHECK_FLOW_BUILD)/top/results/asap7/fme_top/base
-CHECK_LANE_LIB ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane_slow.lib
+CHECK_LANE_BUILD ?= $(CHECK_FLOW_BUILD)/lane
+CHECK_TOP_BUILD ?= $(CHECK_FLOW_BUILD)/top
+CHECK_LANE_RESULTS ?= $(CHECK_LANE_BUILD)/results/asap7/fme_lane/base
+CHECK_TOP_RESULTS ?= $(CHECK_TOP_BUILD)/results/asap7/fme_top/base
+CHECK_LANE_LIB ?= $(CHECK_LANE_BUILD)/views/fme_lane_slow.lib
 CHECK_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff
 CHECK_SPEF_CORNERS ?= slow=SS fast=FF
 
-# CHECK_TOP_SIGNOFF names the sign-off run of the top, fme_top_eco for release 1.1.
+# CHECK_TOP_SIGNOFF names the sign-off run of the top, fme_top_eco for release 1.1, and
+# CHECK_LANE_SIGNOFF that of the lane, fme_lane_1200 for the 1.2 GHz grade.
 CHECK_TOP_SIGNOFF ?= fme_top
 CHECK_TOP_DESIGN ?= $(CHECK_TOP_SIGNOFF)
+CHECK_LANE_SIGNOFF ?= fme_lane
+CHECK_LANE_DESIGN ?= $(CHECK_LANE_SIGNOFF)
 
 ifeq ($(CHECK_SOURCE),signoff)
 CHECK_DIR := $(CHECKS_BUILD)/signoff
-CHECK_LANE_LEF ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane.lef
-CHECK_LANE_DEF ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.def
+CHECK_LANE_LEF ?= $(CHECK_LANE_BUILD)/views/fme_lane.lef
+CHECK_LANE_DEF ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_LANE_SIGNOFF)/layout/final.def
 CHECK_TOP_DEF ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/layout/final.def
-CHECK_LANE_NETLIST ?= $(CHECK_SIGNOFF_OUT)/fme_lane/layout/final.v
+CHECK_LANE_NETLIST ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_LANE_SIGNOFF)/layout/final.v
 CHECK_TOP_NETLIST ?= $(CHECK_SIGNOFF_OUT)/$(CHECK_TOP_SIGNOFF)/layout/final.v
-check_run = $(if $(filter fme_top,$(1)),$(CHECK_TOP_SIGNOFF),$(1))
+check_run = $(if $(filter fme_top,$(1)),$(CHECK_TOP_SIGNOFF),$(CHECK_LANE_SIGNOFF))
 check_spef = $(CHECK_SIGNOFF_OUT)/$(call check_run,$(1))/parasitics/$(patsubst $(2)=%,%,$(filter $(2)=%,$(CHECK_SPEF_CORNERS))).spef
 CHECK_CLOCK_TREE ?= 1
 CHECK_ORIGIN := final netlists and extracted parasitics of the sign-off run
@@ -212,8 +217,8 @@ check-channel: $(CHECK_TOP_DEF) $(CHECK_LANE_LEF)
 .PHONY: check-timing-model
 checks: check-timing-model
 
-CHECK_TOP_VIEWS ?= $(CHECK_FLOW_BUILD)/top/views
-CHECK_LANE_VIEWS ?= $(CHECK_FLOW_BUILD)/lane/views
+CHECK_TOP_VIEWS ?= $(CHECK_TOP_BUILD)/views
+CHECK_LANE_VIEWS ?= $(CHECK_LANE_BUILD)/views
 CHECK_TOP_MODELS ?= $(CHECK_TOP_VIEWS)
 CHECK_MODEL_TOP_NETLIST ?= $(CHECK_TOP_VIEWS)/fme_top.v
 CHECK_MODEL_TOP_SPEF ?= $(CHECK_TOP_VIEWS)/fme_top.spef
@@ -247,8 +252,8 @@ check-timing-model: $(CHECK_TIMING_INPUTS)
 # LEF ABSTRACTS
 # Each level's abstract, as the flow writes it for chip integration, against that level's
 # final DEF: size, signal pins, obstructions over the routing and the supply pins.
-CHECK_LANE_VIEW_LEF ?= $(CHECK_FLOW_BUILD)/lane/views/fme_lane.lef
-CHECK_TOP_VIEW_LEF ?= $(CHECK_FLOW_BUILD)/top/views/fme_top.lef
+CHECK_LANE_VIEW_LEF ?= $(CHECK_LANE_BUILD)/views/fme_lane.lef
+CHECK_TOP_VIEW_LEF ?= $(CHECK_TOP_BUILD)/views/fme_top.lef
 CHECK_TECH_LEF ?= $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef
 CHECK_ABSTRACTS := $(CHECK_DIR)/lef_abstract
 check_level_def = $(if $(filter fme_lane,$(1)),$(CHECK_LANE_DEF),$(CHECK_TOP_DEF))
@@ -283,6 +288,45 @@ check-lef-abstract-planted: $(CHECK_LANE_DEF) $(CHECK_TOP_DEF)
 		tail -n 1 $(CHECK_PLANTED)/$(level)_$(plant).log | grep -q '^FAIL' || passed=$$((passed + 1));)) \
 	if [ $$passed -eq 0 ]; then echo "PASS LEF abstract planted: every copy fails"; \
 	else echo "FAIL LEF abstract planted: $$passed copies pass"; exit 1; fi
+
+# DROP-IN ABSTRACTS
+# One grade's abstracts against the other's: size, pin names, directions, layers and pin
+# shapes, supply pins included, so that the chip's floorplan takes either grade. The
+# obstructions follow each grade's own routing and are not compared.
+CHECK_DROPIN := $(CHECKS_BUILD)/lef_dropin
+CHECK_DROPIN_LANE_REFERENCE ?= $(CHECK_LANE_VIEW_LEF)
+CHECK_DROPIN_TOP_REFERENCE ?= $(CHECK_TOP_VIEW_LEF)
+
+# $(call dropin_session,LEVEL,LEF,REFERENCE,LOG)
+dropin_session = $(PYTHON) $(CHECK_SCRIPTS)/lef_dropin.py --lef $(2) --reference $(3) --macro $(1) > $(4) 2>&1
+
+.PHONY: check-lef-dropin check-lef-dropin-planted
+check-lef-dropin:
+	@mkdir -p $(CHECK_DROPIN)
+	@echo "abstracts $(CHECK_LANE_VIEW_LEF) and $(CHECK_TOP_VIEW_LEF) against $(CHECK_DROPIN_LANE_REFERENCE) and $(CHECK_DROPIN_TOP_REFERENCE)"
+	-@$(call dropin_session,fme_lane,$(CHECK_LANE_VIEW_LEF),$(CHECK_DROPIN_LANE_REFERENCE),$(CHECK_DROPIN)/fme_lane.log)
+	-@$(call dropin_session,fme_top,$(CHECK_TOP_VIEW_LEF),$(CHECK_DROPIN_TOP_REFERENCE),$(CHECK_DROPIN)/fme_top.log)
+	@$(call check_verdict,LEF drop-in,$(CHECK_DROPIN)/fme_lane.log $(CHECK_DROPIN)/fme_top.log)
+
+# Copies of both references with one pin moved by a track and one pin renamed. Every copy
+# must fail the comparison.
+CHECK_DROPIN_PLANTED := $(CHECKS_BUILD)/planted/lef_dropin
+CHECK_DROPIN_PAIRS := fme_lane:$(CHECK_DROPIN_LANE_REFERENCE) fme_top:$(CHECK_DROPIN_TOP_REFERENCE)
+dropin_level = $(word 1,$(subst :, ,$(1)))
+dropin_reference = $(word 2,$(subst :, ,$(1)))
+check-lef-dropin-planted:
+	@rm -rf $(CHECK_DROPIN_PLANTED) && mkdir -p $(CHECK_DROPIN_PLANTED)
+	@$(PYTHON) $(CHECK_SCRIPTS)/planted_lef.py --lef $(CHECK_DROPIN_LANE_REFERENCE) --tech-lef $(CHECK_TECH_LEF) \
+		--supply-layer M5 --out $(CHECK_DROPIN_PLANTED)
+	@$(PYTHON) $(CHECK_SCRIPTS)/planted_lef.py --lef $(CHECK_DROPIN_TOP_REFERENCE) --tech-lef $(CHECK_TECH_LEF) \
+		--supply-layer M8 --out $(CHECK_DROPIN_PLANTED)
+	@passed=0; $(foreach pair,$(CHECK_DROPIN_PAIRS),$(foreach plant,pin_moved pin_renamed,\
+		$(call dropin_session,$(call dropin_level,$(pair)),$(CHECK_DROPIN_PLANTED)/$(call dropin_level,$(pair))_$(plant).lef,$(call dropin_reference,$(pair)),$(CHECK_DROPIN_PLANTED)/$(call dropin_level,$(pair))_$(plant).log); \
+		echo "planted $(call dropin_level,$(pair)) $(plant):"; \
+		grep -h '^miss:\|^PASS\|^FAIL' $(CHECK_DROPIN_PLANTED)/$(call dropin_level,$(pair))_$(plant).log; \
+		tail -n 1 $(CHECK_DROPIN_PLANTED)/$(call dropin_level,$(pair))_$(plant).log | grep -q '^FAIL' || passed=$$((passed + 1));)) \
+	if [ $$passed -eq 0 ]; then echo "PASS LEF drop-in planted: every copy fails"; \
+	else echo "FAIL LEF drop-in planted: $$passed copies pass"; exit 1; fi
 
 # MASKS
 # The layer/datatype pairs on which two streams of the top differ, against the layers

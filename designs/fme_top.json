@@ -1,6 +1,7 @@
 {
   "top": "fme_top",
   "files": [
+    "rtl/fme_grade_pkg.sv",
     "rtl/fme_clock_gate.sv",
     "rtl/fme_sync.sv",
     "rtl/fme_reset_sync.sv",

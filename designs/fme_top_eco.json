@@ -1,6 +1,7 @@
 {
   "top": "fme_top",
   "files": [
+    "build/eco/src/rtl/fme_grade_pkg.sv",
     "build/eco/src/rtl/fme_clock_gate.sv",
     "build/eco/src/rtl/fme_sync.sv",
     "build/eco/src/rtl/fme_reset_sync.sv",

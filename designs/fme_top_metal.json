@@ -1,6 +1,7 @@
 {
   "top": "fme_top",
   "files": [
+    "build/metal/src/rtl/fme_grade_pkg.sv",
     "build/metal/src/rtl/fme_clock_gate.sv",
     "build/metal/src/rtl/fme_sync.sv",
     "build/metal/src/rtl/fme_reset_sync.sv",

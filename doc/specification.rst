@@ -1265,3 +1265,164 @@ Limits
 * The SRAM saving rests on the kit's macro model, which charges its clock pin whatever the enable.
 * The macro model's unknown read data after an idle edge no longer shows in simulation, since the macro sees no idle edge. The one place where a register takes those data, macro 0's half of the last beat of each footprint row at ``c0`` = 40, now takes the samples of the macro's last read, and the check that the lane never uses that half (design review row 27) now rests on the benches' results alone.
 * The SATD proof has one control. A second one, closing the block gate a cycle early where a group of two follows a group of three, was not written.
+
+Release 1.5: 1.2 GHz speed grade
+--------------------------------
+
+The encoder core ships in a second speed grade at 1.2 GHz (``core_clk`` 833 ps).
+The 1.2 GHz engine has the function of the shipped 1.06 GHz top, that is release 1.1's reason codes and release 1.3's last-word flag, built in from synthesis and not as ECOs.
+It keeps the cycle and latency bounds, the module names, the ports, the outlines and the pin positions, so the core's floorplan takes either grade's views.
+The 1.06 GHz grade stays as it is and signs off as before.
+
+Both grades are built from one RTL tree.
+The grade is chosen by the file list: ``rtl/fme_grade_pkg.sv`` belongs to the 1.06 GHz grade and ``rtl/grade_1200/fme_grade_pkg.sv`` to the 1.2 GHz grade, and both define the package ``fme_grade_pkg``.
+The lane is instantiated under the top with no parameter override.
+The lane's RTL does not read the package, so both grades' lanes are the same RTL, built for their own clock.
+The constraints are shared the same way: ``flow/constraints/grade_1200.sdc`` sets the grade's period and core port budgets, and the common functional constraints of each level read them when they are set and take the 1.06 GHz figures when they are not.
+
+======================= ============================== ==============================
+item                    1.06 GHz grade                 1.2 GHz grade
+======================= ============================== ==============================
+levels                  ``fme_lane``, ``fme_top``,     ``fme_lane_1200``,
+                        ``fme_top_eco``,               ``fme_top_1200``
+                        ``fme_top_metal``
+top RTL                 release 1.0's, with release    release 1.3's twice-patched
+                        1.1's and 1.3's changes made   RTL with the 1.2 GHz package
+                        on the routed database
+``core_clk``            943 ps                         833 ps
+hub candidate register  none                           ``CAPTURE_CANDIDATES``
+======================= ============================== ==============================
+
+Where the time goes at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.4's signed-off layouts at 833 ps with the sign-off's own constraints (its effective SDC of each level with the period, the lane's 60% port budgets and the top's core port budgets changed), SS, 5% OCV and the sign-off's extracted parasitics, before any change.
+The classes below group every endpoint by its start and end units.
+Slacks are in ps; the run record Release 1.5 gives the report lines.
+
+====================================================== ======= =============== ====================================================
+class                                                  worst   failing ends    worst path
+====================================================== ======= =============== ====================================================
+lane: filter array (into its own sums and the plane    -69.9   411             ``h1_sum`` through the final carry into the plane
+store's write data)                                                            store's write data register
+lane: rate cost                                        -68.5   22              ``rate`` to ``cost`` in the lane's cost unit
+lane: residual (filter carry to prediction)            -67.3   70              ``v1_sum`` to ``prediction``
+lane: SATD tree                                        -37.9   37              row to coefficient register
+lane: sequencer and footprint rows to plane address    -36.4   9               ``job_mode`` to ``address_q``
+lane: sequencer to SATD drain                          -9.1    8               token to drain
+lane: running-best compare (quad mode)                 +115.1  0               ``best_cost`` to ``best_offset``
+lane: SRAM read and pair join                          +456.2  0               macro read data to the read data register
+lane: ports                                            +62.9   0               ``win_data`` to its port register
+top: ``cand_satd`` into the hub's sum register         -78.2   23              ``u_lane2/cand_satd[2]`` to ``sum_cost[16]``
+top: cost merge (rate engine)                          -53.7   28              ``base_mvd_x`` to ``stage1_legal``
+top: command decoder                                   -35.2   2               ``job_mode`` to ``error``
+top: running-best compare                              +27.0   0               ``best_cost`` to ``best_offset``
+top: running best into the lanes' pick registers       +463.5  0               ``best_index`` to ``u_lane2/pick_index[3]``
+top: crossbar                                          +79.7   0               dispatcher to crossbar row register
+top: window SRAM read                                  +413.4  0               macro read data to ``rdata_q``
+top: ports                                             +10.8   0               ``res_ready`` to the word gate's enable
+====================================================== ======= =============== ====================================================
+
+The lane fails on 557 endpoints (worst -69.9 ps, total -15.3 ns) and the base top on 53 (worst -78.2 ps, total -1.7 ns).
+The synthesized netlists of release 1.4, timed the same way with ideal clocks and no wires, fail on 98 endpoints in the lane (worst -50 ps) and on 12 at the top (worst -20 ps).
+Every failing lane class is arithmetic that the synthesizer built for 943 ps: the filter array's and the residual's final carries are ripple chains of full adders, and the rate cost and SATD tree end in adders of the same kind.
+A synthesis of the unchanged lane RTL for 833 ps meets 833 ps by its own estimate, with 0.3% more area, and its netlist has no failing endpoint in the same timing.
+
+Logic budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path at SS has 833 ps less 28 ps of setup uncertainty and about 110 ps of clock-to-Q and setup, so 695 ps.
+The 5% derate takes about 48 ps on the unshared clock branches (5% of about 480 ps of insertion each side) and about 31 ps on a 615 ps data path.
+Logic depth is therefore budgeted against 615 ps, against 720 ps in the 1.06 GHz grade, and a stage built for the old budget misses by about 100 ps before the synthesizer and the repairs act.
+The SRAM read still fits: 240 ps with its 10% derate, the wire and the pair join into a register leave more than 400 ps in both levels.
+
+Port and lane-boundary budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ============== ======== ===========================
+interface        outside        inside   derivation
+================ ============== ======== ===========================
+command          354 ps         451 ps   833 - 354 - 28
+source           380 ps         425 ps   833 - 380 - 28
+reference        560 ps         652 ps   1,250 - 560 - 38
+results          398 ps         407 ps   833 - 398 - 28
+lane ports       500 ps (60%)   305 ps   833 - 500 - 28
+================ ============== ======== ===========================
+
+The top ports keep their share of the cycle and stay registered in the top.
+A registered lane port still needs only clock-to-Q and the wire to its pin inside the lane.
+Of the two lane port paths with logic on the top side, ``cand_satd`` into the hub's sum register was the base top's worst path at 943 ps, and at 833 ps it misses by 78 ps with the wire across the spine, the five-operand carry-save add and the 24-bit add in the 500 ps outside the lane.
+The running best into the lane's pick register passes the wire only and has more than 400 ps to spare.
+
+Decision with the hub register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub registers each merge unit's candidates (valid, index and the four lanes' SATDs) before the sum.
+The candidate's rate waits in its register as before, so the sum register now takes the captured SATDs in the cycle after they arrive.
+With T the cycle in which the last half-pel SATD term enters its accumulator, the merged decision runs as follows:
+
+* T+1: the accumulator drives ``cand_satd``. T+2: the hub's candidate register.
+* T+3: the sum register. T+4: compare and update, and the running best drives ``pick_*``.
+* T+5: the lane's pick register. T+6: first quarter-pel address register.
+* T+7: macro access. T+8: read data registered.
+
+That is 8 of the 9 cycles that the bound allows.
+The first quarter-pel read is part of this path, so the plane read stays at 2 cycles, and any further register on the pick crossing would take the last cycle.
+``quad`` mode does not use the hub and stays at 6 cycles.
+The capture register is clocked through a gate that opens with either near lane's candidate, because the lanes' accumulators toggle between candidates.
+Everything behind the intake (the sum, the running best, the pick and the result) runs one cycle later and is otherwise unchanged, including the running-best compare and update in one cycle.
+
+Changes by class
+~~~~~~~~~~~~~~~~
+
+=========================== ============================================ ==============================================================
+class                       change                                       cost
+=========================== ============================================ ==============================================================
+``cand_satd`` into the sum  hub candidate register                       one cycle of the merged decision (8 of 9) and of each merged
+                                                                         block, 2 x 96 flops and 2 clock gates at the top, no change in
+                                                                         the lane
+lane arithmetic (filter     synthesis for 833 ps, with the flow's        about 0.3% more cell area at synthesis, no cycle, no flop;
+array, residual, rate       repairs free to use SLVT as in the 1.06 GHz  SLVT share rises (at most 32%), utilization stays in the held
+cost, SATD tree)            grade                                        outline's band
+lane control to plane       synthesis for 833 ps and repair              as above
+address and SATD drain
+top rate engine and         synthesis for 833 ps and repair              as above
+command decoder
+pick crossing, SRAM reads,  none                                         none
+crossbar, running best
+=========================== ============================================ ==============================================================
+
+* **Cycles.** The hub register adds one cycle to each merged block's decision, so a ``halves`` or ``whole`` block takes one cycle more and a ``quad`` block none. Release 1.4 measured 2,465 cycles a block in the lane and 2,481 between CTU references at the top, against 3,200 at width 8.
+* **Flops.** Each merge unit gains two valid flops, two 5-bit indices and four 21-bit SATDs, 96 flops, 192 in the two units, and one clock gate.
+* **Outline and utilization.** Both outlines are release 1.4's: the lane's core stays held at 159.948 x 116.910 um and the top's outline, channels and pins follow it. The lane's utilization stays near 51%, since synthesis for 833 ps adds about 25 um2 of cells.
+* **Insertion delay.** The tree scripts are unchanged. The lane had 262 ps against its 350 ps cap and the top 352 ps against 590 ps in release 1.4; the hub's two new gates add one branch each.
+* **Power and IR.** Dynamic power scales with the clock, about 13%, and the macros count 2.95 and 1.59 mW each at full access. The lane's drop was 0.36% against 0.7% and the top's 1.23% against 1.8% in release 1.4, so about 0.41% and 1.39% are expected at 1.2 GHz, plus what the extra SLVT cells draw. Power has no goal in this grade; it is recorded against release 1.4.
+* **Hold.** The new short path from a lane's ``cand_satd`` pin into the hub's candidate register is a port path with no logic. Its hold at FF is judged by flat timing across both levels and by the top's sign-off, with the lane's views written one corner a session.
+* **Layout.** The floorplan, grid, spare-cell, scan, tree and routing scripts are those of the 1.06 GHz grade at both levels. The one change is that the lane's input ports get back any buffer that timing-driven global placement drops, as the top's did already, because the first 1.2 GHz lane placement left ``win_data[105]`` on a gate.
+
+Targets
+~~~~~~~
+
+=============================== ============ ============================================================================
+figure                          goal         derivation
+=============================== ============ ============================================================================
+setup SS, hold FF, both modes   as locked    ``fme_lane_1200.limits.toml`` and ``fme_top_1200.limits.toml``, with 5% OCV
+port budgets                    354, 380,    the 1.06 GHz grade's share of the cycle; reference 560 of 1,250 ps
+                                398 ps
+die width and height            1.4's size   lane 162.11 x 119.07 um, top 396.41 x 250.56 um
+insertion delay                 590, 350 ps  as the 1.06 GHz grade
+SLVT share                      32%          each level and the engine
+merged decision latency         9 cycles     8 with the hub register
+plane read latency              3 cycles     2
+cycles per block and per CTU    3,200        at width 8, recorded against 2,465 and 2,481
+``power_mw``                    none         recorded against release 1.4
+abstracts                       1.4's        the 1.2 GHz top's and lane's LEF against the 1.06 GHz grade's, pin by pin
+=============================== ============ ============================================================================
+
+Verification and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The locked benches run on the 1.2 GHz levels as they run on the 1.06 GHz lane and on the twice-patched top, with the same runs, plusargs and time limits.
+* The lane's latency assertion runs in every top bench run of the 1.2 GHz top, so it checks the merged decision against its bound with the real hub. A probe bound into every lane of the top bench measures each decision and prints the largest merged and ``quad`` latencies of both grades (``make bench-decision-1200``, ``make bench-decision-1060``).
+* The project's own checks run on the 1.2 GHz top as on the 1.06 GHz tops, and a comparison of abstracts holds the 1.2 GHz top's and lane's LEF to the 1.06 GHz grade's (``make check-dropin``). It was seen to fail on copies with one pin moved by a track and one pin renamed.
+* The 1.06 GHz levels are shown unchanged by their final DEFs, which equal release 1.4's byte for byte, and by their synthesized netlists.

@@ -335,6 +335,69 @@ module fme_merge_unit (
     end
   end
 
+  // CANDIDATE CAPTURE
+  // The 1.2 GHz grade registers the lanes' candidates at the hub, because the spine
+  // wire and the sum do not fit in one of its cycles. Everything from the intake on
+  // then runs one cycle later, which the merged decision's bound leaves room for.
+  logic        in_valid;
+  logic [4:0]  in_index;
+  logic        in_partner_valid;
+  logic [4:0]  in_partner_index;
+  logic [20:0] in_near_satd0;
+  logic [20:0] in_near_satd1;
+  logic [20:0] in_far_satd0;
+  logic [20:0] in_far_satd1;
+
+  if (fme_grade_pkg::CAPTURE_CANDIDATES) begin : g_capture
+    logic capture_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        in_valid         <= 1'b0;
+        in_partner_valid <= 1'b0;
+      end else begin
+        in_valid         <= cand_valid;
+        in_partner_valid <= partner_valid;
+      end
+    end
+
+    // The lanes' accumulators toggle between candidates, so the SATDs are taken
+    // only with a candidate of either near lane.
+    fme_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (cand_valid | partner_valid | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      if (!rst_n) begin
+        in_index         <= 5'd0;
+        in_partner_index <= 5'd0;
+        in_near_satd0    <= 21'd0;
+        in_near_satd1    <= 21'd0;
+        in_far_satd0     <= 21'd0;
+        in_far_satd1     <= 21'd0;
+      end else begin
+        in_index         <= cand_index;
+        in_partner_index <= partner_index;
+        in_near_satd0    <= near_satd0;
+        in_near_satd1    <= near_satd1;
+        in_far_satd0     <= far_satd0;
+        in_far_satd1     <= far_satd1;
+      end
+    end
+  end else begin : g_direct
+    assign in_valid         = cand_valid;
+    assign in_index         = cand_index;
+    assign in_partner_valid = partner_valid;
+    assign in_partner_index = partner_index;
+    assign in_near_satd0    = near_satd0;
+    assign in_near_satd1    = near_satd1;
+    assign in_far_satd0     = far_satd0;
+    assign in_far_satd1     = far_satd1;
+  end
+
   // CANDIDATE INTAKE
   // A job counts candidates from its index 0 on, which leaves out the last
   // candidates of a quad job that the lanes may still be sending.
@@ -347,7 +410,7 @@ module fme_merge_unit (
   logic [14:0] next_rate;
   logic        next_legal;
 
-  assign take          = cand_valid & deciding & (synced | (cand_index == 5'd0));
+  assign take          = in_valid & deciding & (synced | (in_index == 5'd0));
   assign expected_next = activate ? 5'd0 : expected_index + {4'd0, take};
   assign expected_slot = table_slot(expected_next);
 
@@ -374,10 +437,10 @@ module fme_merge_unit (
   // The two near lanes run in lock step on one job.
   always_ff @(posedge clk) begin
     if (rst_n & take) begin
-      assert (cand_index == expected_index);
+      assert (in_index == expected_index);
     end
     if (rst_n & deciding & synced) begin
-      assert ((partner_valid == cand_valid) & (~cand_valid | (partner_index == cand_index)));
+      assert ((in_partner_valid == in_valid) & (~in_valid | (in_partner_index == in_index)));
     end
   end
 
@@ -394,9 +457,9 @@ module fme_merge_unit (
   logic [47:0] level3;
   logic [23:0] cand_sum;
 
-  assign far0     = whole ? 24'(far_satd0) : 24'd0;
-  assign far1     = whole ? 24'(far_satd1) : 24'd0;
-  assign level1   = carry_save(24'(near_satd0), 24'(near_satd1), far0);
+  assign far0     = whole ? 24'(in_far_satd0) : 24'd0;
+  assign far1     = whole ? 24'(in_far_satd1) : 24'd0;
+  assign level1   = carry_save(24'(in_near_satd0), 24'(in_near_satd1), far0);
   assign level2   = carry_save(level1[23:0], level1[47:24], far1);
   assign level3   = carry_save(level2[23:0], level2[47:24], 24'(next_rate));
   assign cand_sum = level3[23:0] + level3[47:24];
@@ -430,7 +493,7 @@ module fme_merge_unit (
       sum_legal <= 1'b0;
       sum_cost  <= 24'd0;
     end else begin
-      sum_index <= cand_index;
+      sum_index <= in_index;
       sum_legal <= next_legal;
       sum_cost  <= cand_sum;
     end

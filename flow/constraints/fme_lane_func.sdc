@@ -1,8 +1,14 @@
 # Times in ps, capacitance in fF.
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# The 1.2 GHz grade's constraints set fme_grade ahead of this file.
+if {![info exists ::fme_grade]} {
+    set ::fme_grade {core_period 943 command 400 source 430 result 450}
+}
+
 # CORE CLOCK
-set period 943
+set period [dict get $::fme_grade core_period]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]

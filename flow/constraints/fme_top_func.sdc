@@ -1,8 +1,15 @@
 # Times in ps, capacitance in fF.
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# The 1.2 GHz grade's constraints set fme_grade ahead of this file: the core period and
+# the outside budgets of the command, source and result ports.
+if {![info exists ::fme_grade]} {
+    set ::fme_grade {core_period 943 command 400 source 430 result 450}
+}
+
 # CORE CLOCK
-set core_period 943
+set core_period [dict get $::fme_grade core_period]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -56,15 +63,15 @@ set_false_path -hold -from [get_ports fabric_rst_n]
 
 # COMMAND INTERFACE
 set core_outside [at_mean_arrival core_clk]
-set_input_delay {*}$core_outside -max 400 [get_ports {cmd_valid cmd_data*}]
+set_input_delay {*}$core_outside -max [dict get $::fme_grade command] [get_ports {cmd_valid cmd_data*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {cmd_valid cmd_data*}]
-set_output_delay {*}$core_outside -max 400 [get_ports cmd_ready]
+set_output_delay {*}$core_outside -max [dict get $::fme_grade command] [get_ports cmd_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports cmd_ready]
 
 # SOURCE INTERFACE
-set_input_delay {*}$core_outside -max 430 [get_ports {src_valid src_data*}]
+set_input_delay {*}$core_outside -max [dict get $::fme_grade source] [get_ports {src_valid src_data*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {src_valid src_data*}]
-set_output_delay {*}$core_outside -max 430 [get_ports src_ready]
+set_output_delay {*}$core_outside -max [dict get $::fme_grade source] [get_ports src_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports src_ready]
 
 # REFERENCE STREAM
@@ -75,9 +82,9 @@ set_output_delay {*}$fabric_outside -max 560 [get_ports ref_tready]
 set_output_delay {*}$fabric_outside -min 0 [get_ports ref_tready]
 
 # RESULT INTERFACE
-set_input_delay {*}$core_outside -max 450 [get_ports res_ready]
+set_input_delay {*}$core_outside -max [dict get $::fme_grade result] [get_ports res_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports res_ready]
-set_output_delay {*}$core_outside -max 450 [get_ports {res_valid res_data*}]
+set_output_delay {*}$core_outside -max [dict get $::fme_grade result] [get_ports {res_valid res_data*}]
 set_output_delay {*}$core_outside -min 0 [get_ports {res_valid res_data*}]
 
 # SCAN PORTS

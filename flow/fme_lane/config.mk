@@ -62,7 +62,8 @@ export LAYER_PARASITICS_FILE = $(LANE_DIR)/layer_rc.tcl
 export SCAN_CHAINS = core_clk:0-7
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/release_density.tcl
+export PRE_RESIZE_TCL = $(LANE_DIR)/pre_resize.tcl
+export PORT_BUFFER_SKIP = scan_in*
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/scripts/dont_use.tcl
 export FME_SCAN_EN_FREE = 1
 

@@ -57,7 +57,7 @@ export SPARE_REACH = 30
 export SCAN_CHAINS = core_clk:32-37 fabric_clk:38-39
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(TOP_DIR)/port_buffers.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/port_buffers.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_DIR)/pre_repair.tcl
 export FME_SCAN_EN_FREE = 1
 

@@ -65,6 +65,15 @@ def move_pin(lines, context, uses, tracks, wanted):
     return moved, note
 
 
+def rename_pin(lines, uses, wanted):
+    name = wanted or next(pin for pin, use in uses.items() if use == "SIGNAL")
+    base, bit = re.match(r"^(.*?)(\[\d+\])?$", name).groups()
+    renamed = f"{base}_renamed{bit or ''}"
+    changed = [re.sub(rf"^(\s*(?:PIN|END)\s+){re.escape(name)}(\s*)$", rf"\g<1>{renamed}\g<2>", line)
+               for line in lines]
+    return changed, f"pin {name} renamed {renamed}"
+
+
 def shape(line):
     return line.split()[:1] in (["LAYER"], ["RECT"], ["POLYGON"])
 
@@ -86,7 +95,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--pin", help="signal pin to move, by default the first in the abstract")
+    parser.add_argument("--pin", help="signal pin to move and to rename, by default the first in the abstract")
     parser.add_argument("--obstruction-layer", default="M3")
     parser.add_argument("--supply-layer", required=True)
     arguments = parser.parse_args()
@@ -97,6 +106,7 @@ def main():
     tracks = routing_tracks(arguments.tech_lef)
     plants = {
         "pin_moved": move_pin(lines, context, uses, tracks, arguments.pin),
+        "pin_renamed": rename_pin(lines, uses, arguments.pin),
         "obstruction_dropped": drop_obstruction(lines, context, arguments.obstruction_layer),
         "supply_dropped": drop_supply(lines, context, arguments.supply_layer),
     }

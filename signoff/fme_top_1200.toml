@@ -1,0 +1,87 @@
+include = "signoff/fme_top_1200.limits.toml"
+name = "fme_top_1200"
+design = "designs/fme_top_1200.json"
+
+# The 1.2 GHz grade: release 1.3's function built in from synthesis, at 833 ps.
+[files]
+synth = "build/flow/top_1200/synth/fme_top.v"
+def = "build/flow/top_1200/results/asap7/fme_top/base/6_final.def"
+gds = "build/flow/top_1200/results/asap7/fme_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/grade_1200.sdc", "flow/constraints/fme_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fme_top_shift.sdc"]
+
+# Scan ports carry no data in the functional mode, which gives them 10% outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+
+# Shift mode gives every port 60% of its clock period outside.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ref_fifo.write_gray*", "u_ref_fifo.read_gray*"]
+reason = "Gray-coded pointers of the reference FIFO"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ref_fifo.g_entry*"]
+reason = "FIFO entries, read only after the synchronized write pointer has passed them"
+
+# This entry stands ahead of the reset entry, which would otherwise take its crossing.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_reset.stage2*"]
+to = ["u_fabric_state.*"]
+reason = "fabric reset level seen by the job logic"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
+modes = ["func"]
+reason = "asynchronous resets, released through fme_reset_sync in each domain"
+
+[[macro]]
+name = "fme_lane"
+lef = "build/flow/lane_1200/views/fme_lane.lef"
+gds = "build/flow/lane_1200/results/asap7/fme_lane/base/6_final.gds"
+lib = { slow = "build/flow/lane_1200/views/fme_lane_slow.lib", typical = "build/flow/lane_1200/views/fme_lane_typical.lib", fast = "build/flow/lane_1200/views/fme_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# The lanes' RTL runs inside the top's bench. A 40-row quarter pass exists only with two
+# filter groups, whose candidates can differ in iy; at the released width of 8 a pass
+# holds one candidate, so delay is always 0.
+[[coverage.exclude]]
+module = "fme_sequencer"
+text = ["pass.count = pass.delay ? 6'd40 : 6'd39;", "pass.fill = pass.delay ? 6'd8 : 6'd7;"]
+reason = "the 40-row pass of two filter groups with different iy cannot occur at FILTER_WIDTH = 8"
