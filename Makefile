@@ -105,53 +105,69 @@ ci-layout:
 # The views that chip integration takes, from the signed-off databases: the top's
 # layout, abstract, timing models, netlist and parasitics with its constraints, the
 # partition abstract (the lane's LEF, timing models, final netlist, parasitics and
-# layout), the memory list, the spare cell list of both levels, the list of masks that
-# release 1.3's metal-only change alters, and a manifest with every view's checksum, the
-# commit and each level's sign-off run. build/handoff_1_4 holds release 1.4: the new base
-# of both levels, with release 1.1's ECO and release 1.3's metal-only change made again
-# on the new base top. Releases 1.0 to 1.3 are built from their own commits. The mask
-# list is written by the changed top's own checks, so it must be there beforehand.
-HANDOFF_1_4 ?= build/handoff_1_4
+# layout), the memory list, the spare cell list of both levels, and a manifest with every
+# view's checksum, the commit and each level's sign-off run. build/handoff_1_5 holds
+# release 1.5 in one folder for each grade. grade_1060 is the shipped 1.06 GHz engine,
+# release 1.4's views: the new base of both levels, with release 1.1's ECO and release
+# 1.3's metal-only change, and the list of masks that the metal-only change alters,
+# which the changed top's own checks write beforehand. grade_1200 is the 1.2 GHz engine.
+# Releases 1.0 to 1.4 are built from their own commits.
+HANDOFF_1_5 ?= build/handoff_1_5
+RELEASE_1_4 ?= 43a675c
 RELEASE_1_3 ?= 53f2722
 RELEASE_1_2 ?= 4ae7dc2
 RELEASE_1_1 ?= 2d22765
 RELEASE_1_0 ?= 14aad51
 MASKS_CSV ?= $(METAL_CHECKS_BUILD)/masks.csv
-LANE_HANDOFF_SOURCES = fme_lane.gds=build/flow/lane/results/asap7/fme_lane/base/6_final.gds \
-	fme_lane.lef=build/flow/lane/views/fme_lane.lef \
-	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=build/flow/lane/views/fme_lane_$(corner).lib) \
-	$(foreach mode,func shift,fme_top_$(mode).sdc=flow/constraints/fme_top_$(mode).sdc)
 SPARE_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-.PHONY: handoff-1-4
-handoff-1-4: metal-views
-	@test -f $(MASKS_CSV) || (echo "FAIL hand-off 1.4: no changed-mask list at $(MASKS_CSV) (make check-masks)"; exit 1)
-	rm -rf $(HANDOFF_1_4) && mkdir -p $(HANDOFF_1_4)
-	cp $(METAL_RESULTS)/6_final.gds $(HANDOFF_1_4)/fme_top.gds
-	cp $(METAL_VIEWS)/fme_top.lef $(METAL_VIEWS)/fme_top.v $(METAL_VIEWS)/fme_top.spef $(METAL_VIEWS)/fme_top_*.lib \
-		$(HANDOFF_1_4)/
-	cp flow/constraints/fme_top_func.sdc flow/constraints/fme_top_shift.sdc $(HANDOFF_1_4)/
-	cp $(LANE_BUILD)/views/fme_lane.lef $(LANE_BUILD)/views/fme_lane.v $(LANE_BUILD)/views/fme_lane.spef \
-		$(LANE_BUILD)/views/fme_lane_*.lib $(HANDOFF_1_4)/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF_1_4)/fme_lane.gds
-	cp $(MASKS_CSV) $(HANDOFF_1_4)/masks.csv
-	$(PYTHON) scripts/memory_list.py --top-netlist $(METAL_VIEWS)/fme_top.v --lane-netlist $(LANE_BUILD)/views/fme_lane.v \
-		--top-def $(METAL_RESULTS)/6_final.def --lane-def $(LANE_RESULTS)/6_final.def \
+# $(call handoff_views,FOLDER,TOP RESULTS,TOP VIEWS,LANE BUILD,CONSTRAINTS,SPARE LIST OPTIONS)
+define handoff_views
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(2)/6_final.gds $(1)/fme_top.gds
+	cp $(3)/fme_top.lef $(3)/fme_top.v $(3)/fme_top.spef $(3)/fme_top_*.lib $(1)/
+	cp $(5)/fme_top_func.sdc $(5)/fme_top_shift.sdc $(1)/
+	cp $(4)/views/fme_lane.lef $(4)/views/fme_lane.v $(4)/views/fme_lane.spef $(4)/views/fme_lane_*.lib $(1)/
+	cp $(4)/results/asap7/fme_lane/base/6_final.gds $(1)/fme_lane.gds
+	$(PYTHON) scripts/memory_list.py --top-netlist $(3)/fme_top.v --lane-netlist $(4)/views/fme_lane.v \
+		--top-def $(2)/6_final.def --lane-def $(4)/results/asap7/fme_lane/base/6_final.def \
 		--lef $(FLOW_PLATFORM)/lef/fakeram_256x64.lef --lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef \
-		--out $(HANDOFF_1_4)/memories.csv
+		--out $(1)/memories.csv
 	$(PYTHON) scripts/spare_list.py $(addprefix --lef ,$(SPARE_LEFS)) \
-		--level fme_lane=$(LANE_RESULTS)/6_final.def --level fme_top=$(METAL_RESULTS)/6_final.def \
-		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) --used fme_top --out $(HANDOFF_1_4)/spares.csv
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_4) --root . --view masks.csv \
-		--release "1.4=this build: power recovery on a new base of both levels, with release 1.1's ECO and release 1.3's metal-only change made again on it" \
-		--release "1.3=commit $(RELEASE_1_3), release 1.2's ECO top with the last-word flag, a metal-only change" \
-		--release "1.2=commit $(RELEASE_1_2), new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
-		--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
-		--release "1.0=commit $(RELEASE_1_0)" \
+		--level fme_lane=$(4)/results/asap7/fme_lane/base/6_final.def --level fme_top=$(2)/6_final.def \
+		$(foreach lane,0 1 2 3,--under fme_lane=u_lane$(lane)) $(6) --out $(1)/spares.csv
+endef
+
+# $(call handoff_sources,TOP RESULTS,LANE BUILD,CONSTRAINTS)
+handoff_sources = fme_top.gds=$(1)/6_final.gds fme_lane.gds=$(2)/results/asap7/fme_lane/base/6_final.gds \
+	fme_lane.lef=$(2)/views/fme_lane.lef \
+	$(foreach corner,slow typical fast,fme_lane_$(corner).lib=$(2)/views/fme_lane_$(corner).lib) \
+	$(foreach mode,func shift,fme_top_$(mode).sdc=$(3)/fme_top_$(mode).sdc)
+
+HANDOFF_RELEASES = --release "1.3=commit $(RELEASE_1_3), release 1.2's ECO top with the last-word flag, a metal-only change" \
+	--release "1.2=commit $(RELEASE_1_2), new base layouts of both levels with spare cells, and release 1.1's ECO on the new base top" \
+	--release "1.1=commit $(RELEASE_1_1), the same ECO on the release 1.0 top" \
+	--release "1.0=commit $(RELEASE_1_0)"
+
+.PHONY: handoff-1-5
+handoff-1-5: metal-views
+	@test -f $(MASKS_CSV) || (echo "FAIL hand-off 1.5: no changed-mask list at $(MASKS_CSV) (make check-masks)"; exit 1)
+	$(call handoff_views,$(HANDOFF_1_5)/grade_1060,build/flow/top/results/asap7/fme_top/metal,build/flow/top/metal_views,build/flow/lane,flow/constraints,--used fme_top)
+	cp $(MASKS_CSV) $(HANDOFF_1_5)/grade_1060/masks.csv
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_5)/grade_1060 --root . --view masks.csv \
+		--release "1.5=this build: the 1.06 GHz grade, release 1.4's views" \
+		--release "1.4=commit $(RELEASE_1_4), power recovery on a new base of both levels, with release 1.1's ECO and release 1.3's metal-only change made again on it" \
+		$(HANDOFF_RELEASES) \
 		--report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json --report fme_top=$(SIGNOFF_OUT)/fme_top/report.json \
 		--report fme_top_eco=$(SIGNOFF_OUT)/fme_top_eco/report.json \
 		--report fme_top_metal=$(SIGNOFF_OUT)/fme_top_metal/report.json \
-		--source fme_top.gds=build/flow/top/results/asap7/fme_top/metal/6_final.gds $(addprefix --source ,$(LANE_HANDOFF_SOURCES))
+		$(addprefix --source ,$(call handoff_sources,build/flow/top/results/asap7/fme_top/metal,build/flow/lane,flow/constraints))
+	$(call handoff_views,$(HANDOFF_1_5)/grade_1200,build/flow/top_1200/results/asap7/fme_top/base,build/flow/top_1200/views,build/flow/lane_1200,build/flow/constraints_1200)
+	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_1_5)/grade_1200 --root . \
+		--release "1.5=this build: the 1.2 GHz grade, release 1.3's function from synthesis at 833 ps, with release 1.4's outlines and pins" \
+		--report fme_lane_1200=$(SIGNOFF_OUT)/fme_lane_1200/report.json \
+		--report fme_top_1200=$(SIGNOFF_OUT)/fme_top_1200/report.json \
+		$(addprefix --source ,$(call handoff_sources,build/flow/top_1200/results/asap7/fme_top/base,build/flow/lane_1200,build/flow/constraints_1200))
 
 # RELEASE 1.3 FAULTS
 # The top bench of release 1.3 against four faulty copies of its last-word flag.

@@ -1328,6 +1328,13 @@ The synthesized netlists of release 1.4, timed the same way with ideal clocks an
 Every failing lane class is arithmetic that the synthesizer built for 943 ps: the filter array's and the residual's final carries are ripple chains of full adders, and the rate cost and SATD tree end in adders of the same kind.
 A synthesis of the unchanged lane RTL for 833 ps meets 833 ps by its own estimate, with 0.3% more area, and its netlist has no failing endpoint in the same timing.
 
+Release 1.4's base top lost 45.9 ps of setup at 943 ps against release 1.3 (+77.7 to +31.8 ps), and its worst path moved to ``cand_satd`` into the sum register.
+We rebuilt release 1.3 from its commit (the rebuild gave its sign-off figures to the picosecond) and timed each release's worst path in the other's layout.
+The ``cand_satd[2]`` path had +126.4 ps in release 1.3's layout and +31.8 ps in release 1.4's; release 1.3's worst path, the rate engine's ``stage2_rate`` to ``stage3_high``, went from +77.7 to +142.6 ps.
+On the ``cand_satd[2]`` path the clocks, the lane's arc (4.5 ps faster) and the wires moved by a few picoseconds, and the top's cells by +89.5 ps: the new synthesis built the sum with 10 full adders where release 1.3's had 7, and placement repair stopped at -17.5 ps where release 1.3's reached +27.3 ps.
+The synthesizer rated its two candidate builds 0.0% apart and took the other one, and either of release 1.4's new inputs alone (the window store's SRAM gates in the RTL, or the new lane view) flips its choice.
+The loss is therefore the synthesizer's choice on a path that had no margin to spare, not a change of the path, and the 1.2 GHz grade's hub register takes that adder out of the crossing.
+
 Logic budget at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1397,6 +1404,7 @@ crossbar, running best
 * **Outline and utilization.** Both outlines are release 1.4's: the lane's core stays held at 159.948 x 116.910 um and the top's outline, channels and pins follow it. The lane's utilization stays near 51%, since synthesis for 833 ps adds about 25 um2 of cells.
 * **Insertion delay.** The tree scripts are unchanged. The lane had 262 ps against its 350 ps cap and the top 352 ps against 590 ps in release 1.4; the hub's two new gates add one branch each.
 * **Power and IR.** Dynamic power scales with the clock, about 13%, and the macros count 2.95 and 1.59 mW each at full access. The lane's drop was 0.36% against 0.7% and the top's 1.23% against 1.8% in release 1.4, so about 0.41% and 1.39% are expected at 1.2 GHz, plus what the extra SLVT cells draw. Power has no goal in this grade; it is recorded against release 1.4.
+* **Where release 1.4's lane drop rose.** The lane's drop rose from 0.30% to 0.36% on VSS (1.97 to 2.49 mV); VDD moved from 2.08 to 2.13 mV. Both worst points of release 1.4 lie at one row end just west of plane macro 0's halo, at (49.5, 82.1) um, which only the strap at x = 46 um feeds. The tree put one BUFx16f leaf buffer there (``clkbuf_leaf_23_core_clk``, 31 uW) for the 63 ``win_data_q`` port registers, where release 1.3 had four BUFx4f leaves of about 8 uW. The nearest SRAM gate is 23 um east and 15 um north of it, and the nearest SATD gate 17 um west and 24 um south, so the new gates do not draw the drop themselves. Our reading, not tested by a tree build, is that the ungated tree lost 527 flops to the SATD gates and was built with 66 leaves in place of 129, so its leaves grew. The 1.2 GHz lane's tree is built by the same script and its drop is judged at the grade's own figures.
 * **Hold.** The new short path from a lane's ``cand_satd`` pin into the hub's candidate register is a port path with no logic. Its hold at FF is judged by flat timing across both levels and by the top's sign-off, with the lane's views written one corner a session.
 * **Layout.** The floorplan, grid, spare-cell, scan, tree and routing scripts are those of the 1.06 GHz grade at both levels. The one change is that the lane's input ports get back any buffer that timing-driven global placement drops, as the top's did already, because the first 1.2 GHz lane placement left ``win_data[105]`` on a gate.
 
