@@ -6,6 +6,7 @@ include tools/sim.mk
 include tools/flow.mk
 include tools/checks.mk
 include formal/formal.mk
+include tb/decision_probe.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff

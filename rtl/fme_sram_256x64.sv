@@ -1,7 +1,4 @@
-// Wrapper for the 256x64 single-port SRAM macro, clocked only in cycles that access it.
-// The macro model charges its clock pin on every edge, whatever its enable, so a clock
-// gate on the enable stops that charge in idle cycles. The gate opens for the whole
-// of scan shift, as the lane's other gates do.
+// Wrapper for the 256x64 single-port SRAM macro.
 module fme_sram_256x64 (
   input  logic        clk,
   input  logic        test_enable,
@@ -14,6 +11,8 @@ module fme_sram_256x64 (
 
   logic macro_clk;
 
+  // The macro model charges its clock pin on every edge whatever its enable, so the
+  // macro is clocked only in cycles that access it, and in every cycle of scan shift.
   fme_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (ce),
