@@ -87,16 +87,18 @@ early-top-1200: early-lane-1200 metal-sources
 	$(SIGNOFF) run signoff/fme_top_1200.toml --early build/flow/top_1200/synth/fme_top.v --out $(CI_OUT)/early_top_1200
 
 # CI
-# Two streams side by side: the function checks, release 1.3's among them, and the lane's
-# flow with the early sign-off runs that need its placed views, then the ECO level's
-# function checks. Each stream runs its targets in order.
+# Two streams side by side: the function checks, release 1.3's and the 1.2 GHz grade's
+# among them, with the decision latency of both grades' tops, and the lane's flow with
+# the early sign-off runs that need its placed views, then the ECO level's function
+# checks and the 1.2 GHz grade's flow and early runs. Each stream runs its targets in
+# order.
 .PHONY: ci-function ci-layout
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
 ci-function:
 	$(MAKE) -j1 cases-check function-lane function-top bench-latency function-top-metal function-lane-1200 \
-		function-top-1200
+		function-top-1200 bench-decision-1200 bench-decision-1060
 
 ci-layout:
 	$(MAKE) -j1 flow-ci early-lane early-top early-top-eco early-top-metal function-top-eco early-top-1200 \
