@@ -270,12 +270,14 @@ signoff-1060: signoff-metal-build
 # THE 1.2 GHZ GRADE
 # The same chain as the 1.06 GHz grade's base levels, in the grade's own folders: the
 # lane's views wait for its sign-off run, the top's layout for the lane's views, and the
-# top's own checks for its views. The twice-patched sources come from release 1.3's
-# patches, made once before both grades start.
+# top's own checks for its views. The twice-patched sources and cases come from release
+# 1.3's patches, made before the lane starts and long before the 1.06 GHz grade reaches
+# its own metal-only level, so the two chains never write them at once.
 GRADE_1200 = $(MAKE) GRADE=1200
 GRADE_1200_CHECKS_BUILD ?= $(abspath build/checks/grade_1200)
 .PHONY: signoff-1200-lane signoff-1200 checks-1200 check-withdrawn-1200
 signoff-1200-lane:
+	$(MAKE) metal-cases
 	$(GRADE_1200) -j1 lane-final
 	$(SIGNOFF) run signoff/fme_lane_1200.toml --out $(SIGNOFF_OUT)/fme_lane_1200 $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 	$(GRADE_1200) -j1 lane-views
