@@ -10,6 +10,7 @@ Rows 43 to 49 come from a review of the release 1.1 change (error reasons) and o
 Rows 50 to 59 come from a review of the release 1.2 plan (base-layer respin with spare cells), made the same way before any layout run, with the plane read routes in each macro orientation, the west pair's gap against its tracks, the spare cells against utilization and reach, the tree, the scan chains and checks, the equivalence and design checks, the release 1.1 ECO on the new base and the metal-only rules worked through the plan and the release 1.1 layouts.
 Rows 60 to 63 come from a review of the release 1.3 plan (last-word flag as a metal-only change), made the same way before the record layout run, with each shape mode and error words, a reserved-mode job, ``res_ready`` held low across a last word, each reset in the middle of a job's words and the first word after it, the flag's polarity through the QN-only flop and through reset, the gated word clock and the scan chain, hold at FF and setup at SS on the new path, the route and the masks, the equivalence check and the counts of nets and cells worked through the RTL and the netlist and DEF of the release 1.2 ECO top. The four rows are settled in the plan and in the change's sign-off configuration. The stage's first trial on a copy of the release 1.2 build had run before the review, while the stage was written.
 Rows 64 to 71 come from a review of the release 1.4 plan (power recovery), made the same way on the specification and the plan alone, without the RTL, the flow scripts or the proofs. Each gated register was worked through reset and the first cycle after it, scan shift, the enable's setup against the gate's earlier clock, the insertion-delay caps, hold at FF at the registers and the macro inputs, the reference FIFO's crossing, release 1.1's flops and release 1.3's register on the new base, and the workload's activity for the power check, and the savings, the goal split and the proof's scope were recomputed from the plan's own figures. The eight rows are settled in the plan before the first layout run: the savings are derived again, the lane's goal is 40.5 mW, the proof's environment and the rewriting of both ``except`` lists are stated, and the breakdown prints the macro clock pins' toggle rates. Row 69's second control was not written, which the plan lists under Limits.
+Rows 72 to 75 come from the plan's own review of the 1.2 GHz grade, and rows 76 to 78 from a review of the release 1.5 plan (1.2 GHz speed grade), made the same way before any layout run of the grade's levels (one trial layout of the unchanged lane RTL at 833 ps, which the timing breakdown used, came before it; run record Release 1.5), with the hub candidate register through each reset and the first cycle after it, back-pressure at each port and a late lane in each merged mode with the gate opened by the near lanes, the half-to-quarter decision in each shape mode and the plane read against their bounds, the running best, the pick and the rate alignment, the block and CTU cycle counts, the lane-boundary budget at 833 ps, hold at FF on the new port path, insertion delay, IR drop with the macros' new figures, utilization in the held outline, the reference FIFO's depth, synchronizers and crossing bounds, scan and the drop-in claim worked through the specification and the plan alone, and the section's budgets, flop counts, latencies, cycle counts and IR figures recomputed.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -378,3 +379,38 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - low
      - The plan names the activity source for the gated clock nets at both levels (the gate-level workload on the final netlist, or the RTL run with the gate outputs' names kept through layout). The power breakdown prints the toggle rate of each macro clock pin beside its ``ce_in`` duty and that of the SATD gates' clock pins beside the gates' open share.
      - ``make power-breakdown`` on the first lane layout of the release, before the top is built; lane sign-off power
+   * - 72
+     - The 1.2 GHz grade's logic budget stayed at 720 ps. At 833 ps a stage has 695 ps after uncertainty, clock-to-Q and setup, and about 615 ps of logic after the derates, so a stage built for 720 ps misses by about 100 ps; release 1.4's layouts timed at 833 ps give -69.9 ps in the lane and -78.2 ps at the top.
+     - serious
+     - The specification derives the 833 ps budget (Release 1.5, Logic budget at 833 ps) and lists every failing class with its change before any RTL change.
+     - the timing of release 1.4's layouts and netlists at 833 ps (run record Release 1.5), placed and signed-off timing of ``fme_lane_1200`` and ``fme_top_1200`` at SS
+   * - 73
+     - At 833 ps the lane's 60% split leaves 305 ps inside and 500 ps outside. ``cand_satd`` into the hub's sum register (spine wire, five-operand carry-save add, 24-bit add) was the base top's worst path at +31.8 ps of 943 and misses by 78.2 ps at 833 with the pins held.
+     - serious
+     - The hub registers the lanes' candidates before the sum (``CAPTURE_CANDIDATES`` in the 1.2 GHz package), one more cycle of the merged decision, 8 of its 9.
+     - flat timing at 833 ps across both levels, ``make bench-decision-1200``, the lane's latency assertion in every 1.2 GHz top bench run
+   * - 74
+     - The latency room was counted twice. The first quarter-pel read is part of the decision path, so with the hub register a third plane-read cycle makes the merged decision 9, and any register on the pick crossing then 10.
+     - medium
+     - The plane read stays at 2 cycles and the pick crossing gets no register; merged mode keeps one spare cycle and ``quad`` two.
+     - latency bench (plane read), ``make bench-decision-1200`` and ``make bench-decision-1060`` in both shape modes
+   * - 75
+     - The limits held the area but not the outline. A lane of 162.90 x 119.07 um passes 19,400 um2, and four of them make a top 1.58 um wider than the chip's slot, within 99,800 um2.
+     - medium
+     - Goals on die width and height at both levels, to the 1.06 GHz grade's size, and the project's own comparison of the 1.2 GHz abstracts with the 1.06 GHz grade's, pin by pin.
+     - sign-off ``goals`` of ``fme_lane_1200`` and ``fme_top_1200``, ``make check-dropin`` (seen to fail on a moved and a renamed pin)
+   * - 76
+     - Each merge unit's two valid flops sit in the candidate register behind its clock gate, and the gate opens only with a near lane's ``cand_valid``. A captured valid is therefore never cleared. The h triple's candidates reach the port at cycles 202, 204 and 206, so the register shows candidate 0 valid in cycles 203 and 204, candidate 1 in 205 and 206, and candidate 2 from 207 until candidate 3 is captured at 337. In a merged job index 8 (port cycle 962) stays valid from 963 until candidate 9 is captured at 1138, and index 16 until the next job's candidate 0, about 440 cycles later. The sum register and everything behind it take each candidate two or more times, so ``pick_valid`` is high for 175 cycles instead of one, the unit offers the PU's result again in every cycle until the next candidate, and a rate register that advances on each valid runs ahead of the candidates.
+     - serious
+     - The two valid flops of each unit stand outside the gate, clocked in every cycle and reset with the hub, or the gate's enable is either near lane's ``cand_valid``, either captured valid and reset, so that it stays open in the cycle after a candidate, as the release 1.4 SATD gates do. The plan states which, and that the index and SATD flops stay behind the gate.
+     - ``top test=workload`` and ``top test=backpressure`` on ``fme_top_1200`` in ``halves`` and ``whole`` (the bench's own count of each job's words, every merged result against the model), ``make bench-decision-1200`` with a count of ``pick_valid`` cycles for each decision (exactly one), gate-level bench on the 1.2 GHz top
+   * - 77
+     - The plan moves the sum, the running best, the pick and the result one cycle later, but says only that the rate waits in its register as before. At 943 ps the expected-next rate and its legality flag are used in the cycle of the port's ``cand_valid`` and may advance at the next edge. Left so, the sum of a captured candidate takes the next candidate's rate. On the flat block of the Candidates section (``mv`` = (4, 0), ``mvp`` = (2, 0), ``lambda`` = 16) in a merged PU, index 0 is then scored with index 1's rate (cost 2 instead of 6) and index 1 with index 2's, MVD (4, 0) and rate 8 (cost 8 instead of 2), so index 0 stays the half-pel winner where the model gives index 1. In the same way, a centre for the quarter-pel MVDs read from the running best at T+3, as at 943 ps, is the best of indices 0 to 7, because the running best holds index 8's update only from T+4. A PU whose half-pel winner is index 8 then has the rates and legality of candidates 9 to 16 computed around the wrong vector.
+     - medium
+     - The plan states that the expected-next rate and its legality flag advance on the captured valid, so that candidate k's rate is held until the cycle in which the captured candidate k is summed, and the rate engine keeps its two cycles between candidates (h triple at 202, 204 and 206). It states that the centre of the quarter-pel MVDs is read from the running best at T+4 or later, when it holds index 8's update.
+     - ``top test=workload`` on ``fme_top_1200`` in ``halves`` and ``whole``, every merged result against the model, with a PU whose half-pel winner is index 8 and the flat block above in a merged mode; where the locked cases hold neither, the plan lists that gap
+   * - 78
+     - The release section leaves standing figures of the earlier sections that change at 833 ps. The interface specification has the merge drive ``pick_valid`` two cycles after ``cand_valid`` of index 8, and the hub register makes it three (T+4). The lane schedule's merged column gives the hub sum at 963, ``pick_*`` at 964, the lane's pick register at 965, the first quarter-pel address at 966 and its data at 968 (7 cycles), with the quarter-pel phase one cycle behind ``quad``, L = 2213 and a block interval of 2,465. The grade has the capture register at 963, the sum at 964, ``pick_*`` at 965, the pick register at 966, the address at 967 and the data at 969 (8 cycles), two cycles behind ``quad``, L = 2214 and 2,466. The Decision and Port budgets sections name the sum and the pick as the only lane port paths with logic on the top side. At 833 ps the ``cand_*`` path has none, and the new one is the near lanes' ``cand_valid`` through an OR into the capture gate's enable, timed against the gate's clock pin, which is earlier than the register's. The interface's lane port budget stays at 566 and 349 ps (500 and 305 ps), and a window at full fabric rate takes 600 core cycles (0.67 beats a core cycle), not 531. The locked lane bench drives ``pick_*`` at the 1.06 GHz time, so ``block_cycles`` of ``fme_lane_1200`` stays at 2,465 and only the top's ``ctu_cycles`` (about 2,482) shows the added cycle.
+     - low
+     - The release section gives the grade's own figures where they differ: the merged column of the decision table with the quarter-pel and load offsets, the pick at T+4 for the interface specification's Pick section, the lane port budgets of 500 and 305 ps, the window's 600 core cycles, and the expected ``block_cycles`` (2,465) and ``ctu_cycles`` (about 2,482). It names ``cand_valid`` into the capture gate's enable as the lane port path with logic on the top side, for flat timing to report.
+     - ``make bench-decision-1200`` (8 merged, 6 ``quad``), ``top test=workload`` (``ctu_cycles``), ``lane test=workload`` (``block_cycles``), flat timing at 833 ps and sign-off ``slack`` on ``fme_top_1200`` (the gate's enable check)

@@ -1376,8 +1376,19 @@ With T the cycle in which the last half-pel SATD term enters its accumulator, th
 That is 8 of the 9 cycles that the bound allows.
 The first quarter-pel read is part of this path, so the plane read stays at 2 cycles, and any further register on the pick crossing would take the last cycle.
 ``quad`` mode does not use the hub and stays at 6 cycles.
-The capture register is clocked through a gate that opens with either near lane's candidate, because the lanes' accumulators toggle between candidates.
-Everything behind the intake (the sum, the running best, the pick and the result) runs one cycle later and is otherwise unchanged, including the running-best compare and update in one cycle.
+The candidate register's two valid flops are clocked in every cycle and reset with the hub, so a captured valid lasts exactly one cycle.
+Its index and SATD flops are clocked through a gate that opens with either near lane's ``cand_valid`` and during reset, because the lanes' accumulators toggle between candidates; in ``whole`` mode the far lanes' SATDs are taken in the same cycle as the near lanes', as the sum took them before.
+The intake works on the captured candidate: the take, the expected index and the expected-next rate with its legality flag advance on the captured valid, so candidate k's rate waits in its register until the captured candidate k is summed, and the rate engine keeps its two cycles between candidates.
+Everything behind the intake (the sum, the running best, the pick, the half-pel winner and the result) runs one cycle later and is otherwise unchanged, including the running-best compare and update in one cycle.
+The half-pel winner, the centre of the quarter-pel MVDs, is taken in the cycle of index 8's sum from that cycle's compare, so it holds index 8's update (T+4).
+
+The grade's figures differ from the earlier sections where they count the merged decision or the clock:
+
+* The merge drives ``pick_valid`` three cycles after ``cand_valid`` of index 8 (two in the 1.06 GHz grade, Interface specification, Pick).
+* In the lane schedule's merged column the candidate register takes index 8 at 963, the sum at 964, ``pick_*`` at 965, the lane's pick register at 966, the first quarter-pel address at 967 and its data at 969, so a merged block's quarter phase runs two cycles behind ``quad`` and its interval is 2,466 cycles at the top.
+  The locked lane bench drives the pick as the 1.06 GHz hub does, so its ``block_cycles`` stays 2,465; the top bench measures ``ctu_cycles`` with the real hub.
+* A window takes 400 beats of the fabric clock, 500 ns, which is 600 core cycles at 833 ps (531 at 943 ps), still well inside a job.
+* The lane port path with logic on the top side is now ``cand_valid`` into the candidate gate's enable, timed against that gate's clock, and ``cand_index`` and ``cand_satd`` go straight into registers. The running best into the lane's pick register keeps its wire only.
 
 Changes by class
 ~~~~~~~~~~~~~~~~
@@ -1431,6 +1442,7 @@ Verification and checks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * The locked benches run on the 1.2 GHz levels as they run on the 1.06 GHz lane and on the twice-patched top, with the same runs, plusargs and time limits.
+* The top bench checks every merged result, cost included, against the model. A candidate summed with another candidate's rate changes the cost of every merged PU whose neighbouring candidates have different rates, so the locked cases test the rate alignment; whether they hold a merged PU whose half-pel winner is index 8 was not checked.
 * The lane's latency assertion runs in every top bench run of the 1.2 GHz top, so it checks the merged decision against its bound with the real hub. A probe bound into every lane of the top bench measures each decision and prints the largest merged and ``quad`` latencies of both grades (``make bench-decision-1200``, ``make bench-decision-1060``).
 * The project's own checks run on the 1.2 GHz top as on the 1.06 GHz tops, and a comparison of abstracts holds the 1.2 GHz top's and lane's LEF to the 1.06 GHz grade's (``make check-dropin``). It was seen to fail on copies with one pin moved by a track and one pin renamed.
 * The 1.06 GHz levels are shown unchanged by their final DEFs, which equal release 1.4's byte for byte, and by their synthesized netlists.
