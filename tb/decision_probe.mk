@@ -31,7 +31,8 @@ $(DECISION_DIR)/verilator/1060/bench: $(DECISION_INPUTS) designs/fme_top_metal.j
 
 # RUNS
 # Every case of the top bench holds good halves and whole jobs, so both runs time
-# merged decisions. DECISION_PLUSARGS=+decision_bound=7 must fail on the 1.2 GHz grade.
+# merged decisions. DECISION_PLUSARGS=+decision_bound=7 must fail on the 1.2 GHz grade,
+# and a copy of the cost merge whose picks last two cycles failed the pick count.
 .PHONY: bench-decision-1200 bench-decision-1060
 
 bench-decision-1200: $(DECISION_DIR)/verilator/1200/bench metal-cases

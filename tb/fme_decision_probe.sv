@@ -8,6 +8,7 @@ package fme_decision_probe_pkg;
   int quad_largest = -1;
   int quad_decisions = 0;
   int late_decisions = 0;        // over the bound, finished or not
+  int pick_faults = 0;           // merged decisions without exactly one pick cycle
 
 endpackage
 
@@ -19,7 +20,8 @@ module fme_decision_probe #(
   input logic       reset_n,
   input logic [1:0] job_mode,
   input logic       half_last_term,
-  input logic       quarter_first_data
+  input logic       quarter_first_data,
+  input logic       pick_valid
 );
 
   import fme_decision_probe_pkg::*;
@@ -46,6 +48,7 @@ module fme_decision_probe #(
   logic [1:0] waiting_mode = 2'd0;
   int         cycles = 0;
   logic       overdue = 1'b0;
+  int         picks = 0;         // pick_valid cycles since the last half-pel term
 
   int decisions [4] = '{0, 0, 0, 0};
   int smallest  [4] = '{0, 0, 0, 0};
@@ -61,13 +64,16 @@ module fme_decision_probe #(
       waiting_mode <= job_mode;
       cycles <= 1;
       overdue <= 1'b0;
+      picks <= 0;
     end else if (waiting && quarter_first_data === 1'b1) begin
       waiting <= 1'b0;
       if (rst_n === 1'b1) begin
         record(waiting_mode, cycles);
+        check_picks(waiting_mode, picks + (pick_valid === 1'b1 ? 1 : 0));
       end
     end else if (waiting) begin
       cycles <= cycles + 1;
+      if (pick_valid === 1'b1) picks <= picks + 1;
       if (rst_n === 1'b1 && cycles >= bound && !overdue) begin
         overdue <= 1'b1;
         late_decisions++;
@@ -89,6 +95,14 @@ module fme_decision_probe #(
       if (latency > merged_largest) merged_largest = latency;
     end
     if (latency > bound && !overdue) late_decisions++;
+  endfunction
+
+  // The hub's pick is one cycle wide, so a merged decision sees exactly one.
+  function automatic void check_picks(logic [1:0] mode, int count);
+    if (mode != 2'd0 && count != 1) begin
+      pick_faults++;
+      $display("decision probe %s: %0d pick_valid cycles in one %s decision", lane, count, mode_name(mode));
+    end
   endfunction
 
   function automatic string mode_name(int mode);
@@ -124,6 +138,10 @@ module fme_decision_probe #(
         $display("BENCH FAIL: decision probe, %0d decisions over the bound of %0d cycles", late_decisions, bound);
         $error("decision probe: %0d decisions over the bound of %0d cycles", late_decisions, bound);
       end
+      if (pick_faults > 0) begin
+        $display("BENCH FAIL: decision probe, %0d merged decisions without exactly one pick cycle", pick_faults);
+        $error("decision probe: %0d merged decisions without exactly one pick cycle", pick_faults);
+      end
       if (merged_decisions == 0) begin
         $display("BENCH FAIL: decision probe, no merged decision");
         $error("decision probe: no merged decision was seen");
@@ -139,5 +157,6 @@ bind fme_lane fme_decision_probe u_decision_probe (
   .reset_n            (reset_n),
   .job_mode           (job_mode),
   .half_last_term     (half_last_term),
-  .quarter_first_data (quarter_first_data)
+  .quarter_first_data (quarter_first_data),
+  .pick_valid         (pick_valid)
 );
