@@ -28,12 +28,13 @@ LANE_SDC := $(FLOW_SDC_DIR)/fme_lane_func.sdc
 TOP_SDC := $(FLOW_SDC_DIR)/fme_top_func.sdc
 
 # The lane's sources are those of its design file, so that a change to the top's RTL
-# leaves the lane as it is.
-LANE_RTL ?= $(call design_files,fme_lane$(GRADE_SUFFIX))
+# leaves the lane as it is. The names are the flow's own, since the benches' make
+# include has a LANE_RTL and a TOP_RTL of its own.
+FLOW_LANE_RTL ?= $(call design_files,fme_lane$(GRADE_SUFFIX))
 ifeq ($(GRADE),1060)
-TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
+FLOW_TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
 else
-TOP_RTL ?= $(call design_files,fme_top$(GRADE_SUFFIX))
+FLOW_TOP_RTL ?= $(call design_files,fme_top$(GRADE_SUFFIX))
 endif
 
 LANE_BUILD := $(FLOW_BUILD)/lane$(GRADE_SUFFIX)
@@ -98,8 +99,8 @@ $(FLOW_BUILD)/%.inputs: flow-always
 	sha256sum $(STAMP_FILES) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(LANE_BUILD)/synth.inputs: STAMP_FILES = $(LANE_RTL) $(LANE_SDC) $(FLOW_ROOT)/tools/synth.tcl
-$(TOP_BUILD)/synth.inputs: STAMP_FILES = $(TOP_RTL) $(TOP_SDC) \
+$(LANE_BUILD)/synth.inputs: STAMP_FILES = $(FLOW_LANE_RTL) $(LANE_SDC) $(FLOW_ROOT)/tools/synth.tcl
+$(TOP_BUILD)/synth.inputs: STAMP_FILES = $(FLOW_TOP_RTL) $(TOP_SDC) \
 	$(FLOW_ROOT)/tools/synth.tcl $(LANE_BUILD)/views/fme_lane_slow.lib $(LANE_BUILD)/views/fme_lane.lef
 
 # LANE
@@ -108,7 +109,7 @@ $(LANE_BUILD)/synth/fme_lane.v: $(LANE_BUILD)/synth.inputs $(FLOW_PLATFORM)/conf
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_lane out=$(dir $@) platform=$(FLOW_PLATFORM) \
 		threads=$(FLOW_THREADS) sdc=$(LANE_SDC) \
-		"files=$(LANE_RTL)" > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
+		"files=$(FLOW_LANE_RTL)" > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
 
 $(LANE_RESULTS)/1_synth.odb: $(LANE_BUILD)/synth/fme_lane.v
@@ -330,7 +331,7 @@ top-synth: $(TOP_BUILD)/synth/fme_top.v
 $(TOP_BUILD)/synth/fme_top.v: $(TOP_BUILD)/synth.inputs $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(dir $@)
 	$(GATESYN) $(FLOW_ROOT)/tools/synth.tcl top=fme_top out=$(dir $@) platform=$(FLOW_PLATFORM) \
-		threads=$(FLOW_THREADS) sdc=$(TOP_SDC) "files=$(TOP_RTL)" \
+		threads=$(FLOW_THREADS) sdc=$(TOP_SDC) "files=$(FLOW_TOP_RTL)" \
 		blocks=fme_lane block_libs=$(LANE_BUILD)/views/fme_lane_slow.lib \
 		block_lefs=$(LANE_BUILD)/views/fme_lane.lef > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^worst" $(dir $@)synth.log
@@ -388,7 +389,7 @@ lane-eqcheck: $(LANE_RESULTS)/1_synth.odb
 	rm -rf $(LANE_EQ) && mkdir -p $(LANE_EQ)/in
 	$(GATESYN) ref --top fme_lane $(foreach lib,$(FLOW_SLOW_LIBS),--lib $(lib)) \
 		$(foreach lib,$(FLOW_MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(LANE_EQ)/in/reference.v \
-		--findings $(LANE_EQ)/in/reference.findings $(LANE_RTL) > $(LANE_EQ)/reference.log 2>&1
+		--findings $(LANE_EQ)/in/reference.findings $(FLOW_LANE_RTL) > $(LANE_EQ)/reference.log 2>&1
 	$(LANE_LAYOUT) $(LANE_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=eqcheck_netlist \
 		NETLIST_STAGE=$(LANE_EQ_STAGE) NETLIST_FILE=$(LANE_EQ)/in/placed.v "NETLIST_DROP_PORTS=scan_out*" > /dev/null
 	cp -r $(LANE_BUILD)/synth/stages $(LANE_EQ)/in/stages
