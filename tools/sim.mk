@@ -36,10 +36,18 @@ $(POPPY_DIR)/top_metal.f: designs/fme_top_metal.json tools/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(METAL_TOP_BENCH_FILES) > $@
 
-# RUNS
-.PHONY: sim sim-lane sim-top sim-latency sim-top-eco sim-top-metal
+# The 1.2 GHz grade's top: the twice-patched top and bench with the grade's package.
+TOP_1200_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_1200.json,["files"]) \
+	$(call json_files,designs/fme_top_1200.json,["bench"]["files"])
 
-sim: sim-lane sim-top sim-latency sim-top-eco sim-top-metal
+$(POPPY_DIR)/top_1200.f: designs/fme_top_1200.json tools/sim.mk
+	@mkdir -p $(@D)
+	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(TOP_1200_BENCH_FILES) > $@
+
+# RUNS
+.PHONY: sim sim-lane sim-top sim-latency sim-top-eco sim-top-metal sim-lane-1200 sim-top-1200
+
+sim: sim-lane sim-top sim-latency sim-top-eco sim-top-metal sim-lane-1200 sim-top-1200
 
 sim-lane: $(POPPY_DIR)/lane.f
 	$(PYTHON) tb/run_bench.py --design designs/fme_lane.json --logs $(POPPY_DIR)/lane \
@@ -61,4 +69,14 @@ sim-top-eco: $(POPPY_DIR)/top_eco.f eco-cases
 # The release 1.3 bench reads the twice-patched model's cases from build/metal/cases/top.
 sim-top-metal: $(POPPY_DIR)/top_metal.f metal-cases
 	$(PYTHON) tb/run_bench.py --design designs/fme_top_metal.json --logs $(POPPY_DIR)/top_metal \
+	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
+
+# The 1.2 GHz grade: the lane's bench at the grade's period, and release 1.3's bench on
+# the grade's top.
+sim-lane-1200: $(POPPY_DIR)/lane.f
+	$(PYTHON) tb/run_bench.py --design designs/fme_lane_1200.json --logs $(POPPY_DIR)/lane_1200 \
+	  -- $(POPPY) sim -f $< --top fme_lane_tb $(POPPY_FLAGS)
+
+sim-top-1200: $(POPPY_DIR)/top_1200.f metal-cases
+	$(PYTHON) tb/run_bench.py --design designs/fme_top_1200.json --logs $(POPPY_DIR)/top_1200 \
 	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
