@@ -173,10 +173,12 @@ handoff-1-5: metal-views
 		$(addprefix --source ,$(call handoff_sources,build/flow/top_1200/results/asap7/fme_top/base,build/flow/lane_1200,build/flow/constraints_1200))
 
 # RELEASE 1.3 FAULTS
-# The top bench of release 1.3 against four faulty copies of its last-word flag.
+# The top bench of release 1.3 against four faulty copies of its last-word flag, on
+# release 1.3's top and on the 1.2 GHz grade's, which builds the flag from synthesis.
 .PHONY: last-word-faults
 last-word-faults: metal-cases
 	$(PYTHON) scripts/last_word_faults.py
+	$(PYTHON) scripts/last_word_faults.py --target sim-top-1200 --out build/faults/last_word_1200
 
 # POWER BREAKDOWN
 # Each level's sign-off power grouped by unit and cell class, with the share of each

@@ -2,8 +2,9 @@
 """Run release 1.3's top bench on faulty copies of its last-word flag.
 
 Each patch in the fault folder is applied to the twice-patched result formatter in
-build/metal/src, the twelve runs of `make sim-top-metal` are made against it, and the
-formatter is put back. A fault is caught when at least the given number of runs fail;
+build/metal/src, the twelve runs of the bench target (release 1.3's top, or the 1.2 GHz
+grade's top, which is built from the same copy) are made against it, and the formatter
+is put back. A fault is caught when at least the given number of runs fail;
 the table gives each fault's count of failing runs.
 """
 import argparse
@@ -20,6 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--faults", default="tests/cases/faults/last_word")
     parser.add_argument("--out", default="build/faults/last_word")
+    parser.add_argument("--target", default="sim-top-metal", choices=["sim-top-metal", "sim-top-1200"])
     args = parser.parse_args()
 
     target = pathlib.Path("build/metal/src/rtl/fme_result_fmt.sv")
@@ -40,7 +42,7 @@ def main():
                            check=True)
             log = out / f"{name}.log"
             with open(log, "w") as handle:
-                subprocess.run(["make", "sim-top-metal", f"BENCH_DIR={(out / name).resolve()}"],
+                subprocess.run(["make", args.target, f"BENCH_DIR={(out / name).resolve()}"],
                                stdout=handle, stderr=subprocess.STDOUT)
         finally:
             target.write_bytes(saved)
