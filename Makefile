@@ -183,9 +183,11 @@ last-word-faults: metal-cases
 # POWER BREAKDOWN
 # Each level's sign-off power grouped by unit and cell class, with the share of each
 # unit's flops behind a clock gate and each gate's enable duty on the workload. The tops
-# count each lane at the lane's own run's figure.
+# count each lane at the lane's own run's figure, and the 1.2 GHz grade's macros count
+# their figures at its clock.
 POWER_OUT ?= build/power
 POWER_MACROS := --macro-mw fakeram_256x64=2.6 --macro-mw fakeram7_128x64=1.4
+POWER_MACROS_1200 := --macro-mw fakeram_256x64=2.95 --macro-mw fakeram7_128x64=1.59
 .PHONY: power-breakdown
 power-breakdown:
 	mkdir -p $(POWER_OUT)
@@ -200,6 +202,18 @@ power-breakdown:
 		--report $(SIGNOFF_OUT)/$(word 1,$(subst :, ,$(level)))/report.json --clock core_clk --clock fabric_clk \
 		$(POWER_MACROS) --block-report fme_lane=$(SIGNOFF_OUT)/fme_lane/report.json \
 		> $(POWER_OUT)/$(word 1,$(subst :, ,$(level))).txt &&) true
+	$(PYTHON) scripts/power_breakdown.py --level fme_lane_1200 \
+		--instances $(SIGNOFF_OUT)/fme_lane_1200/power/instances.tsv \
+		--def build/flow/lane_1200/results/asap7/fme_lane/base/6_final.def \
+		--activity $(SIGNOFF_OUT)/fme_lane_1200/activity/activity.tcl \
+		--report $(SIGNOFF_OUT)/fme_lane_1200/report.json --clock core_clk $(POWER_MACROS_1200) \
+		> $(POWER_OUT)/fme_lane_1200.txt
+	$(PYTHON) scripts/power_breakdown.py --level fme_top_1200 \
+		--instances $(SIGNOFF_OUT)/fme_top_1200/power/instances.tsv \
+		--def build/flow/top_1200/results/asap7/fme_top/base/6_final.def \
+		--activity $(SIGNOFF_OUT)/fme_top_1200/activity/activity.tcl \
+		--report $(SIGNOFF_OUT)/fme_top_1200/report.json --clock core_clk --clock fabric_clk $(POWER_MACROS_1200) \
+		--block-report fme_lane=$(SIGNOFF_OUT)/fme_lane_1200/report.json > $(POWER_OUT)/fme_top_1200.txt
 	@echo "power breakdown in $(POWER_OUT)"
 
 # SIGN-OFF

@@ -15,6 +15,22 @@ fme_lane,setup_slack_ns,0.040059
 fme_lane,synth_cells,33517
 fme_lane,timed_endpoints,32450
 fme_lane,wire_length_um,270880
+fme_lane_1200,bench_block_cycles,2465
+fme_lane_1200,bench_bursty_block_cycles,2465
+fme_lane_1200,bench_filter_width,8
+fme_lane_1200,block_cycles_at_width_16,1232.5
+fme_lane_1200,cell_area_um2,6341.48
+fme_lane_1200,core_area_um2,18699.5
+fme_lane_1200,die_area_um2,19302.2
+fme_lane_1200,excepted_endpoints,0
+fme_lane_1200,exceptions,2
+fme_lane_1200,hold_slack_ns,0.009569
+fme_lane_1200,period_ns,0.833
+fme_lane_1200,power_mw,45.6712
+fme_lane_1200,setup_slack_ns,0.024413
+fme_lane_1200,synth_cells,33973
+fme_lane_1200,timed_endpoints,32450
+fme_lane_1200,wire_length_um,277191
 fme_top,bench_bursty_ctu_cycles,3057
 fme_top,bench_ctu_cycles,2481
 fme_top,bench_filter_width,8
@@ -32,6 +48,23 @@ fme_top,setup_slack_ns,0.031785
 fme_top,synth_cells,16666
 fme_top,timed_endpoints,25764
 fme_top,wire_length_um,388193
+fme_top_1200,bench_bursty_ctu_cycles,3059
+fme_top_1200,bench_ctu_cycles,2481
+fme_top_1200,bench_filter_width,8
+fme_top_1200,cell_area_um2,3745.75
+fme_top_1200,core_area_um2,17384
+fme_top_1200,ctu_cycles_at_width_16,1240.5
+fme_top_1200,die_area_um2,99325.5
+fme_top_1200,excepted_endpoints,676
+fme_top_1200,exceptions,18
+fme_top_1200,hold_slack_ns,0.01265
+fme_top_1200,max_delays_ns,12.083
+fme_top_1200,period_ns,0.833
+fme_top_1200,power_mw,213.935
+fme_top_1200,setup_slack_ns,0.018849
+fme_top_1200,synth_cells,17032
+fme_top_1200,timed_endpoints,26574
+fme_top_1200,wire_length_um,389580
 fme_top_eco,bench_bursty_ctu_cycles,3057
 fme_top_eco,bench_ctu_cycles,2481
 fme_top_eco,bench_filter_width,8
