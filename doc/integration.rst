@@ -8,9 +8,13 @@ The reference stream comes from the fabric on ``fabric_clk``, asynchronous to th
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout, signs them off, makes and signs off release 1.1's ECO and release 1.3's metal-only change on the top, and ends by writing every view below into ``build/handoff_1_4`` (``make handoff-1-4`` writes them again from the existing databases).
-``build/handoff_1_4`` holds release 1.4: the top views come from release 1.3's change on release 1.1's ECO on the release 1.4 base top, and the partition's views are release 1.4's lane.
-Releases 1.0 to 1.3 are built from their own commits (README, Releases), and their sets are not written by this checkout; the manifest names their commits.
+``make signoff`` rebuilds both grades from a clean checkout, signs every level off, makes and signs off release 1.1's ECO and release 1.3's metal-only change on the 1.06 GHz top, and ends by writing every view below into ``build/handoff_1_5`` (``make handoff-1-5`` writes them again from the existing databases).
+``build/handoff_1_5`` holds release 1.5 in one folder for each speed grade, each with its own manifest:
+
+* ``grade_1060``, the 1.06 GHz engine: release 1.4's views, the top views from release 1.3's change on release 1.1's ECO on the release 1.4 base top, the partition's views from release 1.4's lane, and the changed-mask list.
+* ``grade_1200``, the 1.2 GHz engine: the top views from ``fme_top_1200`` and the partition's views from ``fme_lane_1200``. It has no ``masks.csv``, since its function is built in from synthesis.
+
+Releases 1.0 to 1.4 are built from their own commits (README, Releases), and their sets are not written by this checkout; the 1.06 GHz manifest names their commits.
 The engine is one hard macro, so an integrator needs the top's views alone.
 The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
@@ -36,16 +40,42 @@ view                                  level     content and use
                                                 orientation and tie nets, from the final DEFs, with the spare
                                                 that release 1.3's change uses marked
 ``masks.csv``                         top       every GDS layer with whether release 1.3's change alters it
+                                                (``grade_1060`` only)
 ``manifest.txt``                      both      every view's SHA-256, the commit they were built from, the
                                                 releases they belong to and each level's sign-off run
 ===================================== ========= ==============================================================
 
-The manifest is written last, and ``make handoff-1-4`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top``, ``fme_top_eco`` and ``fme_top_metal``) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
+Each manifest is written last, and ``make handoff-1-5`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top``, ``fme_top_eco`` and ``fme_top_metal`` for the 1.06 GHz folder, ``fme_lane_1200`` and ``fme_top_1200`` for the 1.2 GHz folder) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
 Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (release run of commit 2d22765), so the chip's floorplan needs no change.
 Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
 The lane's views are unchanged.
+
+Release 1.5: two speed grades
+-----------------------------
+
+Release 1.5 adds the 1.2 GHz grade beside the 1.06 GHz grade (specification, Release 1.5: 1.2 GHz speed grade).
+A core built for 1.06 GHz takes ``grade_1060``, whose views are release 1.4's, and a core built for 1.2 GHz takes ``grade_1200``.
+
+* **Same floorplan.** Both grades have the same module name, ports, outline (396.414 x 250.56 um), pin names, layers and positions, and supply pins on M8 and M9; ``make check-dropin`` compares the two top abstracts pin by pin, and the two lane abstracts likewise. A chip's floorplan therefore takes either grade's LEF, GDS and partition views without change.
+* **Same function.** Both grades have release 1.3's function: release 1.1's reason codes in the error words and release 1.3's last-word flag in bit 62. The 1.06 GHz top carries them as an ECO and a metal-only change, the 1.2 GHz top from synthesis. The host sees the same results, ordering and handshakes.
+* **Clock and port budgets.** ``core_clk`` is 943 ps in ``grade_1060`` and 833 ps in ``grade_1200``; ``fabric_clk``, scan shift and every uncertainty are the same. The core ports keep their share of the cycle, so the chip must give the engine these budgets outside it:
+
+  ========= ================== ==================
+  ports     1.06 GHz grade     1.2 GHz grade
+  ========= ================== ==================
+  ``cmd_*`` 400 ps             354 ps
+  ``src_*`` 430 ps             380 ps
+  ``res_*`` 450 ps             398 ps
+  ``ref_*`` 560 ps of 1,250    560 ps of 1,250
+  ========= ================== ==================
+
+  Each folder's ``fme_top_func.sdc`` holds its grade's figures; the 1.2 GHz file is the grade's lines followed by the common constraints.
+* **Timing models.** Each grade's models are written from its own layout and extraction and are valid only at that grade's clock. The 1.2 GHz top's models agree with flat timing within 0.50 ps on the functional ports and 2.94 ps on the scan ports (record run of 9a9a483).
+* **Latency.** The 1.2 GHz engine takes one more cycle in each ``halves`` and ``whole`` decision, inside the engine; the host sees no change at its ports other than the results' timing, and the cycle counts of the workload (2,481 between CTU references at width 8) are the same.
+* **Power.** On the sign-off's workload at the typical corner the 1.2 GHz engine draws an estimated 213.9 mW and each lane 45.7 mW (1.06 GHz: 187.1 and 39.9 mW), with the macros counted at 2.95 and 1.59 mW each at full access. The static IR drop is 1.41% at the top and 0.30% in a lane, within 1.8% and 0.7%. These rest on the SRAMs' typical-only models.
+* **Constraints of the 1.06 GHz grade.** The 1.06 GHz grade's ``fme_top_func.sdc`` reads its figures from a grade dictionary, which the 1.2 GHz grade sets first; the constraints it applies are release 1.4's, and the 1.06 GHz layouts are release 1.4's byte for byte.
 
 Release 1.4
 -----------
@@ -128,7 +158,7 @@ macro          instances    level    use
 The SRAM timing views are typical-only, so the engine's timing figures through the macros are estimates.
 The constraints derate the macros by 10% to allow for it.
 
-``make handoff-1-4`` writes the memory list from the final netlists of both levels and their final DEFs.
+``make handoff-1-5`` writes the memory list from the final netlists of both levels and their final DEFs.
 It has one row per macro, the lanes' macros once for each lane, and stops on a macro that is missing from a netlist or a DEF, on an instance it does not know and on a line it cannot read.
 
 ============================================ =====================================================================

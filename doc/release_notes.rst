@@ -1,6 +1,47 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds a 1.2 GHz speed grade of the engine (``core_clk`` 833 ps) beside the 1.06 GHz grade, as a drop-in: the same modules, ports, outline and pin positions, the same function as the shipped release 1.4 top, and the same cycle and latency bounds (specification, Release 1.5: 1.2 GHz speed grade).
+The 1.06 GHz grade is release 1.4, unchanged: its layouts are release 1.4's byte for byte.
+The README names the commit it was built and signed off from, and the run record Release 1.5 gives the runs and their figures.
+
+What changed
+~~~~~~~~~~~~
+
+* New levels ``fme_lane_1200`` and ``fme_top_1200`` with their design files and sign-off configurations, on the locked limits of the grade.
+* The grade is chosen by the file list: each grade has its own ``fme_grade_pkg``. The 1.2 GHz package puts a register on the lanes' candidates at the hub, before the sum, because the spine wire and the sum did not fit one 833 ps cycle (-78.2 ps on release 1.4's layout). The merged half-to-quarter decision then takes 8 of its 9 cycles; ``quad`` and the plane read are unchanged.
+* The 1.2 GHz top is release 1.3's twice-patched RTL with that package, synthesized, so release 1.1's reason codes and release 1.3's last-word flag come from synthesis, not as changes to a routed database. Its spare groups are release 1.2's.
+* The lane's RTL is the same in both grades and is synthesized and laid out for 833 ps; every lane class that failed at 833 ps on release 1.4's layout (filter array, residual, rate cost, SATD tree, to -69.9 ps) closed that way, with the SLVT share rising from 3.8 to 16.1%.
+* The shared functional constraints take the period and core port budgets from a grade file (``flow/constraints/grade_1200.sdc``), and both levels give back any input port buffer that timing-driven placement drops.
+* ``make check-dropin`` compares the 1.2 GHz abstracts with the 1.06 GHz ones pin by pin, and ``make bench-decision-1200`` and ``bench-decision-1060`` measure each decision's latency at the top.
+* The SATD gate proof has a second control, and the SRAM wrappers begin with one sentence, with the gate's reason beside it.
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.5, in ``build/handoff_1_5``, holds one folder for each grade with its own manifest: ``grade_1060`` with release 1.4's views and mask list, and ``grade_1200`` with the 1.2 GHz top's GDS, LEF, timing models, netlist, parasitics and constraints, the 1.2 GHz lane's views, the memory list and the spare cell list.
+The 1.06 GHz manifest names releases 1.5, 1.4 (commit 43a675c), 1.3 (53f2722), 1.2 (4ae7dc2), 1.1 (2d22765) and 1.0 (14aad51) and its four sign-off runs, and the 1.2 GHz manifest its two.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.06 GHz grade: release 1.4's limits and goals, unchanged.
+The 1.2 GHz grade: the locked limits of ``fme_lane_1200`` and ``fme_top_1200``, that is 833 ps with the 1.06 GHz grade's uncertainties, fabric clock and scan shift, core port budgets of 354, 380 and 398 ps, macros at 2.95 and 1.59 mW, the 1.06 GHz grade's cell ceilings, drop limits, routing layers and throughput goals, and goals on die width and height at release 1.4's size.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.4's limitations stand for both grades, except where the run record Release 1.5 settles them: the base top's setup loss of release 1.4 is the synthesizer's choice in the sum, and release 1.4's lane drop is a large leaf buffer at one rail end. In addition:
+
+* The power figures of the 1.2 GHz grade (213.9 mW for the engine, 45.7 mW a lane) rest on the SRAMs' typical-only models, as release 1.4's do; the grade has no power goal.
+* The stored global routes of the 1.2 GHz grade's third placement seed leave two lane gcells and one top gcell a track over; seed 1, the one signed off, has none. The top's tightest area, at the north end of the hub's east mouth, reaches 101 to 103% of what detailed routing can fill on the three seeds.
+* The lane bench models the hub's pick at the 1.06 GHz time, so its ``block_cycles`` does not show the 1.2 GHz grade's added decision cycle; the decision probe on the top bench does.
+* Whether the locked top cases hold a merged PU whose half-pel winner is index 8 was not checked.
+* CI took 32 minutes on the record run's commit, against its aim of 20, with a record run sharing the machine (run record Release 1.5).
+
 Release 1.4
 -----------
 

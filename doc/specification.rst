@@ -1411,7 +1411,7 @@ crossbar, running best
 =========================== ============================================ ==============================================================
 
 * **Cycles.** The hub register adds one cycle to each merged block's decision, so a ``halves`` or ``whole`` block takes one cycle more and a ``quad`` block none. Release 1.4 measured 2,465 cycles a block in the lane and 2,481 between CTU references at the top, against 3,200 at width 8.
-* **Flops.** Each merge unit gains two valid flops, two 5-bit indices and four 21-bit SATDs, 96 flops, 192 in the two units, and one clock gate.
+* **Flops.** Each merge unit gains two valid flops, two 5-bit indices and four 21-bit SATDs, 96 flops, 192 in the two units, and one clock gate. The partner's valid and index are read only by the lock-step assertion, which synthesis leaves out, so 180 remain in the netlist.
 * **Outline and utilization.** Both outlines are release 1.4's: the lane's core stays held at 159.948 x 116.910 um and the top's outline, channels and pins follow it. The lane's utilization stays near 51%, since synthesis for 833 ps adds about 25 um2 of cells.
 * **Insertion delay.** The tree scripts are unchanged. The lane had 262 ps against its 350 ps cap and the top 352 ps against 590 ps in release 1.4; the hub's two new gates add one branch each.
 * **Power and IR.** Dynamic power scales with the clock, about 13%, and the macros count 2.95 and 1.59 mW each at full access. The lane's drop was 0.36% against 0.7% and the top's 1.23% against 1.8% in release 1.4, so about 0.41% and 1.39% are expected at 1.2 GHz, plus what the extra SLVT cells draw. Power has no goal in this grade; it is recorded against release 1.4.
