@@ -1264,7 +1264,7 @@ Limits
 
 * The SRAM saving rests on the kit's macro model, which charges its clock pin whatever the enable.
 * The macro model's unknown read data after an idle edge no longer shows in simulation, since the macro sees no idle edge. The one place where a register takes those data, macro 0's half of the last beat of each footprint row at ``c0`` = 40, now takes the samples of the macro's last read, and the check that the lane never uses that half (design review row 27) now rests on the benches' results alone.
-* The SATD proof has one control. A second one, closing the block gate a cycle early where a group of two follows a group of three, was not written.
+* The SATD proof's second control, closing the block gate a cycle early where a group of two loads in the flush cycle of a group of three, was written in release 1.5 (Release 1.5, Verification and checks).
 
 Release 1.5: 1.2 GHz speed grade
 --------------------------------
@@ -1446,3 +1446,4 @@ Verification and checks
 * The lane's latency assertion runs in every top bench run of the 1.2 GHz top, so it checks the merged decision against its bound with the real hub. A probe bound into every lane of the top bench measures each decision and prints the largest merged and ``quad`` latencies of both grades (``make bench-decision-1200``, ``make bench-decision-1060``).
 * The project's own checks run on the 1.2 GHz top as on the 1.06 GHz tops, and a comparison of abstracts holds the 1.2 GHz top's and lane's LEF to the 1.06 GHz grade's (``make check-dropin``). It was seen to fail on copies with one pin moved by a track and one pin renamed.
 * The 1.06 GHz levels are shown unchanged by their final DEFs, which equal release 1.4's byte for byte, and by their synthesized netlists.
+* Release 1.4's SATD gate proof gets its second control (``make mutant-formal-controls``): the block gate closes a cycle early only where a group of two loads in the flush cycle of a group of three, which is where the sequencer puts the v pair's first group after the h triple. It ends in a counterexample at step 17, the first step that a full drain of six blocks reaches, so the control runs as a bounded check that assumes the proof's assertions up to step 16 and checks them from there; the plain trace had not reached step 17 in its 20 minutes. The proof's environment, which leaves every group size and gap free, did not need widening.

@@ -15,7 +15,8 @@ FORMAL_GUARANTEES := dispatcher_hold row_source_codes filter_first_level filter_
 	filter_symmetry history_refill satd_gates
 FORMAL_CONTROLS := lane_source_empty_write top_dispatcher_reset_valid lane_vertical_mirror_pass \
 	lane_row_source_load lane_filter_first_level lane_filter_last_level lane_filter_asymmetric_tap \
-	lane_v_enable_row lane_plane_enable_reset top_job_vectors_every_cycle lane_satd_block_flush
+	lane_v_enable_row lane_plane_enable_reset top_job_vectors_every_cycle lane_satd_block_flush \
+	lane_satd_block_early_close
 
 formal_unit_lane_source_read_request := source_store
 formal_unit_lane_source_filling := source_store
@@ -57,13 +58,19 @@ formal_unit_lane_plane_enable_reset := history_gate
 formal_task_lane_plane_enable_reset := trace
 
 # Release 1.4's SATD clock gates against release 1.3's ungated unit, and a control
-# whose gate drops the cycle after a block. formal/satd_release_1_3.sv comes from
-# 'make formal-reference'.
+# whose gate drops the cycle after a block. A second control drops that cycle only
+# where a group of two loads in it after a group of three. Its first mismatch is at
+# step 17, beyond what the plain trace reaches in its time limit, so its task assumes
+# the proof's assertions up to step 16 and checks them from there on.
+# formal/satd_release_1_3.sv comes from 'make formal-reference'.
 formal_unit_satd_gates := satd_gates
 formal_task_satd_gates := proof
 formal_unit_lane_satd_block_flush := satd_gates
 formal_task_lane_satd_block_flush := trace
 formal_copy_lane_satd_block_flush := original
+formal_unit_lane_satd_block_early_close := satd_gates
+formal_task_lane_satd_block_early_close := late_trace
+formal_copy_lane_satd_block_early_close := original
 
 formal_unit_top_job_words := job_words
 formal_task_top_job_words := proof
