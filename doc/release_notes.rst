@@ -40,7 +40,7 @@ Release 1.4's limitations stand for both grades, except where the run record Rel
 * The stored global routes of the 1.2 GHz grade's third placement seed leave two lane gcells and one top gcell a track over; seed 1, the one signed off, has none. The top's tightest area, at the north end of the hub's east mouth, reaches 101 to 103% of what detailed routing can fill on the three seeds.
 * The lane bench models the hub's pick at the 1.06 GHz time, so its ``block_cycles`` does not show the 1.2 GHz grade's added decision cycle; the decision probe on the top bench does.
 * Whether the locked top cases hold a merged PU whose half-pel winner is index 8 was not checked.
-* CI took 32 minutes on the record run's commit, against its aim of 20, with a record run sharing the machine (run record Release 1.5).
+* CI took 29 min 27 s on 4b894cb beside the release run and 32 min 4 s on 9a9a483 beside the record run, against its aim of 20 minutes; the 1.2 GHz levels' function checks add about 11 minutes (run record Release 1.5).
 
 Release 1.4
 -----------

@@ -112,6 +112,23 @@ The rows of 8ec3911 are the first record run of release 1.4, whose lane was size
 ``frozen`` on the except list of the release 1.2 base and passed with the list of 301153c in the same build. The rows of
 3326d80 are the record run with the lane's core held at release 1.3's size, and 43a675c the release run; the 86a0f5a run was halted after the lane when CI failed on that commit (run record
 Release 1.4). Their overflow is that of the stored routes of seed 1.
+The 1.06 GHz levels of release 1.5's release run (a6b4a7c) gave release 1.4's final DEFs byte for byte, so their rows are those of 43a675c.
+
+The 1.2 GHz grade's levels, ``fme_lane_1200`` and ``fme_top_1200``, have rows of their own (run record Release 1.5):
+
+======================== ============== ================== ========== ========== ========== ========== ========== ==========
+run                      level          stage reached      WNS (ps)   TNS (ps)   hold (ps)  overflow   DRC        area (um2)
+======================== ============== ================== ========== ========== ========== ========== ========== ==========
+lane, 758cdbc trial      fme_lane_1200  timing only, FAIL  +25.3      0          +9.5       not read   not run    not kept
+lane, fd1bd3a record     fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
+lane, 9a9a483 record     fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
+top, 9a9a483 record      fme_top_1200   sign-off, PASS     +18.8      0          +12.7      0          0          86,572
+lane, a6b4a7c release    fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
+top, a6b4a7c release     fme_top_1200   sign-off, PASS     +18.8      0          +12.7      0          0          86,572
+======================== ============== ================== ========== ========== ========== ========== ========== ==========
+
+The trial is the unchanged lane RTL laid out for 833 ps before the grade's design review; its sign-off ran the timing group alone and failed ``electrical`` on one input without a port buffer.
+The top of fd1bd3a's record run was stopped in its sign-off, because its synthesis had read the 1.06 GHz top's RTL (the benches' make include had set the flow's RTL list), and the lane of 9a9a483 gave fd1bd3a's lane figures to the last digit.
 
 Up to the rows of f242ea9 the overflow was read from the last overflow line of the
 global-route log, which the router prints only while edges are over capacity. The lane
@@ -198,6 +215,11 @@ Records
 * Release 1.3: the metal-only change of the last-word flag, the routing session that holds
   every other net, how the sign-off's frozen check reads M1, release 1.2 against release
   1.3 on the new path and overall, the spare used, the masks changed and the own checks.
+* Release 1.5: the timing of release 1.4's layouts at 833 ps by class, release 1.4's base top
+  and lane drop against a rebuild of release 1.3, the trial of the unchanged lane at 833 ps,
+  the 1.06 GHz levels shown unchanged, the 1.2 GHz levels against the 1.06 GHz ones per
+  level, class and unit, the seeds and the hub's east mouth, and the release run of both
+  grades.
 * Release 1.4: the power breakdown of release 1.3 and release 1.4 per level, class and unit,
   the two record runs and the outline held at release 1.3's, the ECO except lists on the new
   base, the seeds and the hub's east mouth, the SATD gate proof, the rerun of release 1.3's
