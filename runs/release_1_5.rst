@@ -70,6 +70,10 @@ Runs
      - ``make -j2 signoff SIGNOFF_RELEASE=--release`` on a clean clone with an empty build (release run), both grades side by side
      - SIGNOFF PASS under the release bars at all six levels (``fme_lane`` and ``fme_lane_1200`` 29 passed, ``fme_top`` and ``fme_top_1200`` 30, ``fme_top_eco`` and ``fme_top_metal`` 31), ``record`` 18 of 18 and 19 of 19 at each; every own check on the three 1.06 GHz tops and the 1.2 GHz top passed; the abstracts equal and the planted copies failing; both hand-off folders' manifests PASS (19 and 18 views) and the power breakdown written; the four 1.06 GHz final DEFs are release 1.4's and the two 1.2 GHz ones the record run's, byte for byte; ``make`` exited 0
      - 117 min
+   * - a6b4a7c
+     - ``.ci/run`` on a clean clone with an empty HOME, started beside the release run
+     - stopped after six minutes in its function checks, with nothing failed, because the two runs and the release run's parallel sign-off runs drove the load to 40 on fifteen cores
+     - 6 min
    * - 4b894cb
      - ``.ci/run`` on a clean clone with an empty HOME, beside the release run
      - passed
