@@ -210,16 +210,16 @@ reference FIFO empty                              The writer waits. A push and a
 source store write against read                   They do not overlap. The lane writes it only during load and reads it only after ``blk_start``, and ``src_ready`` is low from ``blk_start`` until the block's last reads of the source store are issued.
 plane store load writes                           No plane read happens during load. Each macro takes at most one write a cycle, and the writes of footprint row r take the eight cycles after it is stored, in the order of the lane schedule.
 plane store reads in the passes                   Every row read of a pass finds its words in different macros (the specification's table of reads by strip), so no two reads meet on a macro.
-two merged PUs deciding at once                   In ``halves`` both PUs are decided in the same cycles by two merge units, each with its own sum register, running best and pick outputs. In ``whole`` both units add the same four SATDs and reach the same pick, and only the top unit passes a result.
+two merged PUs deciding at once                   In ``halves`` each PU is decided by its own merge unit, with a separate sum register, running best and pick outputs, so two decisions that overlap do not meet. In ``whole`` both units add the same four SATDs and reach the same pick, and only the top unit passes a result.
 results back-pressure                             With ``res_ready`` low the formatter holds its word. Lane results and merge results wait behind it, the lanes hold after their last candidate, the dispatcher starts no job, and then the decoder queue fills and ``cmd_ready`` and ``src_ready`` fall. The cycle at which each stalls is free. No word is lost or reordered.
 command while busy                                The decoder takes commands while its two-job queue has room. With the queue full ``cmd_ready`` is low until the dispatcher takes the next job.
-command, source and window of one job             Their order is free, but the source of a job is taken only after its command has been accepted and the job dispatched. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must send each stream without waiting for another, or they deadlock.
+command, source and window of one job             Their order is free, but the source of a job is taken only after its command has been accepted and the job dispatched or rejected. Each stream stalls on its own until the engine reaches the job it belongs to, so the host must send each stream without waiting for another, or they deadlock.
 block job words while the lane is busy            ``blk_ready`` is low, and the dispatcher holds the words.
 pick in the cycle of a later candidate            The pick comes after index 8 and before the quarter-pel phase, so it meets no other candidate of its job.
 rejected job between good jobs                    Its window and 256 source beats are consumed in their places, and its error words leave between the results of its neighbours, each with the job's reason code (release 1.1).
-core reset during a transfer                      Every transfer on every port is void from the cycle of assertion. Every ready output is low from the first edge at which its domain sees the reset, the engine takes nothing until the reset is released, and the host follows the specification's Host restart rule section.
-fabric reset alone during traffic                 Reference beats from the cycle of assertion are void and ``ref_tready`` is low until both domains have released. The command, source and result ports carry on. Windows not being read are discarded, windows still owed are cancelled, and every job whose first command word was taken before the core side saw the reset and that the dispatcher has not yet taken ends with error words, taking its source beats and no window (the specification's Resets section). In release 1.1 those words carry code 6, a job that the decoder rejects included if it was still waiting for its window.
-transfer in the first cycle after reset           Taken in the first cycle in which the ready output is high again. ``cmd_ready``, ``src_ready`` and ``blk_ready`` rise when the core domain leaves reset, and ``ref_tready`` when both domains have.
+core reset during a transfer                      Every transfer on every port is void from the cycle of assertion. ``cmd_ready``, ``src_ready``, ``res_valid`` and ``res_data`` hold their reset values by the second ``core_clk`` edge after ``core_rst_n`` falls, and ``ref_tready`` by the second ``fabric_clk`` edge after either reset falls. The engine takes nothing until the reset is released, and the host follows the specification's Host restart rule section.
+fabric reset alone during traffic                 Reference beats from the cycle of assertion are void and ``ref_tready`` is low until the first ``fabric_clk`` edge after the fabric domain leaves reset. The command, source and result ports carry on. Windows not being read are discarded, windows still owed are cancelled, and every job whose first command word was taken before the core side saw the reset and that the dispatcher has not yet taken ends with error words, taking its source beats and no window (the specification's Resets section). In release 1.1 those words carry code 6, a job that the decoder rejects included if it was still waiting for its window.
+transfer in the first cycle after reset           Taken in the first cycle in which the ready output is high again. ``cmd_ready`` rises at the third ``core_clk`` edge after ``core_rst_n`` rises (the fourth if the synchronizer samples the pin late), ``blk_ready`` when the core domain leaves reset, ``src_ready`` once a job has been dispatched or rejected, and ``ref_tready`` when both domains have.
 ================================================= =====================================================================================
 
 Timing at the ports

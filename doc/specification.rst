@@ -141,7 +141,7 @@ reserved 3    none                           rejected
 In ``halves`` and ``whole`` the lanes of a PU start their half-pel phase in the same cycle and emit each candidate's SATD on ``cand_*`` in the same cycle.
 The cost merge adds them with the rate, keeps the running best and returns the half-pel winner on ``pick_*``.
 The lanes then score the quarter-pel candidates around that winner, and the merge makes the final decision.
-The two PUs of ``halves`` are decided at the same time by two merge units, one for each PU.
+Each PU of ``halves`` starts once its own two lanes have loaded and is decided by its own merge unit, so the two decisions may overlap or lie apart.
 
 Window and range rules
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ A window is 400 beats, row by row, five beats a row, with sample ``16k + i`` of 
 After every reset, power-up included, the host first sends one beat with ``ref_tlast`` set, which the window writer discards with all beats before it.
 
 The source stream carries the 64x64 CTU of each job in raster order, 256 beats, four a row, with sample ``16k + i`` of a row in bits ``8i + 7:8i`` of beat ``k``.
-The three streams of a job are not tied to each other in time, but the source of a job is taken only after its command has been accepted and the job dispatched (``src_ready`` stays low until then).
+The three streams of a job are not tied to each other in time, but the source of a job is taken only after its command has been accepted and the job dispatched or rejected (``src_ready`` stays low until then).
 The host must therefore send commands without waiting for the source stream to move, or the two streams deadlock.
 Windows may run ahead of their commands by up to the two window buffers and the FIFO.
 
@@ -516,8 +516,9 @@ The window is released when the last footprint beat of the job has been read.
 Dispatcher and source routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The dispatcher takes the next decoded job when all four lanes are idle (``blk_ready``) and its window has been written and checked.
-It sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
+The dispatcher dispatches the next decoded job when all four lanes are idle (``blk_ready``) and its window has been written and checked.
+It rejects a job without waiting for the lanes, once the job before it has been taken and its window is complete.
+For a dispatched job it sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
 Source beat ``b`` holds CTU row ``floor(b / 4)`` and 16-sample column group ``b mod 4``, and goes to lane ``2 * floor(row / 32) + floor((b mod 4) / 2)``.
 So lanes 0 and 1 take beats 0 to 127 and lanes 2 and 3 take beats 128 to 255, two beats at a time.
 ``src_ready`` is high while the engine can take the next beat of a dispatched or rejected job, and the registered port holds up to three beats ahead of the lanes.
@@ -528,7 +529,7 @@ Cost merge
 ~~~~~~~~~~
 
 In merged modes the cost merge takes the lanes' ``cand_satd`` straight from the lane ports.
-It holds two merge units, because the two PUs of ``halves`` are decided at the same time.
+It holds two merge units, because the two PUs of ``halves`` can be decided at once.
 Each unit has its own sum register, running best and pick outputs. The top unit drives the pick of lanes 0 and 1 and the bottom unit that of lanes 2 and 3.
 For each candidate a unit adds the SATDs of its PU's lanes and the candidate's rate cost, which it has computed from the PU's vector, predictor and ``lambda`` before the candidate arrives.
 It keeps the running best with the legality and tie rules above, drives ``pick_*`` after index 8, and passes the PU's result to the formatter after index 16.
@@ -563,6 +564,7 @@ clock                ``func``     ``shift`` uncertainty setup / hold
 ==================== ============ ========= ==========================
 
 The two clocks are asynchronous. Only the FIFO's pointers and the resets cross between them, through ``fme_sync`` and ``fme_reset_sync``.
+The function holds at any ratio of the two clocks with each at or below its rated frequency. The cycle bound is given at the rated periods.
 Full scan runs in ``shift`` mode with ``scan_en`` on every clock gate's test enable. There is no capture mode apart from ``func``.
 Every clock gate is an ``fme_clock_gate``.
 
@@ -588,7 +590,7 @@ both                as ``core_rst_n``                                           
 When the core side sees a fabric reset alone:
 
 * it discards every window that is not being read by a job, complete or partly written, whether or not a job has claimed it
-* it cancels every window still owed, including the window of a rejected job whose error words have already left
+* it cancels every window still owed
 * every job whose first command word was taken before that point, and that the dispatcher has not yet taken (dispatched or rejected), ends with error words in job order
 * those jobs still take their 256 source beats, and take no window
 * jobs that the dispatcher has dispatched finish normally, even if their window transfer to the lanes starts a few cycles later
@@ -619,7 +621,8 @@ A clock gate adds no edge. Its latch is transparent in the low phase, so the for
 Each reset must therefore stay low for at least 16 cycles of ``core_clk`` and 16 cycles of ``fabric_clk`` (20 ns).
 This is three times the derived 6.6 ns, so the RTL can add a reset stage without a change of rule.
 After release, each domain leaves reset two edges after its synchronizer sees the pin high, and the other domain's copy follows up to three edges of its own clock later.
-``ref_tready`` rises only when both copies have released.
+``ref_tready`` rises one ``fabric_clk`` edge after the fabric domain leaves reset, which after a core reset waits for the core reset's fabric copy.
+After a fabric reset alone it can rise before the core side's copy has released, and beats taken then wait in the FIFO.
 
 Host restart rule
 ~~~~~~~~~~~~~~~~~

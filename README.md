@@ -61,7 +61,7 @@ The release notes (`doc/release_notes.rst`) give each release's changes, content
 
 ## What is closed and what is open
 
-Closed at release 1.5: the engine closes at 1.2 GHz with SIGNOFF PASS at `fme_lane_1200` and `fme_top_1200` and every own check passing on the 1.2 GHz top, with release 1.3's function built in from synthesis, the same cycle counts, the decision in 8 of its 9 cycles, and abstracts equal pin by pin to the 1.06 GHz grade's, whose four levels sign off again with their release 1.4 layouts. Release 1.4's base top setup loss and lane drop rise are traced, and the SATD gate proof has its second control (run record Release 1.5).
+Closed at release 1.5: the engine closes at 1.2 GHz with SIGNOFF PASS at `fme_lane_1200` and `fme_top_1200` and every own check passing on the 1.2 GHz top, with release 1.3's function built in from synthesis, one more cycle in each merged block, the decision in 8 of its 9 cycles, and abstracts equal pin by pin to the 1.06 GHz grade's, whose four levels sign off again with their release 1.4 layouts. Release 1.4's base top setup loss and lane drop rise are traced, and the SATD gate proof has its second control (run record Release 1.5).
 
 Open (release notes, Known limitations):
 
