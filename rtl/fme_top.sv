@@ -31,7 +31,6 @@ module fme_top (
   logic core_reset_n;
   logic fabric_reset_n;
   logic core_reset_fabric_n;
-  logic fabric_reset_core_n;
   logic fabric_running;
   logic fifo_write_reset_n;
   logic stream_reset_n;
@@ -55,14 +54,9 @@ module fme_top (
     .rst_n  (core_reset_fabric_n)
   );
 
-  fme_reset_sync u_fabric_reset_core (
-    .clk    (core_clk),
-    .arst_n (fabric_reset_n),
-    .rst_n  (fabric_reset_core_n)
-  );
-
-  // The job logic takes the fabric reset through a plain two-flop
-  // synchronizer, because a reset synchronizer's output falls asynchronously.
+  // The core side takes a fabric reset alone only through this plain two-flop
+  // synchronizer, so the FIFO's read side, the window writer and the job logic
+  // all act on it at the same core edge.
   fme_sync #(.WIDTH(1)) u_fabric_state (
     .clk      (core_clk),
     .rst_n    (core_reset_n),
@@ -71,7 +65,7 @@ module fme_top (
   );
 
   assign fifo_write_reset_n = fabric_reset_n & core_reset_fabric_n;
-  assign stream_reset_n     = core_reset_n & fabric_reset_core_n;
+  assign stream_reset_n     = core_reset_n & fabric_running;
   assign window_lost        = ~fabric_running;
 
   // LANE PORTS

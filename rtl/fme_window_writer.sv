@@ -27,13 +27,15 @@ module fme_window_writer (
 
   // BUFFER STATE
   logic [1:0] full;
+  logic [1:0] full_late;      // full for one edge
+  logic [1:0] full_offered;   // full for two edges
   logic [1:0] bad;
   logic [1:0] reading;
   logic       read_select;
   logic       write_select;
   logic       writable;
 
-  assign next_full   = full[read_select];
+  assign next_full   = full[read_select] & full_offered[read_select];
   assign next_bad    = bad[read_select];
   assign next_buffer = read_select;
   assign writable    = ~full[write_select] & ~reading[write_select];
@@ -108,6 +110,20 @@ module fme_window_writer (
       if (release_read) begin
         reading <= 2'b00;
       end
+    end
+  end
+
+  // WINDOW OFFER
+  // A complete window is offered to the dispatcher two edges late. A beat read in
+  // the core edges before a fabric reset reaches this side can come from an entry
+  // that the reset cleared, and the flush then takes its window before any offer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_late    <= 2'b00;
+      full_offered <= 2'b00;
+    end else begin
+      full_late    <= full;
+      full_offered <= full_late & full;
     end
   end
 
