@@ -12,7 +12,8 @@ EQCHECK ?= eqcheck
 # SPEED GRADE
 # GRADE = 1200 builds the 1.2 GHz grade in folders of its own, from its design files,
 # with constraints that set the grade's period and port budgets ahead of the common
-# ones. The 1.2 GHz top is the twice-patched RTL of release 1.3's sources.
+# ones. The top of either grade is synthesized from the twice-patched RTL of release
+# 1.3's sources with the grade's package, as its design file lists them.
 GRADE ?= 1060
 ifeq ($(GRADE),1060)
 GRADE_SUFFIX :=
@@ -31,11 +32,7 @@ TOP_SDC := $(FLOW_SDC_DIR)/fme_top_func.sdc
 # leaves the lane as it is. The names are the flow's own, since the benches' make
 # include has a LANE_RTL and a TOP_RTL of its own.
 FLOW_LANE_RTL ?= $(call design_files,fme_lane$(GRADE_SUFFIX))
-ifeq ($(GRADE),1060)
-FLOW_TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
-else
-FLOW_TOP_RTL ?= $(call design_files,fme_top$(GRADE_SUFFIX))
-endif
+FLOW_TOP_RTL ?= $(call design_files,fme_top_$(GRADE))
 
 LANE_BUILD := $(FLOW_BUILD)/lane$(GRADE_SUFFIX)
 TOP_BUILD := $(FLOW_BUILD)/top$(GRADE_SUFFIX)

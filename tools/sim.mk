@@ -19,22 +19,13 @@ $(POPPY_DIR)/latency.f: designs/fme_lane.json tools/sim.mk
 	@mkdir -p $(@D)
 	printf '%s\n' --timescale 1ns/100fs -Itb -Irtl $(LATENCY_BENCH_FILES) > $@
 
-# Release 1.1: the patched top and bench, listed in build/eco/src by the ECO's design
-# description, with the same memory models as the sign-off's bench.
-ECO_TOP_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_eco.json,["files"]) \
-	$(call json_files,designs/fme_top_eco.json,["bench"]["files"])
+# The 1.06 GHz grade's top: the twice-patched top and bench in build/metal/src.
+TOP_1060_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_1060.json,["files"]) \
+	$(call json_files,designs/fme_top_1060.json,["bench"]["files"])
 
-$(POPPY_DIR)/top_eco.f: designs/fme_top_eco.json tools/sim.mk
+$(POPPY_DIR)/top_1060.f: designs/fme_top_1060.json tools/sim.mk
 	@mkdir -p $(@D)
-	printf '%s\n' --timescale 1ns/100fs -I$(ECO_SRC)/tb -I$(ECO_SRC)/rtl $(ECO_TOP_BENCH_FILES) > $@
-
-# Release 1.3: the twice-patched top and bench in build/metal/src.
-METAL_TOP_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_metal.json,["files"]) \
-	$(call json_files,designs/fme_top_metal.json,["bench"]["files"])
-
-$(POPPY_DIR)/top_metal.f: designs/fme_top_metal.json tools/sim.mk
-	@mkdir -p $(@D)
-	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(METAL_TOP_BENCH_FILES) > $@
+	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(TOP_1060_BENCH_FILES) > $@
 
 # The 1.2 GHz grade's top: the twice-patched top and bench with the grade's package.
 TOP_1200_BENCH_FILES := $(SIM_MODELS) $(call json_files,designs/fme_top_1200.json,["files"]) \
@@ -45,9 +36,9 @@ $(POPPY_DIR)/top_1200.f: designs/fme_top_1200.json tools/sim.mk
 	printf '%s\n' --timescale 1ns/100fs -I$(METAL_SRC)/tb -I$(METAL_SRC)/rtl $(TOP_1200_BENCH_FILES) > $@
 
 # RUNS
-.PHONY: sim sim-lane sim-top sim-latency sim-top-eco sim-top-metal sim-lane-1200 sim-top-1200
+.PHONY: sim sim-lane sim-top sim-latency sim-top-1060 sim-lane-1200 sim-top-1200
 
-sim: sim-lane sim-top sim-latency sim-top-eco sim-top-metal sim-lane-1200 sim-top-1200
+sim: sim-lane sim-top sim-latency sim-top-1060 sim-lane-1200 sim-top-1200
 
 sim-lane: $(POPPY_DIR)/lane.f
 	$(PYTHON) tb/run_bench.py --design designs/fme_lane.json --logs $(POPPY_DIR)/lane \
@@ -61,14 +52,9 @@ sim-latency: $(POPPY_DIR)/latency.f
 	$(PYTHON) tb/run_bench.py $(addprefix --plusargs ,$(LATENCY_RUNS)) --period 0.943 --logs $(POPPY_DIR)/latency \
 	  -- $(POPPY) sim -f $< --top fme_latency_tb $(POPPY_FLAGS)
 
-# The patched bench reads the patched model's cases from build/eco/cases/top.
-sim-top-eco: $(POPPY_DIR)/top_eco.f eco-cases
-	$(PYTHON) tb/run_bench.py --design designs/fme_top_eco.json --logs $(POPPY_DIR)/top_eco \
-	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
-
-# The release 1.3 bench reads the twice-patched model's cases from build/metal/cases/top.
-sim-top-metal: $(POPPY_DIR)/top_metal.f metal-cases
-	$(PYTHON) tb/run_bench.py --design designs/fme_top_metal.json --logs $(POPPY_DIR)/top_metal \
+# The twice-patched bench reads the twice-patched model's cases from build/metal/cases/top.
+sim-top-1060: $(POPPY_DIR)/top_1060.f metal-cases
+	$(PYTHON) tb/run_bench.py --design designs/fme_top_1060.json --logs $(POPPY_DIR)/top_1060 \
 	  -- $(POPPY) sim -f $< --top fme_top_tb $(POPPY_FLAGS)
 
 # The 1.2 GHz grade: the lane's bench at the grade's period, and release 1.3's bench on
