@@ -34,10 +34,11 @@ CHECK_LANE_LIB ?= $(CHECK_LANE_BUILD)/views/fme_lane_slow.lib
 CHECK_SIGNOFF_OUT ?= $(CHECKS_ROOT)/build/signoff
 CHECK_SPEF_CORNERS ?= slow=SS fast=FF
 
-# CHECK_TOP_SIGNOFF names the sign-off run of the top, fme_top_eco for release 1.1, and
-# CHECK_LANE_SIGNOFF that of the lane, fme_lane_1200 for the 1.2 GHz grade.
+# CHECK_TOP_SIGNOFF names the sign-off run of the top and CHECK_LANE_SIGNOFF that of the
+# lane, fme_top_1200 and fme_lane_1200 for the 1.2 GHz grade. The 1.06 GHz top's design
+# file is fme_top_1060, since fme_top describes release 1.0's RTL for its own benches.
 CHECK_TOP_SIGNOFF ?= fme_top
-CHECK_TOP_DESIGN ?= $(CHECK_TOP_SIGNOFF)
+CHECK_TOP_DESIGN ?= $(if $(filter fme_top,$(CHECK_TOP_SIGNOFF)),fme_top_1060,$(CHECK_TOP_SIGNOFF))
 CHECK_LANE_SIGNOFF ?= fme_lane
 CHECK_LANE_DESIGN ?= $(CHECK_LANE_SIGNOFF)
 

@@ -2,8 +2,8 @@
 """Run release 1.3's top bench on faulty copies of its last-word flag.
 
 Each patch in the fault folder is applied to the twice-patched result formatter in
-build/metal/src, the twelve runs of the bench target (release 1.3's top, or the 1.2 GHz
-grade's top, which is built from the same copy) are made against it, and the formatter
+build/metal/src, the twelve runs of the bench target (the 1.06 GHz or the 1.2 GHz grade's
+top, both built from that copy) are made against it, and the formatter
 is put back. A fault is caught when at least the given number of runs fail;
 the table gives each fault's count of failing runs.
 """
@@ -21,7 +21,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--faults", default="tests/cases/faults/last_word")
     parser.add_argument("--out", default="build/faults/last_word")
-    parser.add_argument("--target", default="sim-top-metal", choices=["sim-top-metal", "sim-top-1200"])
+    parser.add_argument("--target", default="sim-top-1060", choices=["sim-top-1060", "sim-top-1200"])
     args = parser.parse_args()
 
     target = pathlib.Path("build/metal/src/rtl/fme_result_fmt.sv")

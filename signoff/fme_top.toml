@@ -1,6 +1,6 @@
 include = "signoff/fme_top.limits.toml"
 name = "fme_top"
-design = "designs/fme_top.json"
+design = "designs/fme_top_1060.json"
 
 [files]
 synth = "build/flow/top/synth/fme_top.v"
@@ -48,7 +48,7 @@ reason = "Gray-coded pointers of the reference FIFO"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ref_fifo.g_entry*"]
-reason = "FIFO entries, read only after the synchronized write pointer has passed them"
+reason = "FIFO entries, read only after the synchronized write pointer has passed them; a fabric reset clears them under the reader, and any window holding a beat read before the core side has synchronized that reset is flushed before the dispatcher can take it"
 
 # This entry stands ahead of the reset entry, which would otherwise take its crossing.
 [[crossing]]

@@ -14,7 +14,7 @@ decision_files = $(SIM_MODELS) $(call json_files,$(1),["files"]) $(call json_fil
 	tb/fme_decision_probe.sv
 
 DECISION_1200_FILES := $(call decision_files,designs/fme_top_1200.json)
-DECISION_1060_FILES := $(call decision_files,designs/fme_top_metal.json)
+DECISION_1060_FILES := $(call decision_files,designs/fme_top_1060.json)
 DECISION_INPUTS     := $(METAL_SRC)/applied $(SIM_MODELS) rtl/grade_1200/fme_grade_pkg.sv tb/fme_decision_probe.sv \
 	tb/decision_probe.mk tb/bench.mk
 
@@ -25,7 +25,7 @@ $(DECISION_DIR)/verilator/1200/bench: $(DECISION_INPUTS) designs/fme_top_1200.js
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) --top-module fme_top_tb -o bench $(DECISION_1200_FILES)
 
-$(DECISION_DIR)/verilator/1060/bench: $(DECISION_INPUTS) designs/fme_top_metal.json
+$(DECISION_DIR)/verilator/1060/bench: $(DECISION_INPUTS) designs/fme_top_1060.json
 	@mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) --Mdir $(@D) --top-module fme_top_tb -o bench $(DECISION_1060_FILES)
 
@@ -40,7 +40,7 @@ bench-decision-1200: $(DECISION_DIR)/verilator/1200/bench metal-cases
 	  --logs $(DECISION_DIR)/verilator/1200/logs -- $< +verilator+seed+1 $(DECISION_PLUSARGS)
 
 bench-decision-1060: $(DECISION_DIR)/verilator/1060/bench metal-cases
-	$(PYTHON) tb/run_bench.py --design designs/fme_top_metal.json $(DECISION_RUNS) \
+	$(PYTHON) tb/run_bench.py --design designs/fme_top_1060.json $(DECISION_RUNS) \
 	  --logs $(DECISION_DIR)/verilator/1060/logs -- $< +verilator+seed+1 $(DECISION_PLUSARGS)
 
 endif

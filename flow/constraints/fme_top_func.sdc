@@ -22,8 +22,11 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Every path between them ends at a synchronizer's first
-# stage (FIFO Gray pointers, reset crossings) or at a FIFO entry that the synchronized
-# pointers qualify, so each is bounded by the core period and has no hold check.
+# stage (FIFO Gray pointers, reset crossings) or reads a FIFO entry. The core side reads
+# an entry only after the synchronized write pointer has passed it, except while a
+# fabric reset clears the entries, and a window holding a beat read then is flushed
+# before the dispatcher can take it. Each path is bounded by the core period and has no
+# hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # The same bound and hold cut apply from the core side into the fabric side.
