@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/checks.mk
 include formal/formal.mk
 include tb/decision_probe.mk
+include tb/fabric_race.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff

@@ -36,21 +36,23 @@ $(ECO_BUILD)/cases/applied: $(ECO_SRC)/applied
 	touch $@
 # RELEASE 1.3 SOURCES
 # The last-word flag is a further set of patches in eco/last_word, applied after
-# release 1.1's to a copy of its own under build/metal/src.
+# release 1.1's to a copy of its own under build/metal/src. Tests added to that bench
+# since then are patches in tb/patches, applied last.
 METAL_BUILD ?= $(ECO_ROOT)/build/metal
 METAL_SRC := $(METAL_BUILD)/src
 METAL_PATCHES := $(sort $(wildcard $(ECO_ROOT)/eco/last_word/*.patch))
+METAL_BENCH_PATCHES := $(ECO_ROOT)/tb/patches/fabric_race.patch
 
 .PHONY: metal-sources metal-cases
 $(METAL_BUILD)/src.inputs: eco-always
 	@mkdir -p $(@D)
-	@cd $(ECO_ROOT) && sha256sum $(ECO_PATCHES) $(METAL_PATCHES) $$(find $(ECO_COPIED) -type f | sort) > $@.new
+	@cd $(ECO_ROOT) && sha256sum $(ECO_PATCHES) $(METAL_PATCHES) $(METAL_BENCH_PATCHES) $$(find $(ECO_COPIED) -type f | sort) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(METAL_SRC)/applied: $(METAL_BUILD)/src.inputs
 	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
 	cd $(ECO_ROOT) && cp -r $(ECO_COPIED) $(METAL_SRC)/
-	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES) $(METAL_BENCH_PATCHES); do patch -p1 -s -d $(METAL_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	find $(METAL_SRC) -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
 	touch $@
 
