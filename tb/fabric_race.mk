@@ -5,7 +5,7 @@ include tb/bench.mk
 include eco.mk
 
 FABRIC_RACE_DIR         ?= build/fabric_race
-FABRIC_RACE_1060_DESIGN ?= designs/fme_top_metal.json
+FABRIC_RACE_1060_DESIGN ?= designs/fme_top_1060.json
 FABRIC_RACE_1200_DESIGN := designs/fme_top_1200.json
 FABRIC_RACE_PLUSARGS    ?=
 
