@@ -51,16 +51,15 @@ scheme = "qualified"
 from = ["u_ref_fifo.g_entry*"]
 reason = "FIFO entries, read only after the synchronized write pointer has passed them; a fabric reset clears them under the reader, and any window holding a beat read before the core side has synchronized that reset is flushed before the dispatcher can take it"
 
-# This entry stands ahead of the reset entry, which would otherwise take its crossing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fabric_reset.stage2*"]
 to = ["u_fabric_state.*"]
-reason = "fabric reset level seen by the job logic"
+reason = "fabric reset level, the core side's only view of a fabric reset"
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*", "u_fabric_reset.stage2*"]
+from = ["core_rst_n", "fabric_rst_n", "u_core_reset.stage2*"]
 modes = ["func"]
 reason = "asynchronous resets, released through fme_reset_sync in each domain"
 
