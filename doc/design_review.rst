@@ -11,6 +11,7 @@ Rows 50 to 59 come from a review of the release 1.2 plan (base-layer respin with
 Rows 60 to 63 come from a review of the release 1.3 plan (last-word flag as a metal-only change), made the same way before the record layout run, with each shape mode and error words, a reserved-mode job, ``res_ready`` held low across a last word, each reset in the middle of a job's words and the first word after it, the flag's polarity through the QN-only flop and through reset, the gated word clock and the scan chain, hold at FF and setup at SS on the new path, the route and the masks, the equivalence check and the counts of nets and cells worked through the RTL and the netlist and DEF of the release 1.2 ECO top. The four rows are settled in the plan and in the change's sign-off configuration. The stage's first trial on a copy of the release 1.2 build had run before the review, while the stage was written.
 Rows 64 to 71 come from a review of the release 1.4 plan (power recovery), made the same way on the specification and the plan alone, without the RTL, the flow scripts or the proofs. Each gated register was worked through reset and the first cycle after it, scan shift, the enable's setup against the gate's earlier clock, the insertion-delay caps, hold at FF at the registers and the macro inputs, the reference FIFO's crossing, release 1.1's flops and release 1.3's register on the new base, and the workload's activity for the power check, and the savings, the goal split and the proof's scope were recomputed from the plan's own figures. The eight rows are settled in the plan before the first layout run: the savings are derived again, the lane's goal is 40.5 mW, the proof's environment and the rewriting of both ``except`` lists are stated, and the breakdown prints the macro clock pins' toggle rates. Row 69's second control was not written, which the plan lists under Limits.
 Rows 72 to 75 come from the plan's own review of the 1.2 GHz grade, and rows 76 to 78 from a review of the release 1.5 plan (1.2 GHz speed grade), made the same way before any layout run of the grade's levels (one trial layout of the unchanged lane RTL at 833 ps, which the timing breakdown used, came before it; run record Release 1.5), with the hub candidate register through each reset and the first cycle after it, back-pressure at each port and a late lane in each merged mode with the gate opened by the near lanes, the half-to-quarter decision in each shape mode and the plane read against their bounds, the running best, the pick and the rate alignment, the block and CTU cycle counts, the lane-boundary budget at 833 ps, hold at FF on the new port path, insertion delay, IR drop with the macros' new figures, utilization in the held outline, the reference FIFO's depth, synchronizers and crossing bounds, scan and the drop-in claim worked through the specification and the plan alone, and the section's budgets, flop counts, latencies, cycle counts and IR figures recomputed.
+Rows 79 to 82 come from a review of the release 1.6 change (the fabric reset taken as one event on the core side, and the 1.06 GHz top laid out from synthesis), made the same way on the specification, the RTL and the plan once the change was committed, with a fabric reset alone asserted before, between and after the last beat's write into the FIFO, the write pointer's synchronizer, the pop and the window's completion at 943 and 833 ps with each synchronizer resolving early or late, the same at the first beat, in mid-window, at a short window's early ``ref_tlast``, at a lone ``ref_tlast`` beat and with two windows completed two core edges apart, a job that the decoder rejects, a job whose window the lanes are reading and one dispatched a cycle before the reset is seen, a core reset alone and both resets with the first transfers after release, the FIFO's write side split at its first reset edge, every path from the two reset pins in the synthesized top, the cycles that the late offer adds, and the 1.06 GHz grade's build, limits, hand-off and drop-in check, worked through the RTL, the netlist and the build files and checked in an RTL simulation of both grades' tops with delays added at the synchronizers' first stages and at the FIFO's write-side reset.
 No requirement was eased, and the one departure from the requirements (row 33) is recorded in the specification.
 
 Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``top test=NAME`` for the lane and top benches, the latency measurement bench, and the layout runs by stage.
@@ -414,3 +415,23 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
      - low
      - The release section gives the grade's own figures where they differ: the merged column of the decision table with the quarter-pel and load offsets, the pick at T+4 for the interface specification's Pick section, the lane port budgets of 500 and 305 ps, the window's 600 core cycles, and the expected ``block_cycles`` (2,465) and ``ctu_cycles`` (about 2,482). It names ``cand_valid`` into the capture gate's enable as the lane port path with logic on the top side, for flat timing to report.
      - ``make bench-decision-1200`` (8 merged, 6 ``quad``), ``top test=workload`` (``ctu_cycles``), ``lane test=workload`` (``block_cycles``), flat timing at 833 ps and sign-off ``slack`` on ``fme_top_1200`` (the gate's enable check)
+   * - 79
+     - The late offer keeps a cleared beat out of a job only if the first flop of ``u_fabric_state`` takes the fabric reset by the core edge after the one at which the writer can first pop a cleared FIFO entry, and the functional constraints bound the path from ``fabric_rst_n`` to that flop by the fabric period (1,250 ps) alone. When the pin falls less than 307 ps before the core edge E at which the writer pops the window's last beat (417 ps at 833 ps), the FIFO can clear that entry in time for the pop to read it. If the path then takes 1,250 ps, the flop takes the reset at E + 2, ``fabric_running`` falls at E + 3, and the dispatcher rejects the good job with code 5 at E + 3, the first edge at which it can take the window. With that path delayed in the RTL, a sweep gives code 5 at 4 of 562 positions at 943 ps (7 of 824 with 1,100 ps) and, with the write pointer's synchronizer resolving late, at 10 of 562 at 833 ps (1 with 1,000 ps). No position fails with the delay held to one core period.
+     - low
+     - The functional constraints of both grades bound the path from ``fabric_rst_n`` to the first flop of ``u_fabric_state`` by the core period (943 and 833 ps), with its written reason. A cleared entry is popped only after the pin falls, so the flop then takes the reset by E + 1 and ``fabric_running`` falls by E + 2, when the dispatcher is already masked. The specification states the bound beside the two-edge offer.
+     - sign-off ``slack`` on ``fme_top`` and ``fme_top_1200`` (the new bound)
+   * - 80
+     - ``top test=fabric_race`` simulates the RTL with no delay, where the first stage of ``u_fabric_state`` never resolves late and ``fabric_running`` falls by E + 1 after any pop E of a cleared entry, so the test cannot tell the offer's second edge from its first. A writer that offers a window one edge after its last beat passes the test at both grades (15 good and 35 code 6 at 943 ps, 18 and 32 at 833 ps) and passes a 25 ps sweep of 562 positions at each grade. With the first stage resolving late (its input delayed by just under a core period), the same writer rejects the good job with code 5 at 30 of 562 positions at 943 ps and 7 at 833 ps. The test also sweeps only the last beat of a good job's window, not the end of a rejected job's window or of a short window.
+     - medium
+     - The race test gets a mode in which the bench forces the first stage of ``u_fabric_state`` to keep its old value at the first core edge after ``fabric_rst_n`` falls, as a late resolution would, at both grades. A copy of the writer that offers after one edge is its control and must fail it. The same sweep covers the end of a rejected job's window and of a short window.
+     - ``top test=fabric_race`` in the late mode (``make bench-fabric-race-1060`` and ``make bench-fabric-race-1200``) and its one-edge control
+   * - 81
+     - The drop-in comparison now takes the 1.06 GHz top's new abstract, laid out in the same run, as the reference for the 1.2 GHz top, where release 1.5 took the shipped abstract of release 1.4. The 1.06 GHz top's locked limits hold its area only, and its outline is held through the 1.2 GHz grade's width and height goals and the comparison's size check. A change that moves a top pin in both grades alike (in the pin script, for example) passes every check, although the encoder core's floorplan holds the pins of the shipped abstract.
+     - low
+     - ``make check-dropin`` also compares both grades' top and lane abstracts with those of release 1.5's 1.06 GHz hand-off, built from commit a6b4a7c, and fails when they are missing.
+     - ``make check-dropin``, seen to fail once on a moved pin
+   * - 82
+     - At commit c7b34eb the documents still describe the 1.06 GHz top as release 1.4's base top with release 1.1's ECO and release 1.3's metal-only change. The README gives release 1.5 as current and the 1.06 GHz grade as release 1.4 unchanged, with the ECO and metal-only rows in its table and ``build/handoff_1_5``. The integration notes have ``make signoff`` make the ECO and the metal-only change, ``grade_1060`` hold release 1.4's views and a mask list, the 1.06 GHz layouts equal release 1.4's byte for byte, and the spare list come from the ECO top. The specification's RTL freeze makes every later change an ECO, and its engine and dispatcher sections release a rejected job's window as soon as it is complete, two edges before the writer offers it. The release notes have no release 1.6.
+     - low
+     - The documents describe release 1.6: the top's RTL changed in place, both grades' tops laid out from synthesis, the hand-off folders without a mask list, the two-edge offer, the fabric reset's single crossing into the core side, and releases 1.0 to 1.5 built from their own commits.
+     - document
