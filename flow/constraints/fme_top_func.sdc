@@ -57,11 +57,14 @@ set_load 4 [all_outputs]
 
 # RESETS
 # Both resets are asserted asynchronously and released through the reset synchronizers,
-# so each pin is bounded by its own period and has no hold check.
+# so neither pin has a hold check. Both are bounded by the core period. For the fabric
+# reset this is tighter than its own period on purpose: a FIFO entry that it clears can
+# be read at the first core edge after the clear, and the core side's synchronizer must
+# take the reset by the next core edge for the window writer's two-edge offer to hold
+# that window back.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-# The fabric reset pin has the same treatment against its own period.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports fabric_rst_n]
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # COMMAND INTERFACE
