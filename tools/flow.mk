@@ -450,6 +450,26 @@ flow-ci:
 	$(MAKE) -f $(FLOW_MK) lane-check lane-def LANE_CHECK_STAGE=3_place
 	$(MAKE) -f $(FLOW_MK) lane-eqcheck LANE_EQ_STAGE=3_place
 
+# RELEASE 1.5 ABSTRACTS
+# The drop-in references in tests/cases/dropin are the abstracts of release 1.5's 1.2 GHz
+# lane and top, whose pins and outline release 1.5 held equal to its 1.06 GHz grade's.
+# They are written from the final databases of a build of commit a6b4a7c, named by
+# DROPIN_SOURCE (that checkout's root), made there with make flow-platform metal-cases,
+# make GRADE=1200 lane-final, and make GRADE=1200 lane-views top-final
+# LANE_VIEW_STAGE=3_place.
+DROPIN_SOURCE ?=
+DROPIN_CASES := $(FLOW_ROOT)/tests/cases/dropin
+.PHONY: dropin-reference
+dropin-reference:
+	test -n "$(DROPIN_SOURCE)" || (echo "dropin-reference: DROPIN_SOURCE names no build of a6b4a7c"; exit 1)
+	test "$$(git -C $(DROPIN_SOURCE) rev-parse --short=7 HEAD)" = a6b4a7c \
+		|| (echo "dropin-reference: $(DROPIN_SOURCE) is not at a6b4a7c"; exit 1)
+	mkdir -p $(DROPIN_CASES)
+	$(foreach level,lane top,ABSTRACT_DB=$(DROPIN_SOURCE)/build/flow/$(level)_1200/results/asap7/fme_$(level)/base/6_final.odb \
+		ABSTRACT_LEF=$(DROPIN_CASES)/fme_$(level).lef.written $(LAYPNR) -exit -no_init $(FLOW_ROOT)/flow/scripts/write_abstract.tcl \
+		&& grep -v '^# generated-by' $(DROPIN_CASES)/fme_$(level).lef.written > $(DROPIN_CASES)/fme_$(level).lef \
+		&& rm $(DROPIN_CASES)/fme_$(level).lef.written &&) true
+
 # WITHDRAWN MACRO
 # No netlist, LEF or GDS that the flow reads or writes may name the 256x128 SRAM.
 .PHONY: check-withdrawn
