@@ -30,7 +30,7 @@ help:
 cases-check: model-test
 	rm -rf $(CI_OUT)/cases
 	$(PYTHON) model/gen_cases.py --out $(CI_OUT)/cases
-	diff -r -x last_word -x faults tests/cases $(CI_OUT)/cases
+	diff -r -x last_word -x faults -x dropin tests/cases $(CI_OUT)/cases
 
 # FUNCTION
 function-lane:
@@ -247,14 +247,20 @@ checks-1200:
 check-withdrawn-1200:
 	$(GRADE_1200) check-withdrawn
 
-# The 1.2 GHz grade's abstracts against the 1.06 GHz grade's, once both are written.
+# The 1.2 GHz grade's abstracts against the 1.06 GHz grade's, once both are written, and
+# each grade's against release 1.5's in tests/cases/dropin, so that a pin moved in both
+# grades alike is caught too.
+DROPIN_1_5 := $(abspath tests/cases/dropin)
+dropin_against = $(MAKE) check-lef-dropin-planted check-lef-dropin CHECK_SOURCE=signoff CHECKS_BUILD=$(1) \
+	CHECK_LANE_VIEW_LEF=$(abspath $(2)/views/fme_lane.lef) CHECK_TOP_VIEW_LEF=$(abspath $(3)/views/fme_top.lef) \
+	CHECK_DROPIN_LANE_REFERENCE=$(4)/fme_lane.lef CHECK_DROPIN_TOP_REFERENCE=$(5)/fme_top.lef
 .PHONY: check-dropin
 check-dropin:
-	$(MAKE) check-lef-dropin-planted check-lef-dropin CHECKS_BUILD=$(GRADE_1200_CHECKS_BUILD) CHECK_SOURCE=signoff \
-		CHECK_LANE_VIEW_LEF=$(abspath build/flow/lane_1200/views/fme_lane.lef) \
-		CHECK_TOP_VIEW_LEF=$(abspath build/flow/top_1200/views/fme_top.lef) \
-		CHECK_DROPIN_LANE_REFERENCE=$(abspath build/flow/lane/views/fme_lane.lef) \
-		CHECK_DROPIN_TOP_REFERENCE=$(abspath build/flow/top/views/fme_top.lef)
+	status=0; \
+	$(call dropin_against,$(GRADE_1200_CHECKS_BUILD),build/flow/lane_1200,build/flow/top_1200,$(abspath build/flow/lane/views),$(abspath build/flow/top/views)) || status=1; \
+	$(call dropin_against,$(abspath build/checks/dropin_1_5/grade_1060),build/flow/lane,build/flow/top,$(DROPIN_1_5),$(DROPIN_1_5)) || status=1; \
+	$(call dropin_against,$(abspath build/checks/dropin_1_5/grade_1200),build/flow/lane_1200,build/flow/top_1200,$(DROPIN_1_5),$(DROPIN_1_5)) || status=1; \
+	exit $$status
 
 # Both grades side by side, once the platform and release 1.3's sources and cases are
 # made. Each grade's verdict waits for its own checks; with the drop-in comparison they
