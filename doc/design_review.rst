@@ -418,18 +418,18 @@ Runs are named as the benches and the flow name them: ``lane test=NAME`` and ``t
    * - 79
      - The late offer keeps a cleared beat out of a job only if the first flop of ``u_fabric_state`` takes the fabric reset by the core edge after the one at which the writer can first pop a cleared FIFO entry, and the functional constraints bound the path from ``fabric_rst_n`` to that flop by the fabric period (1,250 ps) alone. When the pin falls less than 307 ps before the core edge E at which the writer pops the window's last beat (417 ps at 833 ps), the FIFO can clear that entry in time for the pop to read it. If the path then takes 1,250 ps, the flop takes the reset at E + 2, ``fabric_running`` falls at E + 3, and the dispatcher rejects the good job with code 5 at E + 3, the first edge at which it can take the window. With that path delayed in the RTL, a sweep gives code 5 at 4 of 562 positions at 943 ps (7 of 824 with 1,100 ps) and, with the write pointer's synchronizer resolving late, at 10 of 562 at 833 ps (1 with 1,000 ps). No position fails with the delay held to one core period.
      - low
-     - The functional constraints of both grades bound the path from ``fabric_rst_n`` to the first flop of ``u_fabric_state`` by the core period (943 and 833 ps), with its written reason. A cleared entry is popped only after the pin falls, so the flop then takes the reset by E + 1 and ``fabric_running`` falls by E + 2, when the dispatcher is already masked. The specification states the bound beside the two-edge offer.
+     - The functional constraints of both grades bound every path from ``fabric_rst_n`` by the core period (943 and 833 ps), that into the first flop of ``u_fabric_state`` among them, with its written reason. A cleared entry is popped only after the pin falls, so the flop then takes the reset by E + 1 and ``fabric_running`` falls by E + 2, when the dispatcher is already masked. The specification states the bound beside the two-edge offer.
      - sign-off ``slack`` on ``fme_top`` and ``fme_top_1200`` (the new bound)
    * - 80
      - ``top test=fabric_race`` simulates the RTL with no delay, where the first stage of ``u_fabric_state`` never resolves late and ``fabric_running`` falls by E + 1 after any pop E of a cleared entry, so the test cannot tell the offer's second edge from its first. A writer that offers a window one edge after its last beat passes the test at both grades (15 good and 35 code 6 at 943 ps, 18 and 32 at 833 ps) and passes a 25 ps sweep of 562 positions at each grade. With the first stage resolving late (its input delayed by just under a core period), the same writer rejects the good job with code 5 at 30 of 562 positions at 943 ps and 7 at 833 ps. The test also sweeps only the last beat of a good job's window, not the end of a rejected job's window or of a short window.
      - medium
-     - The race test gets a mode in which the bench forces the first stage of ``u_fabric_state`` to keep its old value at the first core edge after ``fabric_rst_n`` falls, as a late resolution would, at both grades. A copy of the writer that offers after one edge is its control and must fail it. The same sweep covers the end of a rejected job's window and of a short window.
-     - ``top test=fabric_race`` in the late mode (``make bench-fabric-race-1060`` and ``make bench-fabric-race-1200``) and its one-edge control
+     - The race test gets a mode in which a bench module, outside the sign-off's bench, forces the first stage of ``u_fabric_state`` to keep its old value at the first core edge after ``fabric_rst_n`` falls, as a late resolution would, at both grades, and checks that the second stage then falls exactly one edge later. A copy of the writer that offers after one edge is its control and must fail it. The same sweeps cover the end of a rejected job's window and of a 399-beat window, and a sweep 10 ps before each fabric edge at each 100 ps phase of the core clock, without which the one-edge writer passed at 833 ps.
+     - ``top test=fabric_race`` with and without ``+late_sync`` (``make bench-fabric-race``), and ``make bench-fabric-race-control``, which fails on both grades with code 5 on the good job
    * - 81
      - The drop-in comparison now takes the 1.06 GHz top's new abstract, laid out in the same run, as the reference for the 1.2 GHz top, where release 1.5 took the shipped abstract of release 1.4. The 1.06 GHz top's locked limits hold its area only, and its outline is held through the 1.2 GHz grade's width and height goals and the comparison's size check. A change that moves a top pin in both grades alike (in the pin script, for example) passes every check, although the encoder core's floorplan holds the pins of the shipped abstract.
      - low
-     - ``make check-dropin`` also compares both grades' top and lane abstracts with those of release 1.5's 1.06 GHz hand-off, built from commit a6b4a7c, and fails when they are missing.
-     - ``make check-dropin``, seen to fail once on a moved pin
+     - ``make check-dropin`` also compares both grades' lane and top abstracts with release 1.5's, kept in ``tests/cases/dropin`` and written by ``make dropin-reference`` from a build of commit a6b4a7c (the 1.2 GHz grade's abstracts, which release 1.5 held equal to its 1.06 GHz hand-off pin by pin), and fails when they are missing.
+     - ``make check-dropin``, whose planted copies of each reference (a pin moved by a track, a pin renamed) must fail
    * - 82
      - At commit c7b34eb the documents still describe the 1.06 GHz top as release 1.4's base top with release 1.1's ECO and release 1.3's metal-only change. The README gives release 1.5 as current and the 1.06 GHz grade as release 1.4 unchanged, with the ECO and metal-only rows in its table and ``build/handoff_1_5``. The integration notes have ``make signoff`` make the ECO and the metal-only change, ``grade_1060`` hold release 1.4's views and a mask list, the 1.06 GHz layouts equal release 1.4's byte for byte, and the spare list come from the ECO top. The specification's RTL freeze makes every later change an ECO, and its engine and dispatcher sections release a rejected job's window as soon as it is complete, two edges before the writer offers it. The release notes have no release 1.6.
      - low

@@ -202,7 +202,7 @@ Where requests meet
 meeting                                           outcome
 ================================================= =====================================================================================
 window read against the next window's write       Consecutive jobs use windows A and B in turn. The writer does not write the window that a job is reading. It stalls until the job's last footprint beat has been read, the FIFO fills and ``ref_tready`` falls. No beat is lost.
-window transfer against a window still arriving   A window is transferred to the lanes only after its last beat has been written and the window checked (400 beats ending in ``ref_tlast``). The dispatcher waits for that, so a transfer never reads a partly written window.
+window transfer against a window still arriving   A window is transferred to the lanes only after its last beat has been written and the window checked (400 beats ending in ``ref_tlast``). The writer offers it to the dispatcher two core cycles after popping its last beat, so a transfer never reads a partly written window, nor one that a fabric reset may have reached through the FIFO.
 two lanes on one window pair                      Each pair gives one beat a cycle, and the crossbar serves at most one lane on each pair in a cycle. Lanes 0 and 1 share the even cycles and lanes 2 and 3 the odd ones. When the two lanes of a cycle have first rows of the same parity, lane 1 (or 3) starts one footprint row, six cycles, late, so the two always need opposite pairs. In merged modes the two lanes of a cycle share ``r0``, so lanes 1 and 3 always start late.
 footprint beat past the window edge               For ``c0`` = 40 the last beat of a row would read group 10, which does not exist. Its macro is not enabled, so nothing reads the unwritten address 200, and those eight samples are undefined for the lane.
 reference FIFO full                               ``ref_tready`` is low and the sender holds its beat.

@@ -274,7 +274,7 @@ Each lane refines its block in at most 1,600 x 16 / ``FILTER_WIDTH`` cycles with
 The bound applies to the interval between consecutive result groups (the last result words of consecutive jobs) in steady state, with the command, source, reference and result streams at full rate.
 The latency of a single job from its command to its results is not bounded, because it includes the window transfer (at least 400 fabric cycles, about 530 core cycles) and any wait on the host's streams.
 
-A rejected job skips steps 3 to 5. Its window is released as soon as it is complete, its source beats are taken and dropped, and its error words take its place in the result order.
+A rejected job skips steps 3 to 5. Its window is released as soon as the writer offers it, its source beats are taken and dropped, and its error words take its place in the result order.
 
 Lane
 ----
@@ -500,6 +500,7 @@ It stalls while that window is still being read for an earlier job, and the FIFO
 A window ends at ``ref_tlast``. A ``ref_tlast`` before beat 400 ends a bad window. A window with no ``ref_tlast`` on beat 400 is bad, and the writer discards beats up to and including the next ``ref_tlast``.
 Each complete or bad window goes to the next job in order.
 A window is checked when its last beat is written, and only a checked good window can be transferred to the lanes.
+The writer offers a complete window to the dispatcher two core cycles after it has popped the window's last beat, so that a fabric reset that may have cleared a beat of it is seen first (Resets).
 After any reset the writer discards beats up to and including the next ``ref_tlast`` before it writes a window.
 
 The crossbar streams each lane's 120 footprint beats from the current window, rows in order.
@@ -517,7 +518,7 @@ Dispatcher and source routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The dispatcher dispatches the next decoded job when all four lanes are idle (``blk_ready``) and its window has been written and checked.
-It rejects a job without waiting for the lanes, once the job before it has been taken and its window is complete.
+It rejects a job without waiting for the lanes, once the job before it has been taken and the writer offers its window.
 For a dispatched job it sends each lane its two block job words, starts the crossbar, and routes the job's 256 source beats.
 Source beat ``b`` holds CTU row ``floor(b / 4)`` and 16-sample column group ``b mod 4``, and goes to lane ``2 * floor(row / 32) + floor((b mod 4) / 2)``.
 So lanes 0 and 1 take beats 0 to 127 and lanes 2 and 3 take beats 128 to 255, two beats at a time.
@@ -586,6 +587,10 @@ reset               effect on the core side                                     
                     window end with error words (below)                              and including the next ``ref_tlast``
 both                as ``core_rst_n``                                                as either
 =================== ================================================================ ==========================================================
+
+The core side sees a fabric reset alone through a plain two-flop synchronizer of the fabric domain's reset, two or three core edges after the assertion, and the FIFO's read side, the window writer and the job logic all act on it at that one edge.
+The fabric side clears the FIFO's entries at its first edge after the assertion, whatever entry the core side is reading, so a beat popped in the core edges before the core side sees the reset can be a cleared entry.
+No window that such a beat completes or fills is ever taken by a job: the writer offers a complete window two core cycles after its last beat, by which time the reset is seen and discards it.
 
 When the core side sees a fabric reset alone:
 
@@ -866,7 +871,8 @@ The model also stops on any ``T``, vertical sum or ``L`` beyond its width in the
 * The lane bench drives the block, footprint, source and pick ports as the top would and checks every candidate and result word. Its workload run prints ``FIGURE block_cycles``, the longest interval between consecutive block starts at full rate, and ``FIGURE filter_width``.
 * The lane's ``winners`` case ends with the four lanes of a job whose window is tiled with the (2, 2) extreme pattern, lane 0 placed so that its candidate 5 meets the directed sample. Each lane's source is its hv candidate 5 to 8 exactly. With a 16-bit ``L`` the cand words of candidates 5 to 8 and the result of every one of these lanes change.
 * The top bench runs the whole engine as the host. Its workload run covers all three shape modes at full rate, prints ``FIGURE ctu_cycles``, the longest interval between the last result words of consecutive jobs after the first, and ``FIGURE filter_width``, and gives the activity for power.
-* The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, in each cycle of a FIFO transfer, and with an access in the first cycle after release.
+* The resets are tested alone and together, in mid-traffic, at the minimum length, from a random start state, and with an access in the first cycle after release.
+* A fabric reset alone is asserted on fabric edges stepped over the cycles around a window's last beat and its dispatch, and, in ``top test=fabric_race`` (``make bench-fabric-race``), between fabric edges, so that it meets the last beat in the port register, in its FIFO entry, in the pointer synchronizer and at the pop. That test asserts it every 100 ps over the 5 ns after the fabric edge at which the last beat moves, for a good ``whole`` job whose footprints reach the window's last row, a job that the decoder rejects and a 399-beat window, and 10 ps before each of the four fabric edges after the good job's last beat with the window started at each 100 ps phase of the core clock. Each job must end with its exact results or its own code, or with code 6. Every sweep runs twice on both grades: with the fabric reset's first synchronizer stage taking the reset at its first core edge, and one core edge late (``+late_sync``, forced by a bench module that the sign-off's bench does not hold), as a late resolution of that stage would.
 * RTL assertions in the lane check the plane read latency (at most 3 cycles) and the decision latency (at most 9). A measurement testbench also observes both and prints the largest of each.
 * For release 1.1 the patched top bench checks the reason code of every error word against the patched model, each code alone and several causes in one job (case ``reasons``), codes held at the port, in the formatter and in the decoder across core and combined resets with a rejected and a good job first after each, and a fabric reset stepped over a job's window end and dispatch, after which the host re-sends exactly the jobs with code 6.
 
@@ -875,7 +881,7 @@ RTL freeze
 
 The RTL of both levels is frozen at commit 6f829e3, the lane at ``FILTER_WIDTH`` = 8.
 The freeze at commit 6b19d82 (width 16, signed off on the layouts of commit a9220a8) was reopened to set the filter width from the cell count, and the change was reviewed before it was made (Bideford-FME design review, rows 34 to 41).
-A later change to the RTL or to a test is made as an ECO, with its own sign-off configuration and the frozen design left as it is.
+Releases 1.1 and 1.3 changed the top by patches made as an ECO and a metal-only change on the routed database, with the frozen design left as it is. From release 1.6 the top's RTL is changed in place and both grades' tops are laid out from synthesis of the twice-patched RTL (Release 1.6).
 
 Release 1.1: error reasons
 --------------------------
