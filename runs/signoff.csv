@@ -34,37 +34,37 @@ fme_lane_1200,wire_length_um,277191
 fme_top,bench_bursty_ctu_cycles,3057
 fme_top,bench_ctu_cycles,2481
 fme_top,bench_filter_width,8
-fme_top,cell_area_um2,3569.5
+fme_top,cell_area_um2,3593.08
 fme_top,core_area_um2,17384
 fme_top,ctu_cycles_at_width_16,1240.5
 fme_top,die_area_um2,99325.5
-fme_top,excepted_endpoints,676
+fme_top,excepted_endpoints,668
 fme_top,exceptions,18
-fme_top,hold_slack_ns,0.012967
-fme_top,max_delays_ns,12.193
+fme_top,hold_slack_ns,0.013437
+fme_top,max_delays_ns,10.943
 fme_top,period_ns,0.943
-fme_top,power_mw,187.037
-fme_top,setup_slack_ns,0.031785
-fme_top,synth_cells,16666
-fme_top,timed_endpoints,25764
-fme_top,wire_length_um,388193
+fme_top,power_mw,187.076
+fme_top,setup_slack_ns,0.040994
+fme_top,synth_cells,16451
+fme_top,timed_endpoints,25860
+fme_top,wire_length_um,387697
 fme_top_1200,bench_bursty_ctu_cycles,3059
 fme_top_1200,bench_ctu_cycles,2481
 fme_top_1200,bench_filter_width,8
-fme_top_1200,cell_area_um2,3745.75
+fme_top_1200,cell_area_um2,3810.5
 fme_top_1200,core_area_um2,17384
 fme_top_1200,ctu_cycles_at_width_16,1240.5
 fme_top_1200,die_area_um2,99325.5
-fme_top_1200,excepted_endpoints,676
+fme_top_1200,excepted_endpoints,668
 fme_top_1200,exceptions,18
-fme_top_1200,hold_slack_ns,0.01265
-fme_top_1200,max_delays_ns,12.083
+fme_top_1200,hold_slack_ns,0.01287
+fme_top_1200,max_delays_ns,10.833
 fme_top_1200,period_ns,0.833
-fme_top_1200,power_mw,213.935
-fme_top_1200,setup_slack_ns,0.018849
-fme_top_1200,synth_cells,17032
-fme_top_1200,timed_endpoints,26574
-fme_top_1200,wire_length_um,389580
+fme_top_1200,power_mw,213.978
+fme_top_1200,setup_slack_ns,0.042859
+fme_top_1200,synth_cells,17544
+fme_top_1200,timed_endpoints,26584
+fme_top_1200,wire_length_um,393683
 fme_top_eco,bench_bursty_ctu_cycles,3057
 fme_top_eco,bench_ctu_cycles,2481
 fme_top_eco,bench_filter_width,8
