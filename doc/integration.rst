@@ -8,13 +8,13 @@ The reference stream comes from the fabric on ``fabric_clk``, asynchronous to th
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both grades from a clean checkout, signs every level off, makes and signs off release 1.1's ECO and release 1.3's metal-only change on the 1.06 GHz top, and ends by writing every view below into ``build/handoff_1_5`` (``make handoff-1-5`` writes them again from the existing databases).
-``build/handoff_1_5`` holds release 1.5 in one folder for each speed grade, each with its own manifest:
+``make signoff`` rebuilds both grades from a clean checkout, signs every level off, and ends by writing every view below into ``build/handoff_1_6`` (``make handoff-1-6`` writes them again from the existing databases).
+``build/handoff_1_6`` holds release 1.6 in one folder for each speed grade, each with its own manifest:
 
-* ``grade_1060``, the 1.06 GHz engine: release 1.4's views, the top views from release 1.3's change on release 1.1's ECO on the release 1.4 base top, the partition's views from release 1.4's lane, and the changed-mask list.
-* ``grade_1200``, the 1.2 GHz engine: the top views from ``fme_top_1200`` and the partition's views from ``fme_lane_1200``. It has no ``masks.csv``, since its function is built in from synthesis.
+* ``grade_1060``, the 1.06 GHz engine: the top views from ``fme_top`` and the partition's views from ``fme_lane``.
+* ``grade_1200``, the 1.2 GHz engine: the top views from ``fme_top_1200`` and the partition's views from ``fme_lane_1200``.
 
-Releases 1.0 to 1.4 are built from their own commits (README, Releases), and their sets are not written by this checkout; the 1.06 GHz manifest names their commits.
+Releases 1.0 to 1.5 are built from their own commits (README, Releases), and their sets are not written by this checkout; each manifest names their commits.
 The engine is one hard macro, so an integrator needs the top's views alone.
 The partition's views are handed off with them for flat timing of the whole engine, for LVS and for a later ECO inside a lane; the top's netlist instantiates ``fme_lane`` four times, and the lane's netlist and parasitics link under each instance.
 
@@ -37,20 +37,27 @@ view                                  level     content and use
 ``fme_lane.gds``                      partition routed layout, merged four times into ``fme_top.gds``
 ``memories.csv``                      both      the rebanked memory list, from the final netlists and DEFs
 ``spares.csv``                        both      every spare cell of both levels with its group, type, place,
-                                                orientation and tie nets, from the final DEFs, with the spare
-                                                that release 1.3's change uses marked
-``masks.csv``                         top       every GDS layer with whether release 1.3's change alters it
-                                                (``grade_1060`` only)
+                                                orientation and tie nets, from the final DEFs
 ``manifest.txt``                      both      every view's SHA-256, the commit they were built from, the
                                                 releases they belong to and each level's sign-off run
 ===================================== ========= ==============================================================
 
-Each manifest is written last, and ``make handoff-1-5`` fails instead when a level's sign-off report (``fme_lane``, the base ``fme_top``, ``fme_top_eco`` and ``fme_top_metal`` for the 1.06 GHz folder, ``fme_lane_1200`` and ``fme_top_1200`` for the 1.2 GHz folder) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
+Each manifest is written last, and ``make handoff-1-6`` fails instead when a level's sign-off report (``fme_lane`` and ``fme_top`` for the 1.06 GHz folder, ``fme_lane_1200`` and ``fme_top_1200`` for the 1.2 GHz folder) is missing or gives no SIGNOFF PASS, or when a view that the sign-off run read (the GDS of both levels, the lane's LEF and timing views, the constraints) differs from the file the run's report names.
 The top's LEF, timing models, netlist and parasitics are written from the same routed database as the GDS that the sign-off run read.
 
 Release 1.1 keeps the top's ports, pins, outline and supply pins, and its LEF is release 1.0's byte for byte (release run of commit 2d22765), so the chip's floorplan needs no change.
 Its timing models and netlist differ, because the ECO added 21 registers and their logic at the top, so a chip that moves from 1.0 to 1.1 takes the new top views and times again.
 The lane's views are unchanged.
+
+Release 1.6
+-----------
+
+Release 1.6 changes how the core side takes a fabric reset alone (specification, Release 1.6: fabric reset taken as one event), in both grades.
+
+* **New top views, same floorplan.** Both grades' tops are new layouts, so a chip that moves from 1.5 to 1.6 takes each grade's top GDS, LEF, timing models, netlist and parasitics and times again. The outline, the pins and the supply pins are release 1.5's: ``make check-dropin`` holds both grades' top and lane abstracts to release 1.5's pin by pin. The lanes are unchanged.
+* **Host behaviour.** The ports, handshakes and the Host restart rule are unchanged. A job whose window is the last of its inputs to arrive is dispatched two core cycles later than in release 1.5. Around a fabric reset alone a job ends with its exact results, its own code if the decoder rejected it, or code 6, never with code 5 for a window that was whole on the port; a host that re-sends exactly the jobs with code 6 recovers every job.
+* **Reset timing.** The chip must deliver ``fabric_rst_n`` to the engine's pin so that the engine meets its functional constraints, which bound every path from that pin by the core period (943 or 833 ps) from release 1.6 on; the minimum reset length is unchanged.
+* **The 1.06 GHz top from synthesis.** It carries release 1.1's reason codes and release 1.3's last-word flag from synthesis, like the 1.2 GHz top, so its hand-off folder has no mask list and its spare list marks no used spare. All spare groups of release 1.2 stand, unused.
 
 Release 1.5: two speed grades
 -----------------------------

@@ -1,6 +1,46 @@
 Bideford-FME release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 mends the core side's handling of a fabric reset alone in both speed grades (specification, Release 1.6: fabric reset taken as one event).
+A job whose window has moved whole on the port before the reset now ends with its exact results or with code 6, where release 1.5 could end it with code 5 or return a wrong cost as good.
+The function, ports, outlines, pins and cycle bounds are otherwise release 1.5's, and the lanes are unchanged.
+The README names the commit it was built and signed off from, and the run record Release 1.6 gives the runs and their figures.
+
+What changed
+~~~~~~~~~~~~
+
+* The FIFO's read side, the window writer and the job logic take a fabric reset alone from one two-flop synchronizer at one core edge; the reset synchronizer that reset the read side and the writer's stream asynchronously is gone.
+* The window writer offers a complete window to the dispatcher two core cycles after its last beat, so a window that holds a beat the reset cleared is flushed before any job can take it. A job whose window is the last input to arrive is dispatched or rejected two cycles later; the workload's interval between CTU references is unchanged.
+* The functional constraints bound every path from ``fabric_rst_n`` by the core period, which the two-edge offer needs.
+* The 1.06 GHz top is laid out from synthesis of release 1.3's twice-patched RTL with the 1.06 GHz package, as the 1.2 GHz top is. Release 1.1's ECO and release 1.3's metal-only change are no longer made on it; their stages, configurations and patches stay in the tree and run at commit a6b4a7c.
+* The top bench has a fabric race test (``make bench-fabric-race``) that asserts the fabric reset between fabric edges around a window's end, with the synchronizer's first stage resolving on time and late, and a control that must fail it.
+* ``make check-dropin`` also holds both grades' abstracts to release 1.5's (``tests/cases/dropin``).
+
+Contents
+~~~~~~~~
+
+The hand-off set of release 1.6, in ``build/handoff_1_6``, holds one folder for each grade with its own manifest, each with the top's GDS, LEF, timing models, netlist, parasitics and constraints, the lane's views, the memory list and the spare cell list.
+There is no mask list, since neither top is a metal-only change.
+Each manifest names releases 1.6, 1.5 (commit a6b4a7c), 1.4 (43a675c), 1.3 (53f2722), 1.2 (4ae7dc2), 1.1 (2d22765) and 1.0 (14aad51) and the grade's two sign-off runs.
+
+Limits signed off against
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked limits of ``fme_lane``, ``fme_top``, ``fme_lane_1200`` and ``fme_top_1200``, with the power goals of the 1.06 GHz grade (40.5 mW for the lane, 202.4 mW for the top) and the 1.2 GHz grade's goals on die width and height.
+The limits of release 1.1's ECO and release 1.3's metal-only change do not apply, since no level is made that way.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Release 1.5's limitations stand, except those of the ECO and metal-only levels, which are no longer built. In addition:
+
+* The race test checks the offer's margin with the first synchronizer stage forced one core edge late in simulation; the bound on the fabric reset pin that the margin needs at the gate level is held by the sign-off's timing of both tops, not by a gate-level simulation with delays.
+* Both grades' new tops were judged on the signed-off placement seed alone; seeds 2 and 3 were not run for them. On seed 1 neither stores any overflow, and the 1.06 GHz top's tightest gcell is at 104% of what detailed routing can fill.
+* CI took 28 minutes on a8af019, beside the record and release runs, against its aim of 20 minutes; the fabric race test adds about 3 minutes of it.
+
 Release 1.5
 -----------
 

@@ -1456,3 +1456,84 @@ Verification and checks
 * The project's own checks run on the 1.2 GHz top as on the 1.06 GHz tops, and a comparison of abstracts holds the 1.2 GHz top's and lane's LEF to the 1.06 GHz grade's (``make check-dropin``). It was seen to fail on copies with one pin moved by a track and one pin renamed.
 * The 1.06 GHz levels are shown unchanged by their final DEFs, which equal release 1.4's byte for byte, and by their synthesized netlists.
 * Release 1.4's SATD gate proof gets its second control (``make mutant-formal-controls``): the block gate closes a cycle early only where a group of two loads in the flush cycle of a group of three, which is where the sequencer puts the v pair's first group after the h triple. It ends in a counterexample at step 17, the first step that a full drain of six blocks reaches, so the control runs as a bounded check that assumes the proof's assertions up to step 16 and checks them from there; the plain trace had not reached step 17 in its 20 minutes. The proof's environment, which leaves every group size and gap free, did not need widening.
+
+Release 1.6: fabric reset taken as one event
+--------------------------------------------
+
+Release 1.6 changes how the core side takes a fabric reset alone, in both grades, so that a job whose window has moved whole on the port before the reset ends with its exact results or with code 6.
+The function, ports, outlines, pins and cycle bounds are otherwise those of release 1.5, and the lanes are unchanged.
+Both grades' tops are laid out again from synthesis of the twice-patched RTL.
+
+The rule
+~~~~~~~~
+
+A fabric reset alone may be asserted at any time in mid-traffic.
+The fabric side clears the whole FIFO at its first edge after the assertion, whatever entry the core side is reading, and the core side learns of the reset through a synchronizer some core edges later.
+Every job must still end as Resets and Window and range rules give it:
+
+* a job whose window of 400 beats, ``ref_tlast`` on beat 400, has moved whole on the port before the assertion ends with its exact results or with code 6
+* a job that the decoder rejected ends with its own code or with code 6
+* a job whose window the reset cut ends with code 6
+
+A window that holds a beat read from a cleared entry, or that misses a beat because the reset stopped its write, must therefore never be taken by a job.
+
+The design
+~~~~~~~~~~
+
+* **One event on the core side.** The FIFO's read side, the window writer's stream registers and write request, its buffer flush and the job logic of the decoder and dispatcher all take the fabric reset from the same two-flop synchronizer (``u_fabric_state``), at one core edge. No other core register takes the fabric reset.
+* **A window is offered two core edges late.** The writer offers a complete window to the dispatcher only once its buffer has been full for two core edges (``full_late``, ``full_offered``), and the dispatcher can take it at the third.
+* **The fabric reset pin is bounded by the core period.** Both grades' functional constraints hold every path from ``fabric_rst_n`` to one core period (943 or 833 ps), tighter than its own period of 1,250 ps.
+
+The three fit together as follows, counting core edges from E, the first core edge at which a cleared entry can be read:
+
+==================================================== ==========================
+event                                                core edge, at the latest
+==================================================== ==========================
+entry cleared, at the first fabric edge after the    before E
+assertion
+pop of a cleared entry, window completed from it     E
+first synchronizer stage has taken the reset         E + 1
+second stage falls, ``window_lost`` high             E + 2
+window offered at the earliest; dispatcher masked    E + 3
+by ``window_lost``, flush clears the buffer
+==================================================== ==========================
+
+The first stage's row holds with its worst case: the assertion came before E, and the pin reaches the stage with its setup time within one core period, so the stage can go metastable only at an edge up to E and has taken the reset by E + 1 however it resolves.
+A writer that offered after one edge would let the dispatcher take the window at E + 2.
+The simulation has no delays, so there the first stage takes the reset at E at the latest; the race test's late mode holds it one edge more, which stands for the worst case above.
+The beats popped between E and the flush may also fill a partly written window or the next one; the flush discards both, and the stream reset sends the writer back to discarding up to the next ``ref_tlast``.
+
+Cost
+~~~~
+
+* A job whose window is the last of its inputs to arrive is dispatched or rejected two core cycles later. In steady state at full rate the next window is complete long before the lanes are free, so the interval between CTU references stays 2,481 cycles on the workload, against 3,200 at width 8.
+* Two flops for each window buffer in the writer, and one reset synchronizer fewer at the top.
+* A job near a fabric reset ends with code 6 a little longer after its window's last beat: on the race test's ``whole`` job at 943 ps, up to 4.7 ns after the last beat moves, and with its results from 4.8 ns.
+
+Build
+~~~~~
+
+======================= ============================== ==============================
+item                    1.06 GHz grade                 1.2 GHz grade
+======================= ============================== ==============================
+levels                  ``fme_lane``, ``fme_top``      ``fme_lane_1200``,
+                                                       ``fme_top_1200``
+top RTL                 release 1.3's twice-patched    the same, with the 1.2 GHz
+                        RTL with the 1.06 GHz package  package
+top design file         ``designs/fme_top_1060.json``  ``designs/fme_top_1200.json``
+``core_clk``            943 ps                         833 ps
+======================= ============================== ==============================
+
+The 1.06 GHz top no longer goes through release 1.1's ECO and release 1.3's metal-only change on a release 1.0 base, because the change reaches the top's reset and window logic, which those stages do not touch; it is synthesized with the function built in, as the 1.2 GHz top was in release 1.5.
+The levels ``fme_top_eco`` and ``fme_top_metal``, their stages, configurations and patches stay in the tree and run at commit a6b4a7c.
+``designs/fme_top.json`` still describes the RTL in ``rtl/`` alone, release 1.0's function with this change, which the release 1.0 benches run.
+The floorplan, grid, spare-cell, scan, tree and routing scripts of both levels are unchanged, so the spare cells of release 1.2 stand in both grades' tops, none of them used.
+
+Verification and checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``top test=fabric_race`` (``make bench-fabric-race``) runs on both grades' tops as described under Verification, with each first synchronizer stage taking the reset at its first edge and, under ``+late_sync``, one core edge late. No run gives any other outcome than exact results, the job's own code or code 6 (run record Release 1.6).
+* A writer that offers after one edge (``tests/cases/faults/fabric_race``) fails the late-synchronizer runs of both grades (``make bench-fabric-race-control``). Its runs with the first stage on time pass, because the dispatcher is then masked a cycle earlier.
+* Every top bench run, the latency and decision probes and the last-word faults run on both grades' new tops as in release 1.5.
+* Both grades' tops are signed off with the locked limits of ``fme_top`` and ``fme_top_1200``, and the project's own checks run on both; ``make check-dropin`` compares the 1.2 GHz abstracts with the new 1.06 GHz ones.
+* The review of the change is in the design review, rows 79 to 82.
