@@ -88,6 +88,11 @@ lane, 43a675c release lane    sign-off, PASS     +40.1      0          +10.8    
 top, 43a675c release  top     sign-off, PASS     +31.8      0          +13.0      0          0          86,396
 ECO, 43a675c release  top ECO sign-off, PASS     +31.0      0          +13.0      0          0          86,441
 metal, 43a675c rel.   top 1.4 sign-off, PASS     +31.0      0          +13.0      0          0          86,441
+lane, c7b34eb record  lane    sign-off, PASS     +40.1      0          +10.8      0          0          9,484
+top, c7b34eb record   top     sign-off, FAIL     not kept   not kept   not kept   not read   not run    not kept
+top, 30701eb record   top     sign-off, PASS     +41.0      0          +13.4      0          0          86,420
+lane, 7d661ba release lane    sign-off, PASS     +40.1      0          +10.8      0          0          9,484
+top, 7d661ba release  top     sign-off, PASS     +41.0      0          +13.4      0          0          86,420
 ===================== ======= ================== ========== ========== ========== ========== ========== ==========
 
 Area is the placed cells and macros, the lanes included at the top.
@@ -113,6 +118,7 @@ The rows of 8ec3911 are the first record run of release 1.4, whose lane was size
 3326d80 are the record run with the lane's core held at release 1.3's size, and 43a675c the release run; the 86a0f5a run was halted after the lane when CI failed on that commit (run record
 Release 1.4). Their overflow is that of the stored routes of seed 1.
 The 1.06 GHz levels of release 1.5's release run (a6b4a7c) gave release 1.4's final DEFs byte for byte, so their rows are those of 43a675c.
+From release 1.6 the top row is the 1.06 GHz top laid out from synthesis (run record Release 1.6). The top of c7b34eb's record run failed ``crossings`` and its sign-off was stopped; 30701eb's tops were laid out again with the fabric reset pin bounded by the core period.
 
 The 1.2 GHz grade's levels, ``fme_lane_1200`` and ``fme_top_1200``, have rows of their own (run record Release 1.5):
 
@@ -125,6 +131,11 @@ lane, 9a9a483 record     fme_lane_1200  sign-off, PASS     +24.4      0         
 top, 9a9a483 record      fme_top_1200   sign-off, PASS     +18.8      0          +12.7      0          0          86,572
 lane, a6b4a7c release    fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
 top, a6b4a7c release     fme_top_1200   sign-off, PASS     +18.8      0          +12.7      0          0          86,572
+lane, c7b34eb record     fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
+top, c7b34eb record      fme_top_1200   sign-off, FAIL     not kept   not kept   not kept   not read   not run    not kept
+top, 30701eb record      fme_top_1200   sign-off, PASS     +42.9      0          +12.9      0          0          86,637
+lane, 7d661ba release    fme_lane_1200  sign-off, PASS     +24.4      0          +9.6       0          0          9,511
+top, 7d661ba release     fme_top_1200   sign-off, PASS     +42.9      0          +12.9      0          0          86,637
 ======================== ============== ================== ========== ========== ========== ========== ========== ==========
 
 The trial is the unchanged lane RTL laid out for 833 ps before the grade's design review; its sign-off ran the timing group alone and failed ``electrical`` on one input without a port buffer.
@@ -224,3 +235,7 @@ Records
   the two record runs and the outline held at release 1.3's, the ECO except lists on the new
   base, the seeds and the hub's east mouth, the SATD gate proof, the rerun of release 1.3's
   four last-word faults, and release 1.3 against release 1.4 figure by figure.
+* Release 1.6: the fabric reset fault on the core side as the race test showed it before the
+  mend, the mend and the review's constraint, the race test's sweeps with the late first
+  stage and its control, both record runs of the tops, release 1.5 against release 1.6 per
+  grade with the own checks, the release run and CI.
