@@ -122,6 +122,19 @@ Release 1.6 is the release run of 7d661ba: one ``make -j2 signoff SIGNOFF_RELEAS
 * The log's 193 PASS lines hold every own check of both tops, the withdrawn-macro checks, the three drop-in comparisons and both hand-off manifests (18 views each); its 12 FAIL lines are the drop-in check's planted copies, each of which must fail.
 * The four final DEFs are the record runs' byte for byte: the lanes those of c7b34eb's record run, the tops those of 30701eb's; the README picture drawn from the release build is the committed one.
 
+Lines of the release run's log::
+
+    SIGNOFF PASS fme_lane_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fme_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  crossings    6 of 6 items passed, 74 s
+    PASS  slack        42 of 42 items passed, 139 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS fme_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS fme_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS LEF drop-in: fme_top, 480 pins, size 396.414 x 250.56 um equal to .../tests/cases/dropin/fme_top.lef
+    PASS hand-off manifest: 18 views, 8 with the checksum the sign-off runs read, commit 7d661bafe580
+    PASS hand-off manifest: 18 views, 6 with the checksum the sign-off runs read, commit 7d661bafe580
+
 CI
 --
 
