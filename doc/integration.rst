@@ -56,7 +56,7 @@ Release 1.6 changes how the core side takes a fabric reset alone (specification,
 
 * **New top views, same floorplan.** Both grades' tops are new layouts, so a chip that moves from 1.5 to 1.6 takes each grade's top GDS, LEF, timing models, netlist and parasitics and times again. The outline, the pins and the supply pins are release 1.5's: ``make check-dropin`` holds both grades' top and lane abstracts to release 1.5's pin by pin. The lanes are unchanged.
 * **Host behaviour.** The ports, handshakes and the Host restart rule are unchanged. A job whose window is the last of its inputs to arrive is dispatched two core cycles later than in release 1.5. Around a fabric reset alone a job ends with its exact results, its own code if the decoder rejected it, or code 6, never with code 5 for a window that was whole on the port; a host that re-sends exactly the jobs with code 6 recovers every job.
-* **Reset timing.** The chip must deliver ``fabric_rst_n`` to the engine's pin so that the engine meets its functional constraints, which bound every path from that pin by the core period (943 or 833 ps) from release 1.6 on; the minimum reset length is unchanged.
+* **Reset timing.** The engine's functional constraints bound every path inside it from the ``fabric_rst_n`` pin by the core period (943 or 833 ps), and each folder's ``fme_top_func.sdc`` carries that bound. The pin stays asynchronous to both clocks, and the minimum reset length is unchanged.
 * **The 1.06 GHz top from synthesis.** It carries release 1.1's reason codes and release 1.3's last-word flag from synthesis, like the 1.2 GHz top, so its hand-off folder has no mask list and its spare list marks no used spare. All spare groups of release 1.2 stand, unused.
 
 Release 1.5: two speed grades
