@@ -39,7 +39,7 @@ Release 1.5's limitations stand, except those of the ECO and metal-only levels, 
 
 * The race test checks the offer's margin with the first synchronizer stage forced one core edge late in simulation; the bound on the fabric reset pin that the margin needs at the gate level is held by the sign-off's timing of both tops, not by a gate-level simulation with delays.
 * Both grades' new tops were judged on the signed-off placement seed alone; seeds 2 and 3 were not run for them. On seed 1 neither stores any overflow, and the 1.06 GHz top's tightest gcell is at 104% of what detailed routing can fill.
-* CI took 28 minutes on a8af019, beside the record and release runs, against its aim of 20 minutes; the fabric race test adds about 3 minutes of it.
+* CI took 16 min 50 s on 7a61ac2 with the machine otherwise idle, within its aim of 20 minutes, and 28 minutes on a8af019 beside the record and release runs; the fabric race test adds about 3 minutes.
 
 Release 1.5
 -----------

@@ -139,6 +139,7 @@ CI
 --
 
 CI (``.ci/run`` with an empty HOME on a clean clone of a8af019) passed in 1,679 s, beside the top record run's own checks and the release run. The fabric race test took 87 s and 92 s of it for the two grades, both modes.
+On a clean clone of 7a61ac2, the release commit with its run record, CI passed in 1,010 s with the machine otherwise idle.
 
 Not run or not checked
 ----------------------

@@ -72,14 +72,13 @@ Open (release notes, Known limitations):
 - The macros' simulation model no longer shows unknown read data after an idle edge.
 - The spare flops are not tested by scan, since scan is tested by shifting alone. Antennas are not judged: the kit's LEFs hold no antenna rules.
 - The sign-off's drc judges a sample of windows. Its mutant check once failed to start a bench script under load (`Text file busy`) in CI and passed when run again.
-- CI took 28 min on a8af019, beside the record and release runs, against its aim of 20 minutes, since it runs both grades' function checks, early sign-off and flow and the fabric race test (run record Release 1.6).
 - The lane is about 34,000 cells against the plan's 28,000; six surviving mutants are proved to change no output, with three facts taken from the RTL without proof; the top bench misses two lines and two branches, argued unreachable; width 16 is supported by the RTL but not built.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls.
 It runs, in two streams side by side, the model's self-test and the committed cases, the sign-off command's function checks (lock, design, bench, coverage and mutants) at every level of both grades, the latency bench, the decision latency and the fabric race test of both grades' tops; and the lane's flow from an empty build through placement with its checks and equivalence in each grade, the early sign-off of every level, and the withdrawn-macro check.
-It took 28 min on fifteen cores with an empty HOME on a clean checkout of a8af019, beside the record and release runs (run record Release 1.6).
+It took 16 min 50 s on fifteen cores with an empty HOME on a clean checkout of 7a61ac2 with the machine otherwise idle, and 28 min on a8af019 beside the record and release runs (run record Release 1.6).
 
 `make -j2 signoff` rebuilds every level of both grades from the committed files to GDS and signs them off, side by side: each grade's lane, then its top. It runs the project's own checks on both tops, compares both grades' abstracts with each other and with release 1.5's, writes the hand-off set of release 1.6 and the power breakdown (`build/power`), and exits with the status of the two tops' sign-offs and of the comparison. `make signoff-1060` and `make signoff-1200` run one grade alone once `make flow-platform metal-cases` has made the platform and the twice-patched sources, and `GRADE=1200` on any flow target builds that grade's level in its own folders (`build/flow/lane_1200`, `build/flow/top_1200`). `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=--release` applies the release bars; the sign-off command takes the two in separate runs only.
 `make mutant-formal` runs the formal proofs (the surviving mutants' and the SATD gates'), `make mutant-formal-controls` their controls, `make last-word-faults` release 1.3's bench against four faulty copies of its flag on both grades' tops, `make bench-fabric-race-control` the fabric race test against a window writer that offers one edge early, and `make bench` and `make sim` every bench in the open simulator and in the project's simulator.
