@@ -2,7 +2,7 @@
 
 Bideford-FME is the fractional motion estimation engine of a transcoder's encoder core.
 It refines integer motion vectors to quarter-sample precision for HEVC luma, over one CTU reference in at most 3,200 cycles of the core clock at its filter width of 8 samples a cycle (1,600 scaled to the planned 16), in the ASAP7 kit.
-It ships in two speed grades with the same function, ports, outline and pins: 1.06 GHz (943 ps) and 1.2 GHz (833 ps).
+It ships in two speed grades with the same function, ports, outline and pins: 1.06 GHz (943 ps) and 1.2 GHz (833 ps), which takes one more cycle in each merged block.
 One lane partition (`fme_lane`) refines a 32x32 quadrant and is hardened once and placed four times under the top (`fme_top`), which holds the command decoder, the reference FIFO on the fabric clock, the window store, the crossbar, the cost merge and the result formatter.
 The engine has 28 SRAM macros (24 of 256x64 and 4 of 128x64), each clocked through a gate on its own enable, and no 256x128 macro.
 
